@@ -30,7 +30,12 @@ add_pdn_stripe -grid rails -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid rails -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid rails -layer M9 -width 1.6 -spacing 0.4 -pitch $mesh_pitch -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid rails -layers {M1 M2}
-add_pdn_connect -grid rails -layers {M2 M9} -cut_pitch 0.114
+# Each stack from an M9 strap down to a rail is at most two cuts wide. A stack as wide as the 1.6 um strap
+# leaves a 1.5 um pad on every layer from M3 to M8 at each rail, about 40 M3 tracks, and with a pad every
+# 0.54 um no M3 wire passes under a strap: a third of the vertical tracks then belong to the grid. Global
+# routing counts the tracks between the pads as free, and detailed routing then met some 18,000 M3 shorts
+# there (development route on the run r07 grid).
+add_pdn_connect -grid rails -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
 # top mesh: M8 straps across the M9 straps
 # The default via array between the top straps breaks the spacing of the kit's GDS rules.
