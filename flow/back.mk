@@ -17,14 +17,16 @@ export CTS_GATE_CLUSTER_SIZE := 10
 export CTS_GATE_CLUSTER_DIAMETER := 120
 export CTS_TRUNK_SPACING := 110
 export CTS_BRANCH_SLEW := 40
+export CTS_SPLIT_FANOUT := 9
+export CTS_LEAF_SLEW := 45
 export SETUP_MARGIN := 10
 export HOLD_MARGIN := 5
 CTS_SETTINGS = $(CTS_ROOT_BUFFER) | $(CTS_BUFFERS) | $(CTS_GATE_CELL) | $(CTS_CLUSTER_SIZE) | $(CTS_CLUSTER_DIAMETER) \
-  | $(CTS_GATE_CLUSTER_SIZE) | $(CTS_GATE_CLUSTER_DIAMETER) | $(CTS_TRUNK_SPACING) | $(CTS_BRANCH_SLEW) | $(SETUP_MARGIN) | $(HOLD_MARGIN)
+  | $(CTS_GATE_CLUSTER_SIZE) | $(CTS_GATE_CLUSTER_DIAMETER) | $(CTS_TRUNK_SPACING) | $(CTS_BRANCH_SLEW) | $(CTS_SPLIT_FANOUT) | $(CTS_LEAF_SLEW) | $(SETUP_MARGIN) | $(HOLD_MARGIN)
 
 # routing
 export ROUTE_THREADS := 8
-export ROUTE_ADJUSTMENT := 0.0
+export ROUTE_ADJUSTMENT := 0.10
 export ROUTE_SLACK_FLOOR := 30
 export ROUTE_END_ITERATION := 64
 ROUTE_SETTINGS = $(SIGNAL_LAYERS) | $(ROUTE_ADJUSTMENT) | $(ROUTE_SLACK_FLOOR) | $(ROUTE_END_ITERATION) | $(SETUP_MARGIN) | $(HOLD_MARGIN)
@@ -110,10 +112,19 @@ VIEW_LIBS_slow = $(CELL_LIBS)
 VIEW_LIBS_fast = $(FAST_CELL_LIBS)
 VIEW_LIBS_typical = $(TYPICAL_CELL_LIBS)
 
-$(WORK)/11_final_%.lib: $(WORK)/11_final.odb $(WORK)/11_final.spef
+# write_timing_model counts the driving cell of the clock port into every arc, so the views are written from
+# run-time copies of the functional constraints without the driving cells; the top's own drivers take their place.
+$(WORK)/view_common.sdc: constraints/wcc_common.sdc
+	sed '/^set_driving_cell /d' $< > $@
+
+$(WORK)/view_func.sdc: $(SDC_FUNC) $(WORK)/view_common.sdc
+	sed 's|^source constraints/wcc_common.sdc$$|source $(WORK)/view_common.sdc|' $< > $@
+	grep -q '^source $(WORK)/view_common.sdc$$' $@
+
+$(WORK)/11_final_%.lib: $(WORK)/11_final.odb $(WORK)/11_final.spef $(WORK)/view_func.sdc
 	printf '%s\n' 'source flow/common.tcl' 'read_db $(WORK)/11_final.odb' \
 	  'foreach lib {$(VIEW_LIBS_$*) $(MACRO_LIBS)} { read_liberty $$lib }' \
-	  'set ::clock_tree_built 1' 'read_constraints $(SDC_FUNC)' 'read_spef $(WORK)/11_final.spef' \
+	  'set ::clock_tree_built 1' 'read_constraints $(WORK)/view_func.sdc' 'read_spef $(WORK)/11_final.spef' \
 	  'write_timing_model -library_name wcc_$* -cell_name wcc $@' \
 	  | openroad -no_init -no_splash > $(WORK)/11_final_$*_lib.log 2>&1
 	@test -s $@ || { tail -n 20 $(WORK)/11_final_$*_lib.log; exit 1; }

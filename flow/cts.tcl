@@ -333,6 +333,87 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts "$moved branch buffers moved"
 
+# branch splits
+# A branch buffer of the H-tree's last level can feed twenty leaf buffers over 100 um, and moving it cannot
+# bring the slew at its loads under CTS_BRANCH_SLEW (up to 65 ps at SS on run r07). Such a buffer gets a twin
+# of the same cell on the same input net: the loads are split at the median of the longer side of their box,
+# and each buffer sits in the middle of its half. The depth of the tree does not change. Only a buffer with at
+# least CTS_SPLIT_FANOUT loads is split: where a few loads lie far apart, the slew comes from the wire, and a
+# twin in the middle of a far half lengthens its input wire (23 ps more insertion on a clock-gate branch in a
+# trial on the run r07 placement). A leaf buffer whose registers see more than CTS_LEAF_SLEW is split the same
+# way; its twin's net stays a leaf net on the signal layers.
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+proc middle_of {iterms} {
+  set xs [lsort -integer [lmap iterm $iterms {lindex [centre $iterm] 0}]]
+  set ys [lsort -integer [lmap iterm $iterms {lindex [centre $iterm] 1}]]
+  set half [expr {[llength $iterms] / 2}]
+  return [list [lindex $xs $half] [lindex $ys $half]]
+}
+set split 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  set split_now 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaf [is_leaf $net]
+    set limit [expr {$leaf ? $::env(CTS_LEAF_SLEW) : $::env(CTS_BRANCH_SLEW)}]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]] || [$driver getInst] in $fixed_buffers} continue
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+      }
+    }
+    if {$worst <= $limit || [llength $loads] < $::env(CTS_SPLIT_FANOUT)} continue
+    set xs [lmap iterm $loads {lindex [centre $iterm] 0}]
+    set ys [lmap iterm $loads {lindex [centre $iterm] 1}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set ordered [lsort -command [list apply {{axis a b} {
+      expr {[lindex [centre $a] $axis] - [lindex [centre $b] $axis]}
+    }} $axis] $loads]
+    set half [expr {[llength $ordered] / 2}]
+    set first [lrange $ordered 0 [expr {$half - 1}]]
+    set second [lrange $ordered $half end]
+    set inst [$driver getInst]
+    set twin [odb::dbInst_create $block [$inst getMaster] clk_split_[expr {$split + $split_now}]]
+    set twin_net [odb::dbNet_create $block clk_split_[expr {$split + $split_now}]]
+    $twin_net setSigType CLOCK
+    foreach iterm [$twin getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect [input_net $inst]
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $twin_net
+      }
+    }
+    foreach iterm $second {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $inst setLocation {*}[middle_of $first]
+    $twin setLocation {*}[middle_of $second]
+    $twin setPlacementStatus PLACED
+    if {!$leaf} {
+      assign_ndr -ndr clock_trunk -net [$twin_net getName]
+    }
+    puts [format "branch %s split in two with %s, %d and %d loads, %.1f ps at its loads before" [$inst getName] \
+      [$twin getName] [llength $first] [llength $second] $worst]
+    incr split_now
+  }
+  incr split $split_now
+  if {!$split_now} break
+}
+puts "$split branch buffers split"
+
 detailed_placement
 estimate_parasitics -placement
 
