@@ -82,6 +82,21 @@ to the middle of its loads, in up to three passes. Its input net then carries
 the long wire to one or two loads, and no stage is added. The trunk, the tree
 roots at the tap and the root of the ``pclk`` tree keep their places.
 
+Moving cannot help a branch buffer of the last H-tree level that feeds twenty
+leaf buffers spread over 100 um: on the run r07 tree 102 tree pins saw more
+than 50 ps at SS, nearly all of them leaf-buffer inputs. A buffer with at
+least nine loads (``CTS_SPLIT_FANOUT``) whose loads still see more than 40 ps
+(branch nets, ``CTS_BRANCH_SLEW``) or 45 ps (leaf nets, ``CTS_LEAF_SLEW``) gets
+a twin of the same cell on the same input net. The loads are split at the
+median of the longer side of their box, and each buffer sits in the middle of
+its half, so the depth of the tree does not change. Buffers with fewer loads
+are left: there the slew comes from the wire between far loads, and a twin in
+the middle of a far half lengthens its input wire (23 ps more insertion on a
+clock-gate branch in a trial). On the r07 placement, with placement
+parasitics, the splits left 3 pins over 50 ps (worst 58.4 ps, two clock-gate
+inputs on one four-load delay net), with insertion at 354.7 ps as before and
+skew at 50.2 ps.
+
 Each macro clock pin then gets a leaf buffer of its own next to the pin. The
 buffer is fed from the branch net that feeds the nearest ungated leaf buffer,
 so a macro is clocked at the depth of the flops around it and never behind a

@@ -160,6 +160,15 @@ rails there would be left unconnected. The via arrays between the M8 and M9
 straps and up from M2 and M5 use a cut pitch of 0.114 um, to keep the spacing
 of the kit's GDS rules.
 
+Each stack from an M9 strap down to a rail is at most two cuts wide
+(``-max_columns 2``), about 0.16 um. A stack as wide as the strap leaves a
+1.5 um pad on every layer from M3 to M8 at each rail; with a pad every
+0.54 um under each strap, no vertical M3, M5 or M7 wire passes under a strap,
+and a third of the vertical tracks belong to the grid. Global routing counts
+the tracks between the pads as free, and detailed routing then finds the
+shorts (about 18,000 on M3 in a development route). With two cuts, the M3
+resource that global routing finds rises by a third (run r08).
+
 Every cell that a stage adds is joined to VDD and VSS by ``global_connect``,
 and each stage that adds cells checks that every supply pin is on its net and
 that each net is one connected grid.

@@ -19,6 +19,19 @@ free_test_inputs
 set_false_path -from [get_ports {scan_en test_mode}]
 
 set block [ord::get_db_block]
+
+# net names
+# The clock stage names each split buffer and its output net alike (clk_split_N). A Verilog module has one
+# namespace for nets and instances, so such a net is renamed before any netlist is written.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "$renamed nets renamed apart from the instance of the same name"
+
 set rule [$block findNonDefaultRule clock_trunk]
 set trunk_layers {}
 foreach layer [[ord::get_db_tech] getLayers] {
