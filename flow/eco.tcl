@@ -19,19 +19,6 @@ free_test_inputs
 set_false_path -from [get_ports {scan_en test_mode}]
 
 set block [ord::get_db_block]
-
-# net names
-# The clock stage names each split buffer and its output net alike (clk_split_N). A Verilog module has one
-# namespace for nets and instances, so such a net is renamed before any netlist is written.
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
-puts "$renamed nets renamed apart from the instance of the same name"
-
 set rule [$block findNonDefaultRule clock_trunk]
 set trunk_layers {}
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -71,10 +58,74 @@ file delete $work/10_eco_summary.txt
 define_process_corner -ext_model_index 0 $::env(RCX_RULES)
 read_spef -corner slow $work/10_route.spef
 read_spef -corner fast $work/10_route.spef
+
+# net names
+# The clock stage names each split buffer and its output net alike (clk_split_N). A Verilog module has one
+# namespace for nets and instances, so such a net is renamed before any netlist is written. The
+# parasitics are read first, by the old names.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "$renamed nets renamed apart from the instance of the same name"
+
+# dead buffers and ties
+# Synthesis drives each tied scan_out through a buffer from a tie cell. The scan stage moves the port to the
+# last flop of its chain and leaves the buffer on a net of the port's old name, which a Verilog netlist reads
+# as a second driver of the port. Buffers, inverters and ties that drive nothing are removed with their nets.
+proc drives_nothing {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    if {$cell eq ""} continue
+    if {!([string match TIE* [$master getName]] || [get_property $cell is_buffer] || [get_property $cell is_inverter])} continue
+    if {![drives_nothing $inst]} continue
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    puts "removed [$master getName] [$inst getName], which drives nothing"
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr removed
+    set found 1
+  }
+}
+puts "$removed buffers, inverters and ties that drive nothing removed"
+
 lassign [figures] setup hold electrical
 record [format "routed      setup WNS %7.1f ps, hold WNS %6.1f ps, %d slew, capacitance and fanout violations" $setup $hold $electrical]
 if {$setup >= 0 && $hold >= 0 && !$electrical} {
-  record "nothing to repair, the routed database goes on unchanged"
+  record "nothing to repair, the routed database goes on with only the name and dead-cell changes above"
   write_db $work/10_eco.odb
   exit
 }

@@ -45,6 +45,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the nine chains stitched by location after global placement"
 
+# Constant outputs and unread inputs
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awaddr[6]", "axi_awaddr[7]",
+         "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]",
+         "axi_awlen", "axi_arlen"]
+reason = "every spill burst is eight beats of 32 bytes at a 256-byte aligned slot address, so the low address byte is 0 and both burst lengths are 7"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "axi_rlast", "axi_bresp[0]", "axi_rresp[0]",
+         "tcpl_data[9]", "tcpl_data[10]", "tcpl_data[11]", "tcpl_data[12]", "tcpl_data[13]", "tcpl_data[14]", "tcpl_data[15]",
+         "tcpl_data[32]", "tcpl_data[33]", "tcpl_data[34]", "tcpl_data[35]", "tcpl_data[36]", "tcpl_data[37]", "tcpl_data[38]", "tcpl_data[39]",
+         "tcpl_data[40]", "tcpl_data[41]", "tcpl_data[42]", "tcpl_data[43]", "tcpl_data[44]", "tcpl_data[45]", "tcpl_data[46]", "tcpl_data[47]",
+         "tcpl_data[48]", "tcpl_data[49]", "tcpl_data[50]", "tcpl_data[51]", "tcpl_data[52]", "tcpl_data[53]", "tcpl_data[54]", "tcpl_data[55]",
+         "tcpl_data[56]", "tcpl_data[57]", "tcpl_data[58]", "tcpl_data[59]", "tcpl_data[60]", "tcpl_data[61]", "tcpl_data[62]", "tcpl_data[63]"]
+reason = "an APB access always starts from its setup cycle, the burst length is fixed, OKAY and EXOKAY are both good responses, and bits 15:9 and 63:32 of a target completion are reserved"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"
