@@ -173,9 +173,24 @@ only, and clock nets above the leaf level on M6 and M7.
 ECO stage
 ---------
 
-``flow/eco.tcl`` reads the routed database and its extracted parasitics. When
-setup, hold, slew, capacitance and fanout are all clean, the database goes on
-unchanged. Otherwise ``repair_design`` and ``repair_timing`` (setup at 0 ps
+``flow/eco.tcl`` reads the routed database and its extracted parasitics.
+Three netlist edits come first:
+
+* A net that has the name of an instance is renamed (``_net`` appended). The
+  clock stage names each split buffer and its net alike, and a Verilog module
+  has one namespace for both.
+* Buffers, inverters and ties that drive nothing are removed with their nets.
+  Synthesis drives each tied ``scan_out`` through a buffer, and stitching
+  leaves that buffer on a net of the port's old name, which the netlist then
+  reads as a second driver of the port.
+* Each ``scan_out`` port is driven by an AND2 of its chain's last flop and
+  ``scan_en``, placed at the port's output buffer. The interface holds
+  ``scan_out`` at 0 in functional use, and the bench checks it on the
+  netlist too. Gated with ``test_mode``, the chains would show at
+  ``scan_out`` in the reset bypass tests, which run with ``test_mode`` high
+  and ``scan_en`` low.
+
+Then ``repair_design`` and ``repair_timing`` (setup at 0 ps
 margin, hold at 5 ps) run on the extracted parasitics. Every cell that is
 unchanged is locked, so the legalizer moves only new and resized cells. The
 nets of those cells lose their wires, and global and detailed routing run

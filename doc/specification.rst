@@ -1040,7 +1040,9 @@ Every flop except the reset and CDC synchronizer stages is on a scan chain.
 There are nine chains: chains 0 to 7 on ``clk`` and chain 8 on ``pclk``, so no
 chain mixes clocks and no lockup latch is needed. The chains are inserted and
 stitched by location after global placement. The RTL declares ``scan_in`` and
-``scan_out`` and ties ``scan_out`` low. The synchronizer instances have
+``scan_out`` and ties ``scan_out`` low. After stitching, each ``scan_out`` is
+the AND of its chain's last flop and ``scan_en``, so it stays 0 in
+functional use and in capture. The synchronizer instances have
 ``sync`` in their names, which is how the scan step leaves them out.
 
 Clock gating

@@ -71,8 +71,12 @@ $(WORK)/10_route.stamp: $(WORK)/9_cts.odb FORCE
 $(WORK)/10_route.odb: $(WORK)/10_route.stamp $(CORNER_LIBS)
 	$(OPENROAD) $(FLOW_DIR)/route.tcl -log $(WORK)/10_route.log
 
+# ECO
+export SCAN_OUT_GATE := AND2x2_ASAP7_75t_R
+ECO_SETTINGS = $(ROUTE_SETTINGS) | $(SCAN_OUT_GATE)
+
 $(WORK)/10_eco.stamp: $(WORK)/10_route.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILES) $< -- "$(ROUTE_SETTINGS)"
+	@$(STAMP) $@ $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILES) $< -- "$(ECO_SETTINGS)"
 
 $(WORK)/10_eco.odb: $(WORK)/10_eco.stamp $(CORNER_LIBS)
 	$(OPENROAD) $(FLOW_DIR)/eco.tcl -log $(WORK)/10_eco.log

@@ -92,6 +92,7 @@ proc drives_nothing {inst} {
   }
   return 1
 }
+set removable {}
 set removed 0
 set found 1
 while {$found} {
@@ -99,9 +100,12 @@ while {$found} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
-    set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
-    if {$cell eq ""} continue
-    if {!([string match TIE* [$master getName]] || [get_property $cell is_buffer] || [get_property $cell is_inverter])} continue
+    set name [$master getName]
+    if {![dict exists $removable $name]} {
+      set cell [lindex [get_lib_cells -quiet */$name] 0]
+      dict set removable $name [expr {$cell ne "" && ([string match TIE* $name] || [get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+    }
+    if {![dict get $removable $name]} continue
     if {![drives_nothing $inst]} continue
     set nets {}
     foreach iterm [$inst getITerms] {
@@ -122,13 +126,45 @@ while {$found} {
 }
 puts "$removed buffers, inverters and ties that drive nothing removed"
 
+# scan_out gating
+# Once the chains are stitched, each scan_out shows the last flop of its chain, while the interface holds
+# scan_out at 0 in functional use. Each port is therefore driven by an AND of its chain and scan_en, placed
+# at the port's driver. Gated with test_mode instead, scan_out would also show the chains in the reset
+# bypass tests, which run with test_mode high and scan_en low.
+set gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+set enable_net [[$block findBTerm scan_en] getNet]
+while {[llength [$enable_net getITerms]] == 1} {
+  set input_buffer [[lindex [$enable_net getITerms] 0] getInst]
+  set cell [lindex [get_lib_cells -quiet */[[$input_buffer getMaster] getName]] 0]
+  if {$cell eq "" || ![get_property $cell is_buffer]} break
+  set enable_net [[$input_buffer getFirstOutput] getNet]
+}
+set gated 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out\[*\]} [$bterm getName]]} continue
+  set port_net [$bterm getNet]
+  set driver [$port_net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "[$bterm getName] has no driver"
+  }
+  set chain_net [odb::dbNet_create $block scan_out_chain_$gated]
+  $driver disconnect
+  $driver connect $chain_net
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$gated]
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect $port_net
+  $gate setLocation {*}[[$driver getInst] getLocation]
+  $gate setPlacementStatus PLACED
+  incr gated
+}
+if {$gated != 9} {
+  error "gated $gated scan_out ports, expected 9"
+}
+puts "$gated scan_out ports gated with [$enable_net getName]"
+
 lassign [figures] setup hold electrical
 record [format "routed      setup WNS %7.1f ps, hold WNS %6.1f ps, %d slew, capacitance and fanout violations" $setup $hold $electrical]
-if {$setup >= 0 && $hold >= 0 && !$electrical} {
-  record "nothing to repair, the routed database goes on with only the name and dead-cell changes above"
-  write_db $work/10_eco.odb
-  exit
-}
 
 # repair
 # Every cell is recorded first, so that afterwards the new, resized and moved ones are known. Only their nets
