@@ -144,7 +144,7 @@ Layer       Direction   Shapes                Role
 ==========  ==========  ====================  =============================================
 M1, M2      horizontal  0.018 um follow-pins  cell rails, one pair per row
 M5          vertical    0.12 um, 2.16 um      straps over each macro, onto its M4 supply pins
-M8          horizontal  1.6 um, 10.8 um       mesh
+M8          horizontal  0.16 um, 10.8 um      mesh, each strap on a rail of its own net
 M9          vertical    1.6 um, 10.8 um       mesh and block supply pins
 ==========  ==========  ====================  =============================================
 
@@ -159,6 +159,13 @@ the M8 pad of the stack is narrower than the layer's minimum width, and the
 rails there would be left unconnected. The via arrays between the M8 and M9
 straps and up from M2 and M5 use a cut pitch of 0.114 um, to keep the spacing
 of the kit's GDS rules.
+
+Every rail stack passes through M8, so an M8 strap must not cover a rail of
+the other supply. Each M8 strap is 0.16 um wide and centred on a rail of its
+own net (VSS on a row boundary, VDD on the next one, 0.27 um above). A 1.6 um
+strap covers three rails of the other net, and in run r09 the stacks of those
+rails shorted to it in 1,055 places. The M9 straps are the block's pins and
+carry the current to the stacks, so the M8 straps only tie them together.
 
 Each stack from an M9 strap down to a rail is at most two cuts wide
 (``-max_columns 2``), about 0.16 um. A stack as wide as the strap leaves a

@@ -386,7 +386,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set second [lrange $ordered $half end]
     set inst [$driver getInst]
     set twin [odb::dbInst_create $block [$inst getMaster] clk_split_[expr {$split + $split_now}]]
-    set twin_net [odb::dbNet_create $block clk_split_[expr {$split + $split_now}]]
+    set twin_net [odb::dbNet_create $block clk_split_net_[expr {$split + $split_now}]]
     $twin_net setSigType CLOCK
     foreach iterm [$twin getITerms] {
       if {[$iterm isInputSignal]} {

@@ -140,6 +140,7 @@ while {[llength [$enable_net getITerms]] == 1} {
   set enable_net [[$input_buffer getFirstOutput] getNet]
 }
 set gated 0
+set inserted {}
 foreach bterm [$block getBTerms] {
   if {![string match {scan_out\[*\]} [$bterm getName]]} continue
   set port_net [$bterm getNet]
@@ -156,6 +157,7 @@ foreach bterm [$block getBTerms] {
   [$gate findITerm Y] connect $port_net
   $gate setLocation {*}[[$driver getInst] getLocation]
   $gate setPlacementStatus PLACED
+  dict set inserted [$gate getName] 1
   incr gated
 }
 if {$gated != 9} {
@@ -181,7 +183,8 @@ repair_timing -hold -hold_margin 5
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {![dict exists $before $name] || [dict exists $inserted $name]
+      || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

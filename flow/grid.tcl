@@ -38,9 +38,13 @@ add_pdn_connect -grid rails -layers {M1 M2}
 add_pdn_connect -grid rails -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
 # top mesh: M8 straps across the M9 straps
-# The default via array between the top straps breaks the spacing of the kit's GDS rules.
+# The default via array between the top straps breaks the spacing of the kit's GDS rules. Every rail stack
+# passes M8, and a 1.6 um strap covers three rails of the other supply, whose stacks then short to it (1,055
+# shapes in run r09). Each M8 strap is therefore 0.16 um wide and centred on a rail of its own net: VSS on a
+# row boundary 0.54 um apart from the core edge, VDD on the next one. The M9 straps are the pins and carry
+# the current, so the M8 straps only tie them together.
 define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer M8 -width 1.6 -spacing 0.4 -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid mesh -layer M8 -width 0.16 -spacing 0.11 -pitch $mesh_pitch -offset 1.62
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid: M5 straps across each macro's M4 supply pins, tied up to the M8 straps

@@ -5,10 +5,11 @@ patience = 4
 # The final database and GDS; -D final=build/wcc/8_place points the
 # netlist checks at an earlier stage while the back end is built
 [vars]
+work = "build/wcc"
 final = "build/wcc/11_final"
 
 [files]
-synth = "build/wcc/1_synth.v"
+synth = "$work/1_synth.v"
 odb = "$final.odb"
 gds = "$final.gds"
 
