@@ -27,7 +27,7 @@ coverage:
 # with every check, then the project's own checks on the final layout
 signoff: final gds views
 	@failed=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/wcc || failed=1; \
+	signoff run $(CONFIG) -D work=$(WORK) -D final=$(WORK)/11_final -j $(SIGNOFF_JOBS) --out build/signoff/wcc || failed=1; \
 	$(MAKE) clock-report || failed=1; \
 	$(MAKE) own-checks CHECK_DESIGN=$(WORK)/11_final.odb || failed=1; \
 	exit $$failed

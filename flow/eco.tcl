@@ -215,26 +215,21 @@ dict for {name net} $touched {
 record "[llength $changed] cells new, resized or moved, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $work/10_eco_congestion.rpt
 
-# incremental detailed route
-# The incremental route can stop with DRT-1231 (a pin without access point) on a net that was not touched,
-# as it did in run r09 after 1,087 cell changes. Every signal wire is then destroyed and the whole block is
-# routed again from the guides, which the router keeps.
-set_thread_count $::env(ROUTE_THREADS)
-if {[catch {detailed_route -output_drc $work/10_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1} message]} {
-  if {![string match "*DRT-1231*" $message] && ![string match "*does not have access point*" $message]} {
-    error $message
+# detailed route
+# An incremental detailed route stopped in run r09 with DRT-1231 (a pin without access point) on a net that
+# the ECO had not touched, and a second detailed_route in the same session kept the first one's markers and
+# stalled at 2,606 violations. Every signal wire is therefore destroyed, and the block is routed again from
+# its guides, which took 40 minutes in run r09 against 42 for the first route.
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  record "incremental route stopped: $message"
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  record "$destroyed signal wires destroyed, the block is routed again from its guides"
-  detailed_route -output_drc $work/10_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }
+record "$destroyed signal wires destroyed, the block is routed again from its guides"
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $work/10_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 set_thread_count $::env(THREADS)
 set violations [drt::detailed_route_num_drvs]
 write_db $work/10_eco.odb

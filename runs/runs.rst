@@ -89,6 +89,26 @@ estimates.
      - not routed
      - 75,053 cells
      - tree and repair meet setup and hold; the router stopped
+   * - r08
+     - 47277ac
+     - trial: r07 tree on a rebuilt grid, global and detailed route
+     - +11.2 (global route, repaired)
+     - 0.0
+     - -10.3 (global route)
+     - none at 0.0 and 0.10
+     - 5,479 after iteration 1 (stopped)
+     - as r07
+     - narrow rail stacks free a third of M3
+   * - r09
+     - 47277ac
+     - detailed route, ECO, finish (see record)
+     - +10.0 (routed, extracted)
+     - 0.0
+     - -10.6 (routed, extracted)
+     - none
+     - 0 after 34 iterations
+     - 75,118 cells after the tree
+     - first routed database; grid shorts on M8 found
 
 RTL freeze
 ----------
