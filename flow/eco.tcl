@@ -128,9 +128,10 @@ puts "$removed buffers, inverters and ties that drive nothing removed"
 
 # scan_out gating
 # Once the chains are stitched, each scan_out shows the last flop of its chain, while the interface holds
-# scan_out at 0 in functional use. Each port is therefore driven by an AND of its chain and scan_en, placed
-# at the port's driver. Gated with test_mode instead, scan_out would also show the chains in the reset
-# bypass tests, which run with test_mode high and scan_en low.
+# scan_out at 0 in functional use. An AND of the chain and scan_en therefore goes in front of each port's
+# output buffer, halfway between the buffer and the chain's last flop. Gated with test_mode instead,
+# scan_out would also show the chains in the reset bypass tests, which run with test_mode high and scan_en
+# low. Placed on the buffer itself, two of the nine gates were left open by the router in run r10.
 set gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
 set enable_net [[$block findBTerm scan_en] getNet]
 while {[llength [$enable_net getITerms]] == 1} {
@@ -143,19 +144,28 @@ set gated 0
 set inserted {}
 foreach bterm [$block getBTerms] {
   if {![string match {scan_out\[*\]} [$bterm getName]]} continue
-  set port_net [$bterm getNet]
-  set driver [$port_net getFirstOutput]
-  if {$driver eq "NULL"} {
-    error "[$bterm getName] has no driver"
+  set port_buffer [[[$bterm getNet] getFirstOutput] getInst]
+  set cell [lindex [get_lib_cells -quiet */[[$port_buffer getMaster] getName]] 0]
+  if {$cell eq "" || ![get_property $cell is_buffer]} {
+    error "[$bterm getName] is not driven by an output buffer"
   }
-  set chain_net [odb::dbNet_create $block scan_out_chain_$gated]
-  $driver disconnect
-  $driver connect $chain_net
+  foreach iterm [$port_buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set buffer_input $iterm
+    }
+  }
+  set chain_net [$buffer_input getNet]
+  set last_flop [[$chain_net getFirstOutput] getInst]
+  set gated_net [odb::dbNet_create $block scan_out_gated_$gated]
+  $buffer_input disconnect
+  $buffer_input connect $gated_net
   set gate [odb::dbInst_create $block $gate_master scan_out_gate_$gated]
   [$gate findITerm A] connect $chain_net
   [$gate findITerm B] connect $enable_net
-  [$gate findITerm Y] connect $port_net
-  $gate setLocation {*}[[$driver getInst] getLocation]
+  [$gate findITerm Y] connect $gated_net
+  lassign [$port_buffer getLocation] buffer_x buffer_y
+  lassign [$last_flop getLocation] flop_x flop_y
+  $gate setLocation [expr {($buffer_x + $flop_x) / 2}] [expr {($buffer_y + $flop_y) / 2}]
   $gate setPlacementStatus PLACED
   dict set inserted [$gate getName] 1
   incr gated
@@ -176,8 +186,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0
+# Routing every wire again after the repair moved slack and slew: from 0 ps setup margin and 5% slew
+# margin, run r10 ended at -9.2 ps and 22 pins over the slew limit. The margins are set to absorb that.
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 5
 
 set changed {}
