@@ -240,6 +240,16 @@ foreach net [$block getNets] {
   }
 }
 record "$destroyed signal wires destroyed, the block is routed again from its guides"
+
+# trunk width
+# The kit's deck forbids a wire width across the preferred direction of an even multiple of the minimum
+# (M6.W.3 and M7.W.3), so the double-width trunk rule of the clock stage broke it at every wire end (231
+# markers in the sampled windows of run r10). The rule is widened to three times the minimum for this route.
+foreach layer_name $trunk_layers {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  [$rule getLayerRule $layer] setWidth [expr {3 * [$layer getWidth]}]
+}
+record "clock_trunk rule widened to three times the minimum width on $trunk_layers"
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $work/10_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 set_thread_count $::env(THREADS)
