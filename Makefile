@@ -3,6 +3,8 @@
 SHELL := /bin/bash
 CONFIG := signoff/wcc.toml
 SIGNOFF_JOBS ?= 8
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: all test bench mutants coverage model cases signoff clean picture
 
@@ -27,7 +29,7 @@ coverage:
 # with every check, then the project's own checks on the final layout
 signoff: final gds views
 	@failed=0; \
-	signoff run $(CONFIG) -D work=$(WORK) -D final=$(WORK)/11_final -j $(SIGNOFF_JOBS) --out build/signoff/wcc || failed=1; \
+	signoff run $(CONFIG) -D work=$(WORK) -D final=$(WORK)/11_final -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wcc || failed=1; \
 	$(MAKE) clock-report || failed=1; \
 	$(MAKE) own-checks CHECK_DESIGN=$(WORK)/11_final.odb || failed=1; \
 	exit $$failed

@@ -68,5 +68,25 @@ route after five minutes:
 
    [ERROR DRT-1231] Pin u_egress.u_p_fifo.entry_value\[1589\]$_DFF_P_/SE does not have access point
 
-The ECO stage now falls back to a full detailed route from the guides when
-that happens.
+A retry in the same session, after destroying every signal wire, kept the
+stopped route's markers and stalled:
+
+.. code-block:: text
+
+   iteration        0       1      2      3      4 ... 31
+   violations   34,513   8,414  7,362  2,621  2,606 ... 2,606
+   after ECO   setup WNS   -12.2 ps, hold WNS   -3.2 ps, 71 slew, capacitance and fanout violations, 2606 routing violations
+
+The ECO stage now always destroys every signal wire after its edits and runs
+one detailed route from the guides, as the first call of the session. This
+database, with its grid shorts and a failed ECO, is not finished: run r10
+repeats the flow with the corrected grid.
+
+=======================  ==================  ===================
+Figure                   routed (r09)        after the failed ECO
+=======================  ==================  ===================
+setup WNS, SS            +10.0 ps            -12.2 ps
+hold WNS                 -10.6 ps            -3.2 ps
+slew, cap, fanout        375                 71
+routing violations       0                   2,606
+=======================  ==================  ===================

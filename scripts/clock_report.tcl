@@ -176,6 +176,9 @@ if {$corner eq "ss" && $mode eq "func"} {
     }
   }
   set layer_lengths {}
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
   set upper_nets 0
   set unrouted {}
   dict for {name net} $tree_nets {
@@ -186,12 +189,16 @@ if {$corner eq "ss" && $mode eq "func"} {
       lappend unrouted $name
       continue
     }
-    foreach shape [odb::getWireShapes $wire] {
-      if {[$shape isVia]} continue
-      set layer [[$shape getTechLayer] getName]
-      set width [expr {min([$shape getDX], [$shape getDY])}]
-      set length [expr {max([$shape getDX], [$shape getDY]) - $width}]
-      dict incr layer_lengths $layer $length
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} continue
+        set layer [[$shape getTechLayer] getName]
+        set width [expr {min([$shape getDX], [$shape getDY])}]
+        set length [expr {max([$shape getDX], [$shape getDY]) - $width}]
+        dict incr layer_lengths $layer $length
+      }
     }
   }
   set total 0
