@@ -188,6 +188,15 @@ def trace_chains(netlist, lef):
             net = single(driver, "CLK" if master.startswith("ICG") else "A")
         return net
 
+    def from_port(net, port):
+        for _ in range(64):
+            if net == port:
+                return True
+            if net not in drivers or not netlist.instances[drivers[net][0]][0].startswith(("BUF", "HB")):
+                return False
+            net = single(drivers[net][0], "A")
+        return False
+
     chains = []
     for chain in range(CHAINS):
         source = f"scan_in[{chain}]"
@@ -210,6 +219,13 @@ def trace_chains(netlist, lef):
             elif master.startswith("INV"):
                 inverters += 1
                 net = single(name, "A")
+            elif master.startswith("AND2") and pin == "Y":
+                # scan_out gate, open while scan_en is high
+                inputs = single(name, "A"), single(name, "B")
+                enabled = [from_port(input_net, "scan_en") for input_net in inputs]
+                if enabled.count(True) != 1:
+                    raise CheckFailed(f"chain {chain}: {name} ({master}) on the scan path is not gated by scan_en")
+                net = inputs[enabled.index(False)]
             else:
                 raise CheckFailed(f"chain {chain}: {name} ({master}/{pin}) lies on the scan path")
         flops.reverse()

@@ -9,51 +9,60 @@ and parity fragment, and sends one host completion per stripe. It is one flat
 level in ASAP7, closed at 850 MHz to a ten-year long-life grade, with eight
 SRAM macros.
 
-![Placed layout of run r06](runs/layout.png)
+![Routed layout of run r10](runs/layout.png)
 
-Placed layout of run r06: the 2x2 parity macro block east of centre, the
-command map and stripe table in the south-west, the context table on the west
-edge. The layout is not yet routed.
+Routed and filled layout of run r10: the 2x2 parity macro block east of
+centre, the command map and stripe table in the south-west, the context table
+on the west edge.
 
 ## Status
 
-**Not signed off.** The block is placed, with setup at the slow corner
-within 5% of the period (ideal clocks), and its clock-tree stage meets setup
-and hold after repair (run r07). Routing, GDS, parasitics and the whole
-sign-off run are still open: global routing overflows beside the parity
-channel. The bench and placement figures below
-come from commit 47277ac (RTL) and the runs named in the table;
+**Not signed off.** The block has been taken through the whole flow to a
+routed, filled database, GDS, parasitics and the hand-off views (run r10),
+and `make signoff` has run on it with every check. The sign-off command
+gives SIGNOFF FAIL: 20 checks pass, and routing, lvs, parasitics,
+electrical, slack, drc, ir and clocks fail. Every miss stands in
+signoff/pending with its figure and its next step. The figures below come
+from commit 7a3a7ca (RTL at 47277ac) and the runs named in the table;
 runs/runs.rst lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained ingress rate, K = 12 | at least 217.5 Gb/s | 217.71 Gb/s | bench `workload` |
 | Line rate for K = 4 to 12 | 100% | 100.0% at K = 4 | bench `rates` |
-| K = 1 rate | 50% of line rate | 66.8% with completions in order, **48.7% with shuffled completions (open)** | bench `rates` |
+| K = 1 rate | 50% of line rate | 66.8% with completions in order, **48.7% with shuffled completions (open: the window)** | bench `rates` |
 | Host completion latency | at most 6 cycles | 4 to 5 cycles | bench `errors` |
-| Core clock at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty | 1.176 ns | **WNS -38.7 ps, TNS -8,366 ps** after placement, ideal clocks (open: the I1 stall tree) | r06 |
-| Cells as placed | about 50,000 | 65,786 | r06 |
-| Die shape, starting utilization | about 3:2, 54% | 1.50:1 core, 53.8% at the start, 58.5% placed | r06 |
-| SLVT share | at most 25% of cells | 0.1% | r06 |
-| Max transition, data | 80 ps | no violation after placement | r06 |
-| Insertion delay, skew | at most 350 ps, 80 ps | skew 52.4 ps at the clock-tree stage, before routing; insertion not yet measured on this tree (open) | r07 |
-| Clock slew | at most 50 ps | open: not yet measured on a routed tree | |
-| Clock wire on M6 and M7 above the leaf level | at least 90% | open: needs the routed database | |
-| Static IR drop | within 2% per rail | open: not analysed | |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | `signoff --only coverage` |
+| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | 1.176 ns | **WNS -9.2 ps**, 6 endpoints (open) | r10, sign-off |
+| Hold at SS, TT and FF, extracted | no negative slack | +1.4 ps worst | r10, sign-off |
+| Cells as placed | about 50,000 | 49,807 logic cells synthesized, 76,854 placed with the tree, hold and repair buffers | r10 |
+| Die | about 3:2, 54% at the start | 217.4 x 146.3 um, 61.9% final utilization | r10 |
+| SLVT share | at most 25% of cells | 1.3% of the final cells | r10, own cell-mix check |
+| Max transition, data | 80 ps | **22 pins over, worst 92.5 ps (open)** | r10, sign-off |
+| Clock insertion and skew at SS | at most 350 ps, 80 ps | **insertion 354.0 ps (open)**, skew 62.0 ps | r10, own clock report |
+| Clock slew | at most 50 ps | **66.9 to 68.8 ps, 43 to 55 pins over (open)** | r10, own clock report |
+| Clock wire on M6 and M7 above the leaf level | at least 90% | **86.0% (open)** | r10, clock-layer report |
+| Static IR drop | within 2% per rail | **11.8% at the context-table macro (open)** | r10, sign-off |
+| DRC and LVS | no class beyond a stock block's | **M6.W.3 and M7.W.3 on the clock trunk; two open scan nets (open)** | r10, sign-off |
+| Power at the workload | | 71.5 mW | r10, sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 90%, 95% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | sign-off `coverage` |
 
 The RTL is frozen at commit 1f3f73c (runs/runs.rst says what that means,
 and lists the one later change with its reason). What is closed: the RTL and
 its specification, the reference model, the testbench (eleven runs, all
-passing), the protocol models, mutants and coverage, the constraints of both
-modes with the long-life grade, and the flow through detailed placement with
-setup within 5% of the period. What is open: routing, GDS, parasitics and
-the hand-off views, the clock figures on the routed tree, shift-mode timing
-on a built tree, IR drop, the whole `signoff run`, the remaining setup miss
-on the I1 stall, and the K = 1 rate with shuffled completions. The measured
-misses stand in signoff/pending. The others have no figure yet, because no
-routed database exists.
+passing on the RTL and on the synthesized and final netlists), the protocol
+models, mutants and coverage, equivalence of the final netlist with the
+synthesized one and with the RTL, clock-domain crossings, the constraints of
+both modes with the long-life grade, placement, the macros, the supply grid's
+connection, routing without router violations, and the port budgets. What is
+open is listed in signoff/pending: the setup and slew misses that the ECO's
+full reroute left, the DRC rule on the clock trunk's width, two open scan
+nets at the new scan_out gates, the static IR drop at the macros, and the
+clock insertion, slew and layer share. Run r11 repeats the ECO on r10's
+routed database with the fixes for the first four. The project's own checks
+pass on r10's final netlist: the scan shift simulation through all nine
+chains (0 mismatches), the four-state reset simulation (no unknown control
+output) and the cell mix.
 
 ## Tools
 
@@ -71,9 +80,12 @@ installed (`$FLOW_HOME/platforms/asap7`); no kit file is copied here.
 | `make bench` | The testbench's eleven runs through the sign-off command |
 | `make place` | Synthesis, scan flop swap, floorplan, macros, pins, grid, global and detailed placement into `build/wcc/` |
 | `make check-place` | check_setup, macro legality, supply connection and the floorplan and scan targets on a placed database |
+| `make final gds views` | Clock tree, routing, ECO, fill and extraction, GDS, LEF and Liberty views for three corners, into `build/wcc/` |
+| `make signoff` | The above, then the whole `signoff run` in both modes, the clock report and the own checks; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
+| `make clock-report` | Insertion, skew and slew of every clock pin at each corner and mode, and the clock-layer report, on the final layout |
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make cases` | Rewrites the testbench's command files from the reference model |
-| `make picture` | Redraws runs/layout.png from the latest placed database |
+| `make picture` | Redraws runs/layout.png from a database (`PICTURE_DB`) |
 
 Each flow stage saves a checkpoint under `build/wcc/` and is redone only
 when the content of its inputs changes. `build/` may be a link to a cache
