@@ -183,18 +183,27 @@ Three netlist edits come first:
   Synthesis drives each tied ``scan_out`` through a buffer, and stitching
   leaves that buffer on a net of the port's old name, which the netlist then
   reads as a second driver of the port.
-* Each ``scan_out`` port is driven by an AND2 of its chain's last flop and
-  ``scan_en``, placed at the port's output buffer. The interface holds
+* Each ``scan_out`` port's output buffer is fed by an AND2 of its chain's
+  last flop and ``scan_en``, placed halfway between the two. The interface holds
   ``scan_out`` at 0 in functional use, and the bench checks it on the
   netlist too. Gated with ``test_mode``, the chains would show at
   ``scan_out`` in the reset bypass tests, which run with ``test_mode`` high
   and ``scan_en`` low.
 
-Then ``repair_design`` and ``repair_timing`` (setup at 0 ps
-margin, hold at 5 ps) run on the extracted parasitics. Every cell that is
-unchanged is locked, so the legalizer moves only new and resized cells. The
-nets of those cells lose their wires, and global and detailed routing run
-incrementally. The stage fails when routing violations remain.
+Then ``repair_design`` (15% slew and capacitance margin) and
+``repair_timing`` (setup at 15 ps margin, hold at 5 ps) run on the extracted
+parasitics. Every cell that is unchanged is locked, so the legalizer moves
+only new and resized cells, and global routing runs incrementally for their
+nets. Detailed routing then starts again from the guides with every signal
+wire destroyed. An incremental detailed route stopped with DRT-1231 (a pin
+without access point) on an untouched net in run r09, and a second call in
+the same session stalled on the first one's markers. The full route took 28
+minutes in run r10, and its new wires moved setup by about 10 ps and some
+slews by 12 ps, which the margins above allow for. Before it, the
+``clock_trunk`` rule is widened from two to three times the minimum width,
+because the kit's deck forbids an even multiple of the minimum width across
+M6 and M7 (rules M6.W.3 and M7.W.3). The stage fails when routing violations
+remain.
 
 Fill and views
 --------------

@@ -109,6 +109,16 @@ estimates.
      - 0 after 34 iterations
      - 75,118 cells after the tree
      - first routed database; grid shorts on M8 found
+   * - r10
+     - 47277ac
+     - GDS, views, whole sign-off run (SIGNOFF FAIL, 20 passed)
+     - -9.2 (sign-off)
+     - -0.018
+     - +1.4
+     - none
+     - 0 router; M6.W.3 204, M7.W.3 27 (sampled)
+     - 76,854 cells, 10,909 um2, 61.9%
+     - first full pass; misses in signoff/pending
 
 RTL freeze
 ----------
