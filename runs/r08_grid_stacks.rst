@@ -35,12 +35,13 @@ the route stage was run on it:
    adjustment 0.0    no overflow (r07 had stopped with GRT-0229 at 0.0)
    adjustment 0.10   no overflow, setup WNS -28.7 ps at global route, +11.2 ps after repair
 
-=========================  ==========================  ====================
-Detailed route, violations  development route (old grid)  r08 trial (new grid)
-=========================  ==========================  ====================
-after iteration 0           73,278                       29,957
-iteration 1 at 80%          40,787                       10,379
-=========================  ==========================  ====================
+==========================  ==============================  ====================
+Detailed route, violations  development route (old grid)    r08 trial (new grid)
+==========================  ==============================  ====================
+after iteration 0           73,278                          29,957
+iteration 1 at 80%          40,787                          10,379
+after iteration 1           31,285                          5,479
+==========================  ==============================  ====================
 
 The adjustment is set to 0.10 for the flow. The trial's detailed route was
 left running beside the real run only as an early look at convergence; it is

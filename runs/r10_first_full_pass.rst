@@ -67,14 +67,14 @@ simulation (0 mismatches in nine chains), the four-state reset simulation and
 the cell mix (SLVT 1.3%) pass. The scan check's new acceptance of the
 ``scan_out`` gate was not yet seen to fail on a bad netlist.
 
-============================  ==================  ============================
-Miss                          Cause                Next step
-============================  ==================  ============================
-two open scan_out nets         gate on the buffer  gate ahead of the buffer (r11)
-port buffers at scan_out       gate at the port    same
-setup -9.2 ps, 22 slew pins    full reroute moved  ECO margins of 15 ps, 15% (r11)
-M6.W.3, M7.W.3                 2x trunk width      3x width in the ECO (r11)
-IR drop 11.8%                  single-cut M5-M8    M8 on every rail pair
-clock slew, insertion          east-strip leaves   tree settings
-clock layers 86%               pin access, tap     trunk to the branch buffers
-============================  ==================  ============================
+==============================  ====================  ================================
+Miss                            Cause                 Next step
+==============================  ====================  ================================
+two open scan_out nets          gate on the buffer    gate ahead of the buffer (r11)
+port buffers at scan_out        gate at the port      same
+setup -9.2 ps, 22 slew pins     full reroute moved    ECO margins of 15 ps, 15% (r11)
+M6.W.3, M7.W.3                  2x trunk width        3x width in the ECO (r11)
+IR drop 11.8%                   single-cut M5-M8      M8 on every rail pair
+clock slew, insertion           east-strip leaves     tree settings
+clock layers 86%                pin access, tap       trunk to the branch buffers
+==============================  ====================  ================================
