@@ -106,6 +106,7 @@ net above the leaf level drives buffers, gates and nothing else.
 
 Every clock net above the leaf level gets the grade's ``clock_trunk`` rule
 (double width and spacing on M6 and M7) from ``constraints/grade_cts.tcl``.
+The ECO stage routes it at three times the minimum width (see below).
 The router keeps clock nets that drive no register or macro clock pin on the
 layers of ``set_routing_layers -clock``, which are the same M6 and M7. Leaf
 nets route on the signal layers.

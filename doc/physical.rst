@@ -119,7 +119,7 @@ Clocking
 built in the clock-tree stage from this plan:
 
 1. A root buffer next to the pin drives a trunk of large buffers on M6 and M7
-   (double width and spacing), which runs north-east to a tap point in the
+   (wide wires at double spacing), which runs north-east to a tap point in the
    parity channel, beside the four parity macros.
 2. Branch points on the trunk feed the west third (ingress, CAM and GF lanes),
    the south macros with the completion logic, and the east strip.
@@ -282,7 +282,7 @@ typical-only macros, late         1.166 (1.10 x 1.06)
 typical-only macros, early        0.90
 max transition, data              80 ps
 max transition, clock paths       50 ps
-clock trunk                       M6 and M7, at double width and spacing
+clock trunk                       M6 and M7, three times the width, double spacing
 ================================  ==============================================
 
 ``constraints/grade.sdc`` carries the derates and limits, and both mode SDCs
