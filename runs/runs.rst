@@ -119,6 +119,16 @@ estimates.
      - 0 router; M6.W.3 204, M7.W.3 27 (sampled)
      - 76,854 cells, 10,909 um2, 61.9%
      - first full pass; misses in signoff/pending
+   * - r11
+     - 47277ac
+     - ECO again on r10's route, GDS, views, sign-off run (20 passed)
+     - -21.3 (sign-off)
+     - -0.360
+     - +0.5
+     - none
+     - 0 router; DRC clean in the sampled windows
+     - 77,851 cells, 10,985 um2, 62.2%
+     - DRC and port buffers fixed; setup, slew worse
 
 RTL freeze
 ----------

@@ -4,16 +4,16 @@ wcc,bench_ingress_gbps,217.71
 wcc,bench_k1_gbps,145.31
 wcc,bench_k1_shuffled_gbps,105.96
 wcc,bench_k4_gbps,217.73
-wcc,cell_area_um2,10909.3
+wcc,cell_area_um2,10985.1
 wcc,core_area_um2,30262.2
 wcc,die_area_um2,31814.9
 wcc,excepted_endpoints,6862
 wcc,exceptions,12
-wcc,hold_slack_ns,0.001353
+wcc,hold_slack_ns,0.0005
 wcc,max_delays_ns,11.176
 wcc,period_ns,1.176
-wcc,power_mw,71.4719
-wcc,setup_slack_ns,-0.009188
+wcc,power_mw,71.6048
+wcc,setup_slack_ns,-0.021319
 wcc,synth_cells,55370
 wcc,timed_endpoints,52285
-wcc,wire_length_um,545199
+wcc,wire_length_um,546967

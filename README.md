@@ -9,22 +9,24 @@ and parity fragment, and sends one host completion per stripe. It is one flat
 level in ASAP7, closed at 850 MHz to a ten-year long-life grade, with eight
 SRAM macros.
 
-![Routed layout of run r10](runs/layout.png)
+![Routed layout of run r11](runs/layout.png)
 
-Routed and filled layout of run r10: the 2x2 parity macro block east of
+Routed and filled layout of run r11: the 2x2 parity macro block east of
 centre, the command map and stripe table in the south-west, the context table
 on the west edge.
 
 ## Status
 
 **Not signed off.** The block has been taken through the whole flow to a
-routed, filled database, GDS, parasitics and the hand-off views (run r10),
-and `make signoff` has run on it with every check. The sign-off command
-gives SIGNOFF FAIL: 20 checks pass, and routing, lvs, parasitics,
-electrical, slack, drc, ir and clocks fail. Every miss stands in
-signoff/pending with its figure and its next step. The figures below come
-from commit 7a3a7ca (RTL at 47277ac) and the runs named in the table;
-runs/runs.rst lists every run.
+routed, filled database, GDS, parasitics and the hand-off views, and
+`make signoff` has run on it with every check (run r10). Run r11 repeated the
+ECO stage on r10's route with the fixes of r10's misses, and ran the same
+sign-off steps. Its verdict is SIGNOFF FAIL: 20 checks pass, drc and
+electrical failed only on pending rows that r11 had made obsolete (they are
+now removed), and routing, lvs, parasitics, electrical, slack, ir and clocks
+stay open. Every miss stands in signoff/pending with its figure and its next
+step. The figures below come from commit 65cb287 (RTL at 47277ac) and the
+runs named in the table; runs/runs.rst lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,18 +34,19 @@ runs/runs.rst lists every run.
 | Line rate for K = 4 to 12 | 100% | 100.0% at K = 4 | bench `rates` |
 | K = 1 rate | 50% of line rate | 66.8% with completions in order, **48.7% with shuffled completions (open: the window)** | bench `rates` |
 | Host completion latency | at most 6 cycles | 4 to 5 cycles | bench `errors` |
-| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | 1.176 ns | **WNS -9.2 ps**, 6 endpoints (open) | r10, sign-off |
-| Hold at SS, TT and FF, extracted | no negative slack | +1.4 ps worst | r10, sign-off |
-| Cells as placed | about 50,000 | 49,807 logic cells synthesized, 76,854 placed with the tree, hold and repair buffers | r10 |
-| Die | about 3:2, 54% at the start | 217.4 x 146.3 um, 61.9% final utilization | r10 |
-| SLVT share | at most 25% of cells | 1.3% of the final cells | r10, own cell-mix check |
-| Max transition, data | 80 ps | **22 pins over, worst 92.5 ps (open)** | r10, sign-off |
-| Clock insertion and skew at SS | at most 350 ps, 80 ps | **insertion 354.0 ps (open)**, skew 62.0 ps | r10, own clock report |
-| Clock slew | at most 50 ps | **66.9 to 68.8 ps, 43 to 55 pins over (open)** | r10, own clock report |
-| Clock wire on M6 and M7 above the leaf level | at least 90% | **86.0% (open)** | r10, clock-layer report |
-| Static IR drop | within 2% per rail | **11.8% at the context-table macro (open)** | r10, sign-off |
-| DRC and LVS | no class beyond a stock block's | **M6.W.3 and M7.W.3 on the clock trunk; two open scan nets (open)** | r10, sign-off |
-| Power at the workload | | 71.5 mW | r10, sign-off |
+| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | 1.176 ns | **WNS -21.3 ps, 37 endpoints (open)**; -9.2 ps in r10 | r11, sign-off |
+| Hold at SS, TT and FF, extracted | no negative slack | +0.5 ps worst | r11, sign-off |
+| Cells as placed | about 50,000 | 49,807 logic cells synthesized, 77,851 placed with the tree, hold and repair buffers | r11 |
+| Die | about 3:2, 54% at the start | 217.4 x 146.3 um, 62.2% final utilization | r11 |
+| SLVT share | at most 25% of cells | 1.4% of the final cells | r11, own cell-mix check |
+| Max transition, data | 80 ps | **32 pins over, worst 100.6 ps (open)** | r11, sign-off |
+| Clock insertion and skew at SS | at most 350 ps, 80 ps | **insertion 358.5 ps (open)**, skew 62.9 ps | r11, own clock report |
+| Clock slew | at most 50 ps | **68.2 to 70.0 ps, 40 to 53 pins over (open)** | r11, own clock report |
+| Clock wire on M6 and M7 above the leaf level | at least 90% | **89.0% (open)**; 86.0% in r10 | r11, clock-layer report |
+| Static IR drop | within 2% per rail | **11.8% at the context-table macro (open)** | r11, sign-off |
+| DRC | no class beyond a stock block's | clean in the sampled windows | r11, sign-off |
+| Routing and LVS | no open, no short | **one open net at a scan_out gate (open)** | r11, sign-off |
+| Power at the workload | | 71.6 mW | r11, sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 90%, 95% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | sign-off `coverage` |
 
@@ -54,15 +57,14 @@ passing on the RTL and on the synthesized and final netlists), the protocol
 models, mutants and coverage, equivalence of the final netlist with the
 synthesized one and with the RTL, clock-domain crossings, the constraints of
 both modes with the long-life grade, placement, the macros, the supply grid's
-connection, routing without router violations, and the port budgets. What is
-open is listed in signoff/pending: the setup and slew misses that the ECO's
-full reroute left, the DRC rule on the clock trunk's width, two open scan
-nets at the new scan_out gates, the static IR drop at the macros, and the
-clock insertion, slew and layer share. Run r11 repeats the ECO on r10's
-routed database with the fixes for the first four. The project's own checks
-pass on r10's final netlist: the scan shift simulation through all nine
-chains (0 mismatches), the four-state reset simulation (no unknown control
-output) and the cell mix.
+connection, DRC in the sampled windows, and the port budgets. What is open is
+listed in signoff/pending: the setup and slew misses that the ECO's full
+reroute leaves, one open scan net, the static IR drop at the macros, and the
+clock insertion, slew and layer share. The project's own checks pass on
+r11's final netlist: the scan shift simulation through all nine chains (0
+mismatches), the four-state reset simulation (no unknown control output)
+and the cell mix. runs/signoff.csv holds r11's figures, written by the
+sign-off command with `--record`.
 
 ## Tools
 
