@@ -1,7 +1,7 @@
 r08: narrow rail stacks, a route trial on the r07 tree
 ======================================================
 
-The development detailed route of the last session on an earlier placement
+A development detailed route on an earlier placement
 converged slowly (73,278, 31,285 and 29,644 violations after iterations 0 to
 2), and most of what was left were shorts on M3:
 
