@@ -6,39 +6,39 @@ enter on the west edge, pass the GF lanes and the parity store in the middle,
 and leave with their parity on the east edge. AXI4 spill and refill sit on
 the north edge, and completions, APB and test on the south edge. The flow
 that builds it is ``flow/flow.mk`` with one script per stage in ``flow/``, and
-the scripts derive every size and place below from the netlist and the
-macro views, so they follow the RTL.
+the scripts derive the macro places and the grid from the fixed outline and
+the macro views.
 
 Floorplan
 ---------
 
-The core is sized from the real cell area of the scan netlist, so that
-standard cells and macros together fill 54% of it, with a width to height
-ratio of 3:2. We round the height up to whole rows (0.270 um) and the width up
-to whole sites (0.054 um). A margin of 2.16 um (eight rows) separates the core
-from the die edge and carries the pins.
-
-For the current RTL, after the scan swap:
+The outline was fixed at RTL freeze from the cell area of the frozen scan
+netlist, so that standard cells and macros together fill 54% of the core,
+with a width to height ratio of 3:2. We round the height up to whole rows
+(0.270 um) and the width up to whole sites (0.054 um). A margin of 2.16 um
+(eight rows) separates the core from the die edge and carries the pins. The
+result is written into ``flow/flow.mk`` as constants (``CORE_WIDTH``,
+``CORE_HEIGHT`` and ``CORE_MARGIN``), so that repair and the ECO stage, which
+add cells later, can never move the outline.
 
 ======================================  =======================
-Figure                                  Value
+Figure (frozen scan netlist, run r10)   Value
 ======================================  =======================
-Standard cells after the scan swap      8,527 um2
-Macros (LEF outlines)                   7,697 um2
-Core area at 54%                        30,044 um2
-Core                                    212.652 x 141.750 um
-Die                                     216.972 x 146.070 um
+Standard cells after the scan swap      8,588.0 um2
+Macros (LEF outlines)                   7,697.0 um2
+Core area at 54%                        30,157 um2
+Core                                    213.084 x 142.020 um (3,946 sites, 526 rows)
+Die                                     217.404 x 146.340 um
+Die area                                31,814.9 um2
 Starting utilization                    53.8%
 ======================================  =======================
 
-As an example of the derivation, (8,527 + 7,697) / 0.54 = 30,044 um2, and the
-height is the square root of 30,044 / 1.5, which is 141.5 um, rounded up to
-525 rows. The width is 1.5 times the height, rounded up to 3,938 sites. The
-plan's estimate of 195 x 130 um assumed 50,000 cells. The first synthesis
-gives about 55,000, of which 11,700 are flip-flops, and scan adds a quarter to
-each flip-flop's area, so the core came out larger. The floorplan script
-recomputes the size at every run, so a change of the RTL moves the outline
-with it.
+As an example of the derivation, (8,588.0 + 7,697.0) / 0.54 = 30,157 um2, and
+the height is the square root of 30,157 / 1.5, which is 141.79 um, rounded up
+to 526 rows. The width is 1.5 times the height, 213.03 um, rounded up to
+3,946 sites. The plan's estimate of 195 x 130 um assumed 50,000 cells. The
+frozen netlist has about 55,000, of which 11,700 are flip-flops, and scan
+adds a quarter to each flip-flop's area, so the core came out larger.
 
 Cells grow after the scan netlist. Repair of slew and capacitance at the
 80 ps limit, and later the clock tree and hold buffers, add area, so the

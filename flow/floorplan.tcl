@@ -20,13 +20,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core of the set aspect ratio (width over height), on the site and row grid
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $aspect / $site_width) * $site_width}]
+# outline at RTL freeze
+# The core is fixed at the size that the frozen scan netlist gives at 54% and 3:2 (doc/physical.rst), so that
+# no later change of the netlist, by repair or ECO, moves it.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin $::env(CORE_MARGIN)
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6
+    || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  error "core $core_width x $core_height um is not on the site and row grid"
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 

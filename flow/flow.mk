@@ -49,10 +49,11 @@ export SCAN_CHAINS := 8
 SCAN_SETTINGS = $(SCAN_EXCLUDE) | $(SCAN_CHAINS)
 
 # floorplan
-export CORE_UTILIZATION := 54
-export CORE_ASPECT := 1.5
+# Outline at RTL freeze: 3,946 sites by 526 rows, from the frozen scan netlist at 54% and 3:2
+export CORE_WIDTH := 213.084
+export CORE_HEIGHT := 142.020
 export CORE_MARGIN := 2.16
-FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) | $(CORE_ASPECT) | $(CORE_MARGIN)
+FLOORPLAN_SETTINGS = $(CORE_WIDTH) | $(CORE_HEIGHT) | $(CORE_MARGIN)
 
 # macros
 export MACRO_HALO := 1.08

@@ -11,7 +11,6 @@ from pathlib import Path
 
 import odb
 
-UTILIZATION = 54.0
 # the floorplan starts at 54%; repair buffers add a few points before the clock tree
 PLACED_UTILIZATION = (52.0, 62.0)
 ASPECT = 1.5
@@ -93,11 +92,10 @@ def edge_of(block, bterm):
 
 
 def check_settings(check, settings):
-    check.expect(settings.get("CORE_UTILIZATION") == f"{UTILIZATION:g}",
-                 f"flow utilization setting is {UTILIZATION:g}%",
-                 f"flow utilization setting is {settings.get('CORE_UTILIZATION')}, not {UTILIZATION:g}")
-    check.expect(abs(float(settings.get("CORE_ASPECT", 0)) - ASPECT) < 1e-6,
-                 "flow aspect setting is 3:2", f"flow aspect setting is {settings.get('CORE_ASPECT')}")
+    width, height = float(settings.get("CORE_WIDTH", 0)), float(settings.get("CORE_HEIGHT", 1))
+    check.expect(abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
+                 f"flow outline setting {width:g} x {height:g} um is 3:2",
+                 f"flow outline setting {width:g} x {height:g} um is not 3:2")
     for name in ("SIGNAL_LAYERS", "CLOCK_LAYERS"):
         layers = layer_range(settings.get(name, "M0-M0"))
         check.expect(set(layers) <= set(SIGNAL_LAYERS),

@@ -93,3 +93,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_ingress_gbps"
 min = 217.5
+
+# Outline at RTL freeze: cells and macros of the frozen netlist at 54% of the core, 3:2
+[[goal]]
+figure = "die_area_um2"
+min = 31500
+max = 31820
