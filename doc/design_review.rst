@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had no part in
-it and worked from the statement of work and the plan alone. A second review
+it and worked from the specification's requirements and the plan alone. A second review
 of the plan followed, whose cases were settled in the specification before
 the RTL was written. Each finding below gives the failing case, its severity,
 the fix now in the design (or the reason for none), and the test or run that
@@ -102,7 +102,7 @@ First review
    * - R11
      - ``SPILL_DEPTH`` as a sizing knob read as logic added to reach a size.
      - minor
-     - No change. The statement of work names this parameter and its range,
+     - No change. The specification names this parameter and its range,
        and every depth serves the function.
      - Cell count of the first synthesis and the chosen depth, in the runs
        table
