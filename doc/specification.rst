@@ -662,10 +662,12 @@ Port budget
 
 The stripe table's single port takes one update every two cycles. A stripe
 costs K+3 updates (K+2 completions and the SEAL), so 2K+6 port cycles, against
-4K cycles on the line. Line rate holds for K from 4 to 12. Below that a
-sustained fragment stream runs at 4K/(2K+6) of line rate, because completions
-back up, tags stop returning and I1 stalls for tags. A short burst runs at
-line rate until the 512 tags are used up.
+4K cycles on the line. Line rate holds for K from 4 to 12. For K from 1 to 3
+the port sets the pace. Completions back up, tags stop returning and I1 stalls
+for tags, so in the steady state a fragment stream runs at exactly 4K/(2K+6)
+of line rate. Updates that merge (Merge rule, in Completion side) can only
+make it faster. A short burst runs at line rate until the 512 tags are used
+up.
 
 .. list-table::
    :header-rows: 1
@@ -673,27 +675,83 @@ line rate until the 512 tags are used up.
    * - K
      - Port cycles per stripe
      - Line cycles per stripe
-     - Sustained rate
+     - Steady-state rate
+     - Warm-up in stripes
    * - 1
      - 8
      - 4
      - 50%
+     - 171
    * - 2
      - 10
      - 8
      - 80%
+     - 128
    * - 3
      - 12
      - 12
      - 100%, nothing to spare
+     - 103
    * - 4
      - 14
      - 16
      - 100%
+     - 86
    * - 12
      - 30
      - 48
      - 100%
+     - 37
+
+At K of 1 to 3 the port is busy in every cycle, so a stretch of the stream
+reads slow by every completion it serves for stripes that entered before it,
+and fast by every one it leaves to stripes after it. The backlog at the two
+ends of a stretch depends on what ran before, so a window from the first to
+the last beat of a run is not a measurement of the block. At K = 1 with
+shuffled completions the same RTL reads between 43% and 60% that way,
+depending on what ran before. We state the rate over a window whose
+two ends owe the same work instead, defined as follows.
+
+* A stream is a run of stripes of one K with ready outputs and a target that
+  completes promptly. It starts with a stripe whose first beat finds no
+  completion owed, so a stream that drains completely starts again.
+* At the clock edge that takes the first beat of each stripe we note three
+  things. The first is the completions owed, which is K+2 for every stripe of
+  the stream that entered before it, less the completions that ``tcpl`` took
+  at earlier edges. The second is the number of cycles since the first beat
+  of the stripe before. The third is ``tcpl_valid`` and ``tcpl_ready`` at
+  that edge.
+* The window opens at the first beat of one stripe and closes at the first
+  beat of a later stripe of the same stream with the same three notes. The
+  opening stripe comes no earlier than the warm-up in the table, which is
+  512/(K+2) rounded up, counted from the first stripe of the stream as 0. The
+  closing stripe comes at least 128 stripes after the opening one. Of all
+  such pairs the one furthest apart counts, and the earlier of two equally
+  long ones.
+* The rate is the number of beats taken from the opening beat up to, but not
+  including, the closing beat, divided by the ``clk`` cycles between the two
+  beats.
+
+With equal completions owed at both ends, the block takes exactly K+2
+completions per stripe of the window while it is open. With the SEALs, the
+port then does K+3 updates per stripe of the window and no work owed from
+outside it. We count
+the completions of every stripe that has entered, not only of the commands
+already issued, so that fragments still on their way from I0 to the outputs
+do not enter the balance. The equal gap and equal ``tcpl`` pins put the line
+and the completion path from the pins to the stripe table in the same state
+at both ends, so the queues inside the block hold the same work too. The
+warm-up is as many stripes as the tag pool carries with no completion back.
+Before that the port may still be waiting for the target's first
+completions, and those idle cycles would make a window read low. Over 128
+stripes at K = 1 the port works 1,024 cycles, so one cycle at either end is
+worth 0.1%. A stream too short for a matching pair gives no figure.
+
+Over such a window the block reaches 4K/(2K+6) of line rate exactly, or more
+when updates merge, which is line rate at K = 3. The pins do not show which
+of its two cycles an update is in, so at K of 1 to 3 the window may close one
+cycle late. That one cycle is the only allowance. At K of 4 and above the
+line sets the rate, and the window must take a beat in every cycle.
 
 Each spill and refill of a stripe adds a SAVE and a LOAD, and each bad
 fragment of a sealed slot an ERROR. A refill stops the line anyway, so these

@@ -144,9 +144,11 @@ the whole bench check, compile included).
    * - ``+test=rates``
      - K = 1 stripes back to back, first with completions in order, then
        with completions shuffled over 4 to 60 cycles, and K = 4 stripes
-       interleaved. The first 400 K = 1 stripes fill the tag pool and are
-       left out of the figure. K = 4 must reach 99% of the line rate and
-       K = 1 must reach 97% of the specification's 50%. Then K = 2 stripes
+       interleaved. Each of the three streams is measured over the
+       steady-state window of the Specification (Port budget) and must reach
+       the rate stated there, 50% at K = 1 with its one-cycle allowance and
+       line rate at K = 4. The rate from the first to the last beat of the
+       marked stretch is printed as a note and not compared. Then K = 2 stripes
        whose fragment 0 completes 1 to 20 cycles after it leaves, so the
        completion meets the seal of its stripe in every cycle around it.
        Last, five interleaved stripes for every K from 1 to 12, with
@@ -378,7 +380,12 @@ failures.
        the block is quiet, wait, send completions for tags not in use.
    * - ``counters``, ``errslot``, ``measure``
      - Counter and ``ERROR_SLOT`` checks (an ``errslot`` mask names bits that
-       may read either way), rate measurement.
+       may read either way), rate measurement. For ``ingress_gbps`` the rate
+       runs from the first to the last beat between ``measure start`` and
+       ``measure stop`` and is held to the floor in the file. For
+       ``k1_gbps``, ``k4_gbps`` and ``k1_shuffled_gbps`` the bench finds the
+       steady-state window among the first beats of every stripe since the
+       previous measurement, and the floor in the file is not used.
    * - ``hit``, ``either``
      - A duplicate to the stripe of the open spill write, a given number of
        cycles after its held write response. A stripe that may retire clean
@@ -403,10 +410,18 @@ Results on the RTL
    * - ``workload``
      - Pass, ``FIGURE ingress_gbps 217.71``.
    * - ``rates``
-     - Pass. K = 1 runs at 66.8% of the line rate with completions in order
-       and at 48.7% with shuffled completions, against a floor of 48.5%. The
-       specification states 50%, so the shuffled figure is a miss of 2.6%
-       that the margin hides. K = 4 runs at 100.0%.
+     - Pass. Over the steady-state window K = 1 runs at 66.67% of the line
+       rate with completions in order (``FIGURE k1_gbps 145.12``) and at
+       50.18% with shuffled completions (``FIGURE k1_shuffled_gbps 109.23``,
+       492 stripes, 14 cycles ahead of 50% from merged updates). K = 4 runs
+       at 100.00% (``FIGURE k4_gbps 217.69``, 192 stripes). From the first to
+       the last beat the same streams read 66.75%, 48.68% and 100.02%. Run
+       through ``+case`` on its own, or after the in-order stream, the
+       shuffled K = 1 stream reads
+       43.21% and 59.02% from the first to the last beat and 50.21% and
+       50.13% over the window. The check was seen to fail with the stated
+       K = 1 rate raised to 4/7, and with the three end-point notes dropped
+       so that the window ran from stripe 171 to the last one (45.42%).
    * - ``errors``
      - Pass. The first runs on the RTL stopped on a range assertion of the
        command map for a bad fragment with index 14 or 15, which is now held

@@ -401,6 +401,22 @@ module wcc_tb;
   realtime measure_first;
   realtime measure_last;
 
+  // steady-state window, as the specification's Port budget defines it
+  localparam int TAG_POOL = 512;
+  localparam int WINDOW_STRIPES = 128;
+  bit st_entered [MAX_STRIPES];
+  longint owed_completions = 0;
+  int stream_count = 0;
+  int stream_first = 0;
+  int entry_stream[$];
+  int entry_place[$];
+  int entry_width[$];
+  longint entry_cycle[$];
+  longint entry_beats[$];
+  longint entry_owed[$];
+  longint entry_gap[$];
+  logic [1:0] entry_pins[$];
+
   // stop test window
   bit disabled_window = 1'b0;
   longint in_accepted = 0;
@@ -429,6 +445,7 @@ module wcc_tb;
       st_last_cpl[i] = 0;
       st_either[i] = 1'b0;
       st_bad_cycle[i] = 0;
+      st_entered[i] = 1'b0;
     end
   end
 
@@ -466,6 +483,38 @@ module wcc_tb;
       host_adjust--;
       errored_adjust--;
     end
+  endfunction
+
+  // first beat of a stripe
+  // A stripe that finds nothing owed starts a new stream. The owed count
+  // leaves out this edge's completion, whose handshake the pin state shows.
+  function automatic void stripe_entry(int stripe);
+    st_entered[stripe] = 1'b1;
+    if (owed_completions <= 0 || entry_cycle.size() == 0) begin
+      if (owed_completions < 0) owed_completions = 0;
+      stream_count++;
+      stream_first = entry_cycle.size();
+    end
+    entry_stream.push_back(stream_count);
+    entry_place.push_back(entry_cycle.size() - stream_first);
+    entry_width.push_back(st_width[stripe]);
+    entry_gap.push_back(entry_cycle.size() == stream_first ? -1 : cycle - entry_cycle[$]);
+    entry_cycle.push_back(cycle);
+    entry_beats.push_back(in_accepted - 1);
+    entry_owed.push_back(owed_completions);
+    entry_pins.push_back({tcpl_valid, tcpl_ready});
+    owed_completions += longint'(st_width[stripe] + 2);
+  endfunction
+
+  function automatic void clear_entries();
+    entry_stream.delete();
+    entry_place.delete();
+    entry_width.delete();
+    entry_cycle.delete();
+    entry_beats.delete();
+    entry_owed.delete();
+    entry_gap.delete();
+    entry_pins.delete();
   endfunction
 
   function automatic bit stripe_clean(int stripe);
@@ -582,6 +631,7 @@ module wcc_tb;
     hit_slot = -1;
     hit_reads = 0;
     stripe_floor = stripes_opened;
+    owed_completions = 0;
     ctrl_shadow = 32'h000000C0;
     spill_base = '0;
     coef2_shadow = COEF2_RESET;
@@ -745,6 +795,7 @@ module wcc_tb;
       if (disabled_window) fail("beat accepted while CTRL.ENABLE is 0");
       in_accepted++;
       if (in_beat == 0) begin
+        if (drive_frag.stripe >= 0 && !st_entered[drive_frag.stripe]) stripe_entry(drive_frag.stripe);
         frag_q.push_back(drive_frag);
         if (!drive_frag.good && drive_frag.stripe >= 0) st_bad_cycle[drive_frag.stripe] = cycle;
       end
@@ -854,6 +905,7 @@ module wcc_tb;
         if (!tag_busy[tc_cur.tag]) fail($sformatf("completion of tag %0d (data %h), which the bench holds as free", tc_cur.tag, tcpl_data));
         tag_busy[tc_cur.tag] = 1'b0;
         tags_out--;
+        owed_completions--;
         if (tc_cur.counted) begin
           st_done[tc_cur.stripe]++;
           st_last_cpl[tc_cur.stripe] = cycle;
@@ -1570,6 +1622,78 @@ module wcc_tb;
              line_number, host_received, spills, refills, axi_error_bursts, stale_count);
   endtask
 
+  // figures of the rates run, held to the steady-state window
+  function automatic bit steady_figure(string name);
+    return name == "k1_gbps" || name == "k4_gbps" || name == "k1_shuffled_gbps";
+  endfunction
+
+  // Both ends of the window are first beats of one stream with the same
+  // owed completions, gap to the first beat before and tcpl_valid and
+  // tcpl_ready, the earlier one past the warm-up. The pair furthest apart
+  // counts, the earliest of equals.
+  function automatic void check_steady_rate(string name);
+    int width;
+    int warmup;
+    int start;
+    int stop;
+    int first_index [string];
+    string key;
+    longint beats;
+    longint cycles;
+    int port_cycles;
+    int allowed;
+    real gbps;
+
+    if (entry_width.size() == 0) begin
+      fail($sformatf("%s: no stripe entered since the last measurement", name));
+      return;
+    end
+    width = entry_width[0];
+    foreach (entry_width[i]) begin
+      if (entry_width[i] != width) begin
+        fail($sformatf("%s: the stripes mix K = %0d and K = %0d", name, width, entry_width[i]));
+        clear_entries();
+        return;
+      end
+    end
+    warmup = (TAG_POOL + width + 1) / (width + 2);
+
+    // longest pair
+    start = 0;
+    stop = 0;
+    foreach (entry_owed[j]) begin
+      if (entry_place[j] < warmup) continue;
+      key = $sformatf("%0d %0d %0d %0d", entry_stream[j], entry_owed[j], entry_gap[j], entry_pins[j]);
+      if (!first_index.exists(key)) first_index[key] = j;
+      else if (j - first_index[key] > stop - start) begin
+        start = first_index[key];
+        stop = j;
+      end
+    end
+    if (stop - start < WINDOW_STRIPES) begin
+      fail($sformatf("%s: no two matching first beats %0d stripes apart after a warm-up of %0d, over %0d stripes in %0d stream(s)",
+                     name, WINDOW_STRIPES, warmup, entry_owed.size(), entry_stream[$] - entry_stream[0] + 1));
+      clear_entries();
+      return;
+    end
+
+    // rate against 4K/(2K+6), or the line rate from K = 3 up
+    // Where the stripe table sets the rate, the window may close up to one
+    // cycle late, inside an update that the pins do not show.
+    beats = entry_beats[stop] - entry_beats[start];
+    cycles = entry_cycle[stop] - entry_cycle[start];
+    port_cycles = (2 * width + 6 > 4 * width) ? 2 * width + 6 : 4 * width;
+    allowed = (2 * width + 6 >= 4 * width) ? 1 : 0;
+    gbps = real'(beats) * 256.0 / (real'(cycles) * period_ns);
+    $display("FIGURE %s %0.2f", name, gbps);
+    $display("note: %s at K = %0d over stripes %0d to %0d of its stream (%0d owed, gap %0d, tcpl valid and ready %b at both ends): %0d beats in %0d cycles, %0.4f of the line rate against %0.4f",
+             name, width, entry_place[start], entry_place[stop], entry_owed[start], entry_gap[start], entry_pins[start],
+             beats, cycles, real'(beats) / real'(cycles), real'(4 * width) / real'(port_cycles));
+    if (beats * longint'(port_cycles) < (cycles - longint'(allowed)) * longint'(4 * width))
+      fail($sformatf("%s: %0d beats in %0d cycles is below %0d/%0d of the line rate", name, beats, cycles, 4 * width, port_cycles));
+    clear_entries();
+  endfunction
+
   task automatic run_line();
     int count;
     int stripe;
@@ -1856,9 +1980,15 @@ module wcc_tb;
           measuring = 1'b0;
           line_rate = 256.0 / period_ns;
           gbps = (measured_beats > 1) ? real'(measured_beats) * 256.0 / (measure_last - measure_first) : 0.0;
-          $display("FIGURE %s %0.2f", name, gbps);
-          $display("note: %s over %0d beats is %0.4f of the line rate; the floor is %0.4f", name, measured_beats, gbps / line_rate, length_ns);
-          if (gbps < length_ns * line_rate) fail($sformatf("%s %0.2f Gb/s is below %0.2f Gb/s", name, gbps, length_ns * line_rate));
+          if (steady_figure(name)) begin
+            $display("note: %s from the first to the last accepted beat is %0.2f Gb/s, %0.4f of the line rate over %0d beats, not compared",
+                     name, gbps, gbps / line_rate, measured_beats);
+            check_steady_rate(name);
+          end else begin
+            $display("FIGURE %s %0.2f", name, gbps);
+            $display("note: %s over %0d beats is %0.4f of the line rate; the floor is %0.4f", name, measured_beats, gbps / line_rate, length_ns);
+            if (gbps < length_ns * line_rate) fail($sformatf("%s %0.2f Gb/s is below %0.2f Gb/s", name, gbps, length_ns * line_rate));
+          end
         end
       end
 
