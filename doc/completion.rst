@@ -239,7 +239,7 @@ the line, and the port keeps up when 2K + 6 is at most 4K.
    * - K
      - Port cycles
      - Line cycles
-     - Rate
+     - Steady-state rate
    * - 1
      - 8
      - 4

@@ -430,8 +430,10 @@ Stream throughput
 
 With ready outputs and a target that completes promptly, the fragment stream
 runs at one beat per cycle (218 Gb/s at 850 MHz) for K from 4 to 12. For K
-of 1 to 3 the stripe table limits it to 4K/(2K+6) of that: 50% at K = 1 and
-80% at K = 2. A refill stops the stream for its read burst.
+of 1 to 3 the stripe table limits it to 4K/(2K+6) of that in the steady
+state: 50% at K = 1 and 80% at K = 2. The window over which that rate is
+measured is defined in the specification (Port budget). A refill stops the
+stream for its read burst.
 
 Where requests meet
 -------------------
