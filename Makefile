@@ -13,6 +13,7 @@ all: place
 include flow/flow.mk
 -include model/model.mk
 -include flow/back.mk
+-include flow/handoff.mk
 include flow/signoff_checks.mk
 
 # Function checks of the sign-off command, each into its own folder
