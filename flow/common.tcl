@@ -175,3 +175,39 @@ proc check_constraints {} {
   }
   puts "check_setup is clean"
 }
+
+# scan chains
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# A buffer, inverter or tie that drives nothing is removed with its net, and so on up its input. Synthesis
+# drives each scan_out from a tie through a buffer, which a netlist would read as a second driver of the
+# port once the chain takes it over.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} break
+    set inst [[lindex $iterms 0] getInst]
+    set master [[$inst getMaster] getName]
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$cell eq "" || !([string match TIE* $master] || [get_property $cell is_buffer] || [get_property $cell is_inverter])} break
+    set input "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    puts "removed [$inst getName] ($master), which drove only [$net getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+

@@ -46,7 +46,8 @@ SYNTH_SETTINGS = $(SYNTH_VT_LIST) | $(DONT_USE_CELLS) | $(CLOCK_PERIOD_PS) | $(R
 # scan
 export SCAN_EXCLUDE ?= *_sync.* *_sync_*.*
 export SCAN_CHAINS := 8
-SCAN_SETTINGS = $(SCAN_EXCLUDE) | $(SCAN_CHAINS)
+export SCAN_OUT_GATE := AND2x2_ASAP7_75t_R
+SCAN_SETTINGS = $(SCAN_EXCLUDE) | $(SCAN_CHAINS) | $(SCAN_OUT_GATE)
 
 # floorplan
 # Outline at RTL freeze: 3,946 sites by 526 rows, from the frozen scan netlist at 54% and 3:2

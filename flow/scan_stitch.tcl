@@ -34,15 +34,6 @@ proc port_net {name} {
   return $net
 }
 
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
-    $iterm connect $net
-  }
-  return $net
-}
 
 proc stitch {chain insts} {
   set block [ord::get_db_block]
@@ -52,25 +43,32 @@ proc stitch {chain insts} {
     set net [output_net $inst]
   }
 
-  # scan_out leaves its tie cell for the last flop
+  # scan_out gate
+  # The interface holds scan_out at 0 in functional use, so the chain reaches its port through an AND with
+  # scan_en, placed halfway between the last flop and the pin. Gated with test_mode instead, scan_out would
+  # also show the chains in the reset bypass tests, which run with test_mode high and scan_en low.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set old [$bterm getNet]
-  $bterm connect $net
-  if {$old ne "NULL" && ![llength [$old getBTerms]]} {
-    set iterms [$old getITerms]
-    if {[llength $iterms] == 1 && [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [[lindex $iterms 0] getInst]
-      odb::dbNet_destroy $old
-    } elseif {![llength $iterms]} {
-      odb::dbNet_destroy $old
-    }
-  }
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  $bterm connect $gated
+  set gate [odb::dbInst_create $block $::scan_out_gate scan_out_gate_$chain]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $::scan_enable
+  [$gate findITerm Y] connect $gated
+  lassign [[lindex $insts end] getLocation] flop_x flop_y
+  set pin [$bterm getBBox]
+  $gate setLocation [expr {($flop_x + ([$pin xMin] + [$pin xMax]) / 2) / 2}] [expr {($flop_y + ([$pin yMin] + [$pin yMax]) / 2) / 2}]
+  $gate setPlacementStatus PLACED
+  remove_dead_drivers $old
+
   puts [format "scan chain %d: %d flops, %s to %s" $chain [llength $insts] \
     [[lindex $insts 0] getName] [[lindex $insts end] getName]]
   return [llength $insts]
 }
 
 set block [ord::get_db_block]
+set scan_out_gate [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
