@@ -211,7 +211,24 @@ After global placement the flops are stitched by location. The core flops
 are sorted by x and cut into eight stripes of equal count. Each chain climbs
 the west half of its stripe and comes back down the east half, so it starts
 and ends near the scan pins on the south edge. The ``pclk`` flops form chain
-8. SDFH has only QN, so every stage inverts the shifted data.
+8. SDFH has only QN, so every stage inverts the shifted data. Each
+``scan_out`` leaves through an AND2 with ``scan_en`` (``scan_out_gate_N``),
+placed halfway between the last flop and the pin, so that the port stays at 0
+in functional use. The buffer and tie that drove the port's constant from
+synthesis are removed at the same time.
+
+Once the clock tree is built, the eight core chains are stitched again in the
+order of the tree's leaves (``flow/scan_restitch.tcl``). A shift path whose
+two flops hang on different leaves sees the derate on the clock paths below
+the point where they split, and pessimism removal does not credit it. In run
+r10, 8,195 of the 11,823 shift pairs crossed leaves, and 5,018 of them missed
+hold before repair, against none of the pairs on one leaf. The flops of each
+leaf now follow one another, nearest first, the leaves follow a snake
+through the core (up the west half of each stripe and down its east half),
+and the list is cut into eight chains of equal count. On r10's tree this
+left 427 crossings and 219 shift misses, and hold misses in all fell from
+6,332 to 1,532 (``scripts/hold_classes.tcl`` before repair). The scan_out
+gates stay in place and take the new last flops.
 
 Timing budget of the tight stages
 ---------------------------------
