@@ -6,23 +6,31 @@ export TYPICAL_CELL_LIBS := $(subst _SS_,_TT_,$(CELL_LIBS))
 CORNER_LIBS := $(CELL_LIBS) $(FAST_CELL_LIBS) $(TYPICAL_CELL_LIBS)
 
 # clock tree
-# Clock buffers are SLVT to keep the insertion delay down. There are a few hundred of them, well inside the
-# SLVT cap.
-export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_SL
-export CTS_BUFFERS := BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CTS_GATE_CELL := ICGx3_ASAP7_75t_L
-export CTS_CLUSTER_SIZE := 30
-export CTS_CLUSTER_DIAMETER := 50
-export CTS_GATE_CLUSTER_SIZE := 10
-export CTS_GATE_CLUSTER_DIAMETER := 120
+# The tree is built level by level in flow/cts.tcl (see there). Each level takes at most SIZE loads within a
+# box of half-perimeter DIAMETER um. Clock buffers and gates are SLVT to keep the insertion delay down; there
+# are about a thousand of them, well inside the SLVT cap.
+export CTS_BUFFER := BUFx24_ASAP7_75t_SL
+export CTS_LEAF_BUFFER := BUFx16f_ASAP7_75t_SL
+export CTS_GATE_CELL := ICGx8DC_ASAP7_75t_SL
+export CTS_LEAF_SIZE := 30
+export CTS_LEAF_DIAMETER := 40
+export CTS_CROWDED_LEAF_SIZE := 20
+export CTS_CROWDED_LEAF_DIAMETER := 20
+export CTS_BRANCH_SIZE := 8
+export CTS_BRANCH_DIAMETER := 60
+export CTS_REGION_SIZE := 8
+export CTS_REGION_DIAMETER := 80
+export CTS_FEED_SIZE := 4
+export CTS_FEED_DIAMETER := 100
+export CTS_SPOKE_SIZE := 2
+export CTS_SPOKE_DIAMETER := 80
+export CTS_TAP_FANOUT := 3
 export CTS_TRUNK_SPACING := 110
-export CTS_BRANCH_SLEW := 40
-export CTS_SPLIT_FANOUT := 9
-export CTS_LEAF_SLEW := 45
 export SETUP_MARGIN := 10
 export HOLD_MARGIN := 5
-CTS_SETTINGS = $(CTS_ROOT_BUFFER) | $(CTS_BUFFERS) | $(CTS_GATE_CELL) | $(CTS_CLUSTER_SIZE) | $(CTS_CLUSTER_DIAMETER) \
-  | $(CTS_GATE_CLUSTER_SIZE) | $(CTS_GATE_CLUSTER_DIAMETER) | $(CTS_TRUNK_SPACING) | $(CTS_BRANCH_SLEW) | $(CTS_SPLIT_FANOUT) | $(CTS_LEAF_SLEW) | $(SETUP_MARGIN) | $(HOLD_MARGIN)
+CTS_LEVELS = $(foreach level,LEAF CROWDED_LEAF BRANCH REGION FEED SPOKE,$(CTS_$(level)_SIZE) $(CTS_$(level)_DIAMETER))
+CTS_SETTINGS = $(CTS_BUFFER) | $(CTS_LEAF_BUFFER) | $(CTS_GATE_CELL) | $(CTS_LEVELS) | $(CTS_TAP_FANOUT) | $(CTS_TRUNK_SPACING) \
+  | $(SETUP_MARGIN) | $(HOLD_MARGIN)
 
 # routing
 export ROUTE_THREADS := 8

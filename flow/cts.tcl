@@ -18,9 +18,9 @@ free_test_inputs
 set_false_path -from [get_ports {scan_en test_mode}]
 
 # wires
-# Every clock net above the leaf buffers is routed on the trunk layers, so the tree is built and timed with
-# their resistance. The router tells leaf nets apart by their register clock pins and keeps them on the
-# signal layers.
+# Every clock net above the leaf buffers is routed on the trunk layers, so the placement estimate times those
+# nets with the first trunk layer. The router tells leaf nets apart by their register clock pins and keeps them
+# on the signal layers, and the estimate times them with the signal wire.
 source $::env(PLATFORM_DIR)/setRC.tcl
 source constraints/grade_cts.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
@@ -43,65 +43,217 @@ proc microns {point} {
   return [lmap value $point {format %.1f [expr {double($value) / $::dbu}]}]
 }
 
-# Buffers and inverters are told by their Liberty function, so clock gates are never taken for them.
-set repeaters {}
-proc is_repeater {inst} {
-  set master [[$inst getMaster] getName]
-  if {![dict exists $::repeaters $master]} {
-    set cell [lindex [get_lib_cells */$master] 0]
-    dict set ::repeaters $master [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
-  }
-  return [dict get $::repeaters $master]
+# tree plan
+# The tree is built from the sinks up, level by level, so that every flop sits at the same depth below the tap:
+#
+#   pin - trunk - tap - spoke - feed       - region - branch - leaf - flops
+#   pin - trunk - tap - spoke - clock gate - region - branch - leaf - gated flops
+#
+# Each level groups the loads of the level below by halving their box, across its longer side, until a group
+# holds at most CTS_<LEVEL>_SIZE loads within a box of half-perimeter CTS_<LEVEL>_DIAMETER, and puts one
+# buffer in the middle of each group. A clock gate takes the place of a feed buffer. Leaf nets route on the
+# signal layers and stay short; the nets above them route on the trunk layers, and their reach grows level by
+# level.
+set levels {leaf branch region feed spoke}
+foreach level $levels {
+  set size($level) $::env(CTS_[string toupper $level]_SIZE)
+  set diameter($level) [expr {round($::env(CTS_[string toupper $level]_DIAMETER) * $dbu)}]
 }
+set upper_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
 
-# macro clock pins off the tree
-# The tree builder would give the macros a tree of their own, balanced apart from the registers. They are
-# taken off here and hung on the register tree below, next to the flops that they talk to.
-set clk_net [[$block findBTerm clk] getNet]
-set macro_clock_pins {}
+# macro outlines with their halo, where no buffer can stand
+# Macros whose halos touch, such as the stacked parity macros, form one box, so that a buffer moved out of one
+# never lands in the other.
+set keepouts {}
+set halo [expr {round($::env(MACRO_HALO) * $dbu) + [[[lindex [$block getRows] 0] getSite] getHeight]}]
 foreach inst [macros] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $clk_net} {
-      lappend macro_clock_pins $iterm
-      $iterm disconnect
+  set box [$inst getBBox]
+  lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set merged 1
+while {$merged} {
+  set merged 0
+  set boxes $keepouts
+  set keepouts {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set index 0
+    foreach other $keepouts {
+      lassign $other ox0 oy0 ox1 oy1
+      if {$x0 <= $ox1 && $ox0 <= $x1 && $y0 <= $oy1 && $oy0 <= $y1} {
+        lset keepouts $index [list [expr {min($x0, $ox0)}] [expr {min($y0, $oy0)}] [expr {max($x1, $ox1)}] [expr {max($y1, $oy1)}]]
+        set merged 1
+        break
+      }
+      incr index
+    }
+    if {$index == [llength $keepouts]} {
+      lappend keepouts $box
     }
   }
 }
-if {[llength $macro_clock_pins] != [llength [macros]]} {
-  error "[llength $macro_clock_pins] macro clock pins on clk, expected one on each of [llength [macros]] macros"
+
+proc clear_of_macros {point} {
+  lassign $point x y
+  set core [$::block getCoreArea]
+  foreach box $::keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set steps [lsort -integer -index 0 [list [list [expr {$x - $x0}] [expr {$x0 - $x}] 0] \
+      [list [expr {$x1 - $x}] [expr {$x1 - $x}] 0] [list [expr {$y - $y0}] 0 [expr {$y0 - $y}]] \
+      [list [expr {$y1 - $y}] 0 [expr {$y1 - $y}]]]]
+    lassign [lindex $steps 0] distance dx dy
+    set x [expr {$x + $dx}]
+    set y [expr {$y + $dy}]
+  }
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  return [list $x $y]
 }
 
-# clock gates
-# Each gate drives the root of its own gated tree. ICGx1 leaves up to 60 ps of slew there at SS, so every
-# gate is swapped for CTS_GATE_CELL, which has the same pins.
-set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
-set gates 0
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
-    $inst swapMaster $gate_master
-    incr gates
+# A load is a list of an input pin and its place in database units.
+proc load_of {iterm} {
+  return [list $iterm {*}[centre $iterm]]
+}
+
+proc box_of {loads} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Each half gets the share of the count that matches the groups it will need, so the groups come out even.
+proc split_loads {loads size diameter} {
+  if {![llength $loads]} {
+    return {}
+  }
+  lassign [box_of $loads] x0 y0 x1 y1
+  set count [llength $loads]
+  set needed [expr {($count + $size - 1) / $size}]
+  if {$needed < 2 && $x1 - $x0 + $y1 - $y0 > $diameter && $count > 1} {
+    set needed 2
+  }
+  if {$needed < 2} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}] $loads]
+  set cut [expr {max(1, min($count - 1, round(double($count) * ($needed / 2) / $needed)))}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $size $diameter] \
+    [split_loads [lrange $sorted $cut end] $size $diameter]]
+}
+
+# One buffer in the middle of its loads, or at the given point, on a net of its own. Returns the buffer's
+# input as a load of the next level.
+proc add_buffer {master name loads {point {}}} {
+  global block
+  if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    error "clock buffer $name or its net exists already"
+  }
+  if {![llength $point]} {
+    lassign [box_of $loads] x0 y0 x1 y1
+    set point [clear_of_macros [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
+  }
+  lassign $point x y
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [list $input $x $y]
+}
+
+proc build_level {prefix level loads} {
+  global size diameter count
+  set master [expr {$level eq "leaf" ? $::leaf_master : $::upper_master}]
+  set next {}
+  foreach group [split_loads $loads $size($level) $diameter($level)] {
+    lappend next [add_buffer $master ${prefix}_${level}_[incr count($prefix,$level)] $group]
+  }
+  return $next
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no clock input"
+}
+
+# register clock pins
+# The flop and macro pins are told by master and pin name, since the database and the timer escape instance
+# names differently.
+set register_ports {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set register_ports [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name] 1
+}
+proc is_register_clock {iterm} {
+  return [dict exists $::register_ports [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]
+}
+
+# sinks of clk
+# Before the tree clk reaches flops, clock gates and macro clock pins only, and each gate reaches flops only.
+set clk_net [[$block findBTerm clk] getNet]
+set flops {}
+set macro_pins {}
+set gates {}
+foreach iterm [$clk_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict set register_ports [[$inst getMaster] getName]/[[$iterm getMTerm] getName] 1
+    lappend macro_pins $iterm
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  } elseif {[is_register_clock $iterm]} {
+    lappend flops [load_of $iterm]
+  } else {
+    error "clk reaches [$iterm getName], which is no flop, clock gate or macro"
   }
 }
-puts "$gates clock gates swapped for $::env(CTS_GATE_CELL)"
+if {[llength $macro_pins] != [llength [macros]]} {
+  error "[llength $macro_pins] macro clock pins on clk, expected one on each of [llength [macros]] macros"
+}
+foreach gate $gates {
+  foreach iterm [[[$gate getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![is_register_clock $iterm]} {
+      error "clock gate [$gate getName] reaches [$iterm getName], which is no flop"
+    }
+  }
+}
+puts "clk reaches [llength $flops] flops, [llength $gates] clock gates and [llength $macro_pins] macros"
 
-# tree below the tap
-clock_tree_synthesis \
-  -root_buf $::env(CTS_ROOT_BUFFER) \
-  -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
-  -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
-  -apply_ndr none \
-  -dont_use_dummy_load
-set_propagated_clock [all_clocks]
+# clock gates
+# Each gate drives the region buffers of its own flops, as a feed buffer does. Every gate is swapped for
+# CTS_GATE_CELL, which has the same pins and the drive of a large buffer.
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+foreach gate $gates {
+  if {[$gate getMaster] ne $gate_master} {
+    $gate swapMaster $gate_master
+  }
+}
+puts "[llength $gates] clock gates are $::env(CTS_GATE_CELL)"
 
-# tap point beside the parity block
-# The tree builder leaves the roots of its register tree and of its clock-gate tree on a net that still runs
-# straight from the pin. Both roots are moved to the tap, against the west side of the parity block at its
-# middle height. That is next to where the builder centres the register tree, so the tree needs no wire back
-# from the tap.
+# crowded corner
+# North of the parity block's middle and east of its west side, the block's outputs to the east edge and the
+# AXI4 pins on the north edge crowd the routing. In run r11 the routed leaf nets there came out up to 40 ps
+# above their placement estimate, against 15 ps elsewhere, so leaf groups there are held to
+# CTS_CROWDED_LEAF_SIZE flops within CTS_CROWDED_LEAF_DIAMETER. A leaf group never straddles the corner's edge.
 set parity {}
 foreach inst [macros] {
   if {[string match *u_parity_store.* [$inst getName]]} {
@@ -114,15 +266,142 @@ if {[llength $parity] != 4} {
 set parity_west [tcl::mathfunc::min {*}[lmap box $parity {$box xMin}]]
 set bottom [tcl::mathfunc::min {*}[lmap box $parity {$box yMin}]]
 set top [tcl::mathfunc::max {*}[lmap box $parity {$box yMax}]]
-set tap [list [expr {$parity_west - round(($::env(MACRO_HALO) + 1.0) * $dbu)}] [expr {($bottom + $top) / 2}]]
-set fixed_buffers {}
-foreach iterm [$clk_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    set root [$iterm getInst]
-    lappend fixed_buffers $root
-    puts "tree root [$root getName] from [microns [centre $iterm]] to the tap at [microns $tap]"
-    $root setLocation {*}$tap
+set crowded_corner [list $parity_west [expr {($bottom + $top) / 2}]]
+
+proc build_leaves {prefix loads} {
+  global size diameter count
+  lassign $::crowded_corner cx cy
+  set open {}
+  set crowded {}
+  foreach load $loads {
+    if {[lindex $load 1] >= $cx && [lindex $load 2] >= $cy} {
+      lappend crowded $load
+    } else {
+      lappend open $load
+    }
   }
+  set next [build_level $prefix leaf $open]
+  foreach group [split_loads $crowded $::env(CTS_CROWDED_LEAF_SIZE) [expr {round($::env(CTS_CROWDED_LEAF_DIAMETER) * $::dbu)}]] {
+    lappend next [add_buffer $::leaf_master ${prefix}_leaf_[incr count($prefix,leaf)] $group]
+  }
+  return $next
+}
+
+# ungated flops and macros
+# Each macro clock pin gets a leaf buffer of its own next to the pin, so the macro is clocked at the depth of
+# the flops around it.
+set leaves [build_leaves clk $flops]
+foreach iterm $macro_pins {
+  lappend leaves [add_buffer $leaf_master clk_leaf_[incr count(clk,leaf)] [list [load_of $iterm]] \
+    [clear_of_macros [centre $iterm]]]
+}
+set feeds [build_level clk feed [build_level clk region [build_level clk branch $leaves]]]
+
+# gated flops
+# Each gate takes the place of a feed buffer: it moves to the middle of the region buffers of its own flops
+# and keeps its output net, which now drives them.
+foreach gate $gates {
+  set gated_net [[$gate getFirstOutput] getNet]
+  set gated_flops {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend gated_flops [load_of $iterm]
+    }
+  }
+  set gated_regions [build_level clk region [build_level clk branch [build_leaves clk $gated_flops]]]
+  foreach load $gated_regions {
+    [lindex $load 0] connect $gated_net
+  }
+  lassign [box_of $gated_regions] x0 y0 x1 y1
+  lassign [clear_of_macros [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]] x y
+  $gate setLocation [expr {$x - [$gate_master getWidth] / 2}] [expr {$y - [$gate_master getHeight] / 2}]
+  lappend feeds [list [input_of $gate] $x $y]
+}
+
+# tap beside the parity block
+# The tap buffers stand against the west side of the parity block at its middle height, on the trunk's side of
+# the block and within 20 um of the middle of the sinks. Each drives up to CTS_TAP_FANOUT spoke buffers.
+set tap [list [expr {$parity_west - round(($::env(MACRO_HALO) + 1.0) * $dbu)}] [expr {($bottom + $top) / 2}]]
+
+# spokes
+# A spoke buffer stands halfway between the tap and the middle of its loads, so that no wire from the tap
+# runs further than half the way to the far sinks.
+set spokes {}
+foreach group [split_loads $feeds $size(spoke) $diameter(spoke)] {
+  lassign [box_of $group] x0 y0 x1 y1
+  set point [clear_of_macros [list [expr {([lindex $tap 0] + ($x0 + $x1) / 2) / 2}] [expr {([lindex $tap 1] + ($y0 + $y1) / 2) / 2}]]]
+  lappend spokes [add_buffer $upper_master clk_spoke_[incr count(clk,spoke)] $group $point]
+}
+
+set core [$block getCoreArea]
+foreach group [split_loads $spokes $::env(CTS_TAP_FANOUT) [expr {2 * ([$core dx] + [$core dy])}]] {
+  set root [add_buffer $upper_master clk_tap_[incr count(clk,tap)] $group $tap]
+  [lindex $root 0] connect $clk_net
+}
+puts "tap at [microns $tap]"
+foreach name [lsort [array names count clk,*]] {
+  puts "clk [lindex [split $name ,] 1] buffers: $count($name)"
+}
+
+# buffer places along the paths
+# Each buffer was put in the middle of its loads. Top down from the spokes, each moves to the point nearest
+# that middle from which every load lies ahead, away from its driver, so that no path of the tree turns
+# back. A buffer or gate with a single clock buffer below it moves together with it. Branch and leaf buffers
+# keep the middle of their loads, where their nets, with the most loads, are shortest.
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc load_insts {inst} {
+  set loads {}
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+proc is_upper {inst} {
+  return [regexp {^clk_(feed|region)_} [$inst getName]]
+}
+proc follow_driver {inst} {
+  set chain [list $inst]
+  set loads [load_insts $inst]
+  while {[llength $loads] == 1 && [is_upper [lindex $loads 0]]} {
+    lappend chain [lindex $loads 0]
+    set loads [load_insts [lindex $loads 0]]
+  }
+  lassign [inst_centre [[[[input_of $inst] getNet] getFirstOutput] getInst]] px py
+  set points [lmap load $loads {inst_centre $load}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set x0 [tcl::mathfunc::max {*}[lmap value $xs {expr {min($value, $px)}}]]
+  set x1 [tcl::mathfunc::min {*}[lmap value $xs {expr {max($value, $px)}}]]
+  set y0 [tcl::mathfunc::max {*}[lmap value $ys {expr {min($value, $py)}}]]
+  set y1 [tcl::mathfunc::min {*}[lmap value $ys {expr {max($value, $py)}}]]
+  lassign [clear_of_macros [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]] x y
+  foreach member $chain {
+    set master [$member getMaster]
+    $member setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  }
+  set next {}
+  foreach load $loads {
+    if {[is_upper $load]} {
+      lappend next $load
+    }
+  }
+  return $next
+}
+set frontier [lmap spoke $spokes {[lindex $spoke 0] getInst}]
+set frontier [concat {*}[lmap spoke $frontier {load_insts $spoke}]]
+while {[llength $frontier]} {
+  set next {}
+  foreach inst $frontier {
+    lappend next {*}[follow_driver $inst]
+  }
+  set frontier $next
 }
 
 # first free row next to a south-edge pin, east of any macro that covers it
@@ -141,278 +420,75 @@ proc beside_pin {port} {
   return $point
 }
 
-# pclk root
-# The port's own driver is a BUFx2, so the root of the pclk tree is moved next to the pin.
-foreach iterm [[[$block findBTerm pclk] getNet] getITerms] {
-  if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
-    lappend fixed_buffers [$iterm getInst]
-    [$iterm getInst] setLocation {*}[beside_pin pclk]
-    puts "pclk root [[$iterm getInst] getName] moved next to the pin at [microns [beside_pin pclk]]"
+# pclk
+# pclk reaches the flops of the APB bridge only. Its port is driven by a BUFx2, so the root of its tree stands
+# next to the pin.
+set pclk_net [[$block findBTerm pclk] getNet]
+set pclk_flops {}
+foreach iterm [$pclk_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  if {![is_register_clock $iterm]} {
+    error "pclk reaches [$iterm getName], which is no flop"
   }
+  lappend pclk_flops [load_of $iterm]
 }
+set pclk_branches [build_level pclk branch [build_level pclk leaf $pclk_flops]]
+set root [add_buffer $upper_master pclk_root $pclk_branches [beside_pin pclk]]
+[lindex $root 0] connect $pclk_net
+puts "pclk root at [microns [beside_pin pclk]]: [array get count pclk,*]"
 
 # trunk from the pin to the tap
 # The first trunk buffer sits on the first free row east of the pin. The trunk then runs north, and east at
-# the height of the tap, with its buffers spaced evenly at most CTS_TRUNK_SPACING apart.
+# the height of the tap, with its buffers at most CTS_TRUNK_SPACING apart. The last stage drives all the tap
+# buffers, so its wire is half as long as the others.
 set start [beside_pin clk]
 set corner [list [lindex $start 0] [lindex $tap 1]]
 set rise [expr {abs([lindex $corner 1] - [lindex $start 1])}]
 set length [expr {$rise + abs([lindex $tap 0] - [lindex $corner 0])}]
-set stages [expr {int(ceil(double($length) / ($::env(CTS_TRUNK_SPACING) * $dbu)))}]
+set stages [expr {int(ceil(double($length) / ($::env(CTS_TRUNK_SPACING) * $dbu) + 0.5))}]
+set spacing [expr {$length / ($stages - 0.5)}]
 
 set loads [get_pins -of_objects [get_nets clk] -filter "direction == input"]
 for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
-  set distance [expr {$stage * $length / $stages}]
+  set distance [expr {round($stage * $spacing)}]
   if {$distance <= $rise} {
     set point [list [lindex $start 0] [expr {[lindex $start 1] + $distance}]]
   } else {
     set point [list [expr {[lindex $corner 0] + $distance - $rise}] [lindex $corner 1]]
   }
-  set added [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $loads \
-    -location [microns $point] -buffer_name clk_trunk_$stage -net_name clk_trunk_$stage]
+  set added [insert_buffer -buffer_cell $::env(CTS_BUFFER) -load_pins $loads \
+    -location [microns $point] -buffer_name clk_trunk_$stage -net_name clk_trunk_${stage}_net]
   set buffer [$block findInst [get_full_name $added]]
   [[$buffer getFirstOutput] getNet] setSigType CLOCK
-  lappend fixed_buffers $buffer
   set loads [get_pins [$buffer getName]/A]
   puts "trunk buffer [$buffer getName] at [microns $point]"
 }
 $clk_net setSigType CLOCK
+$pclk_net setSigType CLOCK
 
-# leaf nets
-# A leaf net is a clock net that reaches a register or macro clock pin. The flop and macro pins are told by
-# master and pin name, since the database and the timer escape instance names differently.
-set register_ports {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  dict set register_ports [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name] 1
-}
-foreach iterm $macro_clock_pins {
-  dict set register_ports [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName] 1
-}
+# trunk rule on every clock net above the leaf level
+# A leaf net reaches a register or macro clock pin. Every other clock net, from the port to the leaf buffers
+# and clock gates, takes the trunk rule.
 proc is_leaf {net} {
   foreach iterm [$net getITerms] {
-    if {[dict exists $::register_ports [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]} {
+    if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
       return 1
     }
   }
   return 0
 }
-
-# The tree builder sometimes hangs a flop straight on a branch net, which then also counts as a leaf net and
-# loses the trunk layers. Each such flop moves to the leaf net of the nearest buffer on that branch.
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getName] eq [$clk_net getName]} continue
-  set buffers {}
-  set flops {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set output [[$iterm getInst] getFirstOutput]
-    if {[dict exists $register_ports [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]} {
-      lappend flops $iterm
-    } elseif {[is_repeater [$iterm getInst]] && [$output getNet] ne "NULL"} {
-      lappend buffers $output
-    }
-  }
-  if {![llength $flops] || ![llength $buffers]} continue
-  foreach iterm $flops {
-    lassign [centre $iterm] x y
-    set best {}
-    foreach output $buffers {
-      lassign [centre $output] bx by
-      set distance [expr {abs($bx - $x) + abs($by - $y)}]
-      if {![llength $best] || $distance < [lindex $best 1]} {
-        set best [list [$output getNet] $distance]
-      }
-    }
-    $iterm disconnect
-    $iterm connect [lindex $best 0]
-    puts "[$iterm getName] moved from branch [$net getName] to [[lindex $best 0] getName]"
-  }
-}
-
-# macros onto the register tree
-# Each macro clock pin gets a leaf buffer of its own next to the pin, fed from the branch net that feeds the
-# nearest ungated leaf buffer. The macro is then clocked at the depth of the flops around it. Ungated nets are
-# those reached from clk through buffers and inverters alone.
-set ungated {}
-set frontier [list $clk_net]
-while {[llength $frontier]} {
-  set next {}
-  foreach net $frontier {
-    dict set ungated [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
-        lappend next [[[$iterm getInst] getFirstOutput] getNet]
-      }
-    }
-  }
-  set frontier $next
-}
-set leaf_buffers {}
-foreach name [dict keys $ungated] {
-  set net [$block findNet $name]
-  if {![is_leaf $net]} continue
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
-    lappend leaf_buffers [$driver getInst]
-  }
-}
-set index 0
-foreach iterm $macro_clock_pins {
-  set point [centre $iterm]
-  lassign $point x y
-  set best {}
-  foreach buffer $leaf_buffers {
-    lassign [centre [$buffer getFirstOutput]] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {![llength $best] || $distance < [lindex $best 1]} {
-      set best [list $buffer $distance]
-    }
-  }
-  set leaf_buffer [lindex $best 0]
-  set branch ""
-  foreach input [$leaf_buffer getITerms] {
-    if {[$input isInputSignal]} {
-      set branch [$input getNet]
-    }
-  }
-  $iterm connect $branch
-  set added [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins [$iterm getName]] \
-    -location [microns $point] -buffer_name clk_macro_$index -net_name clk_macro_$index]
-  [[[$block findInst [get_full_name $added]] getFirstOutput] getNet] setSigType CLOCK
-  puts "[$iterm getName] on its own leaf buffer [get_full_name $added] from [$branch getName]"
-  incr index
-}
-
-# trunk rule on every clock net above the leaf level
 set upper 0
-set leaves 0
+set leaf_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   if {[is_leaf $net]} {
-    incr leaves
+    incr leaf_nets
   } else {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr upper
   }
 }
-puts "$upper clock nets above the leaf level take the trunk rule, $leaves leaf nets keep the default rule"
-
-# branch drivers
-# The east strip is a narrow column behind the parity block, so the last branch points of the H-tree can sit
-# 100 um and more from the leaf buffers that they feed, with up to 130 ps of slew there. A branch buffer whose
-# loads see more than CTS_BRANCH_SLEW is moved to the middle of its loads. Its input net then carries the long
-# wire to one or two loads, and no stage is added. The trunk, the roots at the tap and the pclk root keep
-# their places.
-set moved 0
-for {set pass 0} {$pass < 3} {incr pass} {
-  estimate_parasitics -placement
-  set moved_now 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [is_leaf $net]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_repeater [$driver getInst]] || [$driver getInst] in $fixed_buffers} continue
-    set worst 0.0
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
-      lassign [centre $iterm] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    if {$worst <= $::env(CTS_BRANCH_SLEW)} continue
-    set middle [list [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]] [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]]
-    puts [format "branch %s moved from %s to %s, %.1f ps at its loads" [[$driver getInst] getName] \
-      [microns [centre $driver]] [microns $middle] $worst]
-    [$driver getInst] setLocation {*}$middle
-    incr moved_now
-  }
-  incr moved $moved_now
-  if {!$moved_now} break
-}
-puts "$moved branch buffers moved"
-
-# branch splits
-# A branch buffer of the H-tree's last level can feed twenty leaf buffers over 100 um, and moving it cannot
-# bring the slew at its loads under CTS_BRANCH_SLEW (up to 65 ps at SS on run r07). Such a buffer gets a twin
-# of the same cell on the same input net: the loads are split at the median of the longer side of their box,
-# and each buffer sits in the middle of its half. The depth of the tree does not change. Only a buffer with at
-# least CTS_SPLIT_FANOUT loads is split: where a few loads lie far apart, the slew comes from the wire, and a
-# twin in the middle of a far half lengthens its input wire (23 ps more insertion on a clock-gate branch in a
-# trial on the run r07 placement). A leaf buffer whose registers see more than CTS_LEAF_SLEW is split the same
-# way; its twin's net stays a leaf net on the signal layers.
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-proc middle_of {iterms} {
-  set xs [lsort -integer [lmap iterm $iterms {lindex [centre $iterm] 0}]]
-  set ys [lsort -integer [lmap iterm $iterms {lindex [centre $iterm] 1}]]
-  set half [expr {[llength $iterms] / 2}]
-  return [list [lindex $xs $half] [lindex $ys $half]]
-}
-set split 0
-for {set pass 0} {$pass < 2} {incr pass} {
-  estimate_parasitics -placement
-  set split_now 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set leaf [is_leaf $net]
-    set limit [expr {$leaf ? $::env(CTS_LEAF_SLEW) : $::env(CTS_BRANCH_SLEW)}]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_repeater [$driver getInst]] || [$driver getInst] in $fixed_buffers} continue
-    set loads {}
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-        set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
-      }
-    }
-    if {$worst <= $limit || [llength $loads] < $::env(CTS_SPLIT_FANOUT)} continue
-    set xs [lmap iterm $loads {lindex [centre $iterm] 0}]
-    set ys [lmap iterm $loads {lindex [centre $iterm] 1}]
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-    set ordered [lsort -command [list apply {{axis a b} {
-      expr {[lindex [centre $a] $axis] - [lindex [centre $b] $axis]}
-    }} $axis] $loads]
-    set half [expr {[llength $ordered] / 2}]
-    set first [lrange $ordered 0 [expr {$half - 1}]]
-    set second [lrange $ordered $half end]
-    set inst [$driver getInst]
-    set twin [odb::dbInst_create $block [$inst getMaster] clk_split_[expr {$split + $split_now}]]
-    set twin_net [odb::dbNet_create $block clk_split_net_[expr {$split + $split_now}]]
-    $twin_net setSigType CLOCK
-    foreach iterm [$twin getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect [input_net $inst]
-      } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $twin_net
-      }
-    }
-    foreach iterm $second {
-      $iterm disconnect
-      $iterm connect $twin_net
-    }
-    $inst setLocation {*}[middle_of $first]
-    $twin setLocation {*}[middle_of $second]
-    $twin setPlacementStatus PLACED
-    if {!$leaf} {
-      assign_ndr -ndr clock_trunk -net [$twin_net getName]
-    }
-    puts [format "branch %s split in two with %s, %d and %d loads, %.1f ps at its loads before" [$inst getName] \
-      [$twin getName] [llength $first] [llength $second] $worst]
-    incr split_now
-  }
-  incr split $split_now
-  if {!$split_now} break
-}
-puts "$split branch buffers split"
+puts "$upper clock nets above the leaf level take the trunk rule, $leaf_nets leaf nets keep the default rule"
 
 detailed_placement
 estimate_parasitics -placement
@@ -423,6 +499,32 @@ read_constraints $::env(SDC_FUNC)
 free_test_inputs
 set_false_path -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+
+# slew at each level of the tree
+# Leaf nets are listed apart, since their routed slew runs above the estimate.
+set worst {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  set level gate
+  if {$driver eq "NULL"} {
+    set level port
+  } elseif {[is_leaf $net]} {
+    set level leaf
+  } else {
+    regexp {^p?clk_([a-z]+)} [[$driver getInst] getName] -> level
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
+    if {![dict exists $worst $level] || $slew > [lindex [dict get $worst $level] 0]} {
+      dict set worst $level [list $slew [$iterm getName]]
+    }
+  }
+}
+dict for {level entry} $worst {
+  puts [format "slew at the loads of %-6s nets: worst %5.1f ps at %s" $level {*}$entry]
+}
 report_clock_skew
 report_clock_latency
 write_db $work/9_cts.unrepaired.odb
@@ -436,6 +538,18 @@ detailed_placement
 check_placement -verbose
 global_connect
 check_supply 1
+
+# net names
+# A Verilog module has one namespace for nets and instances, so a net that shares its name with an
+# instance, such as one that insert_buffer or repair named after its buffer, is renamed.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "$renamed nets renamed apart from the instance of the same name"
 
 estimate_parasitics -placement
 report_clock_skew
