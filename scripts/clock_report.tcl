@@ -18,8 +18,10 @@ foreach lib [concat [dict get $libraries $corner] $::env(MACRO_LIBS)] {
 set ::clock_tree_built 1
 read_constraints constraints/wcc_$mode.sdc
 
-# Parasitics come from the final extraction. Before routing, placement estimates stand in, and the report
-# says so.
+# Parasitics come from the final extraction. Before routing, placement estimates stand in, or with
+# CLOCK_PARASITICS=global_route the estimate of a global route run here with the route stage's settings, and
+# the report says which.
+set block [ord::get_db_block]
 if {$::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
   set parasitics "extracted ($::env(CLOCK_SPEF))"
@@ -27,11 +29,25 @@ if {$::env(CLOCK_SPEF) ne ""} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock M6-M7
   set_wire_rc -clock -layer M6
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  if {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global_route"} {
+    set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+    global_route -congestion_iterations 10 -allow_congestion
+    # The router's estimate divides the resistance of a wide wire by its width, while extraction with the kit's
+    # rules keeps the resistance of the minimum width (run r11). The wide rule is taken off the nets in this
+    # session only, so that the estimate matches extraction. The guides stay as routed.
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+      }
+    }
+    estimate_parasitics -global_routing
+    set parasitics "estimated from a global route"
+  } else {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+  }
 }
 
-set block [ord::get_db_block]
 set lines [list "clk tree of $::env(CLOCK_DB), mode $mode, corner $corner, parasitics $parasitics" ""]
 set misses 0
 
@@ -168,6 +184,9 @@ set misses [expr {$misses + $over}]
 # wire layers above the leaf level
 # A leaf net drives a register or macro clock pin. Every other net of the tree, from the port to the leaf
 # buffers and clock gates, is above the leaf level and counts here, with its routed length on each layer.
+# After a global route only, the guides are listed instead. A guide covers whole routing cells, and every pin
+# has one on each layer from M1 to the trunk layers, so guides are no measure of the routed share: the check
+# then fails, and the table serves to compare trees.
 if {$corner eq "ss" && $mode eq "func"} {
   set leaf {}
   foreach pin $tree_pins {
@@ -180,11 +199,22 @@ if {$corner eq "ss" && $mode eq "func"} {
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   set upper_nets 0
+  set upper_pins 0
   set unrouted {}
+  set guided 0
   dict for {name net} $tree_nets {
     if {[dict exists $leaf $name]} continue
     incr upper_nets
-    set wire [[sta::sta_to_db_net $net] getWire]
+    set db_net [sta::sta_to_db_net $net]
+    incr upper_pins [expr {[llength [$db_net getITerms]] + [llength [$db_net getBTerms]]}]
+    set wire [$db_net getWire]
+    if {$wire eq "NULL" && [llength [$db_net getGuides]]} {
+      foreach guide [$db_net getGuides] {
+        dict incr layer_lengths [[$guide getLayer] getName] [expr {max([[$guide getBox] dx], [[$guide getBox] dy])}]
+      }
+      incr guided
+      continue
+    }
     if {$wire eq "NULL"} {
       lappend unrouted $name
       continue
@@ -209,17 +239,23 @@ if {$corner eq "ss" && $mode eq "func"} {
       incr upper $length
     }
   }
-  set layer_lines [list "clk wire above the leaf level, $upper_nets nets, routed in $::env(CLOCK_DB)" ""]
+  set what [expr {$guided ? "global-route guides" : "routed"}]
+  set layer_lines [list "clk wire above the leaf level, $upper_nets nets with $upper_pins pins, $what in $::env(CLOCK_DB)" ""]
   lappend layer_lines [format "%-6s %10s %7s" layer um share]
   foreach layer [lsort [dict keys $layer_lengths]] {
     set length [dict get $layer_lengths $layer]
     lappend layer_lines [format "%-6s %10.1f %6.1f%%" $layer [um $length] [expr {100.0 * $length / max($total, 1)}]]
   }
-  foreach name $unrouted {
-    lappend layer_lines "no routed wire on $name"
+  if {[llength $unrouted]} {
+    lappend layer_lines "no routed wire on [llength $unrouted] nets: [join [lrange $unrouted 0 4] {, }][expr {[llength $unrouted] > 5 ? ", ..." : ""}]"
   }
   if {$total == 0 || [llength $unrouted]} {
     lappend layer_lines "" "M6 and M7 share: cannot be measured, FAILED"
+    incr misses
+  } elseif {$guided} {
+    set share [expr {100.0 * $upper / $total}]
+    lappend layer_lines "" [format "M6 and M7 share of the guides: %.1f%% of %.1f um; the routed share is not measured, FAILED" \
+      $share [um $total]]
     incr misses
   } else {
     set share [expr {100.0 * $upper / $total}]
