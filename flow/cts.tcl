@@ -490,6 +490,11 @@ foreach net [$block getNets] {
 }
 puts "$upper clock nets above the leaf level take the trunk rule, $leaf_nets leaf nets keep the default rule"
 
+# scan chains in leaf order
+source flow/scan_restitch.tcl
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 5 -cap_margin 5
 detailed_placement
 estimate_parasitics -placement
 
