@@ -80,8 +80,11 @@ $(WORK)/10_route.odb: $(WORK)/10_route.stamp $(CORNER_LIBS)
 	$(OPENROAD) $(FLOW_DIR)/route.tcl -log $(WORK)/10_route.log
 
 # ECO
-export SCAN_OUT_GATE := AND2x2_ASAP7_75t_R
-ECO_SETTINGS = $(ROUTE_SETTINGS) | $(SCAN_OUT_GATE)
+# Repair rounds on the extracted route, each with a detailed route of the nets it touched. A second round
+# runs only while violations are left.
+export ECO_SLEW_MARGIN := 10
+export ECO_ROUNDS := 2
+ECO_SETTINGS = $(ROUTE_SETTINGS) | $(ECO_SLEW_MARGIN) | $(ECO_ROUNDS)
 
 $(WORK)/10_eco.stamp: $(WORK)/10_route.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILES) $< -- "$(ECO_SETTINGS)"
