@@ -308,6 +308,36 @@ def buffered_ports(net):
     return [term for tree_net in buffer_tree(net) for term in tree_net.getBTerms()]
 
 
+def from_port(net, name):
+    """Whether the net is driven from the named port through buffers only."""
+    for _ in range(64):
+        if any(term.getName() == name for term in net.getBTerms()):
+            return True
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None or not driver.getInst().getMaster().getName().startswith("BUF"):
+            return False
+        net = driver.getInst().findITerm("A").getNet()
+        if net is None:
+            return False
+    return False
+
+
+def chain_ports(net):
+    """Ports that a chain's last net reaches through buffers, or through an AND2 gated by scan_en."""
+    ports = buffered_ports(net)
+    for tree_net in buffer_tree(net):
+        for iterm in tree_net.getITerms():
+            gate = iterm.getInst()
+            if not gate.getMaster().getName().startswith("AND2") or not iterm.isInputSignal():
+                continue
+            others = [pin.getNet() for pin in gate.getITerms()
+                      if pin.isInputSignal() and pin.getMTerm().getName() != iterm.getMTerm().getName()]
+            output = gate.findITerm("Y").getNet()
+            if output is not None and len(others) == 1 and others[0] is not None and from_port(others[0], "scan_en"):
+                ports += buffered_ports(output)
+    return ports
+
+
 def check_cells(check, block, exclude):
     synchronizers = synchronizer_flops(block, exclude)
     scan, plain, slvt, cells = [], [], 0, 0
@@ -328,7 +358,7 @@ def check_cells(check, block, exclude):
     check.expect(not plain, "every flop outside the synchronizers is a scan flop",
                  f"{len(plain)} flops outside scan, for example {plain[:3]}")
 
-    # chains: from each scan_in through SI and QN to its scan_out, across repair buffers
+    # chains: from each scan_in through SI and QN to its scan_out, across repair buffers and the scan_out gate
     stitched = 0
     for chain in range(SCAN_CHAINS):
         bterm = block.findBTerm(f"scan_in[{chain}]")
@@ -339,7 +369,7 @@ def check_cells(check, block, exclude):
         while net is not None:
             sinks = scan_sinks(net)
             if len(sinks) != 1:
-                ends = any(term.getName() == f"scan_out[{chain}]" for term in buffered_ports(net))
+                ends = any(term.getName() == f"scan_out[{chain}]" for term in chain_ports(net))
                 break
             inst = sinks[0]
             if inst.getId() in seen:
