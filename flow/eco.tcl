@@ -183,7 +183,9 @@ proc eco_round {round} {
   global_route -start_incremental
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  # The setup margin also bounds hold repair. Without it, a hold buffer went in right after the frag_out_ready
+  # port for 0.5 ps of hold at frag_out_valid_q, and took 26 ps from every path of the ready fan-out.
+  repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 
   # legalization of the changed cells
   # Unchanged cells are locked, so the legalizer moves only the new and resized ones.
