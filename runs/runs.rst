@@ -129,6 +129,26 @@ estimates.
      - 0 router; DRC clean in the sampled windows
      - 77,851 cells, 10,985 um2, 62.2%
      - DRC and port buffers fixed; setup, slew worse
+   * - r12
+     - 47277ac
+     - detailed placement (two trials)
+     - -37.5 (ideal clock)
+     - -4.95
+     - not timed
+     - not routed
+     - not routed
+     - 65,904 cells, 58.6%
+     - grid on every rail, scan_out gates at stitching; transport FIFO region dropped (DPL-0036)
+   * - r13
+     - 47277ac
+     - clock tree of r10, chains stitched again (trial)
+     - not repaired
+     - not repaired
+     - 1,532 misses before repair (6,332)
+     - not routed
+     - not routed
+     - r10's
+     - scan chains in leaf order: shift hold misses 5,018 to 219
 
 RTL freeze
 ----------
