@@ -37,16 +37,14 @@ add_pdn_connect -grid rails -layers {M1 M2}
 # there (development route on the run r07 grid).
 add_pdn_connect -grid rails -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
-# M8 straps on every rail pair
-# Every rail stack passes M8, so an M8 strap must never cover a rail of the other supply (1,055 shorts in run
-# r09 with 1.6 um straps). Each strap is 0.16 um wide and centred on a rail of its own net, VSS on the row
-# boundaries 0.54 um apart and VDD on the ones between. M8 carries no signals, so the straps repeat on every
-# rail pair. The macros' M5 straps then reach M8 at every crossing (about 0.5 um apart), where a strap every
-# 10.8 um gave each macro one single-cut stack a net and 11.8% of static drop (run r11).
-set row_height [um [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+# top mesh: M8 straps across the M9 straps
+# The default via array between the top straps breaks the spacing of the kit's GDS rules. Every rail stack
+# passes M8, and a 1.6 um strap covers three rails of the other supply, whose stacks then short to it (1,055
+# shapes in run r09). Each M8 strap is therefore 0.16 um wide and centred on a rail of its own net: VSS on a
+# row boundary 0.54 um apart from the core edge, VDD on the next one. The M9 straps are the pins and carry
+# the current, so the M8 straps only tie them together.
 define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer M8 -width 0.16 -spacing [expr {$row_height - 0.16}] -pitch [expr {2 * $row_height}] \
-  -offset [expr {2 * $row_height}]
+add_pdn_stripe -grid mesh -layer M8 -width 0.16 -spacing 0.11 -pitch $mesh_pitch -offset 1.62
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid: M5 straps across each macro's M4 supply pins, tied up to the M8 straps
