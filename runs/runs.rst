@@ -149,6 +149,16 @@ estimates.
      - not routed
      - r10's
      - scan chains in leaf order: shift hold misses 5,018 to 219
+   * - r14
+     - 47277ac
+     - detailed route, stopped in its fifth iteration
+     - +9.0 (global route)
+     - 0
+     - +0.6 (global route)
+     - none after extra iterations
+     - 6,266 router violations, M6 (stalled)
+     - 69,950 cells after the tree
+     - new clock tree, 3,183 hold buffers; dense M8 grid fails on M6 over the macros
 
 RTL freeze
 ----------
