@@ -144,7 +144,7 @@ Layer       Direction   Shapes                Role
 ==========  ==========  ====================  =============================================
 M1, M2      horizontal  0.018 um follow-pins  cell rails, one pair per row
 M5          vertical    0.12 um, 2.16 um      straps over each macro, onto its M4 supply pins
-M8          horizontal  0.16 um, 0.54 um      one strap on every rail, of the rail's net
+M8          horizontal  0.16 um, 10.8 um      mesh, each strap on a rail of its own net
 M9          vertical    1.6 um, 10.8 um       mesh and block supply pins
 ==========  ==========  ====================  =============================================
 
@@ -162,27 +162,32 @@ of the kit's GDS rules.
 
 Every rail stack passes through M8, so an M8 strap must not cover a rail of
 the other supply. Each M8 strap is 0.16 um wide and centred on a rail of its
-own net (VSS on a row boundary, VDD on the next one, 0.27 um above), and
-there is one on every rail. A 1.6 um strap covers three rails of the other
-net, and in run r09 the stacks of those rails shorted to it in 1,055 places.
-M8 carries no signals, so it can be used this densely.
+own net (VSS on a row boundary, VDD on the next one, 0.27 um above). A 1.6 um
+strap covers three rails of the other net, and in run r09 the stacks of those
+rails shorted to it in 1,055 places. The M9 straps are the block's pins and
+carry the current to the stacks, so the M8 straps only tie them together.
 
 The grid is sized for the current it carries. At the workload the cells
 draw 71.6 mW (run r11), 102 mA from 0.7 V, spread over the core, and each
 macro adds 3 mW, 4.3 mA at its own M4 supply pins. The limit is 2% of 0.7 V,
 14 mV per rail. The resistances are those of the kit as the sign-off command
 reads them: a V4 or V5 cut is 11.8 ohm, a V6 or V7 cut 8.2 ohm, so one stack
-of single cuts from the M5 macro straps up to M8 is 40 ohm.
+of single cuts from the M5 macro straps up to M8 is 40 ohm. In the core each
+rail is fed from the M9 straps every 10.8 um, and a row draws about 0.2 mA;
+the average drop in run r11 was 0.9 mV.
 
-The macros are the hard part. With M8 straps every 10.8 um, the small context
-table (6.1 x 11.2 um) was crossed by one M8 strap of each net, and its 4.3 mA
-went up through one or two single-cut stacks. That gave 11.8% of drop in run
-r11. With a strap on every rail, an M5 strap over a macro meets an M8 strap
-of its own net every 0.54 um, about 20 times over the context table and 80
-times over a parity macro, and each macro's current spreads over at least 40
-stacks. The stacks then cost about 1 ohm in all, 4 mV at 4.3 mA. In the core,
-each rail is fed from the M9 straps every 10.8 um, and a row draws about
-0.2 mA, which the M2 rail and its stacks carry with well under 1% of drop.
+The macros are where the grid misses. With M8 straps every 10.8 um, the small
+context table (6.1 x 11.2 um) is crossed by one M8 strap of each net, and its
+4.3 mA goes up through one or two single-cut stacks, which gave 11.8% of drop
+in run r11. To bring that under 2%, a macro's current must spread over at
+least 20 such stacks (2 ohm, 9 mV at 4.3 mA). Run r14 tried this with an M8
+strap on every rail, which gives an M5 strap a crossing every 0.54 um, but
+the 13,438 stacks left as many small M6 pads on signal tracks over the
+macros, and detailed routing stalled at about 6,000 M6 violations. The grid
+is therefore back at a strap every 10.8 um, and the drop stays open. The next
+macro grid carries continuous M6 and M7 straps over each macro, joined to
+the M5 straps below and to M8 above at every crossing, so that global
+routing sees them as blockages and plans the signals around them.
 
 Each stack from an M9 strap down to a rail is at most two cuts wide
 (``-max_columns 2``), about 0.16 um. A stack as wide as the strap leaves a
