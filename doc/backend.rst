@@ -14,7 +14,7 @@ Target             Checkpoint                  Work
 =================  ==========================  ====================================================
 ``cts``            ``9_cts.odb``               clock tree and trunk, repair at both corners
 ``route``          ``10_route.odb``            global route, repair, antennas, detailed route
-``eco``            ``10_eco.odb``              repair on extracted parasitics, incremental route
+``eco``            ``10_eco.odb``              repair on extracted parasitics, route of the touched nets
 ``final``          ``11_final.odb``            fill, checks, DEF, netlist, SDC, SPEF
 ``gds``            ``11_final.gds``            stream-out in KLayout from the final DEF
 ``views``          ``11_final.*``              GDS, LEF abstract and Liberty at three corners
@@ -105,8 +105,9 @@ Such a flop is moved to the nearest leaf net of that branch, so that every
 net above the leaf level drives buffers, gates and nothing else.
 
 Every clock net above the leaf level gets the grade's ``clock_trunk`` rule
-(double width and spacing on M6 and M7) from ``constraints/grade_cts.tcl``.
-The ECO stage routes it at three times the minimum width (see below).
+(three times the minimum width on M6 and M7, since the kit's deck forbids an
+even multiple across those layers in rules M6.W.3 and M7.W.3) from
+``constraints/grade_cts.tcl``.
 The router keeps clock nets that drive no register or macro clock pin on the
 layers of ``set_routing_layers -clock``, which are the same M6 and M7. Leaf
 nets route on the signal layers.
@@ -174,37 +175,45 @@ only, and clock nets above the leaf level on M6 and M7.
 ECO stage
 ---------
 
-``flow/eco.tcl`` reads the routed database and its extracted parasitics.
-Three netlist edits come first:
+``flow/eco.tcl`` reads the routed database and the route's extraction, and
+repairs what the extraction shows. The netlist edits that used to happen here
+belong to the stages that make the objects: the scan_out gates and the
+removal of the dead constant drivers to scan stitching, the net names to the
+clock stage, and the trunk width to the grade set-up script. A net that
+still has an instance's name stops the stage.
 
-* A net that has the name of an instance is renamed (``_net`` appended). The
-  clock stage names each split buffer and its net alike, and a Verilog module
-  has one namespace for both.
-* Buffers, inverters and ties that drive nothing are removed with their nets.
-  Synthesis drives each tied ``scan_out`` through a buffer, and stitching
-  leaves that buffer on a net of the port's old name, which the netlist then
-  reads as a second driver of the port.
-* Each ``scan_out`` port's output buffer is fed by an AND2 of its chain's
-  last flop and ``scan_en``, placed halfway between the two. The interface holds
-  ``scan_out`` at 0 in functional use, and the bench checks it on the
-  netlist too. Gated with ``test_mode``, the chains would show at
-  ``scan_out`` in the reset bypass tests, which run with ``test_mode`` high
-  and ``scan_en`` low.
+Repair (``repair_design`` with a 10% slew and capacitance margin, setup and
+hold with their margins) runs on the extracted parasitics of the nets that it
+leaves alone, and on placement estimates for the nets that it changes. Hold
+repair keeps the setup margin too. Without it, a hold buffer went in right
+after the ``frag_out_ready`` port for 0.5 ps of hold, and took 26 ps from
+every path of the ready fan-out (the r11 setup miss). Unchanged cells are
+locked, so the legalizer moves only new and resized cells, and only their
+nets are routed again, globally and in detail. The stage then extracts again
+and runs a second round only while violations are left.
 
-Then ``repair_design`` (15% slew and capacitance margin) and
-``repair_timing`` (setup at 15 ps margin, hold at 5 ps) run on the extracted
-parasitics. Every cell that is unchanged is locked, so the legalizer moves
-only new and resized cells, and global routing runs incrementally for their
-nets. Detailed routing then starts again from the guides with every signal
-wire destroyed. An incremental detailed route stopped with DRT-1231 (a pin
-without access point) on an untouched net in run r09, and a second call in
-the same session stalled on the first one's markers. The full route took 28
-minutes in run r10, and its new wires moved setup by about 10 ps and some
-slews by 12 ps, which the margins above allow for. Before it, the
-``clock_trunk`` rule is widened from two to three times the minimum width,
-because the kit's deck forbids an even multiple of the minimum width across
-M6 and M7 (rules M6.W.3 and M7.W.3). The stage fails when routing violations
-remain.
+An incremental detailed route used to stop with DRT-1231 (a pin without
+access point) on nets that the ECO had not touched. Their wires end on a
+global-routing cell edge on the M2 bar of a scan flop's SE or SI pin, while
+the pin's access points lie across that edge, and a routing window whose edge
+is that cell edge finds no access point inside it. On r10's route it stopped
+so on ``u_refill.r_data[250]/SE`` and
+``u_egress.u_transport_fifo.entry_value[149]/SI``, neither moved nor resized.
+Such nets (81 on r10's route) are now routed again with the touched ones.
+
+=====================================  ==================  ==================
+ECO trial (own extraction)             r10's route         r11's ECO output
+=====================================  ==================  ==================
+cells new or changed                   1,663               306
+nets routed again                      3,100 and 81        592 and 82
+rounds, routing violations, time       1, 0, 32 min        1, 0, 31 min
+setup WNS before and after             +15.8, +8.6 ps      -10.4, +8.3 ps
+hold WNS before and after              -13.8, +3.0 ps      +0.4, +4.5 ps
+slew violations before and after       221, 0              32, 0
+=====================================  ==================  ==================
+
+These trials ran in work folders of their own on the routes of r10 and r11.
+Their figures are the ECO stage's own, not the sign-off command's.
 
 Fill and views
 --------------
