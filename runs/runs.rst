@@ -159,6 +159,16 @@ estimates.
      - 6,266 router violations, M6 (stalled)
      - 69,950 cells after the tree
      - new clock tree, 3,183 hold buffers; dense M8 grid fails on M6 over the macros
+   * - r15
+     - 47277ac
+     - ECO stage alone on the routes of r10 and r11 (trials)
+     - +8.6 and +8.3 (ECO stage's own)
+     - 0
+     - +3.0 and +4.5
+     - none
+     - 0 router
+     - r10's and r11's
+     - incremental ECO; DRT-1231 traced to wire ends at routing cell edges
 
 RTL freeze
 ----------
