@@ -12,8 +12,8 @@ work folder of its own, to read the failure:
 
 .. code-block:: text
 
-   [ERROR DRT-1231] ... u_refill.r_data[250]/SE ...
-   [ERROR DRT-1231] ... u_egress.u_transport_fifo.entry_value[149]/SI ...
+   [ERROR DRT-1231] Pin u_egress.u_transport_fifo.entry_value\[149\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_refill.r_data\[250\]$_DFF_P_/SE does not have access point
 
 Neither cell had been moved or resized. Both nets' wires end on a
 global-routing cell edge on the M2 bar of the flop's SE or SI pin, while the
