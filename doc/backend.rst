@@ -29,98 +29,64 @@ Clock tree
 ----------
 
 ``clk`` enters on the south edge under the first command-map bank, at the
-south-west corner of the core. The tree has three parts, which are built in
-this order by ``flow/cts.tcl``.
+south-west corner of the core. ``flow/cts.tcl`` builds the tree itself,
+level by level from the sinks up, so that every flop sits at the same depth
+below the tap:
 
-Tree below the tap.
-  TritonCTS builds an H-tree over all ungated flops and a second tree over
-  the clock gates, each with a tree of its own below the gate. Leaf buffers take
-  clusters of up to 30 flops within 50 um. TritonCTS then balances the gated
-  branches against the register tree with delay buffers at the roots. The
-  macros are taken off the clock before this step, because the builder would
-  give them a third tree that is balanced only coarsely against the flops.
+.. code-block:: text
 
-Tap point.
-  Both tree roots are moved to the tap, against the west side of the parity
-  block at its middle height. This is close to where the builder centres the
-  register tree, so no wire runs back from the tap.
+   pin - trunk - tap - spoke - feed       - region - branch - leaf - flops
+   pin - trunk - tap - spoke - clock gate - region - branch - leaf - gated flops
 
-Trunk.
-  The trunk brings ``clk`` from the pin to the tap. Its first buffer sits on
-  the first free row east of the command-map bank that covers the pin. The
-  trunk runs north along the map channel and then east at the height of the
-  tap, with BUFx24 repeaters spaced evenly at most 110 um apart.
+Each level groups the loads of the level below by halving their box across
+its longer side, until a group holds at most the level's size within a box of
+the level's half-perimeter, and puts one buffer in the middle of each group.
 
-On the placed database of the frozen RTL (65,605 cells) the tree is built as
-follows.
+==========  ==========  =================  ==========================================
+Level       Size        Half-perimeter     Cell
+==========  ==========  =================  ==========================================
+leaf        30 flops    40 um              BUFx16f (SLVT)
+branch      8 leaves    60 um              BUFx24 (SLVT)
+region      8           80 um              BUFx24
+feed        4           100 um             BUFx24, or the clock gate (ICGx8DC)
+spoke       2           80 um              BUFx24
+tap         3 spokes                       BUFx24 against the parity block
+==========  ==========  =================  ==========================================
 
-==============================  ====================  =========================================
-Element                         Place (um)            Drives
-==============================  ====================  =========================================
-first trunk buffer              (12.6, 2.2)           150 um of trunk on M7, then M6
-second trunk buffer             (16.5, 73.1)          the roots at the tap
-tap, register-tree root         (91.2, 73.1)          H-tree over the ungated flops
-tap, clock-gate-tree root       (91.2, 73.1)          the 26 clock gates, each with its own tree
-macro leaf buffers              beside each clk pin   one macro each
-==============================  ====================  =========================================
+A clock gate takes the place of a feed buffer, so gated flops sit at the same
+depth as the others and no delay buffers are needed. North-east of the
+parity block and in the channel between its columns the routing is crowded,
+and the routed leaf nets there came out up to 40 ps above their placement
+estimate in run r11. Leaf groups there are held to 20 flops within 20 um.
+After the grouping, each buffer above the branch level moves from the middle
+of its loads towards its driver, as far as every load still lies ahead, so
+that no path of the tree turns back. Each macro clock pin gets a leaf buffer
+of its own next to the pin.
 
-The tree has 139 clock nets above the leaf level, which take the trunk rule,
-and 437 leaf nets. Clock gates were swapped on 26 instances and 47 branch
-buffers were moved (see below).
+The tap buffers stand against the west side of the parity block at its
+middle height. The trunk brings ``clk`` from the pin to the tap. Its first
+buffer sits on the first free row east of the command-map bank that covers
+the pin, and it runs north along the map channel and then east at the height
+of the tap, with BUFx24 repeaters at most 110 um apart. The last stage drives
+all the tap buffers, so its wire is half as long as the others.
 
-The first levels of the H-tree are the branch points. The root of the
-register tree splits into a west branch, which feeds the ingress logic in the
-west third and, through its southern sub-branch, the completion logic and the
-south macros, and an east branch, which feeds the parity channel, the spill
-and refill buffers and the east strip.
-
-The east strip is a narrow column behind the parity block, so some of the
-last branch points of the H-tree end up 100 um and more from the leaf buffers
-that they feed, with up to 130 ps of slew at those buffers. A branch buffer
-whose loads see more than 40 ps in the placement estimate is therefore moved
-to the middle of its loads, in up to three passes. Its input net then carries
-the long wire to one or two loads, and no stage is added. The trunk, the tree
-roots at the tap and the root of the ``pclk`` tree keep their places.
-
-Moving cannot help a branch buffer of the last H-tree level that feeds twenty
-leaf buffers spread over 100 um: on the run r07 tree 102 tree pins saw more
-than 50 ps at SS, nearly all of them leaf-buffer inputs. A buffer with at
-least nine loads (``CTS_SPLIT_FANOUT``) whose loads still see more than 40 ps
-(branch nets, ``CTS_BRANCH_SLEW``) or 45 ps (leaf nets, ``CTS_LEAF_SLEW``) gets
-a twin of the same cell on the same input net. The loads are split at the
-median of the longer side of their box, and each buffer sits in the middle of
-its half, so the depth of the tree does not change. Buffers with fewer loads
-are left: there the slew comes from the wire between far loads, and a twin in
-the middle of a far half lengthens its input wire (23 ps more insertion on a
-clock-gate branch in a trial). On the r07 placement, with placement
-parasitics, the splits left 3 pins over 50 ps (worst 58.4 ps, two clock-gate
-inputs on one four-load delay net), with insertion at 354.7 ps as before and
-skew at 50.2 ps.
-
-Each macro clock pin then gets a leaf buffer of its own next to the pin. The
-buffer is fed from the branch net that feeds the nearest ungated leaf buffer,
-so a macro is clocked at the depth of the flops around it and never behind a
-clock gate. The tree builder sometimes hangs a flop directly on a branch net.
-Such a flop is moved to the nearest leaf net of that branch, so that every
-net above the leaf level drives buffers, gates and nothing else.
+On r10's placement with placement parasitics at SS, this tree gave an
+insertion delay of 306.7 ps, a skew of 55.2 ps and a worst clock-pin slew of
+41.6 ps, against 368.6 ps, 64.2 ps and 60.0 ps for the TritonCTS tree of run
+r10. After repair, setup was +10.0 ps and hold +3.9 ps. On global-route
+parasitics some branch pins still read up to 76.5 ps at FF and 59.9 ps in
+the shift mode at SS, and 77.7% of the upper clock wire's guides lay on M6
+and M7. These are open, and the routed build judges them.
 
 Every clock net above the leaf level gets the grade's ``clock_trunk`` rule
-(three times the minimum width on M6 and M7, since the kit's deck forbids an
-even multiple across those layers in rules M6.W.3 and M7.W.3) from
-``constraints/grade_cts.tcl``.
-The router keeps clock nets that drive no register or macro clock pin on the
-layers of ``set_routing_layers -clock``, which are the same M6 and M7. Leaf
-nets route on the signal layers.
+from ``constraints/grade_cts.tcl``: three times the minimum width on M6 and
+M7, since the kit's deck forbids an even multiple across those layers (rules
+M6.W.3 and M7.W.3). Leaf nets route on the signal layers. At the end of the
+stage every net that shares an instance's name is renamed, because a Verilog
+module has one namespace for both.
 
-Clock buffers are SLVT, which are faster at SS than LVT. There are about 600
-of them, which leaves the SLVT share near 1%. Every ICGx1 clock
-gate is swapped for ICGx3, which has the same pins and halves the slew at the
-root of its gated tree.
-
-``pclk`` reaches 86 flops of the APB bridge and gets a small tree from
-TritonCTS with no trunk. Its root buffer is moved next to the ``pclk`` pin,
-because the port itself is driven by a BUFx2 and cannot drive the wire to the
-middle of the APB flops inside the slew limit.
+``pclk`` reaches the flops of the APB bridge only. Its port is driven by a
+BUFx2, so the root of its small tree stands next to the pin.
 
 Timing after the tree
 ---------------------
