@@ -115,26 +115,26 @@ placement runs again with them.
 Clocking
 --------
 
-``clk`` enters on the south edge at the south-west corner. The clock tree is
-built in the clock-tree stage from this plan:
+``clk`` enters on the south edge at the south-west corner. A trunk of BUFx24
+repeaters at most 110 um apart carries it north along the map channel and
+east to a tap beside the parity block at its middle height, on wide wires on
+M6 and M7 (three times the minimum width, from the grade script). Below the
+tap the tree is built from the sinks up in five levels (spoke, feed or clock
+gate, region, branch, leaf), so that every flop sits at the same depth. The
+back end document gives the sizes of each level. Leaf nets, from the leaf
+buffers to the flip-flops and macro clock pins, route below M6. Each macro
+clock pin has a leaf buffer of its own, so that the macros are clocked with
+their neighbouring flip-flops.
 
-1. A root buffer next to the pin drives a trunk of large buffers on M6 and M7
-   (wide wires at double spacing), which runs north-east to a tap point in the
-   parity channel, beside the four parity macros.
-2. Branch points on the trunk feed the west third (ingress, CAM and GF lanes),
-   the south macros with the completion logic, and the east strip.
-3. Leaf buffers and the nets from them to the flip-flops, clock gates and
-   macro clock pins route below M6.
-
-The distance from the pin to the tap is about 200 um along the trunk (135 um
-east and 70 um north), so the trunk needs repeaters every 50 to 60 um to keep
-the 50 ps slew at SS. The
-rule for the trunk layers comes from the grade script (below). The macro clock
-pins are taken off the macro tree and hung on the register tree, so that the
-macros are clocked with their neighbouring flip-flops.
+The targets are an insertion delay of at most 350 ps and a skew of at most
+80 ps at SS, a slew of at most 50 ps at every clock pin, and at least 90% of
+the clock wire above the leaf level on M6 and M7. The budget of the tree on
+r10's placement (placement parasitics, SS) was 306.7 ps of insertion. The
+split of that figure over the trunk, the tap and the levels below it has not
+been measured stage by stage yet.
 
 ``pclk`` serves only the APB bridge, the APB side of the crossing and one
-scan chain, and gets a small tree of its own.
+scan chain, and gets a small tree of its own rooted next to its pin.
 
 Power grid
 ----------
