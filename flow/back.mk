@@ -81,8 +81,10 @@ $(WORK)/10_route.odb: $(WORK)/10_route.stamp $(CORNER_LIBS)
 
 # ECO
 # Repair rounds on the extracted route, each with a detailed route of the nets it touched. A second round
-# runs only while violations are left.
-export ECO_SLEW_MARGIN := 10
+# runs only while violations are left. The slew margin is small, since the wires that the ECO leaves alone
+# keep their extraction: at 10% on r10's route, repair_design split a ready net whose loads met the limit,
+# and the par_q_ready paths lost 31 ps.
+export ECO_SLEW_MARGIN := 5
 export ECO_ROUNDS := 2
 ECO_SETTINGS = $(ROUTE_SETTINGS) | $(ECO_SLEW_MARGIN) | $(ECO_ROUNDS)
 
