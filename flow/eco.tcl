@@ -75,11 +75,13 @@ proc figures {tag label} {
     slew [violators -max_slew] \
     capacitance [violators -max_capacitance] \
     fanout [violators -max_fanout]]
-  record [format "%-15s setup WNS %6.1f ps, TNS %8.1f ps, hold WNS %6.1f ps, TNS %7.1f ps, %d slew, %d capacitance, %d fanout violations" \
-    $label {*}[dict values $figures]]
+  record [format "%-15s setup WNS %6.1f ps, TNS %8.1f ps, hold WNS %6.1f ps, TNS %7.1f ps,\
+    %d slew, %d capacitance, %d fanout violations" $label {*}[dict values $figures]]
+
   # worst setup paths, and those from frag_out_ready, whose fan-out to the egress load enables is the longest
-  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $::work/10_eco_setup_$tag.rpt
-  report_checks -path_delay max -from [get_ports frag_out_ready] -fields {slew cap fanout} -digits 1 >> $::work/10_eco_setup_$tag.rpt
+  set report $::work/10_eco_setup_$tag.rpt
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay max -from [get_ports frag_out_ready] -fields {slew cap fanout} -digits 1 >> $report
   return $figures
 }
 
