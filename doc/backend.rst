@@ -148,7 +148,7 @@ removal of the dead constant drivers to scan stitching, the net names to the
 clock stage, and the trunk width to the grade set-up script. A net that
 still has an instance's name stops the stage.
 
-Repair (``repair_design`` with a 10% slew and capacitance margin, setup and
+Repair (``repair_design`` with a 5% slew and capacitance margin, setup and
 hold with their margins) runs on the extracted parasitics of the nets that it
 leaves alone, and on placement estimates for the nets that it changes. Hold
 repair keeps the setup margin too. Without it, a hold buffer went in right
@@ -168,18 +168,19 @@ so on ``u_refill.r_data[250]/SE`` and
 Such nets (81 on r10's route) are now routed again with the touched ones.
 
 =====================================  ==================  ==================
-ECO trial (own extraction)             r10's route         r11's ECO output
+ECO trial (final settings)             r10's route         r11's ECO output
 =====================================  ==================  ==================
-cells new or changed                   1,663               306
-nets routed again                      3,100 and 81        592 and 82
-rounds, routing violations, time       1, 0, 32 min        1, 0, 31 min
-setup WNS before and after             +15.8, +8.6 ps      -10.4, +8.3 ps
-hold WNS before and after              -13.8, +3.0 ps      +0.4, +4.5 ps
-slew violations before and after       221, 0              32, 0
+cells new or changed                   1,286               273
+nets routed again                      2,500 and 81        541 and 82
+rounds, routing violations, time       1, 0, 30 min        1, 0, 28 min
+sign-off setup at SS, before, after    +12.9, +15.3 ps     -21.3, +0.2 ps
+sign-off hold, before, after           -13.8, +3.0 ps      +0.4, +4.4 ps
+sign-off slew pins, before, after      214, 0              32, 0
 =====================================  ==================  ==================
 
-These trials ran in work folders of their own on the routes of r10 and r11.
-Their figures are the ECO stage's own, not the sign-off command's.
+These trials ran in work folders of their own on the routes of r10 and r11,
+and the sign-off command ran only its slack, electrical and parasitics
+groups on them (run record r15).
 
 Fill and views
 --------------

@@ -33,17 +33,30 @@ whole ready fan-out, which was the r11 setup miss (frag_out_ready to
 frag_out_data[225]: +31.6 ps before the ECO, +5.3 ps after it without the
 margin, +30.6 ps with it).
 
+The slew margin of the stage's ``repair_design`` then went from 10% to 5%.
+At 10% it split a ``par_q_ready`` fan-out net whose loads already met the
+limit, which cost 31 ps. An extra round to win back setup was tried and not
+kept: it could not recover that loss (8.6 to 8.2 ps) and added a slew
+violation. With the final settings, each output went through ``make final``
+and ``signoff run --only slack,electrical,parasitics`` in its own folder. No
+GDS was built and the other groups were not run.
+
 ==================================  ==============================  ==============================
-Figure (ECO stage's own)            r10's route                     r11's ECO output as input
+Figure                              r10's route                     r11's ECO output as input
 ==================================  ==============================  ==============================
-cells new or changed                1,663                           306
-nets routed again                   3,100 and 81 at cell edges      592 and 82 at cell edges
-rounds, violations, time            1, 0, 32 min                    1, 0, 31 min
-setup WNS, before and after         +15.8 ps, +8.6 ps               -10.4 ps (TNS -48.8), +8.3 ps
-hold WNS, before and after          -13.8 ps (TNS -614), +3.0 ps    +0.4 ps, +4.5 ps
-slew violations, before and after   221, 0                          32, 0
+cells new or changed                1,286 (1,031 hold buffers)      273 (223 hold buffers)
+nets routed again                   2,500 and 81 at cell edges      541 and 82 at cell edges
+rounds, router violations, time     1, 0, 30 min                    1, 0, 28 min
+sign-off setup at SS, before/after  +12.9 ps / +15.3 ps             -21.3 ps (37) / +0.2 ps
+sign-off hold, before/after         -13.8 ps (153) / +3.0 ps        +0.4 ps / +4.4 ps
+sign-off slew pins over 80 ps       214 / 0 (worst 77.1 ps)         32 / 0 (worst 75.6 ps)
 ==================================  ==============================  ==============================
 
-These figures come from the ECO stage's own extraction and timing. The
-sign-off command was not run on either output, and r11's open scan_out net
-was not checked on the second one.
+The "before" column of r10 comes from finishing r10's route without an ECO,
+that of r11 from r11's sign-off run. On r11's output the ready path keeps
+the 27 ps hold buffer that r11's old ECO had put after the port, so its
+setup is only +0.2 ps; the new stage puts none there. The flow times the
+port budgets from the mean clock arrival (307 ps) while sign-off counts
+from a leaf clock pin (319 ps), so the flow's port paths read about 12 ps
+optimistic. r11's open net ``scan_out_gated_4`` stays open on the second
+output, since the stage does not route nets that arrive open.

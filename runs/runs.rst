@@ -162,9 +162,9 @@ estimates.
    * - r15
      - 47277ac
      - ECO stage alone on the routes of r10 and r11 (trials)
-     - +8.6 and +8.3 (ECO stage's own)
+     - +15.3 and +0.2 (sign-off, slack only)
      - 0
-     - +3.0 and +4.5
+     - +3.0 and +4.4
      - none
      - 0 router
      - r10's and r11's
