@@ -39,6 +39,9 @@ changes have not yet been through a complete run:
   (r14), and the cell count after the tree from 75,126 to 69,950.
 - The ECO stage repairs on the route's extracted parasitics and routes only
   the nets that it touched, where it used to route the whole block again.
+  On r11's ECO output it gave setup +0.2 ps, hold +4.4 ps and no slew pin
+  over 80 ps, and on r10's route +15.3 ps, +3.0 ps and none, in the sign-off
+  command's slack and electrical groups (r15).
 - The K = 1 to 3 rate is stated as a steady-state figure over a window that
   the specification defines. The bench measures 50.18% at K = 1 with
   shuffled completions there, and the row is closed.
