@@ -169,6 +169,16 @@ estimates.
      - 0 router
      - r10's and r11's
      - incremental ECO; DRT-1231 traced to wire ends at routing cell edges
+   * - r16
+     - 47277ac
+     - detailed route (ECO stage cut off by the session's end)
+     - +15.3 (extracted route, flow)
+     - 0
+     - -7.0 (extracted route, flow)
+     - none after extra iterations
+     - 0 router
+     - 69,950 cells after the tree
+     - clean build of the changed flow on r11's grid; routes clean
 
 RTL freeze
 ----------
