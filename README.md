@@ -50,7 +50,12 @@ Run r14 (a clean build with these changes and an M8 strap on every rail for
 the IR drop) reached detailed routing with setup +9.0 ps and hold +0.6 ps at
 global route, and stalled there at about 6,000 M6 violations caused by the
 dense grid's stacks over the macros. The grid is back at r11's, so the IR
-drop at the macros stays open (runs/r14_dense_grid_route.rst).
+drop at the macros stays open (runs/r14_dense_grid_route.rst). Run r16, a
+clean build of the flow as it stands at commit 0e6c3e8 with r11's grid,
+routed to 0 violations with setup +15.3 ps and hold -7.0 ps on the extracted
+route (the flow's own figures). Its ECO stage was still running when the
+time for this landing ran out, so it has no sign-off verdict
+(runs/r16_clean_build.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -89,8 +94,8 @@ the cell mix. runs/signoff.csv holds r11's figures, written by the sign-off
 command with `--record`.
 
 Release 1.0 has not been made. It needs one `make signoff` and
-`make handoff` from a clean checkout on the changed flow, which r14 did not
-complete.
+`make handoff` from a clean checkout on the changed flow, which neither r14
+nor r16 completed.
 
 ## Tools
 
