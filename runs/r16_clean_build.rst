@@ -33,7 +33,7 @@ router violations               0               0
 ==============================  ==============  ==============
 
 The ECO stage (at 0e6c3e8, before its slew margin went from 10% to 5%) was
-running when the session's time ran out, so the run has no final database,
+running when the time for this landing ran out, so the run has no final database,
 no sign-off verdict, no clock report and no own checks. Its figures above
 are the flow's own. The 8 clock nets that lost the trunk rule in global
 routing were not checked against the clock-layer target.

@@ -171,7 +171,7 @@ estimates.
      - incremental ECO; DRT-1231 traced to wire ends at routing cell edges
    * - r16
      - 47277ac
-     - detailed route (ECO stage cut off by the session's end)
+     - detailed route (ECO stage not finished before the landing)
      - +15.3 (extracted route, flow)
      - 0
      - -7.0 (extracted route, flow)
