@@ -32,8 +32,19 @@ hold, extracted route           n/a             -7.0 ps
 router violations               0               0
 ==============================  ==============  ==============
 
-The ECO stage (at 0e6c3e8, before its slew margin went from 10% to 5%) was
-running when the time for this landing ran out, so the run has no final database,
-no sign-off verdict, no clock report and no own checks. Its figures above
-are the flow's own. The 8 clock nets that lost the trunk rule in global
-routing were not checked against the clock-layer target.
+The ECO stage (at 0e6c3e8, before its slew margin went from 10% to 5%)
+finished its first round and was in its second when the time for this
+landing ran out:
+
+.. code-block:: text
+
+   routed          setup WNS   15.3 ps, TNS      0.0 ps, hold WNS   -7.0 ps, TNS   -67.2 ps, 183 slew, 0 capacitance, 0 fanout violations
+   round 1: 586 cells new, resized or moved, 1046 nets touched, 92 more with a wire end on a pin at a routing cell edge
+   round 1: 0 routing violations after 19 minutes
+   after round 1   setup WNS   15.1 ps, TNS      0.0 ps, hold WNS    4.6 ps, TNS     0.0 ps, 2 slew, 0 capacitance, 0 fanout violations
+   round 2: 16 cells new, resized or moved, 29 nets touched, 26 more with a wire end on a pin at a routing cell edge
+
+The run therefore has no final database, no sign-off verdict, no clock report
+and no own checks, and every figure above is the flow's own. The 8 clock nets
+that lost the trunk rule in global routing were not checked against the
+clock-layer target.

@@ -171,10 +171,10 @@ estimates.
      - incremental ECO; DRT-1231 traced to wire ends at routing cell edges
    * - r16
      - 47277ac
-     - detailed route (ECO stage not finished before the landing)
-     - +15.3 (extracted route, flow)
+     - ECO round 2 (not finished before the landing)
+     - +15.1 (after ECO round 1, flow)
      - 0
-     - -7.0 (extracted route, flow)
+     - +4.6 (after ECO round 1, flow)
      - none after extra iterations
      - 0 router
      - 69,950 cells after the tree

@@ -53,9 +53,10 @@ dense grid's stacks over the macros. The grid is back at r11's, so the IR
 drop at the macros stays open (runs/r14_dense_grid_route.rst). Run r16, a
 clean build of the flow as it stands at commit 0e6c3e8 with r11's grid,
 routed to 0 violations with setup +15.3 ps and hold -7.0 ps on the extracted
-route (the flow's own figures). Its ECO stage was still running when the
-time for this landing ran out, so it has no sign-off verdict
-(runs/r16_clean_build.rst).
+route. Its ECO stage's first round left setup +15.1 ps, hold +4.6 ps and 2
+slew violations (the flow's own figures), and its second round was still
+running when the time for this landing ran out, so it has no sign-off
+verdict (runs/r16_clean_build.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
