@@ -240,7 +240,9 @@ puts "clk reaches [llength $flops] flops, [llength $gates] clock gates and [llen
 
 # clock gates
 # Each gate drives the region buffers of its own flops, as a feed buffer does. Every gate is swapped for
-# CTS_GATE_CELL, which has the same pins and the drive of a large buffer.
+# CTS_GATE_CELL, which has the same pins and drives one region buffer next to it, and a gate whose flops need
+# more region buffers for CTS_WIDE_GATE_CELL, which drives a large buffer's load but loads its spoke with
+# 5.9 fF against 2.2 fF.
 set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
 foreach gate $gates {
   if {[$gate getMaster] ne $gate_master} {
@@ -249,11 +251,13 @@ foreach gate $gates {
 }
 puts "[llength $gates] clock gates are $::env(CTS_GATE_CELL)"
 
-# crowded corner
+# crowded leaves
 # North of the parity block's middle and east of its west side, the block's outputs to the east edge and the
-# AXI4 pins on the north edge crowd the routing. In run r11 the routed leaf nets there came out up to 40 ps
-# above their placement estimate, against 15 ps elsewhere, so leaf groups there are held to
-# CTS_CROWDED_LEAF_SIZE flops within CTS_CROWDED_LEAF_DIAMETER. A leaf group never straddles the corner's edge.
+# AXI4 pins on the north edge crowd the routing, and so do the data paths in the channel between the block's
+# columns (run r07). In run r11 the routed leaf nets north-east of the block came out up to 40 ps above their
+# placement estimate, against 15 ps elsewhere, and on a route of the r10 placement a leaf net of 28 flops in
+# the channel 22 ps. Leaf groups there are held to CTS_CROWDED_LEAF_SIZE flops within
+# CTS_CROWDED_LEAF_DIAMETER, and a leaf group never straddles the edge of that area.
 set parity {}
 foreach inst [macros] {
   if {[string match *u_parity_store.* [$inst getName]]} {
@@ -264,17 +268,24 @@ if {[llength $parity] != 4} {
   error "found [llength $parity] parity macros, expected 4"
 }
 set parity_west [tcl::mathfunc::min {*}[lmap box $parity {$box xMin}]]
+set parity_east [tcl::mathfunc::max {*}[lmap box $parity {$box xMax}]]
 set bottom [tcl::mathfunc::min {*}[lmap box $parity {$box yMin}]]
 set top [tcl::mathfunc::max {*}[lmap box $parity {$box yMax}]]
-set crowded_corner [list $parity_west [expr {($bottom + $top) / 2}]]
+set middle [expr {($parity_west + $parity_east) / 2}]
+set channel [list [tcl::mathfunc::max {*}[lmap box $parity {expr {[$box xMax] < $middle ? [$box xMax] : $parity_west}}]] \
+  [tcl::mathfunc::min {*}[lmap box $parity {expr {[$box xMin] > $middle ? [$box xMin] : $parity_east}}]]]
+
+proc is_crowded {x y} {
+  lassign $::channel x0 x1
+  return [expr {($x >= $::parity_west && $y >= ($::bottom + $::top) / 2) || ($x >= $x0 && $x <= $x1)}]
+}
 
 proc build_leaves {prefix loads} {
-  global size diameter count
-  lassign $::crowded_corner cx cy
+  global count
   set open {}
   set crowded {}
   foreach load $loads {
-    if {[lindex $load 1] >= $cx && [lindex $load 2] >= $cy} {
+    if {[is_crowded [lindex $load 1] [lindex $load 2]]} {
       lappend crowded $load
     } else {
       lappend open $load
@@ -312,9 +323,12 @@ foreach gate $gates {
   foreach load $gated_regions {
     [lindex $load 0] connect $gated_net
   }
+  if {[llength $gated_regions] > 1} {
+    $gate swapMaster [[ord::get_db] findMaster $::env(CTS_WIDE_GATE_CELL)]
+  }
   lassign [box_of $gated_regions] x0 y0 x1 y1
   lassign [clear_of_macros [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]] x y
-  $gate setLocation [expr {$x - [$gate_master getWidth] / 2}] [expr {$y - [$gate_master getHeight] / 2}]
+  $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
   lappend feeds [list [input_of $gate] $x $y]
 }
 
@@ -439,14 +453,15 @@ puts "pclk root at [microns [beside_pin pclk]]: [array get count pclk,*]"
 
 # trunk from the pin to the tap
 # The first trunk buffer sits on the first free row east of the pin. The trunk then runs north, and east at
-# the height of the tap, with its buffers at most CTS_TRUNK_SPACING apart. The last stage drives all the tap
-# buffers, so its wire is half as long as the others.
+# the height of the tap, with its buffers about CTS_TRUNK_SPACING apart. The last stage drives all the tap
+# buffers, so its wire is a third as long as the others: at half, its routed slew was 52 ps at SS, against
+# 40 ps in the placement estimate, as its wire dropped to M4 between the tap buffers.
 set start [beside_pin clk]
 set corner [list [lindex $start 0] [lindex $tap 1]]
 set rise [expr {abs([lindex $corner 1] - [lindex $start 1])}]
 set length [expr {$rise + abs([lindex $tap 0] - [lindex $corner 0])}]
-set stages [expr {int(ceil(double($length) / ($::env(CTS_TRUNK_SPACING) * $dbu) + 0.5))}]
-set spacing [expr {$length / ($stages - 0.5)}]
+set stages [expr {int(ceil(double($length) / ($::env(CTS_TRUNK_SPACING) * $dbu) + 1.0 / 3))}]
+set spacing [expr {$length / ($stages - 2.0 / 3)}]
 
 set loads [get_pins -of_objects [get_nets clk] -filter "direction == input"]
 for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
@@ -477,18 +492,70 @@ proc is_leaf {net} {
   }
   return 0
 }
-set upper 0
-set leaf_nets 0
+proc assign_trunk_rule {} {
+  set upper 0
+  set leaf_nets 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {[is_leaf $net]} {
+      incr leaf_nets
+    } else {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      incr upper
+    }
+  }
+  puts "$upper clock nets above the leaf level take the trunk rule, $leaf_nets leaf nets keep the default rule"
+}
+assign_trunk_rule
+
+# leaf nets on a global route
+# The placement estimate times a leaf net on the shortest tree over its pins, but where the routing is crowded
+# the router detours: one leaf of 30 flops within 14 by 17 um west of the parity block reached 63 ps at SS on
+# a global route under the grid with an M8 strap on every rail (run r14), against 25 ps in the estimate. The
+# block is therefore routed globally here with the route stage's settings, and every leaf whose flops see more
+# than CTS_LEAF_ROUTED_SLEW on that route is split in two across the longer side of its box, with a twin
+# buffer on the same branch net. The limit stays well below 50 ps, because the hold buffers that follow crowd
+# the routing further: that leaf reached 52 ps before them. The guides are then dropped, and the rule is put
+# back on every net above the leaf level, since the router takes it off some nets where it is crowded.
+detailed_placement
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+global_route -congestion_iterations 10 -allow_congestion
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set crowded_leaves {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  if {[is_leaf $net]} {
-    incr leaf_nets
-  } else {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr upper
+  if {[$net getSigType] ne "CLOCK" || ![is_leaf $net]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match *clk_leaf_* [[$driver getInst] getName]]} continue
+  set loads {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [load_of $iterm]
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+    }
+  }
+  if {$worst > $::env(CTS_LEAF_ROUTED_SLEW) && [llength $loads] > 1} {
+    lappend crowded_leaves [list [$driver getInst] $loads $worst]
   }
 }
-puts "$upper clock nets above the leaf level take the trunk rule, $leaf_nets leaf nets keep the default rule"
+foreach entry $crowded_leaves {
+  lassign $entry leaf loads worst
+  lassign [split_loads $loads [expr {([llength $loads] + 1) / 2}] [expr {2 * ([$core dx] + [$core dy])}]] first second
+  set prefix [lindex [split [$leaf getName] _] 0]
+  lassign [add_buffer $leaf_master ${prefix}_leaf_[incr count($prefix,leaf)] $second] twin
+  $twin connect [[input_of $leaf] getNet]
+  lassign [box_of $first] x0 y0 x1 y1
+  lassign [clear_of_macros [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]] x y
+  $leaf setLocation [expr {$x - [$leaf_master getWidth] / 2}] [expr {$y - [$leaf_master getHeight] / 2}]
+  puts [format "leaf %s split with %s, %d and %d flops, %.1f ps on the global route" [$leaf getName] \
+    [[$twin getInst] getName] [llength $first] [llength $second] $worst]
+}
+puts "[llength $crowded_leaves] leaves split after the global route"
+foreach net [$block getNets] {
+  $net clearGuides
+}
+assign_trunk_rule
 
 # scan chains in leaf order
 source flow/scan_restitch.tcl
