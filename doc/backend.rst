@@ -46,18 +46,22 @@ the level's half-perimeter, and puts one buffer in the middle of each group.
 Level       Size        Half-perimeter     Cell
 ==========  ==========  =================  ==========================================
 leaf        30 flops    40 um              BUFx16f (SLVT)
-branch      8 leaves    60 um              BUFx24 (SLVT)
+branch      8 leaves    70 um              BUFx24 (SLVT)
 region      8           80 um              BUFx24
-feed        4           100 um             BUFx24, or the clock gate (ICGx8DC)
+feed        4           100 um             BUFx24, or the clock gate (ICGx5, ICGx8DC)
 spoke       2           80 um              BUFx24
-tap         3 spokes                       BUFx24 against the parity block
+tap         4 spokes                       BUFx24 against the parity block
 ==========  ==========  =================  ==========================================
 
 A clock gate takes the place of a feed buffer, so gated flops sit at the same
 depth as the others and no delay buffers are needed. North-east of the
 parity block and in the channel between its columns the routing is crowded,
 and the routed leaf nets there came out up to 40 ps above their placement
-estimate in run r11. Leaf groups there are held to 20 flops within 20 um.
+estimate in run r11. Leaf groups there are held to 24 flops within 24 um.
+Once the tree is built, the block is routed globally in the stage, and each
+leaf whose flops read more than 38 ps on that route is split in two. A clock
+gate that drives one region buffer is an ICGx5, and one that drives more is
+an ICGx8DC.
 After the grouping, each buffer above the branch level moves from the middle
 of its loads towards its driver, as far as every load still lies ahead, so
 that no path of the tree turns back. Each macro clock pin gets a leaf buffer
@@ -68,7 +72,7 @@ middle height. The trunk brings ``clk`` from the pin to the tap. Its first
 buffer sits on the first free row east of the command-map bank that covers
 the pin, and it runs north along the map channel and then east at the height
 of the tap, with BUFx24 repeaters at most 110 um apart. The last stage drives
-all the tap buffers, so its wire is half as long as the others.
+all the tap buffers, so its wire is a third of the spacing.
 
 On r10's placement with placement parasitics at SS, this tree gave an
 insertion delay of 306.7 ps, a skew of 55.2 ps and a worst clock-pin slew of
@@ -76,7 +80,15 @@ insertion delay of 306.7 ps, a skew of 55.2 ps and a worst clock-pin slew of
 r10. After repair, setup was +10.0 ps and hold +3.9 ps. On global-route
 parasitics some branch pins still read up to 76.5 ps at FF and 59.9 ps in
 the shift mode at SS, and 77.7% of the upper clock wire's guides lay on M6
-and M7. These are open, and the routed build judges them.
+and M7. A detailed route of that tree on r10's placement gave 303.9 ps of insertion,
+55.8 ps of skew, 51.8 ps of slew at six tap inputs (every leaf at most
+49.0 ps) and 90.3% of the upper clock wire on M6 and M7. The settings above
+(shorter last trunk leg, larger tap fanout, leaf splitting) came from that
+route and were judged only on the placement estimate (302.4 ps, 47.2 ps skew,
+48.8 ps slew) and on a global route with the dense grid of run r14. They are
+open until a routed build and the clock report judge them. Runs r14 and r16
+were built with the earlier settings (tap fanout 3, leaves of 20 within
+20 um, no leaf splitting).
 
 Every clock net above the leaf level gets the grade's ``clock_trunk`` rule
 from ``constraints/grade_cts.tcl``: three times the minimum width on M6 and

@@ -129,9 +129,16 @@ their neighbouring flip-flops.
 The targets are an insertion delay of at most 350 ps and a skew of at most
 80 ps at SS, a slew of at most 50 ps at every clock pin, and at least 90% of
 the clock wire above the leaf level on M6 and M7. The budget of the tree on
-r10's placement (placement parasitics, SS) was 306.7 ps of insertion. The
-split of that figure over the trunk, the tap and the levels below it has not
-been measured stage by stage yet.
+The 350 ps at SS is split into three parts. Pin to tap takes at most 130 ps
+(port drive, two trunk stages and the tap buffer), tap to branch at most
+150 ps (spoke, feed or clock gate, region and branch, four stages of about
+35 ps), and branch to leaf at most 45 ps (leaf buffer and leaf wire), which
+leaves 25 ps for routing. On a detailed route of the tree on r10's placement,
+extracted, the latest flop (transport FIFO, 303.9 ps) took 124.9 ps to the
+tap, 139.4 ps from the tap to its branch buffer (spoke 39.1, clock gate 27.0,
+region 31.9, branch 41.4) and 39.6 ps below it (leaf buffer 35.8, wire 3.8).
+The earliest flops, behind the small configuration gates, arrived at
+248.1 ps, which sets the skew of 55.8 ps.
 
 ``pclk`` serves only the APB bridge, the APB side of the crossing and one
 scan chain, and gets a small tree of its own rooted next to its pin.
