@@ -70,8 +70,12 @@ PIN_SETTINGS = $(PIN_LAYERS_WEST_EAST) | $(PIN_LAYERS_NORTH_SOUTH)
 
 # power grid
 export TAP_DISTANCE := 25
-export MESH_PITCH := 10.8
-GRID_SETTINGS = $(TAP_CELL) | $(TAP_DISTANCE) | $(MESH_PITCH)
+export MESH_PITCH := 5.4
+export MESH_OFFSET := 0.94
+export M8_PITCH := 2.16
+export MACRO_STRAPS := 0.216 2.16 2.16
+export PARITY_STRAPS := 0.12 2.16 4.32
+GRID_SETTINGS = $(TAP_CELL) | $(TAP_DISTANCE) | $(MESH_PITCH) | $(MESH_OFFSET) | $(M8_PITCH) | $(MACRO_STRAPS) | $(PARITY_STRAPS)
 
 # placement
 export SIGNAL_LAYERS := M2-M7
@@ -136,7 +140,7 @@ $(WORK)/5_pins.odb: $(WORK)/5_pins.stamp
 	$(OPENROAD) $(FLOW_DIR)/pins.tcl -log $(WORK)/5_pins.log
 
 $(WORK)/6_grid.stamp: $(WORK)/5_pins.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/common.tcl $(FLOW_DIR)/grid.tcl $< -- "$(GRID_SETTINGS)" "$(MACRO_SETTINGS)"
+	@$(STAMP) $@ $(FLOW_DIR)/common.tcl $(FLOW_DIR)/grid.tcl $(FLOW_DIR)/grid_pdn.tcl $< -- "$(GRID_SETTINGS)" "$(MACRO_SETTINGS)"
 
 $(WORK)/6_grid.odb: $(WORK)/6_grid.stamp
 	$(OPENROAD) $(FLOW_DIR)/grid.tcl -log $(WORK)/6_grid.log
