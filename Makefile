@@ -32,7 +32,7 @@ signoff: final gds views
 	@failed=0; \
 	signoff run $(CONFIG) -D work=$(WORK) -D final=$(WORK)/11_final -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wcc || failed=1; \
 	$(MAKE) clock-report || failed=1; \
-	$(MAKE) own-checks CHECK_DESIGN=$(WORK)/11_final.odb || failed=1; \
+	$(MAKE) -k own-checks CHECK_DESIGN=$(WORK)/11_final.odb || failed=1; \
 	exit $$failed
 
 # Test inputs written by the reference model

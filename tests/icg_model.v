@@ -1,61 +1,44 @@
-// Models of the kit's ICGx1 and ICGx3 clock gates, which Liberty gives no function that Yosys reads
+// Models of the kit's ICG clock gates, whose Liberty gives no function that Yosys reads.
+// Every drive strength has the same function: the enable (ENA or SE) is latched while CLK is low.
 
-module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
-  reg enable_latch;
-
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latch = ENA | SE;
-
-  assign GCLK = CLK & enable_latch;
+`define WCC_ICG_MODEL(name) \
+module name (input CLK, input ENA, input SE, output GCLK); \
+  reg enable_latch; \
+  always @(CLK or ENA or SE) \
+    if (!CLK) \
+      enable_latch = ENA | SE; \
+  assign GCLK = CLK & enable_latch; \
 endmodule
 
-module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
-  reg enable_latch;
+`WCC_ICG_MODEL(ICGx1_ASAP7_75t_L)
+`WCC_ICG_MODEL(ICGx1_ASAP7_75t_R)
+`WCC_ICG_MODEL(ICGx1_ASAP7_75t_SL)
+`WCC_ICG_MODEL(ICGx2_ASAP7_75t_L)
+`WCC_ICG_MODEL(ICGx2_ASAP7_75t_R)
+`WCC_ICG_MODEL(ICGx2_ASAP7_75t_SL)
+`WCC_ICG_MODEL(ICGx2p67DC_ASAP7_75t_L)
+`WCC_ICG_MODEL(ICGx2p67DC_ASAP7_75t_R)
+`WCC_ICG_MODEL(ICGx2p67DC_ASAP7_75t_SL)
+`WCC_ICG_MODEL(ICGx3_ASAP7_75t_L)
+`WCC_ICG_MODEL(ICGx3_ASAP7_75t_R)
+`WCC_ICG_MODEL(ICGx3_ASAP7_75t_SL)
+`WCC_ICG_MODEL(ICGx4_ASAP7_75t_L)
+`WCC_ICG_MODEL(ICGx4_ASAP7_75t_R)
+`WCC_ICG_MODEL(ICGx4_ASAP7_75t_SL)
+`WCC_ICG_MODEL(ICGx4DC_ASAP7_75t_L)
+`WCC_ICG_MODEL(ICGx4DC_ASAP7_75t_R)
+`WCC_ICG_MODEL(ICGx4DC_ASAP7_75t_SL)
+`WCC_ICG_MODEL(ICGx5_ASAP7_75t_L)
+`WCC_ICG_MODEL(ICGx5_ASAP7_75t_R)
+`WCC_ICG_MODEL(ICGx5_ASAP7_75t_SL)
+`WCC_ICG_MODEL(ICGx5p33DC_ASAP7_75t_L)
+`WCC_ICG_MODEL(ICGx5p33DC_ASAP7_75t_R)
+`WCC_ICG_MODEL(ICGx5p33DC_ASAP7_75t_SL)
+`WCC_ICG_MODEL(ICGx6p67DC_ASAP7_75t_L)
+`WCC_ICG_MODEL(ICGx6p67DC_ASAP7_75t_R)
+`WCC_ICG_MODEL(ICGx6p67DC_ASAP7_75t_SL)
+`WCC_ICG_MODEL(ICGx8DC_ASAP7_75t_L)
+`WCC_ICG_MODEL(ICGx8DC_ASAP7_75t_R)
+`WCC_ICG_MODEL(ICGx8DC_ASAP7_75t_SL)
 
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latch = ENA | SE;
-
-  assign GCLK = CLK & enable_latch;
-endmodule
-
-module ICGx1_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
-  reg enable_latch;
-
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latch = ENA | SE;
-
-  assign GCLK = CLK & enable_latch;
-endmodule
-
-module ICGx3_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
-  reg enable_latch;
-
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latch = ENA | SE;
-
-  assign GCLK = CLK & enable_latch;
-endmodule
-
-module ICGx3_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
-  reg enable_latch;
-
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latch = ENA | SE;
-
-  assign GCLK = CLK & enable_latch;
-endmodule
-
-module ICGx3_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
-  reg enable_latch;
-
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latch = ENA | SE;
-
-  assign GCLK = CLK & enable_latch;
-endmodule
+`undef WCC_ICG_MODEL
