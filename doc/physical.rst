@@ -146,55 +146,91 @@ scan chain, and gets a small tree of its own rooted next to its pin.
 Power grid
 ----------
 
-==========  ==========  ====================  =============================================
-Layer       Direction   Shapes                Role
-==========  ==========  ====================  =============================================
-M1, M2      horizontal  0.018 um follow-pins  cell rails, one pair per row
-M5          vertical    0.12 um, 2.16 um      straps over each macro, onto its M4 supply pins
-M8          horizontal  0.16 um, 10.8 um      mesh, each strap on a rail of its own net
-M9          vertical    1.6 um, 10.8 um       mesh and block supply pins
-==========  ==========  ====================  =============================================
+==========  ==========  ==========================  ===========================================
+Layer       Direction   Shapes                      Role
+==========  ==========  ==========================  ===========================================
+M1, M2      horizontal  0.018 um follow-pins        cell rails, one pair per row
+M5          vertical    0.216 um / 0.12 um, 2.16    straps over each macro, onto its M4 supply
+                        um                          pins (small macros / parity macros)
+M6          horizontal  0.16 um, 2.16 / 4.32 um     straps over each macro
+M7          vertical    0.16 um, 2.16 / 4.32 um     straps over each macro
+M8          horizontal  0.16 um, 2.16 um            mesh, each strap on a rail of its own net
+M9          vertical    1.6 um, 5.4 um              mesh and block supply pins
+==========  ==========  ==========================  ===========================================
 
-Below M8 the supplies use only the follow-pin rails, the via stacks from M9
-down to M2, and the M5 straps over the macros, which are tied up to M8. The
-M9 straps run to the die edge and are the block's supply pins, so the chip
-feeds the grid from the top.
+The pitches are those of one net; the other net's strap runs beside it. In
+the core the supplies use only the follow-pin rails and the via stacks from
+M9 down to M2. Over the macros, the macro grid joins each macro's M4 supply
+pins to M5 straps, and the M5, M6 and M7 straps and the M8 mesh to each other
+by via arrays at every crossing. The M9 straps run to the die edge and are
+the block's supply pins, so the chip feeds the grid from the top.
 
 The M8 straps are built as a grid of their own. In one grid with the rails,
 pdngen drops every M9-to-M2 stack that lands between two M8 straps, because
 the M8 pad of the stack is narrower than the layer's minimum width, and the
 rails there would be left unconnected. The via arrays between the M8 and M9
-straps and up from M2 and M5 use a cut pitch of 0.114 um, to keep the spacing
-of the kit's GDS rules.
+straps and down to M2 use a cut pitch of 0.114 um, and those of the macro
+grid above M5 one of 0.078 um, to keep the cut spacing of the kit's GDS
+rules.
 
 Every rail stack passes through M8, so an M8 strap must not cover a rail of
 the other supply. Each M8 strap is 0.16 um wide and centred on a rail of its
 own net (VSS on a row boundary, VDD on the next one, 0.27 um above). A 1.6 um
 strap covers three rails of the other net, and in run r09 the stacks of those
-rails shorted to it in 1,055 places. The M9 straps are the block's pins and
-carry the current to the stacks, so the M8 straps only tie them together.
+rails shorted to it in 1,055 places. M8 carries no signal, and in the core an
+M8 strap meets only the M9 straps, so its pitch costs no routing track.
 
 The grid is sized for the current it carries. At the workload the cells
-draw 71.6 mW (run r11), 102 mA from 0.7 V, spread over the core, and each
-macro adds 3 mW, 4.3 mA at its own M4 supply pins. The limit is 2% of 0.7 V,
-14 mV per rail. The resistances are those of the kit as the sign-off command
-reads them: a V4 or V5 cut is 11.8 ohm, a V6 or V7 cut 8.2 ohm, so one stack
-of single cuts from the M5 macro straps up to M8 is 40 ohm. In the core each
-rail is fed from the M9 straps every 10.8 um, and a row draws about 0.2 mA;
-the average drop in run r11 was 0.9 mV.
+draw 71.6 mW (run r11), 102 mA from 0.7 V, spread over the core, and the
+sign-off command's power check gives each macro 5.4 to 5.5 mW (3 mW of its
+own plus its Liberty power), 7.8 mA at its M4 supply pins. The limit is 2%
+of 0.7 V, 14 mV per rail. The resistances are those of the kit as the
+sign-off command reads them: a V4 or V5 cut is 11.8 ohm, a V6 or V7 cut
+8.2 ohm, a V8 cut 6.3 ohm, and a 0.16 um strap on M6 to M8 about 2.5 ohm/um.
 
-The macros are where the grid misses. With M8 straps every 10.8 um, the small
-context table (6.1 x 11.2 um) is crossed by one M8 strap of each net, and its
-4.3 mA goes up through one or two single-cut stacks, which gave 11.8% of drop
-in run r11. To bring that under 2%, a macro's current must spread over at
-least 20 such stacks (2 ohm, 9 mV at 4.3 mA). Run r14 tried this with an M8
-strap on every rail, which gives an M5 strap a crossing every 0.54 um, but
-the 13,438 stacks left as many small M6 pads on signal tracks over the
-macros, and detailed routing stalled at about 6,000 M6 violations. The grid
-is therefore back at a strap every 10.8 um, and the drop stays open. The next
-macro grid carries continuous M6 and M7 straps over each macro, joined to
-the M5 straps below and to M8 above at every crossing, so that global
-routing sees them as blockages and plans the signals around them.
+The old grid (M9 and M8 straps every 10.8 um, M5 macro straps tied straight
+up to M8) missed at the macros. The small context table (6.1 x 11.2 um) is
+crossed by one M8 strap of each net, and its 7.8 mA went up through three
+single-cut stacks of 28 ohm each, which gave 82.6 mV, 11.8%, in runs r11 and
+r16; the completion map banks read 16.2 mV, 2.3%. Run r14 tried an M8 strap
+on every rail, which gives an M5 strap a crossing every 0.54 um, but the
+13,438 single-cut stacks left as many 54 x 32 nm M6 pads on signal tracks
+over the macros, and detailed routing stalled at about 6,000 M6 violations.
+
+The present grid keeps every via on a strap. Continuous M6 and M7 straps
+over each macro turn each crossing into a via array of four cuts or more,
+and M8 every 2.16 um gives the M7 straps a crossing every 2.16 um; global
+routing sees the straps as blockages and plans the signals around them.
+Over the context table each M5 strap is 0.216 um wide, so that each crossing
+with an M4 pin holds more than one cut. The cells' worst drop was at rails
+that end on a macro's halo, where the stack under the nearest M9 strap is
+dropped and the rail is fed from one side only: 16 mV at the clock taps west
+of the parity block (run r11). The M9 straps every 5.4 um, offset so that a
+VDD stack stands 1.2 um west of that halo, put a stack of each net within
+5.9 um of every such rail end.
+
+The grid was judged before the build by the sign-off command's ``ir`` check
+(``--only ir`` with its own ``--out``) on run r16's final database with its
+supply grid rebuilt (``scripts/grid_trial.tcl``), since the check needs
+routed nets for its power. Those trials are IR figures only; the signal wires
+were not routed against the new grid:
+
+=====  ===============================================  =========  =========
+Trial  Change from the old grid                         VDD        VSS
+=====  ===============================================  =========  =========
+old    r16's own grid                                   11.80%     11.58%
+a      M9 5.4 um, M8 2.16 um, M6/M7 straps over macros  1.52%      1.49%
+b      a, with 0.216 um M5 straps on the small macros   1.37%      1.12%
+c      a, with M5 every 1.08 um on the small macros     1.37%      1.19%
+d      b, with the M9 straps offset to 0.94 um          0.96%      1.02%
+=====  ===============================================  =========  =========
+
+On VDD, trials b and c are both set by the cells at the clock taps west of
+the parity block (9.6 mV). At the context table, b's wider M5 straps give
+7.2 mV and c's denser ones 8.9 mV, so b is kept, and d, b with the M9 straps
+offset, removes the taps' drop. In trial d the context table reads 6.7 mV on
+VDD and 7.2 mV on VSS, the other macros 1.3 to 2.4 mV, and the cells at most
+5.2 mV on VDD and 6.3 mV on VSS. The grid as built is trial d.
 
 Each stack from an M9 strap down to a rail is at most two cuts wide
 (``-max_columns 2``), about 0.16 um. A stack as wide as the strap leaves a

@@ -268,7 +268,10 @@ def cell_models(netlist, lef, kit, work):
     macro_models = sorted((ROOT / "rtl" / "macros").glob("*.sv"))
     defined = set()
     for path in [models, icg_model, *macro_models]:
-        defined.update(re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M))
+        text = path.read_text()
+        defined.update(re.findall(r"^\s*module\s+(\w+)", text, re.M))
+        # the clock gate models are written through one macro, one line for each cell
+        defined.update(re.findall(r"^\s*`WCC_ICG_MODEL\((\w+)\)", text, re.M))
 
     # physical-only cells (taps, fill, decap) get empty modules
     empty = []
