@@ -194,6 +194,25 @@ These trials ran in work folders of their own on the routes of r10 and r11,
 and the sign-off command ran only its slack, electrical and parasitics
 groups on them (run record r15).
 
+Run r16, the first complete run of this stage, left two misses that the
+trials could not show, since the sign-off command's route check had not run
+on them:
+
+- **Spacing to the clock wires.** The route check found 119 M6 and 16 M7
+  spacing violations, each between a net that the ECO routed and an upper
+  clock net, and none on the route before the ECO. A trunk-rule wire is
+  0.096 um wide, so the kit's spacing table asks 0.072 um of any neighbour,
+  while the incremental detailed route held its new wires to the clock wires
+  it kept at the default 0.032 um only. The nets that the ECO routes now take
+  a rule of their own, ``eco_spacing``: the default width and 0.072 um of
+  spacing on M6 and M7.
+- **A slow long wire.** After both rounds a BUFx10 still drove one OA21
+  59 um away at 85.4 ps. ``repair_design`` judges a rebuffered net by its
+  Steiner estimate, which is faster than the routed wire, so it left the net
+  as it was. After ``repair_design``, each load pin still over the slew limit
+  now gets a BUFx4f halfway between its driver and the centre of the slow
+  loads of its net (``split_slow_wires``).
+
 Fill and views
 --------------
 

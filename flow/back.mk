@@ -88,7 +88,8 @@ $(WORK)/10_route.odb: $(WORK)/10_route.stamp $(CORNER_LIBS)
 # and the par_q_ready paths lost 31 ps.
 export ECO_SLEW_MARGIN := 5
 export ECO_ROUNDS := 2
-ECO_SETTINGS = $(ROUTE_SETTINGS) | $(ECO_SLEW_MARGIN) | $(ECO_ROUNDS)
+export ECO_WIRE_BUFFER := BUFx4f_ASAP7_75t_R
+ECO_SETTINGS = $(ROUTE_SETTINGS) | $(ECO_SLEW_MARGIN) | $(ECO_ROUNDS) | $(ECO_WIRE_BUFFER)
 
 $(WORK)/10_eco.stamp: $(WORK)/10_route.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILES) $< -- "$(ECO_SETTINGS)"

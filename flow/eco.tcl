@@ -47,6 +47,8 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
+# the spacing that a wire beside a trunk wire needs (see the detailed route in eco_round)
+create_ndr -name eco_spacing -width {M6 0.032 M7 0.032} -spacing {M6 0.072 M7 0.072}
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
 
 proc record {line} {
@@ -168,6 +170,57 @@ proc pin_edge_nets {} {
   return $found
 }
 
+# Load pins that repair_design leaves over the slew limit. It judges a rebuffered net by its Steiner estimate,
+# which is faster than the route's wire, so a long two-pin net keeps its slew: in run r16, a BUFx10 drove one
+# OA21 59 um away at 85.4 ps after both rounds. Each such net gets a buffer halfway between its driver and the
+# centre of its slow loads, which then drives only those loads.
+proc split_slow_wires {} {
+  set report $::work/10_eco_slow_wires.rpt
+  report_check_types -max_slew -violators > $report
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set loads {}
+  foreach line $lines {
+    if {![string match "*VIOLATED*" $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    dict lappend loads [$net getName] [list $pin $iterm]
+  }
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set count 0
+  dict for {net_name found} $loads {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] ok dx dy
+    set sx 0
+    set sy 0
+    set pins {}
+    foreach pair $found {
+      lassign $pair pin iterm
+      lassign [$iterm getAvgXY] ok x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend pins $pin
+    }
+    set x [expr {($dx + $sx / [llength $found]) / 2.0 / $units}]
+    set y [expr {($dy + $sy / [llength $found]) / 2.0 / $units}]
+    # Without the names given, insert_buffer crashed while it made one up; it appends a number to these.
+    insert_buffer -buffer_cell $::env(ECO_WIRE_BUFFER) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list $x $y] -buffer_name eco_wire -net_name eco_wire_net
+    incr count
+  }
+  puts "split_slow_wires: $count nets buffered halfway"
+}
+
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
@@ -184,6 +237,7 @@ proc eco_round {round} {
   # repair
   global_route -start_incremental
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  split_slow_wires
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   # The setup margin also bounds hold repair. Without it, a hold buffer went in right after the frag_out_ready
   # port for 0.5 ps of hold at frag_out_valid_q, and took 26 ps from every path of the ready fan-out.
@@ -231,6 +285,17 @@ proc eco_round {round} {
   }
   record "round $round: $changed cells new, resized or moved, [dict size $touched] nets touched,\
     [dict size $pin_edge] more with a wire end on a pin at a routing cell edge"
+
+  # The incremental detailed route keeps the clock wires as they are, and it held the nets that it routed beside
+  # them only to the default spacing, although the trunk rule's 0.096 um wires need 0.072 um from any neighbour
+  # on M6 and M7: in run r16, the sign-off route check found 119 M6 and 16 M7 spacing violations between the
+  # ECO's nets and clock nets, and none on the route before the ECO. The nets routed here therefore take that
+  # spacing as a rule of their own, at the default width.
+  dict for {name net} [dict merge $touched $pin_edge] {
+    if {[$net getSigType] ne "CLOCK"} {
+      assign_ndr -ndr eco_spacing -net $name
+    }
+  }
 
   # detailed route
   set_thread_count $::env(ROUTE_THREADS)
