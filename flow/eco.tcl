@@ -47,8 +47,6 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
-# the spacing that a wire beside a trunk wire needs (see the detailed route in eco_round)
-create_ndr -name eco_spacing -width {M6 0.032 M7 0.032} -spacing {M6 0.072 M7 0.072}
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
 
 proc record {line} {
@@ -278,24 +276,30 @@ proc eco_round {round} {
     }
   }
   set pin_edge [dict remove [pin_edge_nets] {*}[dict keys $touched]]
-  dict for {name net} [dict merge $touched $pin_edge] {
+
+  # The clock nets of the trunk rule are routed again too. An incremental detailed route keeps the wires of the
+  # nets that it does not route, and it held the nets that it routed beside a kept 0.096 um trunk wire to the
+  # default spacing, where the kit's table asks 0.072 um of any neighbour of a wire that wide: in run r16 the
+  # sign-off route check found 119 M6 and 16 M7 spacing violations between the ECO's nets and clock nets, and
+  # none on the route before the ECO. A spacing rule on the ECO's own nets (ECO trial on r16's route) stalled at
+  # 19 violations of that rule on M6 and M7. Routed together, as in the route stage, the trunk nets keep their
+  # rule against every neighbour; the leaf nets, which carry the default rule, stay as they are.
+  set trunk {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      dict set trunk [$net getName] $net
+    }
+  }
+  set trunk [dict remove $trunk {*}[dict keys $touched] {*}[dict keys $pin_edge]]
+
+  dict for {name net} [dict merge $touched $pin_edge $trunk] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   record "round $round: $changed cells new, resized or moved, [dict size $touched] nets touched,\
-    [dict size $pin_edge] more with a wire end on a pin at a routing cell edge"
-
-  # The incremental detailed route keeps the clock wires as they are, and it held the nets that it routed beside
-  # them only to the default spacing, although the trunk rule's 0.096 um wires need 0.072 um from any neighbour
-  # on M6 and M7: in run r16, the sign-off route check found 119 M6 and 16 M7 spacing violations between the
-  # ECO's nets and clock nets, and none on the route before the ECO. The nets routed here therefore take that
-  # spacing as a rule of their own, at the default width.
-  dict for {name net} [dict merge $touched $pin_edge] {
-    if {[$net getSigType] ne "CLOCK"} {
-      assign_ndr -ndr eco_spacing -net $name
-    }
-  }
+    [dict size $pin_edge] more with a wire end on a pin at a routing cell edge, [dict size $trunk] trunk-rule clock nets"
 
   # detailed route
   set_thread_count $::env(ROUTE_THREADS)
