@@ -12,12 +12,19 @@ foreach lib [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS)] {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-free_test_inputs
-# The test inputs are free so that repair also sees the shift paths into the scan inputs. The paths that start
-# at scan_en and test_mode belong to the shift mode at 10 ns, so this run does not time them against the
-# functional period. No constraint file carries this.
-set_false_path -from [get_ports {scan_en test_mode}]
+# The port budgets count from the mean clock arrival at the registers, which the constraints measure when they
+# are read. So they are read again whenever the parasitics change: read before the route's extraction, they
+# measured it without the wires and put port paths 19 ps on the optimistic side (run r17, par_q_ready to
+# par_q_data[242]: +16.0 ps here, -3.1 ps in sign-off, -3.8 ps here with the constraints read after the SPEF).
+proc constrain {} {
+  read_constraints $::env(SDC_FUNC)
+  free_test_inputs
+  # The test inputs are free so that repair also sees the shift paths into the scan inputs. The paths that start
+  # at scan_en and test_mode belong to the shift mode at 10 ns, so this run does not time them against the
+  # functional period. No constraint file carries this.
+  set_false_path -from [get_ports {scan_en test_mode}]
+}
+constrain
 
 # net names
 # A Verilog module has one namespace for nets and instances, so write_verilog turns a net named like an
@@ -314,6 +321,7 @@ proc eco_round {round} {
   write_spef $::work/10_eco_after.spef
   read_spef -reduce -corner slow $::work/10_eco_after.spef
   read_spef -reduce -corner fast $::work/10_eco_after.spef
+  constrain
   if {$violations} {
     error "round $round left $violations routing violations, see $::work/10_eco_drc.rpt"
   }
@@ -327,6 +335,7 @@ proc eco_round {round} {
 define_process_corner -ext_model_index 0 $::env(RCX_RULES)
 read_spef -reduce -corner slow $work/10_route.spef
 read_spef -reduce -corner fast $work/10_route.spef
+constrain
 est::set_parasitics_src placement
 
 set figures [figures routed routed]

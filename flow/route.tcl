@@ -109,6 +109,11 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $work/10_route.spef
 read_spef -corner slow $work/10_route.spef
 read_spef -corner fast $work/10_route.spef
+# The port budgets count from the mean clock arrival, measured when the constraints are read, so they are read
+# again on the extraction (read before it, they put port paths 19 ps on the optimistic side in run r17).
+read_constraints $::env(SDC_FUNC)
+free_test_inputs
+set_false_path -from [get_ports {scan_en test_mode}]
 report_stage "detailed route, extracted"
 set handle [open $work/10_route_summary.txt a]
 puts $handle "detailed route             $violations violations"
