@@ -70,7 +70,7 @@ PIN_SETTINGS = $(PIN_LAYERS_WEST_EAST) | $(PIN_LAYERS_NORTH_SOUTH)
 
 # power grid
 export TAP_DISTANCE := 25
-export MESH_PITCH := 5.4
+export MESH_PITCH := 10.8
 export MESH_OFFSET := 0.94
 export M8_PITCH := 2.16
 export MACRO_STRAPS := 0.216 2.16 2.16
