@@ -203,15 +203,25 @@ on them:
   clock net, and none on the route before the ECO. A trunk-rule wire is
   0.096 um wide, so the kit's spacing table asks 0.072 um of any neighbour,
   while the incremental detailed route held its new wires to the clock wires
-  it kept at the default 0.032 um only. The nets that the ECO routes now take
-  a rule of their own, ``eco_spacing``: the default width and 0.072 um of
-  spacing on M6 and M7.
+  that it kept at the default 0.032 um only. A spacing rule of 0.072 um on the
+  ECO's own nets (a trial on r16's route) stalled at 19 to 23 violations of
+  that rule on M6 and M7. The ECO stage now routes the 212 trunk-rule clock
+  nets again with its own nets, as the route stage does, and the route check
+  of run r17 found no violation.
 - **A slow long wire.** After both rounds a BUFx10 still drove one OA21
   59 um away at 85.4 ps. ``repair_design`` judges a rebuffered net by its
   Steiner estimate, which is faster than the routed wire, so it left the net
   as it was. After ``repair_design``, each load pin still over the slew limit
   now gets a BUFx4f halfway between its driver and the centre of the slow
   loads of its net (``split_slow_wires``).
+- **Port paths read optimistic.** The port budgets count from the mean clock
+  arrival at the registers, which the constraints measure when they are
+  read. The stage read them before the route's extraction, so that mean came
+  from a timing without wires, and port paths read 19 ps better than in
+  sign-off (run r17: ``par_q_ready`` to ``par_q_data[242]`` at +16.0 ps in the
+  flow, -3.1 ps in sign-off, and -3.8 ps in the flow with the constraints read
+  after the SPEF). The ECO stage now reads the constraints again after each
+  extraction it reads, and the route stage before its extracted report.
 
 Fill and views
 --------------

@@ -155,7 +155,7 @@ M5          vertical    0.216 um / 0.12 um, 2.16    straps over each macro, onto
 M6          horizontal  0.16 um, 2.16 / 4.32 um     straps over each macro
 M7          vertical    0.16 um, 2.16 / 4.32 um     straps over each macro
 M8          horizontal  0.16 um, 2.16 um            mesh, each strap on a rail of its own net
-M9          vertical    1.6 um, 5.4 um              mesh and block supply pins
+M9          vertical    1.6 um, 10.8 um             mesh and block supply pins
 ==========  ==========  ==========================  ===========================================
 
 The pitches are those of one net; the other net's strap runs beside it. In
@@ -202,12 +202,11 @@ over each macro turn each crossing into a via array of four cuts or more,
 and M8 every 2.16 um gives the M7 straps a crossing every 2.16 um; global
 routing sees the straps as blockages and plans the signals around them.
 Over the context table each M5 strap is 0.216 um wide, so that each crossing
-with an M4 pin holds more than one cut. The cells' worst drop was at rails
-that end on a macro's halo, where the stack under the nearest M9 strap is
-dropped and the rail is fed from one side only: 16 mV at the clock taps west
-of the parity block (run r11). The M9 straps every 5.4 um, offset so that a
-VDD stack stands 1.2 um west of that halo, put a stack of each net within
-5.9 um of every such rail end.
+with an M4 pin holds more than one cut. The cells' worst drop was at rails that end on a macro's halo, where the
+stack under the nearest M9 strap is dropped and the rail is fed from one side
+only: 16 mV at the clock taps west of the parity block (run r11). The M9
+straps are offset (0.94 um) so that a VDD stack stands 1.2 um west of that
+halo and a VSS stack 3.2 um west of it.
 
 The grid was judged before the build by the sign-off command's ``ir`` check
 (``--only ir`` with its own ``--out``) on run r16's final database with its
@@ -223,6 +222,7 @@ a      M9 5.4 um, M8 2.16 um, M6/M7 straps over macros  1.52%      1.49%
 b      a, with 0.216 um M5 straps on the small macros   1.37%      1.12%
 c      a, with M5 every 1.08 um on the small macros     1.37%      1.19%
 d      b, with the M9 straps offset to 0.94 um          0.96%      1.02%
+e      d, with the M9 straps every 10.8 um              1.41%      1.17%
 =====  ===============================================  =========  =========
 
 On VDD, trials b and c are both set by the cells at the clock taps west of
@@ -230,7 +230,24 @@ the parity block (9.6 mV). At the context table, b's wider M5 straps give
 7.2 mV and c's denser ones 8.9 mV, so b is kept, and d, b with the M9 straps
 offset, removes the taps' drop. In trial d the context table reads 6.7 mV on
 VDD and 7.2 mV on VSS, the other macros 1.3 to 2.4 mV, and the cells at most
-5.2 mV on VDD and 6.3 mV on VSS. The grid as built is trial d.
+5.2 mV on VDD and 6.3 mV on VSS.
+
+Run r18 built trial d's grid. Its sign-off IR check passed, but the rail
+stacks under twice as many M9 straps block, with their M6 and M7 pads, the
+three tracks that a trunk-rule clock wire needs near the clock buffers, and
+the clock wire's M6/M7 share fell from r17's 90.8% to 86.8% on the route. The
+grid as built is therefore trial e, d with the M9 straps every 10.8 um again:
+1.41% on VDD, set by the cells at the clock feed buffers in the parity
+channel (9.9 mV), and 1.17% on VSS, set by the context table (8.2 mV).
+
+Where a rail ends under an M9 strap at a macro grid's edge, pdngen leaves
+the rail's own stack with a V8 array cut short at that edge, inside the M8-M9
+array of the crossing; the two arrays' cuts then break the kit's V8 spacing
+and width rules (run r18's sign-off DRC). The final stage removes those short
+arrays (``remove_stacked_top_vias`` in ``flow/finish.tcl``); the rail's stack
+still reaches the M8 strap on its own pad. The repair belongs to the grid
+stage, where the stacks are made, and moves there with the next rebuild of
+the grid.
 
 Each stack from an M9 strap down to a rail is at most two cuts wide
 (``-max_columns 2``), about 0.16 um. A stack as wide as the strap leaves a
