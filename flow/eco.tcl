@@ -16,13 +16,16 @@ set ::clock_tree_built 1
 # are read. So they are read again whenever the parasitics change: read before the route's extraction, they
 # measured it without the wires and put port paths 19 ps on the optimistic side (run r17, par_q_ready to
 # par_q_data[242]: +16.0 ps here, -3.1 ps in sign-off, -3.8 ps here with the constraints read after the SPEF).
+# The constraint files set plain variables, so they are read at the global level.
 proc constrain {} {
-  read_constraints $::env(SDC_FUNC)
-  free_test_inputs
-  # The test inputs are free so that repair also sees the shift paths into the scan inputs. The paths that start
-  # at scan_en and test_mode belong to the shift mode at 10 ns, so this run does not time them against the
-  # functional period. No constraint file carries this.
-  set_false_path -from [get_ports {scan_en test_mode}]
+  uplevel #0 {
+    read_constraints $::env(SDC_FUNC)
+    free_test_inputs
+    # The test inputs are free so that repair also sees the shift paths into the scan inputs. The paths that
+    # start at scan_en and test_mode belong to the shift mode at 10 ns, so this run does not time them against
+    # the functional period. No constraint file carries this.
+    set_false_path -from [get_ports {scan_en test_mode}]
+  }
 }
 constrain
 
