@@ -18,7 +18,9 @@ ASPECT_TOLERANCE = 0.05
 PARITY_CHANNEL = (20.0, 30.0)
 SLVT_SHARE = 25.0
 SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
-SUPPLY_WIRE_LAYERS = ("M1", "M2", "M5", "M8", "M9")
+SUPPLY_WIRE_LAYERS = ("M1", "M2", "M5", "M6", "M7", "M8", "M9")
+# the macro grid's layers, whose straps stay over the macros and their halos
+MACRO_GRID_LAYERS = ("M5", "M6", "M7")
 SCAN_CHAINS = 9
 
 # port patterns by edge; clk and rst_n sit at the south-west corner
@@ -240,12 +242,15 @@ def check_supply(check, block):
                     continue
                 name = box.getTechLayer().getName()
                 layers.add(name)
-                if name == "M5" and not any(box.xMin() >= m.xMin() - 10000 and box.xMax() <= m.xMax() + 10000 for m in macro_boxes):
-                    outside.append(box)
+                if name in MACRO_GRID_LAYERS and not any(
+                        box.xMin() >= m.xMin() - 10000 and box.xMax() <= m.xMax() + 10000
+                        and box.yMin() >= m.yMin() - 10000 and box.yMax() <= m.yMax() + 10000 for m in macro_boxes):
+                    outside.append((name, box.xMin() / 1000, box.yMin() / 1000))
     check.expect(layers and layers <= set(SUPPLY_WIRE_LAYERS),
                  f"supply wires lie on {sorted(layers)}", f"supply wires lie on {sorted(layers)}")
     check.expect({"M8", "M9"} <= layers, "the supply mesh is on M8 and M9", "the supply mesh lacks M8 or M9")
-    check.expect(not outside, "M5 supply straps lie over the macros", f"{len(outside)} M5 supply straps away from the macros")
+    check.expect(not outside, "M5, M6 and M7 supply straps lie over the macros",
+                 f"{len(outside)} M5, M6 or M7 supply straps away from the macros, such as {outside[:3]}")
     pin_layers = set()
     for name in ("VDD", "VSS"):
         bterm = block.findBTerm(name)
