@@ -90,3 +90,38 @@ route stalled at 19 to 23 violations of that rule on M6 and M7 (metal
 spacing, rect-only, shorts) from its sixth iteration on, and the trial was
 stopped; the ECO stage now routes the 212 trunk-rule clock nets again with
 its own nets instead, which converged to 0 in seven iterations here.
+
+.. code-block:: text
+
+   round 2: 0 routing violations after 19 minutes
+   after round 2   setup WNS   11.5 ps, TNS      0.0 ps, hold WNS    4.5 ps, TNS     0.0 ps, 0 slew, 0 capacitance, 0 fanout violations
+
+Sign-off
+--------
+
+``SIGNOFF FAIL``, 19 checks passed; failed: routing, ir, drc, lvs,
+parasitics, clocks, electrical; open: slack. Routing, ir, lvs, parasitics,
+clocks and electrical failed only on pending rows that nothing fails under
+any more (the pending list was still r11's): the static IR drop is within
+2% on both rails (1.02% on VSS), the data slew limit is met, and the route
+check finds no violation after the ECO's trunk reroute.
+
+- **drc**: 36 markers of V8.S.1-2 (57 nm between V8 cuts) at (150.47,
+  103.41) um and 12 of V8.W.1 (a V8 cut of no legal width) at (20.91,
+  40.75) um, in the sampled windows. Both lie where an M9 strap crosses a
+  macro grid's edge (the halos of the parity macro p_odd and of the second
+  completion map bank): the rail ending there under the strap keeps a stack
+  whose V8 array is cut short at the edge (0.776 um of the 1.6 um crossing)
+  inside the crossing's own array. The final stage now removes such arrays
+  (101 on this database); the same check on a copy of this final database
+  with them removed, and its GDS written again, passed (``--only drc``, its
+  own ``--out``, 66 of 330 windows).
+- **slack**: setup -6.2 ps at SS from ``par_p_ready`` to ``par_p_data[63]``,
+  5 endpoints, where the flow read +11.5 ps: the ECO stage still read its
+  constraints before the extraction (fixed in bd3f8a2, after this ECO).
+
+The own checks passed (scan shift through all nine chains, the four-state
+reset simulation, the cell mix with 1.8% SLVT). The clock report met
+insertion (305.0 ps), skew (48.8 ps) and slew (46.9 ps) at SS, and every
+corner and mode, except the clock-layer share, which the ECO's trunk reroute
+raised from 86.8% to 89.7% of 9,256 um, still under 90%.

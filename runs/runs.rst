@@ -171,14 +171,44 @@ estimates.
      - incremental ECO; DRT-1231 traced to wire ends at routing cell edges
    * - r16
      - 47277ac
-     - ECO round 2 (not finished before the landing)
-     - +15.1 (after ECO round 1, flow)
+     - GDS, views, whole sign-off run (SIGNOFF FAIL, 20 passed)
+     - +4.4 (sign-off)
      - 0
-     - +4.6 (after ECO round 1, flow)
+     - +5.1 (sign-off)
      - none after extra iterations
-     - 0 router
+     - 0 router; 135 M6/M7 spacing after the ECO (sign-off route check); DRC clean
      - 69,950 cells after the tree
-     - clean build of the changed flow on r11's grid; routes clean
+     - clean build of the changed flow on r11's grid; open net and slew fixed; ECO spacing to clock wires found
+   * - r17
+     - 47277ac
+     - GDS, views, whole sign-off run (SIGNOFF FAIL, 20 passed; only ir and setup miss)
+     - -3.1 (sign-off)
+     - -0.006
+     - +1.4 (sign-off)
+     - none
+     - 0 router and in the sign-off route check; DRC clean
+     - 69,258 cells after the tree
+     - clock tree of b44e30f meets every clock target; ECO routes the trunk nets again
+   * - r18
+     - 47277ac
+     - GDS, views, whole sign-off run (SIGNOFF FAIL, 19 passed)
+     - -6.2 (sign-off)
+     - -0.019
+     - +4.5 (sign-off)
+     - none
+     - 0 router; V8.S.1-2 36, V8.W.1 12 (sampled)
+     - 69,263 cells after the tree
+     - new grid: IR met; clock-layer share 86.8%; short V8 arrays at macro grid edges
+   * - r19
+     - 47277ac
+     - see record
+     - see record
+     - see record
+     - see record
+     - none
+     - 0 router
+     - 69,264 cells after the tree
+     - grid as built (M9 every 10.8 um); release build
 
 RTL freeze
 ----------
