@@ -9,8 +9,7 @@ everything below holds for each instance on its own.
 These notes are for the chip team. They cover what the views hold, how to
 place the two instances, the clock, supply, reset and test connections, and
 the timing that the chip has to meet at the pins. Figures quoted from a run
-come from run r11, which is not signed off (see the last section). They will
-be replaced by the figures of the release run.
+come from run r19, the build of release 1.0 (see the last section).
 
 Views
 -----
@@ -176,8 +175,8 @@ Supplies and power
 ------------------
 
 ``VDD`` and ``VSS`` are 20 straps each on M9, 1.6 um wide, running the full
-height of the block. The first ``VSS`` strap starts at x = 3.36 um and the
-first ``VDD`` strap at x = 5.36 um, and both repeat every 10.8 um. Each strap
+height of the block. The first ``VSS`` strap starts at x = 2.30 um and the
+first ``VDD`` strap at x = 4.30 um, and both repeat every 10.8 um. Each strap
 is a pin, and the chip feeds the block from above through its own M9 grid.
 Below M9 the block has its own mesh on M8 and the cell rails on M1 and M2,
 which the abstract covers.
@@ -288,7 +287,7 @@ Test
 
 There are nine scan chains. Chains 0 to 7 shift on ``clk`` and chain 8 on
 ``pclk``, so no chain mixes clocks. The lengths come from the scan stitch of
-the placement that run r11 was routed from.
+the placement that run r19 was routed from.
 
 =========  =====  ======  =================================
 Chain      Clock  Flops   Pins

@@ -1,19 +1,19 @@
 name,figure,value
 wcc,bench_cycles,9838
 wcc,bench_ingress_gbps,217.71
-wcc,bench_k1_gbps,145.31
-wcc,bench_k1_shuffled_gbps,105.96
-wcc,bench_k4_gbps,217.73
-wcc,cell_area_um2,10985.1
+wcc,bench_k1_gbps,145.12
+wcc,bench_k1_shuffled_gbps,109.23
+wcc,bench_k4_gbps,217.69
+wcc,cell_area_um2,10431.8
 wcc,core_area_um2,30262.2
 wcc,die_area_um2,31814.9
 wcc,excepted_endpoints,6862
 wcc,exceptions,12
-wcc,hold_slack_ns,0.0005
+wcc,hold_slack_ns,0.003919
 wcc,max_delays_ns,11.176
 wcc,period_ns,1.176
-wcc,power_mw,71.6048
-wcc,setup_slack_ns,-0.021319
+wcc,power_mw,70.9037
+wcc,setup_slack_ns,0.006841
 wcc,synth_cells,55370
 wcc,timed_endpoints,52285
-wcc,wire_length_um,546967
+wcc,wire_length_um,526730
