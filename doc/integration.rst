@@ -144,15 +144,15 @@ strongly. A root buffer next to the pin drives the trunk on M6 and M7 to the
 tap beside the parity macros.
 
 The insertion delay from the pin to the registers and macros, from the
-clock reports of run r11 on the extracted layout in the functional mode with
+clock reports of run r19 on the extracted layout in the functional mode with
 the grade's derates:
 
 ======  ===========  =========  =======
 Corner  Earliest     Latest     Skew
 ======  ===========  =========  =======
-SS      295.6 ps     358.5 ps   62.9 ps
-TT      237.2 ps     291.4 ps   54.2 ps
-FF      207.7 ps     258.0 ps   50.3 ps
+SS      254.2 ps     300.8 ps   46.6 ps
+TT      205.2 ps     246.5 ps   41.3 ps
+FF      179.8 ps     220.0 ps   40.2 ps
 ======  ===========  =========  =======
 
 These figures include the BUFx4 at the pin. The Liberty views hold the same
@@ -163,8 +163,8 @@ from the clock edge at the block's registers.
 
 ``pclk`` is the APB clock of the configuration fabric. It enters on M5 at
 x = 10.812 um and has a small tree of its own, which serves the APB side of
-the bridge and scan chain 8. The sign-off run on r11 measured its mean
-arrival at the registers as 79.0 ps at SS, 63.1 ps at TT and 55.4 ps at FF.
+the bridge and scan chain 8. The sign-off run on r19 measured its mean
+arrival at the registers as 90.1 ps at SS, 70.3 ps at TT and 60.2 ps at FF.
 
 The two clocks are asynchronous. The block crosses between them with a
 four-phase request and acknowledge handshake through two-flop synchronizers,
@@ -183,25 +183,25 @@ which the abstract covers.
 
 The specification gives the block 2% of the supply as static drop on each
 rail, measured from the M9 pins inward. The chip's grid has to keep its own
-share within the rest of the chip's budget. Run r11 measured 11.8% on
-``VDD`` and 11.6% on ``VSS`` at the context-table macro, which is open, so
-the block does not meet its share yet.
+share within the rest of the chip's budget. Run r19 measured 1.49%
+(10.5 mV), the worst of the two rails, so the chip's grid has the rest of
+its budget less that share at the block's straps.
 
 The sign-off command measures power as the average over the functional
 workload at TT, with the activity of the final netlist.
 
 ==========================  ===========
-Part (run r11)              Power
+Part (run r19)              Power
 ==========================  ===========
 SRAM macros                 43.8 mW
-combinational cells         11.5 mW
+combinational cells         10.9 mW
 registers                   9.8 mW
 clock network               6.5 mW
-total                       71.6 mW
+total                       70.9 mW
 of which leakage            1.2 mW
 ==========================  ===========
 
-That is about 100 mA per instance at 0.7 V. We have no peak figure, since
+That is about 100 mA per instance at 0.7 V. There is no peak figure, since
 the sign-off command measures only the workload average. The macro power
 rests on the typical-only SRAM models and is an estimate.
 
@@ -339,22 +339,24 @@ block.
 What was run and what was not
 -----------------------------
 
-Run r11 went through the whole sign-off command. Its verdict is a failure,
-and the open items stand in the project's pending list.
+Run r19 went through the whole sign-off command in ``make signoff``, and the
+release run of the command (``--release``) judged the same build again
+with the pending list empty: ``SIGNOFF PASS``, 29 checks passed and five not
+applicable (frozen, antenna, rebuilt, levels, faults).
 
 =================================  ==============================================================
-Check on run r11                   Result
+Check on run r19                   Result
 =================================  ==============================================================
-DRC                                clean in the windows that the sign-off command samples, about
-                                   a fifth of the die, with the flow's KLayout deck
-LVS                                one open net at a ``scan_out`` gate, open. The sign-off command
-                                   holds each cell's layout to its library's and traces the metal
-                                   to every pin, with no device extraction on this kit
-setup at SS                        -21.3 ps on 37 endpoints, open
-hold at SS, TT and FF              met, +0.5 ps worst
-data transitions                   32 pins over 80 ps, open
-clock insertion and slew at SS     358.5 ps against 350 ps, slew up to 70.0 ps, open
-static IR drop                     11.8% against 2%, open
+DRC                                clean in the windows that the sign-off command samples, 66 of
+                                   330, with the flow's KLayout deck
+LVS                                clean. The sign-off command holds each cell's layout to its
+                                   library's and traces the metal to every pin, with no device
+                                   extraction on this kit
+setup at SS                        met, +6.8 ps worst
+hold at SS, TT and FF              met, +3.9 ps worst
+data transitions                   met, no pin over 80 ps
+clock insertion and slew at SS     300.8 ps against 350 ps, slew at most 43.0 ps, met
+static IR drop                     1.49% against 2%, met
 =================================  ==============================================================
 
 The SRAM macros have typical views only, derated by 10% against 5% for the

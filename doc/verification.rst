@@ -477,6 +477,12 @@ What is not covered
   an exact rise of ``SPILL_COUNT``.
 * A write cut by ``presetn`` may or may not take effect, and either outcome
   is accepted.
+* One mutant survives in every sign-off run (r16 to r19) outside the logic
+  listed below as unreachable: bit 0 of a group's highest free tag in the tag
+  allocator (``rtl/tag_alloc.sv``, line 168, the choice between the high and
+  the low half) stuck at 1. No run yet makes the allocation order depend on
+  that bit in a way that an output shows, and no better test has been
+  written.
 
 Logic that no port-level test can reach
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -201,14 +201,14 @@ estimates.
      - new grid: IR met; clock-layer share 86.8%; short V8 arrays at macro grid edges
    * - r19
      - 47277ac
-     - see record
-     - see record
-     - see record
-     - see record
+     - GDS, views, whole sign-off run, hand-off views, release run
+     - +6.8 (sign-off)
+     - 0
+     - +3.9 (sign-off)
      - none
-     - 0 router
-     - 69,264 cells after the tree
-     - grid as built (M9 every 10.8 um); release build
+     - 0 router; DRC clean (sampled)
+     - 69,885 cells, 10,432 um2, 60.3%
+     - grid as built (M9 every 10.8 um); every check passes; release 1.0
 
 RTL freeze
 ----------

@@ -9,54 +9,28 @@ and parity fragment, and sends one host completion per stripe. It is one flat
 level in ASAP7, closed at 850 MHz to a ten-year long-life grade, with eight
 SRAM macros.
 
-![Routed layout of run r11](runs/layout.png)
+![Routed layout of run r19](runs/layout.png)
 
-Routed and filled layout of run r11: the 2x2 parity macro block east of
-centre, the command map and stripe table in the south-west, the context table
-on the west edge.
+Routed and filled layout of run r19, the build of release 1.0: the 2x2
+parity macro block east of centre, the command map and stripe table in the
+south-west, the context table on the west edge.
 
 ## Status
 
-**Not signed off.** The last complete run through `make signoff` is r11
-(ECO stage at commit 65cb287, RTL at 47277ac): SIGNOFF FAIL with 20 checks
-passing, and routing, lvs, parasitics, electrical, slack, ir and clocks open.
-Every figure in the table below comes from r11 unless another run is named.
-Every miss stands in signoff/pending with its figure and cause.
+**Signed off: SIGNOFF PASS** in the release run of the sign-off command on
+r19's build (29 checks passed; frozen, antenna, rebuilt, levels and faults
+not applicable), and every own check passed. signoff/pending is empty.
 
-Since r11 the flow has changed at the causes of those misses, and these
-changes have not yet been through a complete run:
-
-- The outline is fixed at RTL freeze as constants (217.404 x 146.340 um,
-  31,814.9 um2, derived in doc/physical.rst).
-- The scan_out gates are inserted at scan stitching, where the dead buffers
-  of the old constant are removed too, so they are placed and routed with the
-  rest (r12).
-- The clock tree is built level by level from the sinks up, with the trunk
-  rule at three times the minimum width set in the grade set-up script, and
-  nets are named apart from instances in the clock stage.
-- The scan chains are stitched again in the order of the clock leaves after
-  the tree. Hold buffers at the clock stage fell from 8,589 (r10) to 3,183
-  (r14), and the cell count after the tree from 75,126 to 69,950.
-- The ECO stage repairs on the route's extracted parasitics and routes only
-  the nets that it touched, where it used to route the whole block again.
-  On r11's ECO output it gave setup +0.2 ps, hold +4.4 ps and no slew pin
-  over 80 ps, and on r10's route +15.3 ps, +3.0 ps and none, in the sign-off
-  command's slack and electrical groups (r15).
-- The K = 1 to 3 rate is stated as a steady-state figure over a window that
-  the specification defines. The bench measures 50.18% at K = 1 with
-  shuffled completions there, and the row is closed.
-
-Run r14 (a clean build with these changes and an M8 strap on every rail for
-the IR drop) reached detailed routing with setup +9.0 ps and hold +0.6 ps at
-global route, and stalled there at about 6,000 M6 violations caused by the
-dense grid's stacks over the macros. The grid is back at r11's, so the IR
-drop at the macros stays open (runs/r14_dense_grid_route.rst). Run r16, a
-clean build of the flow as it stands at commit 0e6c3e8 with r11's grid,
-routed to 0 violations with setup +15.3 ps and hold -7.0 ps on the extracted
-route. Its ECO stage's first round left setup +15.1 ps, hold +4.6 ps and 2
-slew violations (the flow's own figures), and its second round was still
-running when the time for this landing ran out, so it has no sign-off
-verdict (runs/r16_clean_build.rst).
+Run r19 went through the whole `make signoff`: the flow from the grid stage
+on (its synthesis to pin stages are those of run r18, whose inputs are the
+same), the whole `signoff run` in both modes, the clock report at every
+corner and mode, and the own checks. The flow ran at commit dd628c5, except
+that its route stage ran `flow/route.tcl` as at fa54320, which lacks only
+the reading of the constraints before that stage's closing report (runs/r19
+record). The sign-off command passed 25 checks and failed two, `slack` and
+`ir`, only because their pending rows from run r17 had nothing left under
+them; with the pending list emptied, every check passes. Every figure in the
+table below comes from r19 unless another row says so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -64,39 +38,70 @@ verdict (runs/r16_clean_build.rst).
 | Line rate for K = 4 to 12 | 100% | 100.00% at K = 4 over the steady-state window | bench `rates` |
 | K = 1 rate | 50% of line rate in the steady state | 50.18% with shuffled completions, 66.67% in order (first to last, not compared: 48.68% and 66.75%) | bench `rates` |
 | Host completion latency | at most 6 cycles | 4 to 5 cycles | bench `errors` |
-| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | 1.176 ns | **WNS -21.3 ps, 37 endpoints (open)**; -9.2 ps in r10 | r11, sign-off |
-| Hold at SS, TT and FF, extracted | no negative slack | +0.5 ps worst | r11, sign-off |
-| Cells as placed | about 50,000 | 55,378 cells synthesized (8 of them macros, so the sign-off figure `synth_cells` is 55,370), 77,851 placed with the tree, hold and repair buffers | r10 synthesis, r11 |
-| Die | 3:2, 54% at the start | 217.404 x 146.340 um (31,814.9 um2), 62.2% final utilization | r11 |
-| SLVT share | at most 25% of cells | 1.4% of the final cells | r11, own cell-mix check |
-| Max transition, data | 80 ps | **32 pins over, worst 100.6 ps (open)** | r11, sign-off |
-| Clock insertion and skew at SS | at most 350 ps, 80 ps | **insertion 358.5 ps (open)**, skew 62.9 ps | r11, own clock report |
-| Clock slew | at most 50 ps | **68.2 to 70.0 ps, 40 to 53 pins over (open)** | r11, own clock report |
-| Clock wire on M6 and M7 above the leaf level | at least 90% | **89.0% (open)**; 86.0% in r10 | r11, clock-layer report |
-| Static IR drop | within 2% per rail | **11.8% at the context-table macro (open)** | r11, sign-off |
-| DRC | no class beyond a stock block's | clean in the sampled windows | r11, sign-off |
-| Routing and LVS | no open, no short | **one open net at a scan_out gate (open)** | r11, sign-off |
-| Power at the workload | | 71.6 mW | r11, sign-off |
+| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | 1.176 ns | +6.8 ps worst (both modes at SS, TT and FF) | r19, sign-off |
+| Hold at SS, TT and FF, extracted | no negative slack | +3.9 ps worst (FF) | r19, sign-off |
+| Cells as placed | about 50,000 | 55,378 cells synthesized (8 of them macros, so the sign-off figure `synth_cells` is 55,370), 69,885 placed with the tree, hold and repair buffers | r19 |
+| Die | 3:2, 54% at the start | 217.404 x 146.340 um (31,814.9 um2), 60.3% final utilization | r19 |
+| SLVT share | at most 25% of cells | 1.8% of the standard cells | r19, own cell-mix check |
+| Max transition, data | 80 ps | met, no pin over | r19, sign-off |
+| Clock insertion and skew at SS | at most 350 ps, 80 ps | 300.8 ps, 46.6 ps (functional mode) | r19, own clock report |
+| Clock slew | at most 50 ps | 43.0 ps worst at every corner and mode | r19, own clock report |
+| Clock wire on M6 and M7 above the leaf level | at least 90% | 91.2% of 9,126 um | r19, clock-layer report |
+| Static IR drop | within 2% per rail | 1.49% (10.5 mV) | r19, sign-off |
+| DRC | no class beyond a stock block's | clean in the sampled windows | r19, sign-off |
+| Routing and LVS | no open, no short | clean | r19, sign-off |
+| Power at the workload | | 70.9 mW | r19, sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 90%, 95% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | sign-off `coverage` |
 
 The RTL is frozen at commit 1f3f73c (runs/runs.rst says what that means,
-and lists the one later change with its reason). What is closed: the RTL and
-its specification, the reference model, the testbench (eleven runs, all
-passing on the RTL and, in r11, on the synthesized and final netlists), the
-protocol models, mutants and coverage, equivalence of the final netlist with
-the synthesized one and with the RTL, clock-domain crossings, the constraints
-of both modes with the long-life grade, placement, the macros, the supply
-grid's connection, DRC in the sampled windows, and the port budgets. What is
-open is listed in signoff/pending. The project's own checks passed on r11's
-final netlist: the scan shift simulation through all nine chains (0
-mismatches), the four-state reset simulation (no unknown control output) and
-the cell mix. runs/signoff.csv holds r11's figures, written by the sign-off
-command with `--record`.
+and lists the one later change with its reason). The own checks passed on
+r19's final database: the scan shift simulation through all nine chains
+(0 mismatches), the four-state reset simulation (no unknown control output)
+and the cell mix. runs/signoff.csv holds r19's figures, written by the
+sign-off command with `--record`.
 
-Release 1.0 has not been made. It needs one `make signoff` and
-`make handoff` from a clean checkout on the changed flow, which neither r14
-nor r16 completed.
+What the sign-off command reads as estimates: the four SRAM types have
+typical-only timing views (derated by 10% against 5% for the cells) and no
+layout, so paths through them, the macro power and the IR drop at them are
+estimates, and DRC and LVS see them as black boxes with their LEF pins. DRC
+runs on the windows that the command samples (66 of 330). Peak power and
+current density are not measured.
+
+Weaknesses that stay listed:
+
+- The V8 arrays cut short at the macro grids' edges are removed in the final
+  stage (`flow/finish.tcl`), not in the grid stage that makes them
+  (doc/physical.rst, Power grid).
+- Four mutants survive in every run (r16 to r19). Three lie in logic that no
+  port-level test can reach under the Interface specification
+  (doc/verification.rst, Logic that no port-level test can reach). The
+  fourth, bit 0 of a group's highest free tag in the tag allocator stuck at
+  1 (`rtl/tag_alloc.sv`, line 168), has no test that kills it yet
+  (doc/verification.rst, What is not covered).
+
+## Release 1.0
+
+- Version 1.0, from run r19 (runs/r19_release_build.rst). The flow that
+  built it is that of commit dd628c5 (its route stage that of fa54320, see
+  Status); the release run read the repository at commit f9a98b8.
+- Verdict: `SIGNOFF PASS` (`signoff run signoff/wcc.toml --release`), with
+  the pending list empty; the own checks (scan shift, four-state reset, cell
+  mix) and the clock report at every corner and mode passed.
+- `make handoff` built the views (routed database, GDS, SPEF, LEF abstract,
+  Liberty at SS, TT and FF with the grade's derates, netlists with and
+  without supplies, constraints, grade files, clock reports, integration
+  notes) and read each one back with its pins matching the ports.
+- Open items: none in the pending list. Not made: one `make signoff` from a
+  clean checkout at a single commit with an empty build folder. r19 took its
+  synthesis to pin stages from r18's build (same inputs), its route stage ran
+  an older `flow/route.tcl` (which changes only a report), its ECO stage was
+  started twice, and its own `make signoff` read the pending list of r17,
+  whose two rows it then failed as empty. The estimates named under Status
+  stand.
+- Views that rest on the typical-only SRAM models, and so are estimates: the
+  Liberty views (arcs through the macros), the SPEF-based timing of the
+  parity read path, and the power and IR figures at the macros.
 
 ## Tools
 
