@@ -64,8 +64,9 @@ clocks, record; open: ir, electrical.
   before the ECO (``--only routing`` on ``10_route.odb``, its own ``--out``)
   found none. Cause: the incremental detailed route held its new wires to the
   kept 0.096 um trunk-rule wires at the default spacing, where the kit's
-  table asks 0.072 um. Fix: the nets that the ECO routes take a spacing rule
-  of their own (doc/backend.rst, ECO stage).
+  table asks 0.072 um. Fix: the ECO stage routes the trunk-rule clock nets again with its own
+  nets (doc/backend.rst, ECO stage); a spacing rule on the ECO's nets, tried
+  first, stalled (record r18).
 - **electrical**: one pin over the data slew limit, ``_65255_/B`` at 85.35 ps
   at SS (80.39 at TT), where r11 had 32 pins. It is the one pin that the
   ECO's second round left: a BUFx10 (``place28086``) drives this one OA21
