@@ -243,11 +243,12 @@ channel (9.9 mV), and 1.17% on VSS, set by the context table (8.2 mV).
 Where a rail ends under an M9 strap at a macro grid's edge, pdngen leaves
 the rail's own stack with a V8 array cut short at that edge, inside the M8-M9
 array of the crossing; the two arrays' cuts then break the kit's V8 spacing
-and width rules (run r18's sign-off DRC). The final stage removes those short
-arrays (``remove_stacked_top_vias`` in ``flow/finish.tcl``); the rail's stack
-still reaches the M8 strap on its own pad. The repair belongs to the grid
-stage, where the stacks are made, and moves there with the next rebuild of
-the grid.
+and width rules (run r18's sign-off DRC). The grid stage removes those short
+arrays right after pdngen (``remove_stacked_top_vias`` in
+``flow/grid_pdn.tcl``); the rail's stack still reaches the M8 strap on its
+own pad. On the pins database of run r19 it removed 45 arrays, and the
+supply shapes that it left equal those of r19's final database, where the
+final stage had removed the same 45.
 
 Each stack from an M9 strap down to a rail is at most two cuts wide
 (``-max_columns 2``), about 0.16 um. A stack as wide as the strap leaves a

@@ -14,48 +14,6 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# stacked top vias of the grid
-# Each M8 strap is centred on a rail of its own net, so where a rail ends under an M9 strap, at a macro grid's
-# edge, pdngen leaves the rail's own stack with a V8 array of its own, cut short at that edge, inside the M8-M9
-# array of the crossing. The two arrays' cuts stand 57 nm apart and merge into cuts of no legal width (V8.S.1-2
-# and V8.W.1 in run r18's sign-off DRC, at the M9 straps across the halo edges of the parity macros and of a
-# completion map bank). The short array is removed: the rail's stack still reaches the M8 strap on its own M8
-# pad, and the crossing's array joins that strap to M9. The grid stage makes these stacks, and that is where the
-# repair belongs; it stands here so that the routed databases of runs r18 and r19 could take it.
-proc remove_stacked_top_vias {} {
-  set removed 0
-  foreach name {VDD VSS} {
-    set vias {}
-    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia]} continue
-        set via [$box getBlockVia]
-        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M8"} continue
-        lappend vias [list $box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    set doomed {}
-    foreach a $vias {
-      lassign $a box ax0 ay0 ax1 ay1
-      foreach b $vias {
-        lassign $b other bx0 by0 bx1 by1
-        if {$other eq $box} continue
-        # a lies inside b and is shorter along the M8 strap: a is the cut-short array of a rail's stack. A rail's
-        # array as long as the crossing's has its cuts on the crossing's own and stays.
-        if {$ax0 >= $bx0 && $ax1 <= $bx1 && $ay0 >= $by0 && $ay1 <= $by1 && $ax1 - $ax0 < $bx1 - $bx0} {
-          dict set doomed $box 1
-        }
-      }
-    }
-    foreach box [dict keys $doomed] {
-      odb::dbSBox_destroy $box
-      incr removed
-    }
-  }
-  puts "stacked top vias: $removed short V8 arrays removed"
-}
-remove_stacked_top_vias
-
 # fill
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -25,6 +25,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 source flow/grid_pdn.tcl
 
 pdngen
+remove_stacked_top_vias
 
 check_supply 0
 

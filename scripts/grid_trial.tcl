@@ -14,5 +14,6 @@ pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 source flow/grid_pdn.tcl
 pdngen
+remove_stacked_top_vias
 check_supply 0
 write_db $::env(TRIAL_OUT)

@@ -70,9 +70,6 @@ current density are not measured.
 
 Weaknesses that stay listed:
 
-- The V8 arrays cut short at the macro grids' edges are removed in the final
-  stage (`flow/finish.tcl`), not in the grid stage that makes them
-  (doc/physical.rst, Power grid).
 - Four mutants survive in every run (r16 to r19). Three lie in logic that no
   port-level test can reach under the Interface specification
   (doc/verification.rst, Logic that no port-level test can reach). The
