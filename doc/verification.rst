@@ -41,7 +41,11 @@ Everything that the block does on its own time is checked as it happens:
 * The target model answers each fragment and segment after a latency set by
   the run, with the status that the file gives. A file can hold completions
   in a numbered group and release the group later, which is how the error
-  cases set their order.
+  cases set their order. It can also release only those completions of a
+  group whose tags lie on a given range and step, which is how ``tags``
+  scatters the free tags. The model knows no tags and holds such a group
+  until the whole group is released, so each stripe of the group keeps a
+  completion among the tags still held.
 * A host completion is accepted only for a stripe whose K data fragments, P
   and Q have all completed with status 0 and which was never errored. It must
   carry the stripe's K and the next sequence number, and come only once.
@@ -184,9 +188,19 @@ the whole bench check, compile included).
        100 cycles, then 512 tags must be out. Then K = 1 against a target
        that answers after 700 to 900 cycles, then 170 K = 1 stripes that
        leave two tags, so the next last fragment, which needs three, must
-       stall with 510 out.
+       stall with 510 out. Last, scattered free tags, once for the even and
+       once for the odd ones. 37 stripes take all 512 tags with their
+       completions held. The target then returns the tags of that parity in
+       the lower half, and later those in the upper half. After each return,
+       K = 1 stripes go one every 8 cycles, with data and P completing after
+       8 cycles and Q held until the half is done. The RTL gives Q the
+       highest free tag, so Q walks down the returned tags one at a time,
+       each with its neighbour and every tag above it outstanding. It takes
+       every even tag from 510 down to 16 and every odd tag from 511 down to
+       17 in that state. The count of outstanding tags is checked at every
+       stage.
      - R4
-     - 9,800
+     - 21,200
    * - ``+test=errors``
      - Bad fragments and their counts, a target error on fragment 0 before
        the stripe's last fragment followed by reuse of the slot, late
@@ -375,17 +389,21 @@ failures.
      - A stripe opens, a stripe finishes (with its P and Q and their
        completion plans), a fragment (stripe, slot, index, seed, completion
        status, group, good or bad).
-   * - ``release``, ``release_after``, ``sync``, ``wait``, ``unknown``
-     - Release a group of completions, now or after some cycles, wait until
-       the block is quiet, wait, send completions for tags not in use.
-   * - ``counters``, ``errslot``, ``measure``
+   * - ``release``, ``release_after``, ``release_tags``, ``sync``,
+       ``wait``, ``unknown``
+     - Release a group of completions, now or after some cycles, or only
+       those of its completions whose tags lie on a range and step (every
+       such tag must be held in the group), wait until the block is quiet,
+       wait, send completions for tags not in use.
+   * - ``counters``, ``errslot``, ``outstanding``, ``measure``
      - Counter and ``ERROR_SLOT`` checks (an ``errslot`` mask names bits that
-       may read either way), rate measurement. For ``ingress_gbps`` the rate
-       runs from the first to the last beat between ``measure start`` and
-       ``measure stop`` and is held to the floor in the file. For
-       ``k1_gbps``, ``k4_gbps`` and ``k1_shuffled_gbps`` the bench finds the
-       steady-state window among the first beats of every stripe since the
-       previous measurement, and the floor in the file is not used.
+       may read either way), the number of tags outstanding, rate
+       measurement. For ``ingress_gbps`` the rate runs from the first to the
+       last beat between ``measure start`` and ``measure stop`` and is held
+       to the floor in the file. For ``k1_gbps``, ``k4_gbps`` and
+       ``k1_shuffled_gbps`` the bench finds the steady-state window among
+       the first beats of every stripe since the previous measurement, and
+       the floor in the file is not used.
    * - ``hit``, ``either``
      - A duplicate to the stripe of the open spill write, a given number of
        cycles after its held write response. A stripe that may retire clean
@@ -477,12 +495,20 @@ What is not covered
   an exact rise of ``SPILL_COUNT``.
 * A write cut by ``presetn`` may or may not take effect, and either outcome
   is accepted.
-* One mutant survives in every sign-off run (r16 to r19) outside the logic
-  listed below as unreachable: bit 0 of a group's highest free tag in the tag
-  allocator (``rtl/tag_alloc.sv``, line 168, the choice between the high and
-  the low half) stuck at 1. No run yet makes the allocation order depend on
-  that bit in a way that an output shows, and no better test has been
-  written.
+* The scattered-tag step of ``tags`` gives out tags 0 to 15 only as data
+  and P tags, never as a Q tag with every tag above it outstanding, because
+  the walk needs them for data and P.
+* Bit 0 of a group's highest free tag in the tag allocator
+  (``rtl/tag_alloc.sv``, line 168, the choice between the high and the low
+  half) stuck at 1 survived every sign-off run from r16 to r19, since no run
+  gave out a Q tag whose neighbour above was outstanding while it was the
+  highest free tag. The scattered-tag step of ``tags`` now catches it. In a
+  run of the lock, design, bench and mutants checks of the sign-off command
+  with this step, the ``tags`` run fails on that mutant in the even walk of
+  the upper half, with Q tag 275 still outstanding, and 28 of the 30
+  mutants drawn over all modules are caught, against 27 in the same checks
+  run without the step. The three that still survive lie in the logic
+  listed below.
 
 Logic that no port-level test can reach
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

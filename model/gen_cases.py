@@ -106,6 +106,16 @@ class Case:
             self.deferred.append(group)
             self.emit("release_after", after, group)
 
+    def release_tags(self, group, first, last, step):
+        """Completions of a held group whose tags run from first to last in
+        the given step are returned now. The model knows no tags and holds the
+        whole group until its release, so every stripe of the group must keep
+        a completion among the tags still held."""
+        self.emit("release_tags", group, first, last, step)
+
+    def outstanding(self, count):
+        self.emit("outstanding", count)
+
     def sync(self, margin=16):
         for group in self.deferred:
             self.model.release(group)
@@ -442,7 +452,61 @@ def tags():
     case.note("170 K = 1 stripes leave two tags; the next final needs three")
     case.set(cpl_min=8, cpl_max=8, tagwait=510)
     sequential(case, 180, 1, first_slot=100)
+    case.sync()
+    case.counters()
+    with case.own_rng(51):
+        scattered_tags(case)
     case.end()
+
+
+def scattered_tags(case):
+    """The RTL gives a final fragment the lowest free tag, its P the second
+    lowest and its Q the highest. With every tag held and then the tags of
+    one parity returned in one half of the range, K = 1 stripes whose Q
+    completions are held walk Q down those tags one at a time, each with its
+    neighbour of the other parity and every tag above it outstanding."""
+    case.set(cpl_min=8, cpl_max=8, cpl_shuffle=0)
+    for parity, name in ((0, "even"), (1, "odd")):
+        case.note(f"all 512 tags held, then the {name} ones returned half by half under K = 1 stripes holding Q")
+        fill = case.group()
+        plans = {index: {"group": fill, "parity_plan": (0, fill, 0, fill)} for index in range(12)}
+
+        # 36 stripes of K = 12 and one of K = 6 take 512 tags
+        case.program(width=12)
+        for slot in range(36):
+            case.stripe(slot, 12, plans=plans)
+        case.sync()
+        case.program(width=6)
+        case.stripe(36, 6, plans=plans)
+        case.sync()
+        case.outstanding(512)
+
+        # Stripes go at the stripe table's pace for K = 1, one per 2K + 6 =
+        # 8 cycles. Faster, the data and P completions back up, their tags
+        # climb into the half that Q walks down, and the walk breaks up. The
+        # bottom walk stops while three tags of its half are free, since
+        # every Q stays out and a take needs three.
+        case.program(width=1)
+        held = 512
+        for first, stripes in ((parity, 120), (256 + parity, 128)):
+            walk = case.group()
+            case.release_tags(fill, first, first + 254, 2)
+            case.sync()
+            held -= 128
+            case.outstanding(held)
+            for slot in range(40, 40 + stripes):
+                case.frag(slot, 0, parity_plan=(0, 0, 0, walk))
+                case.wait(4)
+            case.sync()
+            case.outstanding(held + stripes)
+            case.release(walk)
+            case.sync()
+            case.outstanding(held)
+
+        case.release(fill)
+        case.sync()
+        case.outstanding(0)
+        case.counters()
 
 
 def errors(name="errors", high_indexes=(13, 15)):

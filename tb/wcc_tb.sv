@@ -1823,6 +1823,29 @@ module wcc_tb;
         released[group] = 1'b1;
       end
 
+      "release_tags": begin
+        int first;
+        int last;
+        int stride;
+        int matched;
+        void'($sscanf(line, "%s %d %d %d %d", op, group, first, last, stride));
+        matched = 0;
+        foreach (pend[i]) begin
+          if (pend[i].group == group && !pend[i].stale && pend[i].tag >= first && pend[i].tag <= last && (pend[i].tag - first) % stride == 0) begin
+            pend[i].group = 0;
+            matched++;
+          end
+        end
+        if (matched != (last - first) / stride + 1)
+          fail($sformatf("%0d of the tags %0d to %0d in steps of %0d are held in group %0d, expected all %0d",
+                         matched, first, last, stride, group, (last - first) / stride + 1));
+      end
+
+      "outstanding": begin
+        void'($sscanf(line, "%s %d", op, count));
+        if (tags_out != count) fail($sformatf("%0d tags outstanding, expected %0d; %s", tags_out, count, state_text()));
+      end
+
       "release_after": begin
         void'($sscanf(line, "%s %d %d", op, cycles, group));
         fork
