@@ -70,14 +70,13 @@ current density are not measured.
 
 Weaknesses that stay listed:
 
-- Three mutants survive in every run, r16 to r19 and the mutants check on
-  the testbench with the scattered-tag step of the `tags` run. They lie in
-  logic that no port-level test can reach under the Interface specification
-  (Verification, Logic that no port-level test can reach). A fourth, bit 0
-  of a group's highest free tag in the tag allocator stuck at 1
-  (`rtl/tag_alloc.sv`, line 168), survived r16 to r19 and is caught by that
-  step, which raises the mutants caught over all modules from 27 to 28 of 30
-  in that check (Verification, What is not covered).
+- Three mutants survive, all in logic that no port-level test can reach
+  under the Interface specification (doc/verification.rst, Logic that no
+  port-level test can reach). A fourth, bit 0 of a group's highest free tag
+  in the tag allocator stuck at 1 (`rtl/tag_alloc.sv`, line 168), survived
+  r16 to r19; the scattered-tag step of the `tags` run now catches it, 28 of
+  the 30 mutants over all modules against 27 before (doc/verification.rst,
+  What is not covered).
 
 ## Release 1.0
 
