@@ -9,7 +9,7 @@ everything below holds for each instance on its own.
 These notes are for the chip team. They cover what the views hold, how to
 place the two instances, the clock, supply, reset and test connections, and
 the timing that the chip has to meet at the pins. Figures quoted from a run
-come from run r19, the build of release 1.0 (see the last section).
+come from run r21, the build of release 1.1 (see the last section).
 
 Views
 -----
@@ -58,9 +58,11 @@ OpenSTA's ``write_timing_model`` drops the derates of the SDC, so the views
 are written from copies of the corner's libraries with their delay tables
 scaled, late ones for max paths and early ones for min paths, and from two
 copies of the SPEF whose wire resistance carries the net derate. The scaled
-resistance stands in for the net derate. On run r11 the SS view's clock tree
-path arcs came within 1.5 ps of the latency that OpenSTA reports with the
-SDC's derates. Do not derate the ``wcc`` cell again at chip level (give it a
+resistance stands in for the net derate. On run r21 the SS view's clock tree
+path arcs came within 1.5 ps of the latency that OpenSTA reports on the
+final database with the SS libraries, the SDC's derates and the same
+constraints (rising edge 197.5 to 287.8 ps in the view against 198.0 to
+286.9 ps, falling edge 217.8 to 315.3 ps against 218.4 to 313.9 ps). Do not derate the ``wcc`` cell again at chip level (give it a
 ``set_timing_derate`` of 1.0). Each view carries the clock pins' insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the
 supplies as ``pg_pin`` groups.
@@ -144,7 +146,7 @@ strongly. A root buffer next to the pin drives the trunk on M6 and M7 to the
 tap beside the parity macros.
 
 The insertion delay from the pin to the registers and macros, from the
-clock reports of run r19 on the extracted layout in the functional mode with
+clock reports of run r21 on the extracted layout in the functional mode with
 the grade's derates:
 
 ======  ===========  =========  =======
@@ -163,7 +165,7 @@ from the clock edge at the block's registers.
 
 ``pclk`` is the APB clock of the configuration fabric. It enters on M5 at
 x = 10.812 um and has a small tree of its own, which serves the APB side of
-the bridge and scan chain 8. The sign-off run on r19 measured its mean
+the bridge and scan chain 8. The sign-off run on r21 measured its mean
 arrival at the registers as 90.1 ps at SS, 70.3 ps at TT and 60.2 ps at FF.
 
 The two clocks are asynchronous. The block crosses between them with a
@@ -183,7 +185,7 @@ which the abstract covers.
 
 The specification gives the block 2% of the supply as static drop on each
 rail, measured from the M9 pins inward. The chip's grid has to keep its own
-share within the rest of the chip's budget. Run r19 measured 1.49%
+share within the rest of the chip's budget. Run r21 measured 1.49%
 (10.5 mV), the worst of the two rails, so the chip's grid has the rest of
 its budget less that share at the block's straps.
 
@@ -191,7 +193,7 @@ The sign-off command measures power as the average over the functional
 workload at TT, with the activity of the final netlist.
 
 ==========================  ===========
-Part (run r19)              Power
+Part (run r21)              Power
 ==========================  ===========
 SRAM macros                 43.8 mW
 combinational cells         10.9 mW
@@ -287,7 +289,7 @@ Test
 
 There are nine scan chains. Chains 0 to 7 shift on ``clk`` and chain 8 on
 ``pclk``, so no chain mixes clocks. The lengths come from the scan stitch of
-the placement that run r19 was routed from.
+the placement that run r21 was routed from.
 
 =========  =====  ======  =================================
 Chain      Clock  Flops   Pins
@@ -339,13 +341,15 @@ block.
 What was run and what was not
 -----------------------------
 
-Run r19 went through the whole sign-off command in ``make signoff``, and the
-release run of the command (``--release``) judged the same build again
-with the pending list empty: ``SIGNOFF PASS``, 29 checks passed and five not
-applicable (frozen, antenna, rebuilt, levels, faults).
+Run r21 was one ``make signoff`` from a clean checkout into an empty build
+folder, and its sign-off run gave ``SIGNOFF PASS`` with the locked limits
+compared. The release run of the command (``--release``) judged the same
+build again from a later commit, whose testbench has one more step:
+``SIGNOFF PASS``, 29 checks passed and five not applicable (frozen,
+antenna, rebuilt, levels, faults).
 
 =================================  ==============================================================
-Check on run r19                   Result
+Check on run r21                   Result
 =================================  ==============================================================
 DRC                                clean in the windows that the sign-off command samples, 66 of
                                    330, with the flow's KLayout deck

@@ -248,7 +248,8 @@ arrays right after pdngen (``remove_stacked_top_vias`` in
 ``flow/grid_pdn.tcl``); the rail's stack still reaches the M8 strap on its
 own pad. On the pins database of run r19 it removed 45 arrays, and the
 supply shapes that it left equal those of r19's final database, where the
-final stage had removed the same 45.
+final stage had removed the same 45. Run r21, built with the repair in the
+grid stage, removed the same 45 and passed the sign-off DRC.
 
 Each stack from an M9 strap down to a rail is at most two cuts wide
 (``-max_columns 2``), about 0.16 um. A stack as wide as the strap leaves a

@@ -209,6 +209,26 @@ estimates.
      - 0 router; DRC clean (sampled)
      - 69,885 cells, 10,432 um2, 60.3%
      - grid as built (M9 every 10.8 um); every check passes; release 1.0
+   * - r20
+     - 47277ac
+     - synthesis (stopped, replaced by r21)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - none
+     - none
+   * - r21
+     - 47277ac
+     - one clean ``make signoff`` at a069acb (SIGNOFF PASS, lock compared), hand-off views, release run
+     - +6.8 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - none
+     - 0 router; DRC clean (sampled)
+     - 69,885 cells, 10,432 um2, 60.3%
+     - V8 repair in the grid stage; reproduces r19 in every figure; release 1.1
 
 RTL freeze
 ----------

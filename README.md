@@ -9,28 +9,25 @@ and parity fragment, and sends one host completion per stripe. It is one flat
 level in ASAP7, closed at 850 MHz to a ten-year long-life grade, with eight
 SRAM macros.
 
-![Routed layout of run r19](runs/layout.png)
+![Routed layout of run r21](runs/layout.png)
 
-Routed and filled layout of run r19, the build of release 1.0: the 2x2
+Routed and filled layout of run r21, the build of release 1.1: the 2x2
 parity macro block east of centre, the command map and stripe table in the
 south-west, the context table on the west edge.
 
 ## Status
 
-**Signed off: SIGNOFF PASS** in the release run of the sign-off command on
-r19's build (29 checks passed; frozen, antenna, rebuilt, levels and faults
-not applicable), and every own check passed. signoff/pending is empty.
+**Signed off: SIGNOFF PASS** in one `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout at commit a069acb into an empty build folder (run r21,
+28 checks passed, the locked limits compared; frozen, antenna, rebuilt,
+levels, faults and record not applicable), with the clock report passing at
+every corner and mode and every own check passing. The release run of the
+sign-off command on r21's build, from the checkout at commit 5cbc316, also
+gave SIGNOFF PASS (Release 1.1 below). signoff/pending is empty.
 
-Run r19 went through the whole `make signoff`: the flow from the grid stage
-on (its synthesis to pin stages are those of run r18, whose inputs are the
-same), the whole `signoff run` in both modes, the clock report at every
-corner and mode, and the own checks. The flow ran at commit dd628c5, except
-that its route stage ran `flow/route.tcl` as at fa54320, which lacks only
-the reading of the constraints before that stage's closing report (runs/r19
-record). The sign-off command passed 25 checks and failed two, `slack` and
-`ir`, only because their pending rows from run r17 had nothing left under
-them; with the pending list emptied, every check passes. Every figure in the
-table below comes from r19 unless another row says so.
+r21 reproduced run r19, the build of release 1.0, in every recorded figure
+and in the layout picture. Every figure in the table below comes from r21
+unless another row says so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,28 +35,28 @@ table below comes from r19 unless another row says so.
 | Line rate for K = 4 to 12 | 100% | 100.00% at K = 4 over the steady-state window | bench `rates` |
 | K = 1 rate | 50% of line rate in the steady state | 50.18% with shuffled completions, 66.67% in order (first to last, not compared: 48.68% and 66.75%) | bench `rates` |
 | Host completion latency | at most 6 cycles | 4 to 5 cycles | bench `errors` |
-| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | 1.176 ns | +6.8 ps worst (both modes at SS, TT and FF) | r19, sign-off |
-| Hold at SS, TT and FF, extracted | no negative slack | +3.9 ps worst (FF) | r19, sign-off |
-| Cells as placed | about 50,000 | 55,378 cells synthesized (8 of them macros, so the sign-off figure `synth_cells` is 55,370), 69,885 placed with the tree, hold and repair buffers | r19 |
-| Die | 3:2, 54% at the start | 217.404 x 146.340 um (31,814.9 um2), 60.3% final utilization | r19 |
-| SLVT share | at most 25% of cells | 1.8% of the standard cells | r19, own cell-mix check |
-| Max transition, data | 80 ps | met, no pin over | r19, sign-off |
-| Clock insertion and skew at SS | at most 350 ps, 80 ps | 300.8 ps, 46.6 ps (functional mode) | r19, own clock report |
-| Clock slew | at most 50 ps | 43.0 ps worst at every corner and mode | r19, own clock report |
-| Clock wire on M6 and M7 above the leaf level | at least 90% | 91.2% of 9,126 um | r19, clock-layer report |
-| Static IR drop | within 2% per rail | 1.49% (10.5 mV) | r19, sign-off |
-| DRC | no class beyond a stock block's | clean in the sampled windows | r19, sign-off |
-| Routing and LVS | no open, no short | clean | r19, sign-off |
-| Power at the workload | | 70.9 mW | r19, sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 90%, 95% | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | sign-off `coverage` |
+| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | 1.176 ns | +6.8 ps worst (both modes at SS, TT and FF) | r21, sign-off |
+| Hold at SS, TT and FF, extracted | no negative slack | +3.9 ps worst (FF) | r21, sign-off |
+| Cells as placed | about 50,000 | 55,378 cells synthesized (8 of them macros, so the sign-off figure `synth_cells` is 55,370), 69,885 placed with the tree, hold and repair buffers | r21 |
+| Die | 3:2, 54% at the start | 217.404 x 146.340 um (31,814.9 um2), 60.3% final utilization | r21 |
+| SLVT share | at most 25% of cells | 1.8% of the standard cells | r21, own cell-mix check |
+| Max transition, data | 80 ps | met, no pin over | r21, sign-off |
+| Clock insertion and skew at SS | at most 350 ps, 80 ps | 300.8 ps, 46.6 ps (functional mode) | r21, own clock report |
+| Clock slew | at most 50 ps | 43.0 ps worst at every corner and mode | r21, own clock report |
+| Clock wire on M6 and M7 above the leaf level | at least 90% | 91.2% of 9,126 um | r21, clock-layer report |
+| Static IR drop | within 2% per rail | 1.49% (10.5 mV) | r21, sign-off |
+| DRC | no class beyond a stock block's | clean in the sampled windows | r21, sign-off |
+| Routing and LVS | no open, no short | clean | r21, sign-off |
+| Power at the workload | | 70.9 mW | r21, sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3%, 95% | release run of r21, sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | release run of r21, sign-off `coverage` |
 
 The RTL is frozen at commit 1f3f73c (runs/runs.rst says what that means,
 and lists the one later change with its reason). The own checks passed on
-r19's final database: the scan shift simulation through all nine chains
+r21's final database: the scan shift simulation through all nine chains
 (0 mismatches), the four-state reset simulation (no unknown control output)
-and the cell mix. runs/signoff.csv holds r19's figures, written by the
-sign-off command with `--record`.
+and the cell mix. runs/signoff.csv holds r21's figures, written by the
+sign-off command with `--record`; they equal r19's.
 
 What the sign-off command reads as estimates: the four SRAM types have
 typical-only timing views (derated by 10% against 5% for the cells) and no
@@ -78,28 +75,37 @@ Weaknesses that stay listed:
   the 30 mutants over all modules against 27 before (doc/verification.rst,
   What is not covered).
 
-## Release 1.0
+## Release 1.1
 
-- Version 1.0, from run r19 (runs/r19_release_build.rst). The flow that
-  built it is that of commit dd628c5 (its route stage that of fa54320, see
-  Status); the release run read the repository at commit f9a98b8.
-- Verdict: `SIGNOFF PASS` (`signoff run signoff/wcc.toml --release`), with
-  the pending list empty; the own checks (scan shift, four-state reset, cell
-  mix) and the clock report at every corner and mode passed.
+- Version 1.1, from run r21 (runs/r21_clean_build.rst): one `make signoff`
+  from a clean checkout at commit a069acb into an empty build folder, with
+  `SIGNOFF PASS`, the locked limits compared, the clock report passing at
+  every corner and mode and the own checks passing.
+- Release run: `signoff run signoff/wcc.toml --release` on r21's build from
+  the checkout at commit 5cbc316, its own `--out`, the pending list empty:
+  `SIGNOFF PASS`, 29 checks passed; frozen, antenna, rebuilt, levels and
+  faults not applicable. Its testbench has the scattered-tag step of the
+  `tags` run, which r21's own sign-off run did not have. The README, doc/
+  and runs/ were edited in that checkout while the run went on, to record
+  this release; the command reads none of them.
 - `make handoff` built the views (routed database, GDS, SPEF, LEF abstract,
   Liberty at SS, TT and FF with the grade's derates, netlists with and
   without supplies, constraints, grade files, clock reports, integration
   notes) and read each one back with its pins matching the ports.
-- Open items: none in the pending list. Not made: one `make signoff` from a
-  clean checkout at a single commit with an empty build folder. r19 took its
-  synthesis to pin stages from r18's build (same inputs), its route stage ran
-  an older `flow/route.tcl` (which changes only a report), its ECO stage was
-  started twice, and its own `make signoff` read the pending list of r17,
-  whose two rows it then failed as empty. The estimates named under Status
-  stand.
-- Views that rest on the typical-only SRAM models, and so are estimates: the
-  Liberty views (arcs through the macros), the SPEF-based timing of the
-  parity read path, and the power and IR figures at the macros.
+- Changes from release 1.0: the cut-short V8 arrays of the grid are removed
+  in the grid stage, not the final stage; the testbench catches the tag
+  allocator mutant. The final netlist, DEF and SPEF are equal to those of
+  release 1.0 (run r19) apart from their date lines, and so is every
+  recorded figure.
+- Open items: none in the pending list. The estimates named under Status
+  stand. Views that rest on the typical-only SRAM models, and so are
+  estimates: the Liberty views (arcs through the macros), the SPEF-based
+  timing of the parity read path, and the power and IR figures at the
+  macros.
+
+Release 1.0 came from run r19 (runs/r19_release_build.rst), which was not
+one clean `make signoff`: its synthesis to pin stages came from r18's build
+and its ECO stage was started twice.
 
 ## Tools
 
