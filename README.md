@@ -86,8 +86,9 @@ Weaknesses that stay listed:
   `SIGNOFF PASS`, 29 checks passed; frozen, antenna, rebuilt, levels and
   faults not applicable. Its testbench has the scattered-tag step of the
   `tags` run, which r21's own sign-off run did not have. The README, doc/
-  and runs/ were edited in that checkout while the run went on, to record
-  this release; the command reads none of them.
+  and the run table and records in runs/ were edited in that checkout while
+  the run went on, to record this release. runs/signoff.csv, which the
+  record check reads, was not changed.
 - `make handoff` built the views (routed database, GDS, SPEF, LEF abstract,
   Liberty at SS, TT and FF with the grade's derates, netlists with and
   without supplies, constraints, grade files, clock reports, integration
