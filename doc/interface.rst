@@ -345,11 +345,14 @@ Undefined bits read 0.
    * - 0x034
      - REFILL_COUNT
      - RO
-     - Contexts reloaded for a spilled stripe.
+     - Contexts reloaded for a spilled stripe, one count per refill whether
+       its read was repeated or not.
    * - 0x038
      - AXI_ERROR_COUNT
      - RO
-     - AXI4 bursts answered with an error (write or read).
+     - AXI4 bursts answered with an error, write or read. Each bad burst
+       counts once, a repeated one included, so a refill adds 1 for a bad
+       burst and a good repeat, and 2 when the repeat is bad as well.
    * - 0x040 to 0x05C
      - ERROR_SLOT0 to ERROR_SLOT7
      - RW1C
@@ -405,7 +408,7 @@ completion is sent for it. Either way the slot is idle again. Software must
 clear a slot's ERROR_SLOT bit before it reuses the slot.
 
 A stripe becomes errored through a bad fragment, a spill that fails twice, or
-a refill with a bad response. A failed completion does not make the stripe
+a refill whose read fails twice. A failed completion does not make the stripe
 errored, because its parity is still right: the stripe finishes and sends P
 and Q as usual, but it retires with an error and sends no host completion.
 
@@ -422,8 +425,29 @@ errored. An errored stripe is spilled without any AXI4 write, because its
 parity is no longer needed, and it is reloaded without any AXI4 read.
 
 A fragment of a spilled stripe triggers a refill: one eight-beat read burst
-from the slot's spill area, while the fragment stream waits. A read with a
-bad response on any beat makes the stripe errored.
+from the slot's spill area, while the fragment stream waits. A burst is bad
+when any of its eight beats has ``axi_rresp[1]`` set (SLVERR or DECERR). A
+bad burst is read once more from the same address. The block writes every
+P and Q pair of the bad burst into the context as it arrives, and sends the
+second AR only after the eighth beat. The repeat then rewrites all four
+pairs, so the context holds the repeat's data. If the repeat is bad too,
+the stripe becomes errored. Each bad burst counts once in
+``AXI_ERROR_COUNT`` and the refill once in ``REFILL_COUNT``. A refill
+therefore issues one or two read bursts, never more, and at most one read
+burst is open at a time. The fragment stream waits through both bursts.
+
+Both bursts of a refill use the address that the block took from
+``SPILL_BASE`` before its first AR, so a ``SPILL_BASE`` write that lands
+during the refill moves neither of them. The exact cycle is given in the
+specification (Refill engine). The address is written as two registers, so
+software changes ``SPILL_BASE`` only while no spill or refill is running.
+
+A core reset ends a refill at any point, in its repeat as well. The next
+refill after the reset starts afresh, and a bad burst in it is again read
+once more.
+
+A release 1.2 part does not repeat the read. Its first bad burst makes the
+stripe errored.
 
 Stream throughput
 -----------------
@@ -433,7 +457,8 @@ runs at one beat per cycle (218 Gb/s at 850 MHz) for K from 4 to 12. For K
 of 1 to 3 the stripe table limits it to 4K/(2K+6) of that in the steady
 state: 50% at K = 1 and 80% at K = 2. The window over which that rate is
 measured is defined in the specification (Port budget). A refill stops the
-stream for its read burst.
+stream for its read burst, or for both bursts when the read is repeated.
+The length of the stop is derived in the specification (Refill engine).
 
 Where requests meet
 -------------------

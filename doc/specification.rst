@@ -570,24 +570,120 @@ once, so the context is busy through I1 from then on) and starts the refill:
 1. LOAD request with the slot, then wait for the response (arrived, width,
    errored). At most one LOAD is open.
 2. If the stripe is errored, finish at once with no AXI4 traffic.
-3. Otherwise send AR (``SPILL_BASE + 256*slot``, length 7). R beats are
+3. Otherwise load the address register with
+   ``{spill_base + slot, 8'h00}`` (``spill_base`` is SPILL_BASE bits 39:8)
+   and send AR (length 7). R beats are
    registered at the pins and pushed into the refill buffer (``SPILL_DEPTH``
    beats, one clock gate per entry). Each P and Q pair is written into bank
    ``k[0]`` at row ``{context, k[1]}`` in one cycle, only while I2 and I3 are
-   empty. A bad response on any beat marks the stripe errored and counts one
-   AXI4 error for the burst.
-4. After the fourth pair, pulse ``done`` with the entry fields and the number
-   of missing indexes (K minus the arrived count). Ingress loads them into the
-   I1 hold register, marks the slot on chip, and the beat goes on as a hit.
+   empty. A beat with ``rresp[1]`` set makes the burst bad
+   (``read_error``), but its pairs are written like any others.
+4. When the fourth pair of a bad burst is written and the burst is not
+   already the repeat, send AR again from the same address register, set
+   ``read_repeat``, clear ``read_error`` and the pair count, and count one
+   AXI4 error. The engine stays in ``STATE_READ`` and the repeat's four pairs
+   overwrite the first burst's.
+5. After the fourth pair of a good burst, or of a bad repeat, pulse ``done``
+   with the entry fields, the number of missing indexes (K minus the arrived
+   count) and the errored flag, which only a bad repeat sets. A bad repeat
+   counts a second AXI4 error. Ingress loads the fields into the I1 hold
+   register, marks the slot on chip, and the beat goes on as a hit.
+   ``count_refill`` pulses once for the refill, repeated or not.
+
+A release 1.2 part has no step 4, so its first bad burst makes the stripe
+errored.
 
 ``rready`` is registered. It is given only when the buffer, after this
 cycle's push and pop, has room for the beat that may be accepted now as well
 as the next one. Two entries are the minimum, because the pair write needs a
 P and a Q beat together. The burst length is fixed, so ``rlast`` is not used.
 
+The address register is loaded at every edge while the engine is in
+``STATE_RESPONSE``, and last at the edge that ends the cycle in which the
+LOAD response is valid. That edge also raises ``arvalid``. The refill
+therefore reads from the ``spill_base`` that ``regs`` holds in the response
+cycle. ``regs`` takes a write at the edge that ends its one-cycle request, so
+a ``SPILL_BASE_LO`` or ``SPILL_BASE_HI`` write whose request comes in the
+response cycle or later is not used by this refill. The
+repeat sends the same register again, so both bursts of a refill always
+read one address.
+
+The repeat flag ``read_repeat`` has no reset term. It is cleared by
+``start`` and set by the repeat, so every refill begins with it clear. A core
+reset in the middle of a repeat returns the engine to idle like any refill in
+progress and may leave the flag at 1, which does nothing while the engine is
+idle. Clearing it at ``done`` instead would leave that 1 in place after such
+a reset, and the next refill with one bad burst would end errored without a
+repeat.
+
+In release 1.3 the flag and its gates are spare cells wired in metal. The
+flag is clocked from an ungated leaf of ``clk``, one that also clocks the
+refill state register, and it is stitched into a scan chain between two
+consecutive chain flops of that leaf with its scan enable on ``scan_en``. It
+must not sit behind a refill buffer entry's gate
+(enabled by ``r_valid & tail[i]``), because that gate is closed in the cycle
+the last pair is written, so the flag would never be set and the read would
+repeat until ``rst_n``.
+
 Both engines use their own copy of the address arithmetic and both AXI4 error
 pulses go to one counter input. When they pulse in the same cycle the top
-holds the extra pulse and passes it on in the next cycle.
+holds the extra pulse and passes it on in the next cycle. The refill engine
+pulses at most twice per refill, at least 16 cycles apart, so no pulse is
+lost.
+
+Length of the stop
+~~~~~~~~~~~~~~~~~~
+
+The table follows one refill at ``SPILL_DEPTH`` = 2 with a bad first burst.
+Cycle 0 is the first cycle in which the beat 0 of the spilled slot sits in I1
+with a free context and the engine idle. ``L`` is the slave's read latency,
+counted from the edge that takes AR to the edge that takes the first R beat
+(at least 1). The stripe-table port is taken to be free, ``arready`` high
+when ``arvalid`` rises, and R beats offered as fast as ``rready`` takes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - ``start``, the beat is held in I1
+   * - 1
+     - LOAD request, taken by the stripe-table buffer
+   * - 2, 3
+     - Read and write cycle of the LOAD
+   * - 4
+     - LOAD response, address register loaded
+   * - 5
+     - ``arvalid``, AR taken at the end of the cycle
+   * - 5 + L
+     - First R beat taken
+   * - 8 + L, 12 + L, 16 + L, 20 + L
+     - Pairs 0 to 3 written
+   * - 21 + L
+     - Repeat's ``arvalid`` (without a repeat, ``done``)
+   * - 21 + 2L
+     - First R beat of the repeat taken
+   * - 24 + 2L to 36 + 2L
+     - Pairs 0 to 3 written again, four cycles apart
+   * - 37 + 2L
+     - ``done``
+   * - 38 + 2L
+     - The beat leaves I1
+
+A pair takes four cycles because ``rready`` is registered and the buffer
+holds two beats. Two beats are taken, ``rready`` is then low for two cycles
+while the pair waits for its write, and the next two follow. The repeat's
+AR therefore comes 16 + L cycles after the first one.
+
+The beat 0 that started the refill is held in I1 for 22 + L cycles when the
+first burst is good, which is also the longest stop of a release 1.2 part.
+With a repeat it is held for 38 + 2L cycles, 16 + L more. At L = 4 that is
+26 cycles against 46 (30.6 ns against 54.1 ns). No refill issues a third
+burst, so 38 + 2L is the longest stop for a refill. Every cycle that the
+LOAD waits for the stripe-table port (behind a line request or a completion
+update, or with the host completion FIFO full), that ``arvalid`` waits for
+``arready`` or that the slave holds back an R beat adds to these figures.
 
 Stripe table and its requests
 -----------------------------
@@ -1062,7 +1158,10 @@ The core reset clears every control register: the skid buffer and pipeline
 valid bits, slot states, CAM valid bits and errored flags, FIFO pointers and
 counts, both engines, the tag in-use vector, the completion logic and all
 registers. Data registers (beats, FIFO entries, CAM slots, matrix, product)
-are not reset, because a valid bit always guards them. The parity store and
+are not reset, because a valid bit always guards them. The refill repeat
+flag (``u_refill.read_repeat``) is not reset either. Every refill clears it at
+its start, so a value left by a core reset in mid-repeat is never used.
+``presetn`` alone does not reach the refill engine. The parity store and
 context table contents are never cleared, because a context is read only
 after its own stripe has written it. The stripe table is cleared by the init
 sweep, and a command-map word is read only for a tag in use, which was
