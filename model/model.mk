@@ -8,6 +8,7 @@ MODEL_CC := cc
 MODEL_CFLAGS := -O2 -mcx16
 
 MODEL_RUNS := context context_flight context_reset merge merge_slots
+MODEL_RUNS += context_repeat context_repeat_flight context_repeat_reset
 
 .PHONY: model
 model: $(addprefix $(MODEL_DIR)/,$(addsuffix .pass,$(MODEL_RUNS)))
@@ -28,6 +29,27 @@ $(MODEL_DIR)/context_flight.m: model/context.m | $(MODEL_DIR)
 
 # A reset is always enabled, so the drain property says nothing in this run.
 $(MODEL_DIR)/context_reset.m: model/context.m | $(MODEL_DIR)
+	sed -e 's/^  RESET_RUN : false;/  RESET_RUN : true;/' \
+	    -e '/^-- every open stripe can still drain/,$$d' $< > $@
+
+# Release 1.3's context model with the refill read repeat, from eco/model.patch
+# on a copy
+MODEL_ECO := $(MODEL_DIR)/eco/model/context.m
+
+$(MODEL_ECO): model/context.m model/reference.py eco/model.patch | $(MODEL_DIR)
+	rm -rf $(MODEL_DIR)/eco
+	mkdir -p $(MODEL_DIR)/eco
+	cp -r model $(MODEL_DIR)/eco/
+	patch -p1 -s -d $(MODEL_DIR)/eco < eco/model.patch
+
+$(MODEL_DIR)/context_repeat.m: $(MODEL_ECO)
+	cp $< $@
+
+$(MODEL_DIR)/context_repeat_flight.m: $(MODEL_ECO)
+	sed -e 's/^  NCTX : 2;/  NCTX : 1;/' -e 's/^  NSLOT : 2;/  NSLOT : 1;/' \
+	    -e 's/^  NFLIGHT : 1;/  NFLIGHT : 2;/' $< > $@
+
+$(MODEL_DIR)/context_repeat_reset.m: $(MODEL_ECO)
 	sed -e 's/^  RESET_RUN : false;/  RESET_RUN : true;/' \
 	    -e '/^-- every open stripe can still drain/,$$d' $< > $@
 
