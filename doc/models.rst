@@ -58,6 +58,38 @@ The model checks:
   idle, all tags free and both engines idle (a ``liveness`` property), and
   no state is without an enabled rule.
 
+Refill read repeat
+------------------
+
+Release 1.3's context model is ``model/context.m`` with ``eco/model.patch``
+applied, which ``make model`` does on a copy under ``build/murphi/eco/``.
+Release 1.2's file stays as it is, so its runs below are unchanged. The
+patch replaces the single R step of a refill with one step per P and Q
+pair, each with a good or bad response. After the last pair of a bad burst
+the engine sends the repeat, and the repeat's pairs overwrite the first
+burst's. Only a bad repeat makes the stripe errored. The repeat flag is a
+variable of its own, outside the refill record, so ``rst_n`` keeps its
+value while it clears the engine. Every LOAD clears the flag before it is
+read, so an idle flag is left undefined like any other idle field. A read of
+an undefined value fails a run, so this also checks that no idle value of
+the flag is ever used.
+
+On top of the checks above, the patched model checks that:
+
+* a refill never reads a third burst;
+* the stripe is errored by a refill only after two bad bursts, and a
+  refill after a core reset in mid-repeat is still repeated;
+* a clean refilled context holds the final burst's data in every pair, so
+  no pair of a repeated burst survives;
+* the flag is set exactly while the repeat is open;
+* neither the refilling context nor its slot is ever a spill victim while
+  the refill runs, and the context's stripe stays in place through both
+  bursts.
+
+With ``REPEAT_READ`` set to ``false`` and one pair per burst (``NPAIR`` =
+1), the patched model reaches exactly the 2,002,507 states of the
+``context`` run, so the patch adds nothing outside the refill.
+
 Merge model
 -----------
 
@@ -127,6 +159,25 @@ repeat from run to run. Run times are from a host with other jobs running.
      - 15,821
      - 1 s
      - no error
+   * - ``context_repeat``
+     - as ``context``, release 1.3, four pairs per burst
+     - 2,207,101
+     - 138 s
+     - no error, drains from every state
+   * - ``context_repeat_flight``
+     - as ``context_flight``, release 1.3
+     - 89,452
+     - 4 s
+     - no error, drains from every state
+   * - ``context_repeat_reset``
+     - as ``context_reset``, release 1.3
+     - 2,207,105
+     - 47 s
+     - no error
+
+The rules fired in the release 1.3 runs are 25,530,228 (``context_repeat``),
+964,301 (``context_repeat_flight``) and 27,737,340
+(``context_repeat_reset``).
 
 Three tags are the fewest with which a final fragment can issue, so tag
 exhaustion and the I1 stall on tags take part in every context run. The
@@ -180,6 +231,22 @@ testbench, and with the design's setting every run above passes.
      - ``MERGE``
      - No error. Without the merge every update waits for its own read and
        write, so the merge is needed only for the port rate
+   * - The repeat's AR waits for the last pair of the bad burst
+     - ``REPEAT_AFTER_LAST_PAIR`` (release 1.3)
+     - The rest of the first burst is written as the repeat's first pairs,
+       and a clean context keeps data of the bad burst (case 7)
+   * - The repeat sets the flag
+     - ``REPEAT_FLAG_SET`` (release 1.3)
+     - A third burst is read for one refill, and with a slave that keeps
+       failing the stream never resumes (case 8)
+   * - The flag is cleared when a refill starts, not when it ends
+     - ``CLEAR_AT_START`` (release 1.3)
+     - After a core reset in mid-repeat the next refill with one bad burst
+       makes its stripe errored without a repeat (case 9)
+
+The three release 1.3 counterexamples were found at one context and one slot
+in under a second each. ``CLEAR_AT_START`` was run with ``rst_n`` enabled and
+without the drain property, as in ``context_reset``.
 
 Errored stripes are spilled without an AXI4 write and refilled without a
 read. The model asserts that no write or read is ever issued for an errored
@@ -216,6 +283,9 @@ These points were not settled in the specification and are now part of it.
   completion, then a waiting ingress request, and the retire decision is
   taken on the result. A LOAD merged into the write of a SAVE returns the
   saved bitmap.
+* The repeat of a bad refill burst is sent only after the burst's last
+  pair is written, because the rest of the burst still arrives after a bad
+  beat. Without this, case 7.
 * The merge is not needed for correctness. The models pass with it turned
   off, so an RTL bug in the merge shows as a lost port cycle or a wrong
   merged value, never as an allowed outcome.
@@ -266,9 +336,29 @@ design gives.
    completion retires the stripe. Expected: the bit stays set and
    ERRORED_COUNT counts the stripe.
 
+7. Repeat sent at the bad beat (release 1.3). Slot 0 gets fragment 1 and
+   is spilled with a good write. Fragment 0 of slot 0 starts a refill, and
+   the first pair of the read has a bad response. Expected: the repeat's AR
+   comes only after the eighth beat of the first burst, and once the repeat
+   is good the stripe's P and Q match the fragments.
+8. Every burst bad (release 1.3). Slot 0 gets fragment 1 and is spilled.
+   Fragment 2 of slot 0 (at or above K, so a bad fragment) starts a refill,
+   and the last two pairs of the first burst and every pair of the repeat
+   have bad responses. Expected:
+   exactly two read bursts, then the stripe is errored, the stream goes
+   on, and ``AXI_ERROR_COUNT`` grows by 2 and ``REFILL_COUNT`` by 1.
+9. Core reset in mid-repeat (release 1.3). Slot 0 gets fragment 0 and is
+   spilled. A second fragment 0 starts a refill whose first burst is bad,
+   so the repeat is sent.
+   ``rst_n`` is pulsed before the repeat ends and ``CTRL.ENABLE`` is set
+   again. Slot 0 gets fragment 0, is spilled again, and fragment 0 starts a
+   refill whose first burst is bad. Expected: that refill is repeated, and
+   with a good repeat the stripe is not errored.
+
 The testbench runs case 1 in the ``spill`` run, case 5 in the ``resets``
 run, and cases 2, 3, 4 and 6 in the ``errors`` run, each as a sweep of the
-colliding event (Verification, Directed hazard cases).
+colliding event (Verification, Directed hazard cases). Cases 7 to 9 belong
+to the release 1.3 testbench.
 
 What the models leave out
 -------------------------
@@ -303,3 +393,10 @@ What the models leave out
 * Bad fragments in the merge model send ERROR only for sealed stripes, and
   their tags are left out, because their completions never reach the
   stripe table.
+* In the release 1.3 model, the beats within a pair, the position of the
+  bad beat, the read address and the cycle that samples ``SPILL_BASE``, the
+  ``AXI_ERROR_COUNT`` pulses and their merge with the spill engine's, and the
+  length of the stop. A bad pair stands for a burst with a bad beat
+  anywhere. The clock of the flag, its scan chain and ``presetn`` are not
+  in the model. A flag on a gated leaf shows only as a flag that is never
+  set (``REPEAT_FLAG_SET``).

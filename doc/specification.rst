@@ -582,7 +582,9 @@ once, so the context is busy through I1 from then on) and starts the refill:
    already the repeat, send AR again from the same address register, set
    ``read_repeat``, clear ``read_error`` and the pair count, and count one
    AXI4 error. The engine stays in ``STATE_READ`` and the repeat's four pairs
-   overwrite the first burst's.
+   overwrite the first burst's. The repeat waits for the last pair because
+   an AXI4 burst cannot be cut short. An AR sent at the bad beat would let
+   the rest of the first burst be written as the repeat's first pairs.
 5. After the fourth pair of a good burst, or of a bad repeat, pulse ``done``
    with the entry fields, the number of missing indexes (K minus the arrived
    count) and the errored flag, which only a bad repeat sets. A bad repeat
