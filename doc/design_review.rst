@@ -164,3 +164,75 @@ Each case was settled in the specification and built into the first RTL.
      - One sticky error bit per slot in ERROR_SLOT0 to ERROR_SLOT7, cleared
        by writing 1. A new error wins over a clear in the same cycle.
      - ``errors``, ``registers``
+
+Review of the refill read repeat
+--------------------------------
+
+Release 1.3 repeats a bad refill read burst once, as a metal-only change on
+release 1.2's routed database. The change was reviewed against the
+requirements, the plan and release 1.2's refill and spill RTL, interface and
+spare-cell plan, and each case below was settled in the plan before the
+change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The repeat flag's clock pin on the nearest leaf, which is behind a
+       refill buffer entry's clock gate (enable ``r_valid & tail[0]``). The
+       last pair of the first burst is written a cycle after the eighth
+       beat, when that gate is closed, so the flag stays 0. A bad repeat
+       then sends a third burst, a fourth, and the stream waits until
+       ``rst_n``. Shift mode opens every gate, so scan does not show it.
+     - serious
+     - The flag joins an ungated leaf of ``clk`` that clocks the refill
+       state register.
+     - The patched testbench with a bad response on every burst of one
+       slot (exactly two bursts, then errored) on the ECO's final netlist,
+       the equivalence check against the patched RTL, and the clock
+       report's slew at the flag's leaf. Model case 8
+       (``REPEAT_FLAG_SET``).
+   * - E2
+     - Spare flops are on no scan chain, so the flag breaks full scan and
+       the repeat logic cannot be tested. Stitched beside flops of other
+       leaves, its shift pairs cross leaves and miss hold, and the change
+       allows no new hold buffer.
+     - serious
+     - The flag sits between two consecutive chain flops of its own leaf,
+       with scan enable on ``scan_en``. The chain's new length and
+       inversion go to the shift simulation and the chain table.
+     - The scan shift simulation through all nine chains on the ECO's final
+       netlist with the flag in its chain, and hold in shift mode at FF.
+   * - E3
+     - The placement check requires every spare input tied and every
+       output open, so the spares that the change uses fail it and
+       ``make signoff`` fails.
+     - minor
+     - The change's configuration lists the spares that it uses. The check
+       treats those as logic and holds the rest to the spare plan, and the
+       spare report and cell counts move them to the design.
+     - The placement check on the ECO's final database with the list of
+       used spares, and once on a copy where an unused spare is wired.
+   * - E4
+     - The first burst fails, the flag is set, and ``rst_n`` falls during
+       the repeat. The spare flop has no reset and keeps 1, so if it were
+       cleared only at the end of a refill, the next refill with one bad
+       burst would end errored without a repeat.
+     - minor
+     - The flag is cleared when a refill starts, and the specification's
+       reset list says so.
+     - The patched testbench's core reset alone in mid-repeat, followed by
+       a refill with one bad burst. Model case 9 (``CLEAR_AT_START``) and
+       the ``context_repeat_reset`` run.
+
+Second review of the refill read repeat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To be filled in. The cases of a second review of the change go here, in the
+table style above, with ids from E5 on.
