@@ -570,11 +570,10 @@ once, so the context is busy through I1 from then on) and starts the refill:
 1. LOAD request with the slot, then wait for the response (arrived, width,
    errored). At most one LOAD is open.
 2. If the stripe is errored, finish at once with no AXI4 traffic.
-3. Otherwise load the address register with
-   ``{spill_base + slot, 8'h00}`` (``spill_base`` is SPILL_BASE bits 39:8)
-   and send AR (length 7). R beats are
-   registered at the pins and pushed into the refill buffer (``SPILL_DEPTH``
-   beats, one clock gate per entry). Each P and Q pair is written into bank
+3. Otherwise load the address register with ``{spill_base + slot, 8'h00}``
+   (``spill_base`` is SPILL_BASE bits 39:8) and send AR (length 7). R beats
+   are registered at the pins and pushed into the refill buffer
+   (``SPILL_DEPTH`` beats, one clock gate per entry). Each P and Q pair is written into bank
    ``k[0]`` at row ``{context, k[1]}`` in one cycle, only while I2 and I3 are
    empty. A beat with ``rresp[1]`` set makes the burst bad
    (``read_error``), but its pairs are written like any others.
@@ -606,9 +605,8 @@ LOAD response is valid. That edge also raises ``arvalid``. The refill
 therefore reads from the ``spill_base`` that ``regs`` holds in the response
 cycle. ``regs`` takes a write at the edge that ends its one-cycle request, so
 a ``SPILL_BASE_LO`` or ``SPILL_BASE_HI`` write whose request comes in the
-response cycle or later is not used by this refill. The
-repeat sends the same register again, so both bursts of a refill always
-read one address.
+response cycle or later is not used by this refill. The repeat sends the
+same register again, so both bursts of a refill always read one address.
 
 The repeat flag ``read_repeat`` has no reset term. It is cleared by
 ``start`` and set by the repeat, so every refill begins with it clear. A core
@@ -622,10 +620,10 @@ In release 1.3 the flag and its gates are spare cells wired in metal. The
 flag is clocked from an ungated leaf of ``clk``, one that also clocks the
 refill state register, and it is stitched into a scan chain between two
 consecutive chain flops of that leaf with its scan enable on ``scan_en``. It
-must not sit behind a refill buffer entry's gate
-(enabled by ``r_valid & tail[i]``), because that gate is closed in the cycle
-the last pair is written, so the flag would never be set and the read would
-repeat until ``rst_n``.
+must not sit behind a refill buffer entry's gate (enabled by
+``r_valid & tail[i]``), because that gate is closed in the cycle the last
+pair is written. The flag would then never be set, and a slave that keeps
+failing would be read again until ``rst_n``.
 
 Both engines use their own copy of the address arithmetic and both AXI4 error
 pulses go to one counter input. When they pulse in the same cycle the top
