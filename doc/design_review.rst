@@ -225,8 +225,8 @@ change was made.
        cleared only at the end of a refill, the next refill with one bad
        burst would end errored without a repeat.
      - minor
-     - The flag is cleared when a refill starts, and the specification's
-       reset list says so.
+     - The flag is cleared when a refill starts (in ``STATE_RESPONSE``,
+       before the first burst), and the specification's reset list says so.
      - The patched testbench's core reset alone in mid-repeat, followed by
        a refill with one bad burst. Model case 9 (``CLEAR_AT_START``) and
        the ``context_repeat_reset`` run.

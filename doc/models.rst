@@ -239,7 +239,8 @@ testbench, and with the design's setting every run above passes.
      - ``REPEAT_FLAG_SET`` (release 1.3)
      - A third burst is read for one refill, and with a slave that keeps
        failing the stream never resumes (case 8)
-   * - The flag is cleared when a refill starts, not when it ends
+   * - The flag is cleared when a refill starts (the RTL clears it while
+       it waits for the stripe-table row), not when it ends
      - ``CLEAR_AT_START`` (release 1.3)
      - After a core reset in mid-repeat the next refill with one bad burst
        makes its stripe errored without a repeat (case 9)

@@ -608,8 +608,10 @@ a ``SPILL_BASE_LO`` or ``SPILL_BASE_HI`` write whose request comes in the
 response cycle or later is not used by this refill. The repeat sends the
 same register again, so both bursts of a refill always read one address.
 
-The repeat flag ``read_repeat`` has no reset term. It is cleared by
-``start`` and set by the repeat, so every refill begins with it clear. A core
+The repeat flag ``read_repeat`` has no reset term. It is cleared in every
+cycle of ``STATE_RESPONSE``, while the engine waits for the stripe-table row,
+and set by the repeat, so every refill reaches its first burst with it clear.
+A core
 reset in the middle of a repeat returns the engine to idle like any refill in
 progress and may leave the flag at 1, which does nothing while the engine is
 idle. Clearing it at ``done`` instead would leave that 1 in place after such
@@ -1159,8 +1161,9 @@ valid bits, slot states, CAM valid bits and errored flags, FIFO pointers and
 counts, both engines, the tag in-use vector, the completion logic and all
 registers. Data registers (beats, FIFO entries, CAM slots, matrix, product)
 are not reset, because a valid bit always guards them. The refill repeat
-flag (``u_refill.read_repeat``) is not reset either. Every refill clears it at
-its start, so a value left by a core reset in mid-repeat is never used.
+flag (``u_refill.read_repeat``) is not reset either. Every refill clears it
+before its first burst, so a value left by a core reset in mid-repeat is
+never used.
 ``presetn`` alone does not reach the refill engine. The parity store and
 context table contents are never cleared, because a context is read only
 after its own stripe has written it. The stripe table is cleared by the init
