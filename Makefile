@@ -15,6 +15,7 @@ include flow/flow.mk
 -include flow/back.mk
 -include flow/handoff.mk
 include flow/signoff_checks.mk
+include eco/eco.mk
 
 # Function checks of the sign-off command, each into its own folder
 bench:
@@ -28,11 +29,13 @@ coverage:
 
 # Whole sign-off: the level rebuilt to GDS, the sign-off command in both modes
 # with every check, then the project's own checks on the final layout
+# Release 1.3's ECO follows on release 1.2's final database (eco/eco.mk).
 signoff: final gds views
 	@failed=0; \
 	signoff run $(CONFIG) -D work=$(WORK) -D final=$(WORK)/11_final -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wcc || failed=1; \
 	$(MAKE) clock-report || failed=1; \
 	$(MAKE) -k own-checks CHECK_DESIGN=$(WORK)/11_final.odb || failed=1; \
+	$(MAKE) eco-signoff || failed=1; \
 	exit $$failed
 
 # Test inputs written by the reference model
