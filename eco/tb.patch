@@ -1,0 +1,504 @@
+--- a/design.json
++++ b/design.json
+@@ -69,7 +69,8 @@
+       "+test=axi_errors",
+       "+test=registers",
+       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+-      "+test=reset_sweep"
++      "+test=reset_sweep",
++      "+test=refill_repeat +verilator+rand+reset+2 +verilator+seed+13"
+     ]
+   },
+   "spec": "doc/interface.rst",
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -144,6 +144,22 @@
+         self.model.unknown(count)
+         self.emit("unknown", count)
+ 
++    def refill_mark(self):
++        self.emit("refill_mark")
++
++    def refilled(self, least, bad, repeats, errored):
++        """Refills since the last mark: at least least of them, with exactly
++        bad bad read bursts, repeats repeated bursts and errored stripes. The
++        testbench holds REFILL_COUNT to the refills that it sees on AR."""
++        self.emit("refilled", least, bad, repeats, errored)
++
++    def write_on(self, event, beat, addr, data):
++        """Register write started at an AXI4 event of the testbench ("ar" for
++        the first AR of a refill, "rrepeat" for its repeat, with the R beats
++        taken so far). It lands before the next sync. The model sees only a
++        plain write, so the caller repeats the write after that sync."""
++        self.emit("write_on", event, beat, f"{addr:03x}", f"{data & 0xFFFFFFFF:08x}")
++
+     def counters(self):
+         """Counter check. SPILL_COUNT and REFILL_COUNT are held to the AXI4 traffic by the
+         testbench, and must be 0 while no more than 28 stripes have been open since reset,
+@@ -183,6 +199,10 @@
+     def reset_on(self, event, beat, kind, length_ns):
+         self.emit("reset_on", event, beat, kind, length_ns)
+ 
++    def reset_wait(self):
++        """Wait for a reset_on of presetn alone, which cuts no traffic."""
++        self.emit("reset_wait")
++
+     def resume(self):
+         self.emit("resume")
+         next_inst = self.model.next_inst
+@@ -846,7 +866,7 @@
+     case.errslots()
+     case.clear_errors()
+ 
+-    case.note("refill errors: SLVERR on beat 3, DECERR on beat 0")
++    case.note("refill errors, each repeated once: SLVERR on beat 3, DECERR on beat 0")
+     for beat in (3, 0):
+         case.set(rerr=1, rerr_beat=beat)
+         open_many(160, 34)
+@@ -859,6 +879,90 @@
+     case.end()
+ 
+ 
++def refill_repeat():
++    case = Case("refill_repeat", 12)
++    case.set(cpl_min=6, cpl_max=20, b_lat="2:12", r_lat="2:12")
++    base = 0x4D2C5E0000
++    case.program(width=2, coef=case.random_coef(), spill_base=base)
++
++    # With 31 stripes of K = 2 open, the block spills one of them. Their
++    # final fragments then come in random order, and the first final of a
++    # spilled stripe refills it with the given errors on the read.
++    def open_stripes():
++        slots = case.rng.sample(range(256), 31)
++        for slot in slots:
++            case.frag(slot, 0)
++        case.wait(400)
++        return slots
++
++    def finish(slots):
++        case.rng.shuffle(slots)
++        for slot in slots:
++            case.frag(slot, 1)
++
++    def checked_round(bad, repeats, errored, **knobs):
++        slots = open_stripes()
++        case.refill_mark()
++        case.set(**knobs)
++        finish(slots)
++        case.sync()
++        case.refilled(1, bad, repeats, errored)
++        case.counters()
++        case.errslots()
++        case.clear_errors()
++
++    case.note("one bad burst, then a good repeat")
++    checked_round(bad=1, repeats=1, errored=0, rerr=1, rerr_beat=3)
++    case.note("the bad beat first in the burst, then last")
++    checked_round(bad=1, repeats=1, errored=0, rerr=1, rerr_beat=0)
++    checked_round(bad=1, repeats=1, errored=0, rerr=1, rerr_beat=7)
++
++    case.note("every burst of one refill bad: two bursts, then the stripe is errored")
++    checked_round(bad=2, repeats=1, errored=1, rerr_all=1, rerr_beat=5)
++
++    case.note("SPILL_BASE written while the first burst is answered slowly")
++    moved = base + 0x1230000
++    slots = open_stripes()
++    case.refill_mark()
++    case.set(rerr=1, rerr_beat=2, r_lat=60)
++    case.write_on("ar", 0, ref.SPILL_BASE_LO, moved & 0xFFFFFFFF)
++    finish(slots)
++    case.sync()
++    case.write(ref.SPILL_BASE_LO, moved & 0xFFFFFFFF)
++    case.refilled(1, 1, 1, 0)
++    case.counters()
++    case.set(r_lat="2:12")
++    case.note("the next refill reads from the new base")
++    checked_round(bad=1, repeats=1, errored=0, rerr=1, rerr_beat=4)
++    case.write(ref.SPILL_BASE_LO, base & 0xFFFFFFFF)
++
++    case.note("presetn alone during a repeat")
++    slots = open_stripes()
++    case.refill_mark()
++    case.reset_on("rrepeat", 2, "apb", 40)
++    case.set(rerr=1, rerr_beat=6)
++    finish(slots)
++    case.reset_wait()
++    case.sync()
++    case.refilled(1, 1, 1, 0)
++    case.counters()
++    case.errslots()
++
++    # The repeat flag has no reset, so a core reset in the repeat may leave
++    # it set. The next refill with a bad burst must still be repeated.
++    for beat in (0, 3):
++        case.note(f"rst_n alone after {beat} beats of a repeat, then a refill with one bad burst")
++        slots = open_stripes()
++        case.reset_on("rrepeat", beat, "core", 40)
++        case.set(rerr=1, rerr_beat=1)
++        finish(slots)
++        case.resume()
++        case.set(rerr=0)
++        case.program(width=2, spill_base=base)
++        checked_round(bad=1, repeats=1, errored=0, rerr=1, rerr_beat=1)
++    case.end()
++
++
+ def registers():
+     case = Case("registers", 8)
+     case.note("reset values")
+@@ -1022,6 +1126,7 @@
+     tags()
+     errors()
+     axi_errors()
++    refill_repeat()
+     registers()
+     resets()
+     reset_sweep()
+--- a/tb/wcc_tb.sv
++++ b/tb/wcc_tb.sv
+@@ -255,6 +255,7 @@
+   int werr = 0;
+   int rerr = 0;
+   int rerr_beat = 0;
++  int rerr_all = 0;
+   int exokay = 0;
+   int tagwait = -1;
+   int hcpl_lat = 0;
+@@ -362,6 +363,12 @@
+   int axi_error_bursts = 0;
+   int read_bursts = 0;
+   logic [31:0] spill_mark = '0;
++  logic [31:0] refill_mark_count = '0;
++  logic [31:0] axi_error_mark = '0;
++  int read_bursts_mark = 0;
++  int bad_reads = 0;
++  int repeated_reads = 0;
++  int errored_reads = 0;
+   int stripes_opened = 0;
+   int stripe_floor = 0;
+ 
+@@ -395,6 +402,12 @@
+   int trigger_beat = 0;
+   bit trigger_hit = 1'b0;
+ 
++  // register write timed to an AXI4 event
++  string write_event = "";
++  int write_beat = 0;
++  bit write_hit = 1'b0;
++  bit timed_write_open = 1'b0;
++
+   // rate measurement
+   bit measuring = 1'b0;
+   longint measured_beats = 0;
+@@ -628,6 +641,12 @@
+     axi_error_bursts = 0;
+     read_bursts = 0;
+     spill_mark = '0;
++    refill_mark_count = '0;
++    axi_error_mark = '0;
++    read_bursts_mark = 0;
++    bad_reads = 0;
++    repeated_reads = 0;
++    errored_reads = 0;
+     hit_slot = -1;
+     hit_reads = 0;
+     stripe_floor = stripes_opened;
+@@ -674,9 +693,20 @@
+   int r_beat = 0;
+   longint r_due = 0;
+   bit r_error = 1'b0;
+-  bit r_counted = 1'b0;
++  bit r_bad = 1'b0;
+   int error_flip = 0;
+ 
++  // refill from its first AR to the end of its last burst
++  bit refill_open = 1'b0;
++  bit repeat_due = 1'b0;
++  bit read_repeat = 1'b0;
++  bit refill_fails = 1'b0;
++  logic [39:0] refill_address = '0;
++  longint refill_ar_cycle = 0;
++  longint refill_latency = 0;
++  int closed_slot = -1;
++  int closed_bursts = 0;
++
+   function automatic void axi_reset();
+     aw_open = 1'b0;
+     aw_have = 1'b0;
+@@ -684,6 +714,11 @@
+     b_scheduled = 1'b0;
+     ar_open = 1'b0;
+     r_beat = 0;
++    refill_open = 1'b0;
++    repeat_due = 1'b0;
++    read_repeat = 1'b0;
++    refill_fails = 1'b0;
++    closed_slot = -1;
+     for (int i = 0; i < 256; i++) begin
+       spilled[i] = 1'b0;
+       write_fails[i] = 0;
+@@ -709,6 +744,11 @@
+     return (exokay != 0 && chance(50)) ? 2'b01 : 2'b00;
+   endfunction
+ 
++  function automatic void note_event(string name, int beat);
++    if (trigger_event == name && trigger_beat == beat) trigger_hit = 1'b1;
++    if (write_event == name && write_beat == beat) write_hit = 1'b1;
++  endfunction
++
+   // ---------------------------------------------------------------------
+   // Monitors and responders, all sampled at the core clock edge
+ 
+@@ -793,6 +833,9 @@
+       progress = 1'b1;
+       stall_cycles = 0;
+       if (disabled_window) fail("beat accepted while CTRL.ENABLE is 0");
++      if (refill_open)
++        fail($sformatf("fragment beat accepted during the refill of slot %0d, %s", ar_slot,
++                       repeat_due ? "after its bad read burst and before the repeat" : read_repeat ? "in the repeat" : "in its read burst"));
+       in_accepted++;
+       if (in_beat == 0) begin
+         if (drive_frag.stripe >= 0 && !st_entered[drive_frag.stripe]) stripe_entry(drive_frag.stripe);
+@@ -979,7 +1022,7 @@
+         w_buffer[w_count] = axi_wdata;
+         if (axi_wlast != (w_count == 7)) fail($sformatf("axi_wlast %0b on W beat %0d", axi_wlast, w_count));
+         w_count++;
+-        if (trigger_event == "wbeat" && w_count == trigger_beat) trigger_hit = 1'b1;
++        note_event("wbeat", w_count);
+       end
+     end
+     if (aw_have && w_count == 8 && !b_scheduled && b_hold == 0) begin
+@@ -1018,43 +1061,93 @@
+     end
+ 
+     // AXI4 read address
++    // A bad burst is read once more from the address of the first one,
++    // whatever SPILL_BASE holds by then, and a refill reads at most twice.
+     if (axi_arvalid && axi_arready && rst_n) begin
+       int slot;
+       progress = 1'b1;
+       if (ar_open) fail("a second read burst opened before the first one ended");
+-      slot = spill_slot(axi_araddr, "read");
+-      if (!spilled[slot]) fail($sformatf("refill of slot %0d without a good spill write since its last refill", slot));
+-      if (aw_open && aw_slot == slot) fail($sformatf("refill of slot %0d while its spill write is open", slot));
+-      spilled[slot] = 1'b0;
+-      if (slot == hit_slot) hit_reads++;
++      if (repeat_due) begin
++        longint gap;
++        slot = ar_slot;
++        gap = cycle - refill_ar_cycle;
++        if (axi_araddr != refill_address)
++          fail($sformatf("repeat read of slot %0d from %h, expected %h as in its first burst", slot, axi_araddr, refill_address));
++        if (timed_write_open && write_hit)
++          fail($sformatf("repeat of slot %0d sent before the timed register write ended", slot));
++        $display("note: repeat read of slot %0d in cycle %0d, %0d cycles after the first, at a read latency of %0d", slot, cycle, gap, refill_latency);
++
++        // The specification derives 16 + L cycles for a slave that answers at once.
++        if (r_gap == 0 && ar_rdy == 100 && gap > 16 + refill_latency)
++          fail($sformatf("repeat read of slot %0d sent %0d cycles after the first, more than 16 + %0d", slot, gap, refill_latency));
++        repeat_due = 1'b0;
++        read_repeat = 1'b1;
++        repeated_reads++;
++      end else begin
++        slot = spill_slot(axi_araddr, "read");
++        if (!spilled[slot] && slot == closed_slot && closed_bursts == 2)
++          fail($sformatf("third read burst for the refill of slot %0d", slot));
++        else if (!spilled[slot])
++          fail($sformatf("refill of slot %0d without a good spill write since its last refill", slot));
++        if (aw_open && aw_slot == slot) fail($sformatf("refill of slot %0d while its spill write is open", slot));
++        spilled[slot] = 1'b0;
++        if (slot == hit_slot) hit_reads++;
++        refill_open = 1'b1;
++        read_repeat = 1'b0;
++        refill_address = axi_araddr;
++        refill_ar_cycle = cycle;
++        refill_fails = (rerr_all > 0);
++        if (rerr_all > 0) rerr_all--;
++        read_bursts++;
++      end
+       ar_open = 1'b1;
+       ar_slot = slot;
+       r_beat = 0;
+       r_due = cycle + longint'(pick(r_lat_min, r_lat_max));
+-      r_counted = 1'b0;
+-      r_error = 1'b0;
+-      if (rerr > 0) begin
++      r_bad = 1'b0;
++      r_error = refill_fails;
++      if (!r_error && rerr > 0) begin
+         r_error = 1'b1;
+         rerr--;
+       end
+-      read_bursts++;
++      note_event(read_repeat ? "rrepeat" : "ar", 0);
+     end
+ 
+     // AXI4 read data
+     if (axi_rvalid && axi_rready && rst_n) begin
+       progress = 1'b1;
+-      if (axi_rresp[1] && !r_counted) begin
+-        r_counted = 1'b1;
+-        axi_error_bursts++;
+-        mark_errored(ar_slot, "a refill read failed");
+-      end
++      if (r_beat == 0 && !read_repeat) refill_latency = cycle - refill_ar_cycle;
++      if (axi_rresp[1]) r_bad = 1'b1;
+       r_beat++;
+-      if (trigger_event == "rbeat" && r_beat == trigger_beat) trigger_hit = 1'b1;
+-      if (r_beat == 8) ar_open = 1'b0;
++      note_event("rbeat", r_beat);
++      if (read_repeat) note_event("rrepeat", r_beat);
++      if (r_beat == 8) begin
++        ar_open = 1'b0;
++        if (r_bad) begin
++          axi_error_bursts++;
++          bad_reads++;
++        end
++        if (r_bad && !read_repeat) begin
++          repeat_due = 1'b1;
++          $display("note: read burst of slot %0d failed, its repeat is due", ar_slot);
++        end else begin
++          if (r_bad) begin
++            errored_reads++;
++            mark_errored(ar_slot, "both read bursts of a refill failed");
++          end
++          refill_open = 1'b0;
++          closed_slot = ar_slot;
++          closed_bursts = read_repeat ? 2 : 1;
++          read_repeat = 1'b0;
++        end
++      end
+     end
++
++    // A bad burst carries inverted data, so the parity comes out right only
++    // if the repeat rewrites every pair.
+     if (rst_n && ar_open && cycle >= r_due && (!axi_rvalid || axi_rready) && !chance(r_gap)) begin
+       axi_rvalid <= 1'b1;
+-      axi_rdata <= memory[ar_slot][r_beat];
++      axi_rdata <= r_error ? ~memory[ar_slot][r_beat] : memory[ar_slot][r_beat];
+       axi_rresp <= (r_error && r_beat == rerr_beat) ? error_resp() : good_resp();
+       axi_rlast <= (r_beat == 7);
+     end else if (axi_rvalid && axi_rready) begin
+@@ -1588,6 +1681,7 @@
+       "werr": werr = low;
+       "rerr": rerr = low;
+       "rerr_beat": rerr_beat = low;
++      "rerr_all": rerr_all = low;
+       "exokay": exokay = low;
+       "tagwait": tagwait = low;
+       "hcpl_lat": hcpl_lat = low;
+@@ -1617,7 +1711,7 @@
+     if (spill_mode == 3 && spills == 0) fail("SPILL_COUNT is 0 after more than 32 stripes were open at once");
+     if (spill_mode == 2 && spills < refills)
+       fail($sformatf("SPILL_COUNT %0d below REFILL_COUNT %0d", spills, refills));
+-    if (refills < 32'(read_bursts)) fail($sformatf("REFILL_COUNT %0d below the %0d refill bursts seen", refills, read_bursts));
++    if (refills < 32'(read_bursts)) fail($sformatf("REFILL_COUNT %0d below the %0d refills seen on AR", refills, read_bursts));
+     $display("note: line %0d: %0d host completions, SPILL_COUNT %0d, REFILL_COUNT %0d, %0d AXI4 error bursts, %0d stale completions",
+              line_number, host_received, spills, refills, axi_error_bursts, stale_count);
+   endtask
+@@ -1885,6 +1979,37 @@
+         reg_read(SPILL_COUNT, spill_mark);
+       end
+ 
++      "refill_mark": begin
++        reg_read(REFILL_COUNT, refill_mark_count);
++        reg_read(AXI_ERROR_COUNT, axi_error_mark);
++        read_bursts_mark = read_bursts;
++        bad_reads = 0;
++        repeated_reads = 0;
++        errored_reads = 0;
++      end
++
++      // Refills since refill_mark. The victims are the block's choice, so
++      // REFILL_COUNT is held to the refills seen on AR, and the file gives a
++      // floor for them and the exact bad bursts, repeats and errored stripes.
++      "refilled": begin
++        int least;
++        int bad;
++        int repeats;
++        int errored;
++        int seen;
++        void'($sscanf(line, "%s %d %d %d %d", op, least, bad, repeats, errored));
++        seen = read_bursts - read_bursts_mark;
++        reg_read(REFILL_COUNT, data);
++        if (data - refill_mark_count != 32'(seen)) fail($sformatf("REFILL_COUNT rose by %0d over %0d refills seen on AR", data - refill_mark_count, seen));
++        if (seen < least) fail($sformatf("%0d refills seen on AR, expected at least %0d", seen, least));
++        reg_read(AXI_ERROR_COUNT, data);
++        if (data - axi_error_mark != 32'(bad)) fail($sformatf("AXI_ERROR_COUNT rose by %0d, expected %0d", data - axi_error_mark, bad));
++        if (bad_reads != bad) fail($sformatf("%0d bad read bursts, expected %0d", bad_reads, bad));
++        if (repeated_reads != repeats) fail($sformatf("%0d repeated read bursts, expected %0d", repeated_reads, repeats));
++        if (errored_reads != errored) fail($sformatf("%0d stripes errored by a refill, expected %0d", errored_reads, errored));
++        $display("note: line %0d: %0d refills, %0d bad read bursts, %0d repeats, %0d errored", line_number, seen, bad_reads, repeated_reads, errored_reads);
++      end
++
+       "spilled": begin
+         void'($sscanf(line, "%s %d", op, count));
+         reg_read(SPILL_COUNT, data);
+@@ -2033,7 +2158,7 @@
+           trigger_beat = beat;
+           cycles = 0;
+         end
+-        cut_armed = 1'b1;
++        cut_armed = (text != "apb");
+         reset_done = 1'b0;
+         trigger_hit = 1'b0;
+         fork
+@@ -2058,6 +2183,28 @@
+         cut = 1'b0;
+       end
+ 
++      "reset_wait": begin
++        while (!reset_done) step();
++      end
++
++      "write_on": begin
++        int beat;
++        void'($sscanf(line, "%s %s %d %h %h", op, name, beat, value, data));
++        write_event = name;
++        write_beat = beat;
++        write_hit = 1'b0;
++        timed_write_open = 1'b1;
++        fork
++          begin
++            while (!write_hit) step();
++            write_event = "";
++            reg_write(12'(value), data);
++            timed_write_open = 1'b0;
++            $display("note: write of %h to %h, started at the %s event, ran from cycle %0d to %0d", data, value, name, write_start, write_end);
++          end
++        join_none
++      end
++
+       "pulse": begin
+         void'($sscanf(line, "%s %s %f %d", op, text, length_ns, cycles));
+         fork
+@@ -2104,12 +2251,28 @@
+     endcase
+   endtask
+ 
++  // Case files are read from tests/cases beside this source's own folder, so
++  // the patched copy under build/eco/src reads the cases generated with it.
++  function automatic string case_folder();
++    string source;
++    int cuts;
++    source = `__FILE__;
++    cuts = 0;
++    for (int i = source.len() - 1; i >= 0; i--) begin
++      if (source[i] == "/") begin
++        cuts++;
++        if (cuts == 2) return {source.substr(0, i), "tests/cases/"};
++      end
++    end
++    return "tests/cases/";
++  endfunction
++
+   initial begin : main
+     string path;
+     #0;
+     void'($urandom(32'h5EED0000 ^ test_name.len()));
+     if ($value$plusargs("case=%s", path)) test_name = path;
+-    else path = {"tests/cases/", test_name, ".txt"};
++    else path = {case_folder(), test_name, ".txt"};
+     case_file = $fopen(path, "r");
+     if (case_file == 0) begin
+       fail($sformatf("cannot open %s", path));
