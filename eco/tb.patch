@@ -55,7 +55,7 @@
      for beat in (3, 0):
          case.set(rerr=1, rerr_beat=beat)
          open_many(160, 34)
-@@ -859,6 +879,90 @@
+@@ -859,6 +879,93 @@
      case.end()
  
  
@@ -100,21 +100,24 @@
 +    case.note("every burst of one refill bad: two bursts, then the stripe is errored")
 +    checked_round(bad=2, repeats=1, errored=1, rerr_all=1, rerr_beat=5)
 +
-+    case.note("SPILL_BASE written while the first burst is answered slowly")
-+    moved = base + 0x1230000
-+    slots = open_stripes()
-+    case.refill_mark()
-+    case.set(rerr=1, rerr_beat=2, r_lat=60)
-+    case.write_on("ar", 0, ref.SPILL_BASE_LO, moved & 0xFFFFFFFF)
-+    finish(slots)
-+    case.sync()
-+    case.write(ref.SPILL_BASE_LO, moved & 0xFFFFFFFF)
-+    case.refilled(1, 1, 1, 0)
-+    case.counters()
-+    case.set(r_lat="2:12")
-+    case.note("the next refill reads from the new base")
-+    checked_round(bad=1, repeats=1, errored=0, rerr=1, rerr_beat=4)
-+    case.write(ref.SPILL_BASE_LO, base & 0xFFFFFFFF)
++    # The write starts after the first AR and ends inside the first burst,
++    # which a read latency of 60 cycles leaves room for.
++    for register, value, kept in ((ref.SPILL_BASE_LO, 0x5F1A3000, base & 0xFFFFFFFF),
++                                  (ref.SPILL_BASE_HI, 0xB7, base >> 32)):
++        case.note(f"SPILL_BASE word {register:03x} written during a refill whose first burst is bad")
++        slots = open_stripes()
++        case.refill_mark()
++        case.set(rerr=1, rerr_beat=2, r_lat=60)
++        case.write_on("ar", 0, register, value)
++        finish(slots)
++        case.sync()
++        case.write(register, value)
++        case.refilled(1, 1, 1, 0)
++        case.counters()
++        case.set(r_lat="2:12")
++        case.note("the next refill reads from the new base")
++        checked_round(bad=1, repeats=1, errored=0, rerr=1, rerr_beat=4)
++        case.write(register, kept)
 +
 +    case.note("presetn alone during a repeat")
 +    slots = open_stripes()
@@ -146,7 +149,7 @@
  def registers():
      case = Case("registers", 8)
      case.note("reset values")
-@@ -1022,6 +1126,7 @@
+@@ -1022,6 +1129,7 @@
      tags()
      errors()
      axi_errors()
