@@ -12,18 +12,19 @@
    "spec": "doc/interface.rst",
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -144,6 +144,22 @@
+@@ -144,6 +144,23 @@
          self.model.unknown(count)
          self.emit("unknown", count)
  
 +    def refill_mark(self):
 +        self.emit("refill_mark")
 +
-+    def refilled(self, least, bad, repeats, errored):
++    def refilled(self, least, read_bad, repeats, errored, write_bad=0):
 +        """Refills since the last mark: at least least of them, with exactly
-+        bad bad read bursts, repeats repeated bursts and errored stripes. The
-+        testbench holds REFILL_COUNT to the refills that it sees on AR."""
-+        self.emit("refilled", least, bad, repeats, errored)
++        the given bad read bursts, bad write responses, repeated bursts and
++        stripes errored by a refill. The testbench holds REFILL_COUNT to the
++        refills that it sees on AR."""
++        self.emit("refilled", least, read_bad, write_bad, repeats, errored)
 +
 +    def write_on(self, event, beat, addr, data):
 +        """Register write started at an AXI4 event of the testbench ("ar" for
@@ -35,7 +36,7 @@
      def counters(self):
          """Counter check. SPILL_COUNT and REFILL_COUNT are held to the AXI4 traffic by the
          testbench, and must be 0 while no more than 28 stripes have been open since reset,
-@@ -183,6 +199,10 @@
+@@ -183,6 +200,10 @@
      def reset_on(self, event, beat, kind, length_ns):
          self.emit("reset_on", event, beat, kind, length_ns)
  
@@ -46,7 +47,7 @@
      def resume(self):
          self.emit("resume")
          next_inst = self.model.next_inst
-@@ -846,7 +866,7 @@
+@@ -846,7 +867,7 @@
      case.errslots()
      case.clear_errors()
  
@@ -55,7 +56,7 @@
      for beat in (3, 0):
          case.set(rerr=1, rerr_beat=beat)
          open_many(160, 34)
-@@ -859,6 +879,93 @@
+@@ -859,6 +880,118 @@
      case.end()
  
  
@@ -80,25 +81,25 @@
 +        for slot in slots:
 +            case.frag(slot, 1)
 +
-+    def checked_round(bad, repeats, errored, **knobs):
++    def checked_round(read_bad, repeats, errored, **knobs):
 +        slots = open_stripes()
 +        case.refill_mark()
 +        case.set(**knobs)
 +        finish(slots)
 +        case.sync()
-+        case.refilled(1, bad, repeats, errored)
++        case.refilled(1, read_bad, repeats, errored)
 +        case.counters()
 +        case.errslots()
 +        case.clear_errors()
 +
 +    case.note("one bad burst, then a good repeat")
-+    checked_round(bad=1, repeats=1, errored=0, rerr=1, rerr_beat=3)
++    checked_round(read_bad=1, repeats=1, errored=0, rerr=1, rerr_beat=3)
 +    case.note("the bad beat first in the burst, then last")
-+    checked_round(bad=1, repeats=1, errored=0, rerr=1, rerr_beat=0)
-+    checked_round(bad=1, repeats=1, errored=0, rerr=1, rerr_beat=7)
++    checked_round(read_bad=1, repeats=1, errored=0, rerr=1, rerr_beat=0)
++    checked_round(read_bad=1, repeats=1, errored=0, rerr=1, rerr_beat=7)
 +
 +    case.note("every burst of one refill bad: two bursts, then the stripe is errored")
-+    checked_round(bad=2, repeats=1, errored=1, rerr_all=1, rerr_beat=5)
++    checked_round(read_bad=2, repeats=1, errored=1, rerr_all=1, rerr_beat=5)
 +
 +    # The write starts after the first AR and ends inside the first burst,
 +    # which a read latency of 60 cycles leaves room for.
@@ -112,11 +113,11 @@
 +        finish(slots)
 +        case.sync()
 +        case.write(register, value)
-+        case.refilled(1, 1, 1, 0)
++        case.refilled(1, read_bad=1, repeats=1, errored=0)
 +        case.counters()
 +        case.set(r_lat="2:12")
 +        case.note("the next refill reads from the new base")
-+        checked_round(bad=1, repeats=1, errored=0, rerr=1, rerr_beat=4)
++        checked_round(read_bad=1, repeats=1, errored=0, rerr=1, rerr_beat=4)
 +        case.write(register, kept)
 +
 +    case.note("presetn alone during a repeat")
@@ -127,9 +128,34 @@
 +    finish(slots)
 +    case.reset_wait()
 +    case.sync()
-+    case.refilled(1, 1, 1, 0)
++    case.refilled(1, read_bad=1, repeats=1, errored=0)
 +    case.counters()
 +    case.errslots()
++
++    # With 32 stripes of K = 3 open, two are spilled and two contexts are
++    # free. No context is freed while fragment 1 goes to every stripe, so the
++    # first refill leaves one free and a spill runs beside it. That spill's
++    # first write response fails and is retried, and its latency moves the
++    # write error pulse across the pulse of the refill's bad burst.
++    case.note("spill write error beside a repeated refill, write response latency swept")
++    case.program(width=3)
++    case.set(r_lat=7)
++    for latency in range(9):
++        slots = case.rng.sample(range(256), 32)
++        for slot in slots:
++            case.frag(slot, 0)
++        case.wait(400)
++        case.refill_mark()
++        case.set(rerr=1, rerr_beat=7, werr=1, b_lat=latency)
++        for index in (1, 2):
++            case.rng.shuffle(slots)
++            for slot in slots:
++                case.frag(slot, index)
++        case.sync()
++        case.refilled(2, read_bad=1, repeats=1, errored=0, write_bad=1)
++        case.counters()
++    case.set(r_lat="2:12", b_lat="2:12")
++    case.program(width=2)
 +
 +    # The repeat flag has no reset, so a core reset in the repeat may leave
 +    # it set. The next refill with a bad burst must still be repeated.
@@ -142,14 +168,14 @@
 +        case.resume()
 +        case.set(rerr=0)
 +        case.program(width=2, spill_base=base)
-+        checked_round(bad=1, repeats=1, errored=0, rerr=1, rerr_beat=1)
++        checked_round(read_bad=1, repeats=1, errored=0, rerr=1, rerr_beat=1)
 +    case.end()
 +
 +
  def registers():
      case = Case("registers", 8)
      case.note("reset values")
-@@ -1022,6 +1129,7 @@
+@@ -1022,6 +1155,7 @@
      tags()
      errors()
      axi_errors()
@@ -167,7 +193,7 @@
    int exokay = 0;
    int tagwait = -1;
    int hcpl_lat = 0;
-@@ -362,6 +363,12 @@
+@@ -362,6 +363,13 @@
    int axi_error_bursts = 0;
    int read_bursts = 0;
    logic [31:0] spill_mark = '0;
@@ -175,12 +201,13 @@
 +  logic [31:0] axi_error_mark = '0;
 +  int read_bursts_mark = 0;
 +  int bad_reads = 0;
++  int bad_writes = 0;
 +  int repeated_reads = 0;
 +  int errored_reads = 0;
    int stripes_opened = 0;
    int stripe_floor = 0;
  
-@@ -395,6 +402,12 @@
+@@ -395,6 +403,12 @@
    int trigger_beat = 0;
    bit trigger_hit = 1'b0;
  
@@ -193,7 +220,7 @@
    // rate measurement
    bit measuring = 1'b0;
    longint measured_beats = 0;
-@@ -628,6 +641,12 @@
+@@ -628,6 +642,13 @@
      axi_error_bursts = 0;
      read_bursts = 0;
      spill_mark = '0;
@@ -201,12 +228,13 @@
 +    axi_error_mark = '0;
 +    read_bursts_mark = 0;
 +    bad_reads = 0;
++    bad_writes = 0;
 +    repeated_reads = 0;
 +    errored_reads = 0;
      hit_slot = -1;
      hit_reads = 0;
      stripe_floor = stripes_opened;
-@@ -674,9 +693,20 @@
+@@ -674,9 +695,20 @@
    int r_beat = 0;
    longint r_due = 0;
    bit r_error = 1'b0;
@@ -228,7 +256,7 @@
    function automatic void axi_reset();
      aw_open = 1'b0;
      aw_have = 1'b0;
-@@ -684,6 +714,11 @@
+@@ -684,6 +716,11 @@
      b_scheduled = 1'b0;
      ar_open = 1'b0;
      r_beat = 0;
@@ -240,7 +268,7 @@
      for (int i = 0; i < 256; i++) begin
        spilled[i] = 1'b0;
        write_fails[i] = 0;
-@@ -709,6 +744,11 @@
+@@ -709,6 +746,11 @@
      return (exokay != 0 && chance(50)) ? 2'b01 : 2'b00;
    endfunction
  
@@ -252,7 +280,7 @@
    // ---------------------------------------------------------------------
    // Monitors and responders, all sampled at the core clock edge
  
-@@ -793,6 +833,9 @@
+@@ -793,6 +835,9 @@
        progress = 1'b1;
        stall_cycles = 0;
        if (disabled_window) fail("beat accepted while CTRL.ENABLE is 0");
@@ -262,7 +290,7 @@
        in_accepted++;
        if (in_beat == 0) begin
          if (drive_frag.stripe >= 0 && !st_entered[drive_frag.stripe]) stripe_entry(drive_frag.stripe);
-@@ -979,7 +1022,7 @@
+@@ -979,7 +1024,7 @@
          w_buffer[w_count] = axi_wdata;
          if (axi_wlast != (w_count == 7)) fail($sformatf("axi_wlast %0b on W beat %0d", axi_wlast, w_count));
          w_count++;
@@ -271,7 +299,16 @@
        end
      end
      if (aw_have && w_count == 8 && !b_scheduled && b_hold == 0) begin
-@@ -1018,43 +1061,93 @@
+@@ -1000,6 +1045,8 @@
+       if (aw_slot == hit_slot) hit_b_cycle = cycle;
+       if (axi_bresp[1]) begin
+         axi_error_bursts++;
++        bad_writes++;
++        if (refill_open) $display("note: write response error for slot %0d in cycle %0d, during the refill of slot %0d", aw_slot, cycle, ar_slot);
+         write_fails[aw_slot]++;
+         if (write_fails[aw_slot] == 2) mark_errored(aw_slot, "a spill write failed twice");
+       end else begin
+@@ -1018,43 +1065,93 @@
      end
  
      // AXI4 read address
@@ -382,7 +419,7 @@
        axi_rresp <= (r_error && r_beat == rerr_beat) ? error_resp() : good_resp();
        axi_rlast <= (r_beat == 7);
      end else if (axi_rvalid && axi_rready) begin
-@@ -1588,6 +1681,7 @@
+@@ -1588,6 +1685,7 @@
        "werr": werr = low;
        "rerr": rerr = low;
        "rerr_beat": rerr_beat = low;
@@ -390,7 +427,7 @@
        "exokay": exokay = low;
        "tagwait": tagwait = low;
        "hcpl_lat": hcpl_lat = low;
-@@ -1617,7 +1711,7 @@
+@@ -1617,7 +1715,7 @@
      if (spill_mode == 3 && spills == 0) fail("SPILL_COUNT is 0 after more than 32 stripes were open at once");
      if (spill_mode == 2 && spills < refills)
        fail($sformatf("SPILL_COUNT %0d below REFILL_COUNT %0d", spills, refills));
@@ -399,7 +436,7 @@
      $display("note: line %0d: %0d host completions, SPILL_COUNT %0d, REFILL_COUNT %0d, %0d AXI4 error bursts, %0d stale completions",
               line_number, host_received, spills, refills, axi_error_bursts, stale_count);
    endtask
-@@ -1885,6 +1979,37 @@
+@@ -1885,6 +1983,42 @@
          reg_read(SPILL_COUNT, spill_mark);
        end
  
@@ -408,6 +445,7 @@
 +        reg_read(AXI_ERROR_COUNT, axi_error_mark);
 +        read_bursts_mark = read_bursts;
 +        bad_reads = 0;
++        bad_writes = 0;
 +        repeated_reads = 0;
 +        errored_reads = 0;
 +      end
@@ -417,27 +455,31 @@
 +      // floor for them and the exact bad bursts, repeats and errored stripes.
 +      "refilled": begin
 +        int least;
-+        int bad;
++        int read_bad;
++        int write_bad;
 +        int repeats;
 +        int errored;
 +        int seen;
-+        void'($sscanf(line, "%s %d %d %d %d", op, least, bad, repeats, errored));
++        void'($sscanf(line, "%s %d %d %d %d %d", op, least, read_bad, write_bad, repeats, errored));
 +        seen = read_bursts - read_bursts_mark;
 +        reg_read(REFILL_COUNT, data);
 +        if (data - refill_mark_count != 32'(seen)) fail($sformatf("REFILL_COUNT rose by %0d over %0d refills seen on AR", data - refill_mark_count, seen));
 +        if (seen < least) fail($sformatf("%0d refills seen on AR, expected at least %0d", seen, least));
 +        reg_read(AXI_ERROR_COUNT, data);
-+        if (data - axi_error_mark != 32'(bad)) fail($sformatf("AXI_ERROR_COUNT rose by %0d, expected %0d", data - axi_error_mark, bad));
-+        if (bad_reads != bad) fail($sformatf("%0d bad read bursts, expected %0d", bad_reads, bad));
++        if (data - axi_error_mark != 32'(read_bad + write_bad))
++          fail($sformatf("AXI_ERROR_COUNT rose by %0d, expected %0d", data - axi_error_mark, read_bad + write_bad));
++        if (bad_reads != read_bad) fail($sformatf("%0d bad read bursts, expected %0d", bad_reads, read_bad));
++        if (bad_writes != write_bad) fail($sformatf("%0d bad write responses, expected %0d", bad_writes, write_bad));
 +        if (repeated_reads != repeats) fail($sformatf("%0d repeated read bursts, expected %0d", repeated_reads, repeats));
 +        if (errored_reads != errored) fail($sformatf("%0d stripes errored by a refill, expected %0d", errored_reads, errored));
-+        $display("note: line %0d: %0d refills, %0d bad read bursts, %0d repeats, %0d errored", line_number, seen, bad_reads, repeated_reads, errored_reads);
++        $display("note: line %0d: %0d refills, %0d bad read bursts, %0d bad write responses, %0d repeats, %0d errored",
++                 line_number, seen, bad_reads, bad_writes, repeated_reads, errored_reads);
 +      end
 +
        "spilled": begin
          void'($sscanf(line, "%s %d", op, count));
          reg_read(SPILL_COUNT, data);
-@@ -2033,7 +2158,7 @@
+@@ -2033,7 +2167,7 @@
            trigger_beat = beat;
            cycles = 0;
          end
@@ -446,7 +488,7 @@
          reset_done = 1'b0;
          trigger_hit = 1'b0;
          fork
-@@ -2058,6 +2183,28 @@
+@@ -2058,6 +2192,28 @@
          cut = 1'b0;
        end
  
@@ -475,7 +517,7 @@
        "pulse": begin
          void'($sscanf(line, "%s %s %f %d", op, text, length_ns, cycles));
          fork
-@@ -2104,12 +2251,28 @@
+@@ -2104,12 +2260,28 @@
      endcase
    endtask
  
