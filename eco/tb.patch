@@ -56,7 +56,7 @@
      for beat in (3, 0):
          case.set(rerr=1, rerr_beat=beat)
          open_many(160, 34)
-@@ -859,6 +880,118 @@
+@@ -859,6 +880,132 @@
      case.end()
  
  
@@ -81,25 +81,37 @@
 +        for slot in slots:
 +            case.frag(slot, 1)
 +
-+    def checked_round(read_bad, repeats, errored, **knobs):
++    # The first refill after the mark has bad_bursts bad read bursts, and
++    # from REFILL_BURSTS up every burst that it sends is bad.
++    def fail_reads(bad_bursts, beat):
++        if bad_bursts >= ref.REFILL_BURSTS:
++            case.set(rerr_all=1, rerr_beat=beat)
++        else:
++            case.set(rerr=bad_bursts, rerr_beat=beat)
++
++    def refilled(bad_bursts, least=1, write_bad=0):
++        bursts, errors, errored = ref.refill_reads(bad_bursts)
++        case.refilled(least, read_bad=errors, repeats=bursts - 1, errored=int(errored), write_bad=write_bad)
++
++    def checked_round(bad_bursts, beat):
 +        slots = open_stripes()
 +        case.refill_mark()
-+        case.set(**knobs)
++        fail_reads(bad_bursts, beat)
 +        finish(slots)
 +        case.sync()
-+        case.refilled(1, read_bad, repeats, errored)
++        refilled(bad_bursts)
 +        case.counters()
 +        case.errslots()
 +        case.clear_errors()
 +
 +    case.note("one bad burst, then a good repeat")
-+    checked_round(read_bad=1, repeats=1, errored=0, rerr=1, rerr_beat=3)
++    checked_round(1, beat=3)
 +    case.note("the bad beat first in the burst, then last")
-+    checked_round(read_bad=1, repeats=1, errored=0, rerr=1, rerr_beat=0)
-+    checked_round(read_bad=1, repeats=1, errored=0, rerr=1, rerr_beat=7)
++    checked_round(1, beat=0)
++    checked_round(1, beat=7)
 +
 +    case.note("every burst of one refill bad: two bursts, then the stripe is errored")
-+    checked_round(read_bad=2, repeats=1, errored=1, rerr_all=1, rerr_beat=5)
++    checked_round(ref.REFILL_BURSTS + 1, beat=5)
 +
 +    # The write starts after the first AR and ends inside the first burst,
 +    # which a read latency of 60 cycles leaves room for.
@@ -108,27 +120,28 @@
 +        case.note(f"SPILL_BASE word {register:03x} written during a refill whose first burst is bad")
 +        slots = open_stripes()
 +        case.refill_mark()
-+        case.set(rerr=1, rerr_beat=2, r_lat=60)
++        case.set(r_lat=60)
++        fail_reads(1, beat=2)
 +        case.write_on("ar", 0, register, value)
 +        finish(slots)
 +        case.sync()
 +        case.write(register, value)
-+        case.refilled(1, read_bad=1, repeats=1, errored=0)
++        refilled(1)
 +        case.counters()
 +        case.set(r_lat="2:12")
 +        case.note("the next refill reads from the new base")
-+        checked_round(read_bad=1, repeats=1, errored=0, rerr=1, rerr_beat=4)
++        checked_round(1, beat=4)
 +        case.write(register, kept)
 +
 +    case.note("presetn alone during a repeat")
 +    slots = open_stripes()
 +    case.refill_mark()
 +    case.reset_on("rrepeat", 2, "apb", 40)
-+    case.set(rerr=1, rerr_beat=6)
++    fail_reads(1, beat=6)
 +    finish(slots)
 +    case.reset_wait()
 +    case.sync()
-+    case.refilled(1, read_bad=1, repeats=1, errored=0)
++    refilled(1)
 +    case.counters()
 +    case.errslots()
 +
@@ -146,13 +159,14 @@
 +            case.frag(slot, 0)
 +        case.wait(400)
 +        case.refill_mark()
-+        case.set(rerr=1, rerr_beat=7, werr=1, b_lat=latency)
++        case.set(werr=1, b_lat=latency)
++        fail_reads(1, beat=7)
 +        for index in (1, 2):
 +            case.rng.shuffle(slots)
 +            for slot in slots:
 +                case.frag(slot, index)
 +        case.sync()
-+        case.refilled(2, read_bad=1, repeats=1, errored=0, write_bad=1)
++        refilled(1, least=2, write_bad=1)
 +        case.counters()
 +    case.set(r_lat="2:12", b_lat="2:12")
 +    case.program(width=2)
@@ -163,19 +177,19 @@
 +        case.note(f"rst_n alone after {beat} beats of a repeat, then a refill with one bad burst")
 +        slots = open_stripes()
 +        case.reset_on("rrepeat", beat, "core", 40)
-+        case.set(rerr=1, rerr_beat=1)
++        fail_reads(1, beat=1)
 +        finish(slots)
 +        case.resume()
 +        case.set(rerr=0)
 +        case.program(width=2, spill_base=base)
-+        checked_round(read_bad=1, repeats=1, errored=0, rerr=1, rerr_beat=1)
++        checked_round(1, beat=1)
 +    case.end()
 +
 +
  def registers():
      case = Case("registers", 8)
      case.note("reset values")
-@@ -1022,6 +1155,7 @@
+@@ -1022,6 +1169,7 @@
      tags()
      errors()
      axi_errors()
