@@ -234,5 +234,81 @@ change was made.
 Second review of the refill read repeat
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-To be filled in. The cases of a second review of the change go here, in the
-table style above, with ids from E5 on.
+The changed specification and the plan were reviewed again by a reviewer
+who had no part in the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E5
+     - Stripe S in slot ``s`` is spilled at ``SPILL_BASE`` A. With no spill
+       or refill running, which the old rule allowed, software moves
+       ``SPILL_BASE`` to B. The next fragment of S refills it from
+       B + 256*s, the slave answers OKAY, and S loads wrong parity, sends
+       wrong P and Q and retires with a host completion and no error.
+     - serious
+     - A software rule, with the hardware unchanged. ``SPILL_BASE`` may be
+       changed only while every slot is idle, which is before the first
+       ``CTRL.ENABLE`` after ``rst_n``, or once the stream is stopped and
+       every stripe sent has retired (seen in ``HCPL_COUNT`` plus
+       ``ERRORED_COUNT``). The Interface specification states it under
+       Spill and refill and in the ``SPILL_BASE_LO`` and ``SPILL_BASE_HI``
+       rows, and the specification repeats it (Refill engine).
+     - The rule in the Interface specification. No test can catch software
+       that breaks it. The ``SPILL_BASE`` case of ``refill_repeat`` checks
+       only which address each burst uses.
+   * - E6
+     - The Interface specification said that a ``SPILL_BASE`` write landing
+       during a refill moves neither burst. A write taken in cycle 2 of a
+       refill, before the LOAD response in cycle 4, is used by both bursts,
+       and a LOAD that waits for the stripe-table port widens that window.
+     - minor
+     - The Interface specification now matches the specification. Both
+       bursts use one address, taken when the refill's stripe-table row has
+       been read. A write that lands before that point moves both bursts,
+       and one that lands after it moves neither.
+     - The ``SPILL_BASE_LO`` and ``SPILL_BASE_HI`` writes during a refill
+       in ``refill_repeat``. They land after the first AR, so only the
+       case that moves neither burst is checked.
+   * - E7
+     - The specification gave the refill's two AXI4 error pulses as at
+       least 16 cycles apart, which holds only at ``SPILL_DEPTH`` = 2. From
+       depth 4 ``rready`` never falls and they are 10 + L cycles apart
+       (13 + L at depth 3). No pulse is lost at any depth, but the stated
+       reason left out the spill engine.
+     - minor
+     - The specification (Refill engine) now gives at least 10 + L cycles
+       at any depth and 16 + L at the shipped depth of 2. No pulse is lost
+       because neither engine pulses in two consecutive cycles, and the
+       spill engine has a whole write burst between two B responses.
+     - The spill write error swept across the repeat's AR in
+       ``refill_repeat``, which checks ``AXI_ERROR_COUNT`` where both
+       engines pulse together. It runs at depth 2 only.
+   * - E8
+     - The plan (Units and pipeline) still says that a refill with a bad
+       response marks the stripe errored.
+     - minor
+     - None here. The plan is kept outside this repository and that
+       sentence describes release 1.2. For release 1.3 the specification
+       and the Interface specification are the reference, and there only a
+       bad repeat makes the stripe errored.
+     - None needed
+
+The repeat itself held in every case worked. These were one bad burst with
+the bad beat first, in the middle or last, two bad bursts, the clear of
+``read_error`` and the pair count at the repeat, the stop table at depth 2
+(46 cycles against 26 at L = 4), the lack of a third burst, back-to-back
+refills, a refill beside a spill of another stripe, both error pulses in one
+cycle, ``rst_n`` alone at each step of a refill, ``presetn`` alone during a
+repeat, the first refill after ``rst_n``, ``SPILL_BASE`` writes around the
+LOAD response cycle, the stripe-table port, FIFOs and stalls during the
+stop, the ingress CAM assertion, and the flag's clock, scan chain and
+unknown power-up value. The slew, skew and hold effect of joining the flag
+to its leaf and chain cannot be judged from these documents and is left to
+the ECO sign-off.

@@ -305,10 +305,12 @@ Undefined bits read 0.
      - SPILL_BASE_LO
      - RW
      - [31:8] spill area address bits 31:8 (reset 0). Bits 7:0 read 0.
+       Written only while every slot is idle (Spill and refill).
    * - 0x00C
      - SPILL_BASE_HI
      - RW
      - [7:0] spill area address bits 39:32 (reset 0).
+       Written only while every slot is idle (Spill and refill).
    * - 0x010
      - COEF0
      - RW
@@ -436,11 +438,22 @@ the stripe becomes errored. Each bad burst counts once in
 therefore issues one or two read bursts, never more, and at most one read
 burst is open at a time. The fragment stream waits through both bursts.
 
-Both bursts of a refill use the address that the block took from
-``SPILL_BASE`` before its first AR, so a ``SPILL_BASE`` write that lands
-during the refill moves neither of them. The exact cycle is given in the
-specification (Refill engine). The address is written as two registers, so
-software changes ``SPILL_BASE`` only while no spill or refill is running.
+Software may change ``SPILL_BASE`` only while every slot is idle. That is
+the case before the first setting of ``CTRL.ENABLE`` after ``rst_n``, and
+again once software has stopped sending fragments and every stripe that it
+started has retired, which it sees when ``HCPL_COUNT`` plus
+``ERRORED_COUNT`` equals the number of stripes started since ``rst_n``. The
+block does not keep the base at which a stripe was spilled. A change while a
+stripe is spilled makes its refill read another area, and if that read is
+answered with OKAY the stripe loads wrong parity and sends wrong P and Q
+without any error. Waiting for no spill or refill to be running is not
+enough, and software cannot see that state anyway.
+
+Both bursts of a refill read one address. The block takes it from
+``SPILL_BASE`` when it has read the stripe-table row of the refill, before
+the first AR. A ``SPILL_BASE`` write that lands before that point moves both
+bursts, and one that lands after it moves neither. The exact cycle is given
+in the specification (Refill engine).
 
 A core reset ends a refill at any point, in its repeat as well. The next
 refill after the reset starts afresh, and a bad burst in it is again read

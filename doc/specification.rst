@@ -607,6 +607,14 @@ cycle. ``regs`` takes a write at the edge that ends its one-cycle request, so
 a ``SPILL_BASE_LO`` or ``SPILL_BASE_HI`` write whose request comes in the
 response cycle or later is not used by this refill. The repeat sends the
 same register again, so both bursts of a refill always read one address.
+A write that lands before the response cycle, while the LOAD waits for the
+stripe-table port or for its response, moves both bursts.
+
+Neither engine keeps the base at which a stripe was spilled. Software must
+therefore change ``SPILL_BASE`` only while every slot is idle (Interface,
+Spill and refill). A change while a stripe is spilled makes its refill read
+another area, and an OKAY answer from there loads wrong parity with no error
+counted. The hardware does not check the rule.
 
 The repeat flag ``read_repeat`` has no reset term. It is cleared in every
 cycle of ``STATE_RESPONSE``, while the engine waits for the stripe-table row,
@@ -629,9 +637,15 @@ failing would be read again until ``rst_n``.
 
 Both engines use their own copy of the address arithmetic and both AXI4 error
 pulses go to one counter input. When they pulse in the same cycle the top
-holds the extra pulse and passes it on in the next cycle. The refill engine
-pulses at most twice per refill, at least 16 cycles apart, so no pulse is
-lost.
+holds the extra pulse and passes it on in the next cycle. A held pulse would
+be lost only if one engine pulsed in two consecutive cycles, and neither
+does. The spill engine pulses once per B response, with a whole eight-beat
+write burst between two responses. The refill engine pulses at most twice
+per refill, at least 10 + L cycles apart at any ``SPILL_DEPTH`` (``L`` as
+in Length of the stop). At the shipped depth of 2 the gap is at least
+16 + L, because ``rready`` falls after every pair (see below). From a depth of 4 ``rready``
+never falls, the eight beats come in eight cycles, and the repeat's last
+pair is written 10 + L cycles after the first burst's.
 
 Length of the stop
 ~~~~~~~~~~~~~~~~~~
