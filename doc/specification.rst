@@ -1251,9 +1251,11 @@ every gated flop shifts in scan mode.
 Size
 ----
 
-``SPILL_DEPTH`` (default 4, legal 2 to 6) sets the spill and refill buffer
-depth. It is a parameter of ``wcc`` passed to both engines. Line rate does not
-depend on it, because the buffers only pace spills and refills.
+``SPILL_DEPTH`` sets the spill and refill buffer depth. It is a parameter
+of ``wcc`` with a default of 2, the shipped depth, and may be set from 2 to
+6. ``wcc`` passes it to both engines, so their own defaults of 4 are never
+used. Line rate does not depend on it, because the buffers only pace spills
+and refills.
 
 A flat synthesis of the RTL with Yosys and ABC against the ASAP7 RVT
 slow-corner libraries, with the macros as black boxes and before any

@@ -84,17 +84,26 @@ testbench adds them itself:
   picks. A spill write that fails twice for one slot, or a refill read with a
   bad response, marks that slot's stripe errored in the testbench. It then
   expects no parity for it, one more ``ERRORED_COUNT``, one less
-  ``HCPL_COUNT`` and its ``ERROR_SLOT`` bit.
+  ``HCPL_COUNT`` and its ``ERROR_SLOT`` bit. The release 1.3 testbench marks
+  a refill's stripe errored only when its repeated burst is bad as well.
 * ``AXI_ERROR_COUNT`` must equal the bursts that the slave answered with an
-  error.
+  error. Each bad burst counts once, whichever of its beats were bad, and
+  with release 1.3 a bad repeat counts as a burst of its own.
 * ``SPILL_COUNT`` and ``REFILL_COUNT`` are not predicted. They must be equal
   once no stripe is open, because a spilled stripe can only finish through a
-  refill. ``REFILL_COUNT`` must be at least the refill bursts seen. Both must
-  be 0 while no more than 28 stripes have been open at once since the last
-  reset, two below the point where the block starts to spill, and
-  ``SPILL_COUNT`` must not be 0 once more than 32 have been. Where the
-  victims are known, ``spilled`` checks the exact rise of ``SPILL_COUNT``
-  since ``spill_mark``.
+  refill. Both must be 0 while no more than 28 stripes have been open at
+  once since the last reset, two below the point where the block starts to
+  spill, and ``SPILL_COUNT`` must not be 0 once more than 32 have been.
+  Where the victims are known, ``spilled`` checks the exact rise of
+  ``SPILL_COUNT`` since ``spill_mark``.
+* In the release 1.2 testbench ``REFILL_COUNT`` must be at least the refill
+  bursts seen, which are one per refill. Once reads repeat that no longer
+  holds, because ``REFILL_COUNT`` counts each refill once, repeated or not.
+  The release 1.3 testbench counts a refill at its first AR only and holds
+  ``REFILL_COUNT`` to at least those refills. In ``refill_repeat`` it also
+  checks, between ``refill_mark`` and ``refilled``, that ``REFILL_COUNT``
+  rose by exactly the refills seen and ``AXI_ERROR_COUNT`` by exactly the
+  bad read bursts and bad write responses.
 * Completions still owed when ``rst_n`` falls are sent after the init sweep
   and before ``CTRL.ENABLE`` is set again, and each one must raise
   ``UNKNOWN_TAG_COUNT``.
