@@ -27,15 +27,18 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
 
-# Whole sign-off: the level rebuilt to GDS, the sign-off command in both modes
-# with every check, then the project's own checks on the final layout
-# Release 1.3's ECO follows on release 1.2's final database (eco/eco.mk).
+# Whole sign-off: release 1.2 rebuilt to GDS, the sign-off command in both modes with every check and the
+# project's own checks on its final layout; beside it, release 1.3's ECO on that layout with its own sign-off
+# (eco/eco.mk)
 signoff: final gds views
+	@$(MAKE) --no-print-directory -k -j 2 signoff-base eco-signoff
+
+.PHONY: signoff-base
+signoff-base:
 	@failed=0; \
 	signoff run $(CONFIG) -D work=$(WORK) -D final=$(WORK)/11_final -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wcc || failed=1; \
 	$(MAKE) clock-report || failed=1; \
 	$(MAKE) -k own-checks CHECK_DESIGN=$(WORK)/11_final.odb || failed=1; \
-	$(MAKE) eco-signoff || failed=1; \
 	exit $$failed
 
 # Test inputs written by the reference model

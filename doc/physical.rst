@@ -445,6 +445,154 @@ estimates that no tool here checks (the burst widths, the macro power and
 the absence of supply capacitance in the macro views), and no dynamic drop
 analysis was run.
 
+Refill read repeat in metal only
+--------------------------------
+
+Release 1.3 repeats a refill read burst that had a bad response (the
+specification, Refill engine). It is made on release 1.2's final database
+with spare cells and new wires only. No cell is added, removed, moved or
+resized, and the base layers stay as they are. The ECO is
+``eco/refill_repeat.tcl``, and ``make eco-route`` runs it on the
+``11_final.odb`` that release 1.2's stages build.
+
+The logic change
+~~~~~~~~~~~~~~~~
+
+We derive the change by resynthesizing the patched RTL with release 1.2's
+synthesis script and comparing the fan-in of every register with release
+1.2's netlist (``eco/netlist_diff.py``). One register is new, the repeat flag
+``u_refill.read_repeat``, and nine read it: ``u_refill.state[2:0]``,
+``u_refill.pairs_written[2]``, ``refill_bank`` and ``refill_row[0]`` (bits 0
+and 1 of ``pairs_written``), ``u_refill.read_error``, ``refill_axi_error``
+(the refill's AXI error pulse) and ``arvalid``. The repeat happens when
+``pairs_written`` is 3, where the increment already gives 0 in bits 0 and 1,
+so those two keep their function. The other fan-in differences in the list
+come from ABC mapping unchanged logic afresh, and the equivalence check of
+the sign-off decides the function of every register.
+
+With ``repeat = burst_end & read_error & ~flag``, where ``burst_end`` is the
+write of the last pair, the new next states in terms of release 1.2's are:
+
+======================  ===============================================
+Register                Next state in release 1.3
+======================  ===============================================
+``state[1]``, ``[0]``   old next state, or ``repeat`` outside reset
+``state[2]``            old next state and not ``repeat``
+``pairs_written[2]``    old next state and not ``repeat``
+``read_error``          old next state and not ``repeat``
+``refill_axi_error``    old next state, or ``repeat`` outside reset
+``arvalid``             old next state, or ``repeat`` outside reset
+``read_repeat``         0 in ``STATE_RESPONSE``, else ``repeat`` or held
+======================  ===============================================
+
+So ``state`` stays at ``STATE_READ`` (3) instead of going to ``STATE_DONE``
+(4), the pair count and the error flag start again from 0, a second AR is
+raised and the AXI error pulse counts the bad burst. The old next-state net
+of each register becomes an input of a spare gate, whose output takes over
+the register's D pin.
+
+Nets found by query
+~~~~~~~~~~~~~~~~~~~
+
+The script finds every net from the registers' names and the gates that
+drive their D pins, and stops with an error where the database differs from
+what it expects. On r25's database it finds:
+
+==========================  ==========  ==================================================
+Signal                      Net (r25)   Found as
+==========================  ==========  ==================================================
+``burst_end``               _31374_     input A1 of the gate driving ``pairs_written[2]``,
+                                        also the select of ``refill_errored``
+``read_error``, true        _46637_     the inverter on ``read_error``'s QN that feeds
+                                        ``refill_errored``
+core reset, active low      net32027,   input C of the ``pairs_written[2]`` gate, and input
+                            net31974    B of the ``arvalid`` gate, both from one root
+``STATE_RESPONSE``          _31385_     the NOR2 behind the buffers on the clear of
+                                        ``read_error``
+leaf of the state register  clk_leaf_   CLK of ``state[0]``, traced to the ``clk`` port
+                            105_net     through buffers only, so no clock gate
+scan enable                 net39478    SE of ``state[0]``
+chain input of the flag     _03136_     QN of ``state[0]``, the SI of ``refill_axi_error``
+==========================  ==========  ==================================================
+
+Spares
+~~~~~~
+
+Each gate takes the nearest spare of its kind to the register that it
+serves. The state logic fits in cluster 23, whose centre (61.3, 84.9) lies
+within 5 um of the refill state register. ``read_error`` and ``arvalid`` sit
+near the north edge, next to the AXI4 pins, and take an AO22 of clusters 35
+and 34. ``eco/spares.txt`` lists the 16 spares with their roles, and the
+script stops if its choice differs from that list.
+
+==================  ========  ======================================  =========
+Spare               Kind      Function                                Distance
+==================  ========  ======================================  =========
+spare_23_invx2_0    INVx2     flag, true polarity                     3.4 um
+spare_23_nand2x1_0  NAND2x1   ``burst_end`` and ``read_error``        2.8 um
+spare_23_nor2x1_2   NOR2x1    ``repeat``                              2.6 um
+spare_23_invx2_1    INVx2     ``repeat``, inverted                    3.6 um
+spare_23_ao22x1_0   AO22x1    ``state[1]`` set                        3.3 um
+spare_23_ao22x1_1   AO22x1    ``state[0]`` set                        3.8 um
+spare_23_nand2x1_2  NAND2x1   ``state[2]`` cleared                    3.5 um
+spare_23_xnor2x1_0  XNOR2x1   ``state[2]`` cleared, inverted          1.8 um
+spare_23_nand2x1_1  NAND2x1   ``pairs_written[2]`` cleared            1.6 um
+spare_23_xnor2x1_1  XNOR2x1   ``pairs_written[2]`` cleared, inverted  1.1 um
+spare_23_aoi22x1_0  AOI22x1   AXI error pulse                         2.0 um
+spare_23_nor2x1_1   NOR2x1    AXI error pulse, inverted               2.2 um
+spare_23_aoi22x1_1  AOI22x1   flag next state                         4.3 um
+spare_23_sdfhx1_0   SDFHx1    repeat flag                             4.9 um
+spare_35_ao22x1_0   AO22x1    ``read_error`` cleared                  7.6 um
+spare_34_ao22x1_1   AO22x1    ``arvalid`` set                         16.3 um
+==================  ========  ======================================  =========
+
+The distance is from the spare's centre to the register's. An AO22 with
+both A inputs on one net is an OR with an AND term, and with its B inputs
+left on the tie net it is an AND. The kit's XNOR2 with one input tied low is
+an inverter, and the cluster's two inverters are already taken. The other
+14 cells of cluster 23 and every other cluster stay spare.
+
+The flag's clock pin joins ``clk_leaf_105_net``, the leaf of the refill state
+register, and never the leaf of a refill buffer entry, which is gated
+(review finding E1). That leaf drives 30 clock pins in release 1.2 and 31
+after the change. The flag goes into its scan chain between ``state[0]`` and
+``refill_axi_error``, two consecutive chain flops of that same leaf, with SE
+on the scan-enable tree (finding E2). The chain grows by one flop and one
+inversion, since the flag's QN drives the next scan input.
+
+Nets cut and joined, and the ceiling
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seven D pins leave their old next-state nets (``_31388_``, ``_31391_``,
+``_16534_``, ``_46621_``, ``_16525_``, ``_16535_``, ``_16536_``) for new nets
+driven by the spares, and the SI of ``refill_axi_error`` leaves ``_03136_``
+for the flag's QN. Every net on a pin of a used spare is routed again: the
+16 new nets, the seven old next-state nets, the eight existing nets that the
+spares read (``burst_end``, ``read_error``, both reset nets, ``STATE_RESPONSE``,
+the leaf, the scan enable and ``_03136_``), and the tie nets that lose an
+input, at most one per spare input taken from a tie, of which eight are
+touched. That gives 16 + 7 + 8 + 8 = 39 nets, the ceiling of the
+``nets_rerouted`` goal. A tie net that keeps only inputs of a used spare,
+such as the B inputs of an AO22 used as an AND, keeps its wire.
+
+The ECO's global route keeps these nets on M2 to M5, below the clock trunk,
+because an incremental detailed route spaces new wires from kept trunk
+wires by the default rule (run r16). The detailed router gets the route
+stage's layers back, since with M5 as its top layer it stopped on the kept
+M6 and M7 wires of untouched nets (DRT-0415, run r27).
+
+Expected timing
+~~~~~~~~~~~~~~~
+
+On r25's database the worst setup slack through ``burst_end`` is +450 ps at
+SS, and the new gates add three to four stages (about 80 ps) ahead of the
+D pins, so these paths keep more than 350 ps. The repeat logic only lengthens
+paths into those registers, so their hold slack (+43 ps and more at FF)
+grows. The flag's own paths, from its QN through one AOI22 back to its D and
+into the next scan input, start and end on one leaf. One more load on a leaf
+of 30 moves its slew by well under 1 ps against the 44.7 ps worst slew of
+release 1.2.
+
 Timing budget of the tight stages
 ---------------------------------
 
