@@ -185,7 +185,7 @@ $(WORK)/8_spares.odb: $(WORK)/8_spares.stamp
 CHECK_DB ?= 8_spares.odb
 check-place: $(WORK)/$(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) $(FLOW_DIR)/check_place.tcl -log $(WORK)/check_place.log
-	openroad -python -no_splash -exit scripts/check_floorplan.py $(WORK)/$(CHECK_DB)
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(WORK)/$(CHECK_DB) $(SPARE_OPTION)
 
 early: $(WORK)/$(CHECK_DB)
 	signoff run signoff/wcc.toml --early $(WORK)/$(CHECK_DB) --out build/early

@@ -4,6 +4,7 @@
 Run under OpenROAD's Python: openroad -python -exit scripts/check_floorplan.py build/wcc/8_spares.odb
 """
 
+import argparse
 import fnmatch
 import math
 import re
@@ -352,7 +353,7 @@ def chain_ports(net):
     return ports
 
 
-def check_cells(check, block, exclude):
+def check_cells(check, block, exclude, used):
     synchronizers = synchronizer_flops(block, exclude)
     scan, plain, slvt, cells = [], [], 0, 0
     for inst in block.getInsts():
@@ -362,7 +363,7 @@ def check_cells(check, block, exclude):
         cells += 1
         if master.endswith("_SL"):
             slvt += 1
-        if inst.getName().startswith("spare_"):
+        if inst.getName().startswith("spare_") and inst.getName() not in used:
             continue
         if master.startswith("SDFH"):
             scan.append(inst)
@@ -424,7 +425,30 @@ def centre_of(inst):
     return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
 
 
-def check_spares(check, block, settings, halo):
+def design_net(net, drivers, used):
+    """Whether a net is driven by one design cell, a used spare or an input port, and by nothing else."""
+    ports = [term for term in net.getBTerms() if term.getIoType() in ("INPUT", "INOUT")]
+    if len(drivers) + len(ports) != 1:
+        return False
+    if ports:
+        return True
+    name = drivers[0].getInst().getName()
+    return not name.startswith("spare_") or name in used
+
+
+def read_used_spares(check, path):
+    names = []
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            names.append(words[0])
+    twice = sorted({name for name in names if names.count(name) > 1})
+    check.expect(not twice, f"{path} lists {len(names)} spares, each once",
+                 f"{path} lists {len(twice)} spares more than once: {twice[:3]}")
+    return set(names)
+
+
+def check_spares(check, block, settings, halo, used):
     names = ("SPARE_COLUMNS", "SPARE_ROWS", "SPARE_VT", "SPARE_KINDS", "SPARE_TIE", "SPARE_TIE_FANOUT", "SPARE_REACH")
     missing = [name for name in names if not settings.get(name)]
     if missing:
@@ -500,66 +524,96 @@ def check_spares(check, block, settings, halo):
     check.expect(not wrong_masters, f"every spare is its kind in {vt}VT and every tie is {tie_master}",
                  f"{len(wrong_masters)} spares of the wrong master: {wrong_masters[:3]}")
 
+    # used spares
+    spares = {inst.getName(): kind for members in clusters.values() for kind, inst in members if kind != "tie"}
+    if used is not None:
+        absent_used = sorted(name for name in used if name not in spares)
+        check.expect(not absent_used, f"all {len(used)} used spares are in their clusters",
+                     f"{len(absent_used)} used spares are not spares of any cluster: {absent_used[:3]}")
+        taken = len(used & spares.keys())
+        check.passes.append(f"{taken} spares are used as logic and {len(spares) - taken} are held to the spare plan")
+    used = used or set()
+
     # connections
     loose_inputs, bad_ties, used_outputs, unfixed, touchable = [], [], [], [], []
+    used_loose, used_idle = [], []
     tie_nets = {}
     for number, members in sorted(clusters.items()):
         prefix = f"spare_{number:02d}_"
         for kind, inst in members:
             name = inst.getName()
+            in_use = name in used
             if inst.getPlacementStatus() != "FIRM":
                 unfixed.append(f"{name} {inst.getPlacementStatus()}")
-            if not inst.isDoNotTouch():
+            if not inst.isDoNotTouch() and not in_use:
                 touchable.append(name)
+            drives = False
             for iterm in inst.getITerms():
                 pin = iterm.getMTerm().getName()
                 if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
                     continue
                 net = iterm.getNet()
                 if iterm.isOutputSignal():
+                    loaded = net is not None and (net.getITermCount() > 1 or net.getBTermCount() > 0)
                     if kind == "tie":
                         if net is None:
                             bad_ties.append(f"{name} drives no net")
                         else:
                             tie_nets[net.getName()] = (net, prefix)
-                    elif net is not None and (net.getITermCount() > 1 or net.getBTermCount() > 0):
+                    elif in_use:
+                        drives = drives or loaded
+                    elif loaded:
                         used_outputs.append(f"{name}/{pin} on {net.getName()}")
                     continue
                 if net is None:
-                    loose_inputs.append(f"{name}/{pin} on no net")
+                    (used_loose if in_use else loose_inputs).append(f"{name}/{pin} on no net")
                     continue
                 drivers = [term for term in net.getITerms() if term.isOutputSignal()]
                 if net.getBTermCount() or len(drivers) != 1 or drivers[0].getInst().getMaster().getName() != tie_master \
                         or not drivers[0].getInst().getName().startswith(prefix + "tie_"):
-                    loose_inputs.append(f"{name}/{pin} on {net.getName()}")
+                    if not in_use:
+                        loose_inputs.append(f"{name}/{pin} on {net.getName()}")
+                    elif not design_net(net, drivers, used):
+                        used_loose.append(f"{name}/{pin} on {net.getName()}")
                 else:
                     tie_nets[net.getName()] = (net, prefix)
+            if in_use and not drives:
+                used_idle.append(name)
+    users = {name[:len("spare_00_")] for name in used}
     for net_name, (net, prefix) in sorted(tie_nets.items()):
         loads = [term for term in net.getITerms() if not term.isOutputSignal()]
         strangers = [f"{term.getInst().getName()}/{term.getMTerm().getName()}" for term in loads
                      if not term.getInst().getName().startswith(prefix) or term.getInst().getName().startswith(prefix + "tie_")
                      or not term.isInputSignal()]
-        if not loads or len(loads) > fanout or strangers or net.getBTermCount():
+        # A tie whose every load was taken into use is left in place, driving nothing.
+        if (not loads and prefix not in users) or len(loads) > fanout or strangers or net.getBTermCount():
             bad_ties.append(f"{net_name} has {len(loads)} loads{', among them ' + ', '.join(strangers[:2]) if strangers else ''}")
         if not net.isDoNotTouch():
             touchable.append(net_name)
-    check.expect(not loose_inputs, f"every spare input, flop clocks included, is tied low by a {settings['SPARE_TIE']} "
-                 "of its own cluster",
+    lowest = 0 if users else 1
+    check.expect(not loose_inputs, f"every {'unused ' if used else ''}spare input, flop clocks included, is tied low by a "
+                 f"{settings['SPARE_TIE']} of its own cluster",
                  f"{len(loose_inputs)} spare inputs not on a tie net of their cluster: {loose_inputs[:3]}")
-    check.expect(not bad_ties, f"{len(tie_nets)} spare tie nets each drive 1 to {fanout} spare inputs",
+    check.expect(not bad_ties, f"{len(tie_nets)} spare tie nets each drive {lowest} to {fanout} spare inputs",
                  f"{len(bad_ties)} spare tie nets or ties out of order: {bad_ties[:3]}")
-    check.expect(not used_outputs, "every spare output is open",
+    check.expect(not used_outputs, f"every {'unused ' if used else ''}spare output is open",
                  f"{len(used_outputs)} spare outputs are connected: {used_outputs[:3]}")
     check.expect(not unfixed, "every spare and tie is FIRM", f"{len(unfixed)} spares or ties not FIRM: {unfixed[:3]}")
-    check.expect(not touchable, "every spare, tie and tie net carries dont_touch",
+    check.expect(not touchable, f"every {'unused ' if used else ''}spare, tie and tie net carries dont_touch",
                  f"{len(touchable)} spares, ties or tie nets without dont_touch: {touchable[:3]}")
+    if used:
+        check.expect(not used_loose, "every input of a used spare is on a design net or its own cluster's tie net",
+                     f"{len(used_loose)} inputs of used spares on neither a design net nor their cluster's tie net: "
+                     f"{used_loose[:3]}")
+        check.expect(not used_idle, "every used spare drives a design net",
+                     f"{len(used_idle)} used spares drive no design net: {used_idle[:3]}")
 
     # reach
     worst, worst_name, far = 0.0, None, 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if inst.getName().startswith("spare_") or master.isBlock() or master.isFiller() \
-                or master.getName().startswith(("TAPCELL", "DECAP", "FILLER")):
+        if (inst.getName().startswith("spare_") and inst.getName() not in used) or master.isBlock() \
+                or master.isFiller() or master.getName().startswith(("TAPCELL", "DECAP", "FILLER")):
             continue
         x, y = centre_of(inst)
         distance = min(math.hypot(x - cx, y - cy) for cx, cy in centres.values()) / dbu
@@ -572,23 +626,32 @@ def check_spares(check, block, settings, halo):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: openroad -python -exit scripts/check_floorplan.py PLACED.odb")
+    parser = argparse.ArgumentParser(usage="openroad -python -exit scripts/check_floorplan.py PLACED.odb "
+                                     "[--used-spares LIST]")
+    parser.add_argument("database")
+    parser.add_argument("--used-spares", metavar="LIST",
+                        help="spares taken into use by a change, one instance a line with its role")
+    arguments = parser.parse_args()
     settings = flow_settings(Path("flow/flow.mk"))
-    database = odb.read_db(odb.dbDatabase.create(), sys.argv[1])
+    database = odb.read_db(odb.dbDatabase.create(), arguments.database)
     if database is None or database.getChip() is None:
-        sys.exit(f"check_floorplan: cannot read {sys.argv[1]}")
+        sys.exit(f"check_floorplan: cannot read {arguments.database}")
     block = database.getChip().getBlock()
 
     check = Checker()
+    used = None
+    if arguments.used_spares:
+        if not Path(arguments.used_spares).is_file():
+            sys.exit(f"check_floorplan: no spare list {arguments.used_spares}")
+        used = read_used_spares(check, arguments.used_spares)
     check_settings(check, settings)
     check_area(check, block)
     check_macros(check, block, float(settings.get("MACRO_HALO", "0")))
     check_pins(check, block)
     check_supply(check, block)
     check_signal_wires(check, block)
-    check_cells(check, block, settings.get("SCAN_EXCLUDE", "").split())
-    check_spares(check, block, settings, float(settings.get("MACRO_HALO", "0")))
+    check_cells(check, block, settings.get("SCAN_EXCLUDE", "").split(), used or set())
+    check_spares(check, block, settings, float(settings.get("MACRO_HALO", "0")), used)
 
     for line in check.passes:
         print(f"pass: {line}")
