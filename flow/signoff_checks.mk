@@ -7,7 +7,7 @@ OWN_CHECKS ?= build/ownchecks
 export TMPDIR := /tmp
 
 # A change made from spare cells lists the spares that it uses (as in eco/spares.txt). Left empty, every spare is
-# held to the spare plan.
+# held to the spare plan and kept off the scan chains.
 USED_SPARES ?=
 SPARE_OPTION = $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 
@@ -16,7 +16,7 @@ SPARE_OPTION = $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 own-checks: scan-check xcheck cell-mix
 
 scan-check:
-	python3 scripts/scan_shift.py $(CHECK_DESIGN) --work $(OWN_CHECKS)/scan
+	python3 scripts/scan_shift.py $(CHECK_DESIGN) --work $(OWN_CHECKS)/scan $(SPARE_OPTION)
 
 xcheck:
 	python3 scripts/xcheck.py --work $(OWN_CHECKS)/xcheck

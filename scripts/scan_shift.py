@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Scan shift simulation of a wcc database or netlist.
 
-usage: scripts/scan_shift.py DESIGN.odb|DESIGN.v [--work DIR]
+usage: scripts/scan_shift.py DESIGN.odb|DESIGN.v [--work DIR] [--used-spares LIST]
 """
 
 import argparse
@@ -162,7 +162,7 @@ class Netlist:
         return net
 
 
-def trace_chains(netlist, lef):
+def trace_chains(netlist, lef, used):
     drivers = {}
     for name, (master, pins) in netlist.instances.items():
         directions = lef.get(master, {})
@@ -239,17 +239,34 @@ def trace_chains(netlist, lef):
 
     # every scan flop on exactly one chain
     # Spare flip-flops stay off the chains, with their scan inputs tied, until a change takes them into use.
+    absent = sorted(used - netlist.instances.keys())
+    if absent:
+        raise CheckFailed(f"{len(absent)} listed spares are not in the netlist, for example {absent[0]}")
     scan_flops = {name for name, (master, _) in netlist.instances.items()
-                  if master.startswith("SDFH") and not name.startswith("spare_")}
+                  if master.startswith("SDFH") and (not name.startswith("spare_") or name in used)}
     on_chains = [flop for chain in chains for flop in chain["flops"]]
     twice = len(on_chains) - len(set(on_chains))
     missing = scan_flops - set(on_chains)
+    stray = sorted(set(on_chains) - scan_flops)
     if twice:
         raise CheckFailed(f"{twice} scan flops lie on more than one chain")
     if missing:
         raise CheckFailed(f"{len(missing)} of {len(scan_flops)} scan flops lie on no chain, "
                           f"for example {sorted(missing)[0]}")
+    if stray:
+        raise CheckFailed(f"{len(stray)} spare flops outside the used list lie on a chain, for example {stray[0]}")
     return chains
+
+
+def read_used_spares(path):
+    if not Path(path).is_file():
+        raise CheckFailed(f"no spare list {path}")
+    names = set()
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            names.add(words[0])
+    return names
 
 
 # cell models
@@ -296,7 +313,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("design", help="database (.odb) or Verilog netlist (.v)")
     parser.add_argument("--work", default=str(ROOT / "build" / "ownchecks" / "scan"))
+    parser.add_argument("--used-spares", metavar="LIST",
+                        help="spares taken into use by a change, one instance a line; their flops must be on a chain")
     arguments = parser.parse_args()
+    used = read_used_spares(arguments.used_spares) if arguments.used_spares else set()
 
     design = Path(arguments.design).resolve()
     work = Path(arguments.work).resolve()
@@ -323,7 +343,7 @@ def main():
     lef = read_lef_pins(lef_files)
 
     # chains
-    chains = trace_chains(netlist, lef)
+    chains = trace_chains(netlist, lef, used)
     print(f"{'chain':>5} {'clock':>6} {'flops':>6} {'inverters':>9} {'buffers':>7} {'inverting':>9}  first flop")
     for number, chain in enumerate(chains):
         print(f"{number:>5} {chain['clock']:>6} {len(chain['flops']):>6} {chain['inverters']:>9} {chain['buffers']:>7} "
