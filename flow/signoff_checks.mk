@@ -10,6 +10,7 @@ export TMPDIR := /tmp
 # held to the spare plan and kept off the scan chains.
 USED_SPARES ?=
 SPARE_OPTION = $(if $(USED_SPARES),--used-spares $(USED_SPARES))
+XCHECK_DESIGN ?= design.json
 
 .PHONY: scan-check xcheck cell-mix own-checks floorplan-check eco-spare-check
 
@@ -19,7 +20,7 @@ scan-check:
 	python3 scripts/scan_shift.py $(CHECK_DESIGN) --work $(OWN_CHECKS)/scan $(SPARE_OPTION)
 
 xcheck:
-	python3 scripts/xcheck.py --work $(OWN_CHECKS)/xcheck
+	python3 scripts/xcheck.py --design $(XCHECK_DESIGN) --work $(OWN_CHECKS)/xcheck
 
 cell-mix:
 	openroad -python -no_splash -exit scripts/cell_mix.py $(CHECK_DESIGN)

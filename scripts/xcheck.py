@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Four-state reset check of the wcc RTL under Icarus.
 
-usage: scripts/xcheck.py [--work DIR] [PLUSARG ...]
+usage: scripts/xcheck.py [--design design.json] [--work DIR] [PLUSARG ...]
 """
 
 import argparse
@@ -33,6 +33,8 @@ def run(command, log, seconds):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--design", default="design.json",
+                        help="design description; its file names are taken from the repository's top")
     parser.add_argument("--work", default=str(ROOT / "build" / "ownchecks" / "xcheck"))
     parser.add_argument("plusargs", nargs="*", help="passed to the testbench, for example +preset_periods=0")
     arguments = parser.parse_args()
@@ -44,9 +46,13 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     # sources: the design's RTL, the macro models and the clock gate model
-    design = json.loads((ROOT / "design.json").read_text())
+    # A patched copy of the sources keeps its own macro models beside its design.json.
+    design_path = ROOT / arguments.design
+    if not design_path.is_file():
+        fail(f"no design description {design_path}")
+    design = json.loads(design_path.read_text())
     sources = [ROOT / name for name in design["files"]]
-    sources += [ROOT / "rtl" / "macros" / f"{macro}.sv" for macro in design.get("macros") or []]
+    sources += [design_path.parent / "rtl" / "macros" / f"{macro}.sv" for macro in design.get("macros") or []]
     sources += [ROOT / "tests" / "icg_model.v", ROOT / "tests" / "xcheck_tb.sv"]
     missing = [str(path) for path in sources if not path.is_file()]
     if missing:
