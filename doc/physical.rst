@@ -727,6 +727,72 @@ the same way on its 84 flop clocks. The routed and filled ``11_final.odb`` of
 run r21, which predates the spares, reads through the whole check and fails
 on the missing spares only.
 
+Spares in use
+^^^^^^^^^^^^^
+
+A change built from spares lists the spares that it takes, one instance a
+line followed by its role, with ``#`` starting a comment. The refill read
+repeat of release 1.3 uses 16 of them (``eco/spares.txt``). Given that list
+(``--used-spares``, or ``USED_SPARES`` in make), the check treats the listed
+spares as logic. Each must still be a spare of its cluster, of its kind and
+Vt and FIRM, but it may lose dont_touch, and the tie and open-output rules
+give way to these:
+
+* every input is on a design net, driven by exactly one design cell, used
+  spare or input port, or is still on a tie net of its own cluster (the
+  ``B`` inputs of an AO22 used as an AND stay tied, for example)
+* at least one output drives a design net
+* a used flip-flop counts among the scan flops, so it must sit on a chain
+
+Every spare that is not listed is held to the whole plan above, so a wired
+spare missing from the list fails, and so does a listed name that is no
+spare of any cluster. A tie net may be left without a load in a cluster that
+has used spares, because its only loads can all be taken into use (two ties
+of cluster 23 are left so). The report gives the split, for example ``16
+spares are used as logic and 908 are held to the spare plan``. Without the
+list the check is release 1.2's and gives the same lines.
+
+``make eco-spare-check ECO_CHECK_DB=...`` runs the check with the list on
+the ECO's final database, which must pass. It then writes a copy through
+``scripts/wire_spare.tcl`` in which the unused ``spare_22_nand2x1_0`` has
+``A`` moved onto a design net (the output of ``u_refill.state[0]``) and
+``Y`` onto a new net, and the target fails unless the check fails on that
+input. Note that the new net on ``Y`` has no load, so the output alone would
+pass, since a spare output counts as connected only when its net reaches
+another pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Database and list
+     - Result
+   * - ECO's ``11_final.odb`` with ``eco/spares.txt``
+     - ``82 passed, 0 failed``
+   * - the copy with ``spare_22_nand2x1_0`` wired
+     - ``1 spare inputs not on a tie net of their cluster: ['spare_22_nand2x1_0/A on _03136_']``
+   * - ECO's database, ``spare_35_ao22x1_0`` left off the list
+     - its two inputs not on a tie net, its output connected and its
+       dont_touch missing
+   * - ECO's database, ``spare_99_nand2x1_0`` added to the list
+     - ``1 used spares are not spares of any cluster``
+   * - release 1.2's ``11_final.odb`` with ``eco/spares.txt``
+     - ``16 used spares drive no design net``, and the chains hold 11832 of
+       11833 scan flops
+   * - release 1.2's ``11_final.odb`` without a list
+     - ``77 passed, 0 failed``
+
+The scan shift check (``scripts/scan_shift.py``) takes the same list. A
+listed spare flip-flop must then lie on exactly one chain, and an unlisted
+one on a chain fails. On the ECO's database the repeat flag
+(``spare_23_sdfhx1_0``) makes chain 1 one flop longer, 1,470 flops, and its
+shift no longer inverts.
+
+``check-place`` passes the list to this check only. The unclocked-register
+list of ``flow/check_place.tcl`` still leaves out every spare by name, so a
+used flip-flop without a clock is caught by the scan shift check, whose
+chains must each trace back to one clock port.
+
 ``check-place`` also runs ``check_setup``. The spare flip-flops have their
 clock pins tied, so ``check_setup`` runs without its unclocked-register check
 (``-no_clock``), and ``flow/check_place.tcl`` lists on its own every register
