@@ -522,7 +522,7 @@ Each gate takes the nearest spare of its kind to the register that it
 serves. The state logic fits in cluster 23, whose centre (61.3, 84.9) lies
 within 5 um of the refill state register. ``read_error`` and ``arvalid`` sit
 near the north edge, next to the AXI4 pins, and take an AO22 of clusters 35
-and 34. ``eco/spares.txt`` lists the 16 spares with their roles, and the
+and 34. ``eco/spares.txt`` lists the 17 spares with their roles, and the
 script stops if its choice differs from that list.
 
 ==================  ========  ======================================  =========
@@ -543,14 +543,18 @@ spare_23_nor2x1_1   NOR2x1    AXI error pulse, inverted               2.2 um
 spare_23_aoi22x1_1  AOI22x1   flag next state                         4.3 um
 spare_23_sdfhx1_0   SDFHx1    repeat flag                             4.9 um
 spare_35_ao22x1_0   AO22x1    ``read_error`` cleared                  7.6 um
+spare_23_bufx2_1    BUFx2     ``repeat`` to ``arvalid``               3.2 um
 spare_34_ao22x1_1   AO22x1    ``arvalid`` set                         16.3 um
 ==================  ========  ======================================  =========
 
 The distance is from the spare's centre to the register's. An AO22 with
 both A inputs on one net is an OR with an AND term, and with its B inputs
 left on the tie net it is an AND. The kit's XNOR2 with one input tied low is
-an inverter, and the cluster's two inverters are already taken. The other
-14 cells of cluster 23 and every other cluster stay spare.
+an inverter, and the cluster's two inverters are already taken. The
+``arvalid`` gate sits 60 um north of cluster 23, and that wire on the NOR2's
+own output gave 151 ps of slew at SS in the first trial (run r27), so a
+spare buffer of cluster 23 drives it. The other 15 cells of cluster 23 and
+every other cluster stay spare.
 
 The flag's clock pin joins ``clk_leaf_105_net``, the leaf of the refill state
 register, and never the leaf of a refill buffer entry, which is gated
@@ -567,12 +571,11 @@ Seven D pins leave their old next-state nets (``_31388_``, ``_31391_``,
 ``_16534_``, ``_46621_``, ``_16525_``, ``_16535_``, ``_16536_``) for new nets
 driven by the spares, and the SI of ``refill_axi_error`` leaves ``_03136_``
 for the flag's QN. Every net on a pin of a used spare is routed again: the
-16 new nets, the seven old next-state nets, the eight existing nets that the
+17 new nets, the seven old next-state nets, the eight existing nets that the
 spares read (``burst_end``, ``read_error``, both reset nets, ``STATE_RESPONSE``,
 the leaf, the scan enable and ``_03136_``), and the tie nets that lose an
-input, at most one per spare input taken from a tie, of which eight are
-touched. That gives 16 + 7 + 8 + 8 = 39 nets, the ceiling of the
-``nets_rerouted`` goal. A tie net that keeps only inputs of a used spare,
+input, of which the 17 spares touch eight. That gives 17 + 7 + 8 + 8 = 40
+nets, the ceiling of the ``nets_rerouted`` goal. A tie net that keeps only inputs of a used spare,
 such as the B inputs of an AO22 used as an AND, keeps its wire.
 
 The ECO's global route keeps these nets on M2 to M5, below the clock trunk,

@@ -37,6 +37,8 @@ ECO_FINAL_FILES := $(foreach suffix,odb def v spef sdc lef,$(ECO_WORK)/11_final.
 # Release 1.2's rules build the stream, the views and the reports from the ECO's final files; -o keeps them
 # from building those files again through release 1.2's stages.
 ECO_MAKE = $(MAKE) --no-print-directory WORK=$(ECO_WORK) $(addprefix -o ,$(ECO_FINAL_FILES))
+# The view and hand-off rules read the corner libraries without naming them, so they are made first.
+ECO_LIBS = $(patsubst $(WORK)/%,$(ECO_WORK)/%,$(CORNER_LIBS))
 
 .PHONY: eco-route eco-final eco-gds eco-views
 
@@ -45,7 +47,7 @@ eco-final: $(ECO_FINAL_FILES)
 eco-gds: $(ECO_FINAL_FILES)
 	$(ECO_MAKE) gds
 eco-views: $(ECO_FINAL_FILES)
-	$(ECO_MAKE) views
+	$(ECO_MAKE) $(ECO_LIBS) views
 
 # A make run on the ECO's work folder (ECO_MAKE, eco-synth) takes release 1.2's rules, so these stay out of it.
 ifneq ($(WORK),$(ECO_WORK))
@@ -81,7 +83,8 @@ eco-signoff: eco-synth eco-gds eco-views
 	$(ECO_MAKE) clock-report || failed=1; \
 	$(MAKE) -k own-checks CHECK_DESIGN=$(ECO_WORK)/11_final.odb OWN_CHECKS=build/ownchecks_eco \
 	  USED_SPARES=$(ECO_SPARES) XCHECK_DESIGN=$(ECO_SRC)/design.json || failed=1; \
+	$(MAKE) eco-spare-check ECO_CHECK_DB=$(ECO_WORK)/11_final.odb || failed=1; \
 	exit $$failed
 
 eco-handoff: $(ECO_FINAL_FILES) eco-gds
-	$(ECO_MAKE) handoff
+	$(ECO_MAKE) $(ECO_LIBS) handoff

@@ -276,12 +276,18 @@ join_pin $cell A2 $repeat_n
 join_pin $cell Y $next
 
 # AR issued again on a repeat, outside reset
+# arvalid sits 60 um north of cluster 23. On the NOR2's own output that wire gave 151 ps of slew at SS
+# (run r27), so a spare buffer of cluster 23 drives it.
+set repeat_north [new_net repeat_north]
+set cell [take_spare BUFx2 $state0 "repeat, to arvalid"]
+join_pin $cell A $repeat
+join_pin $cell Y $repeat_north
 set next [new_net arvalid_next]
 set old [redirect $arvalid $next]
 set cell [take_spare AO22x1 $arvalid "arvalid set on a repeat"]
 join_pin $cell A1 $old
 join_pin $cell A2 $old
-join_pin $cell B1 $repeat
+join_pin $cell B1 $repeat_north
 join_pin $cell B2 $running_north
 join_pin $cell Y $next
 
@@ -310,11 +316,10 @@ record "[dict size $taken] spares used, as listed in $::env(ECO_SPARES)"
 
 # routing
 # The ECO's guides stay on M2 to M5, below the clock trunk. An incremental detailed route spaces its nets from
-# kept trunk wires by the default rule, where the kit's table asks more beside a wide wire. The detailed router
-# then gets the route stage's layers back: with its top layer at M5 it stopped on the kept M6 and M7 wires of
-# untouched nets (DRT-0415).
-set_routing_layers -signal $::env(ECO_LAYERS) -clock $::env(ECO_LAYERS)
-global_route -end_incremental -congestion_report_file $::env(ECO_WORK)/eco_congestion.rpt
+# kept trunk wires by the default rule, where the kit's table asks more beside a wide wire. Clock nets above
+# the leaf level keep the trunk's layers: given M2 to M5 as well, the global route took every clock net afresh
+# and the trunk lost its wires (run r27). The detailed router gets the route stage's signal layers back, since
+# with M5 as its top layer it stopped on the kept M6 and M7 wires of untouched nets (DRT-0415).
 set rule [$block findNonDefaultRule clock_trunk]
 set trunk_layers {}
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -323,7 +328,10 @@ foreach layer [[ord::get_db_tech] getLayers] {
     lappend trunk_layers [$layer getName]
   }
 }
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
+set clock_layers [lindex $trunk_layers 0]-[lindex $trunk_layers end]
+set_routing_layers -signal $::env(ECO_LAYERS) -clock $clock_layers
+global_route -end_incremental -congestion_report_file $::env(ECO_WORK)/eco_congestion.rpt
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $clock_layers
 
 set touched {}
 foreach inst [$block getInsts] {

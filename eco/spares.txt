@@ -14,4 +14,5 @@ spare_23_nor2x1_1 AXI error pulse, inverted
 spare_23_aoi22x1_1 flag next state
 spare_23_sdfhx1_0 repeat flag
 spare_35_ao22x1_0 read_error cleared on a repeat
+spare_23_bufx2_1 repeat, to arvalid
 spare_34_ao22x1_1 arvalid set on a repeat
