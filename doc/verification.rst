@@ -133,10 +133,12 @@ specification's minimum of 40 ns unless the test says otherwise.
 Runs
 ----
 
-There are eleven runs, all built from one compile. The cycle counts are those
-of the RTL under Verilator 5.046, where the eleven runs together take about
-three seconds of wall time against the 40-second limit (about 30 seconds for
-the whole bench check, compile included).
+The release 1.3 testbench has twelve runs and is described in its own
+section (Release 1.3 testbench). Release 1.2's eleven runs are all built from
+one compile. The cycle counts are those of the RTL under Verilator 5.046,
+where the eleven runs together take about three seconds of wall time against
+the 40-second limit (about 30 seconds for the whole bench check, compile
+included).
 
 .. list-table::
    :header-rows: 1
@@ -547,6 +549,219 @@ the Interface specification allows, so we do not aim tests at them.
   edge, and a legal ``rst_n`` pulse gives at least 34 reset cycles, in which
   the reset clears the slot states again.
 
+Release 1.3 testbench
+---------------------
+
+Release 1.3 reads a refill burst with a bad response once more from the same
+address (the specification, Refill engine). Its testbench is release 1.2's
+with ``eco/tb.patch`` applied, and its command files come from the reference
+model with ``eco/model.patch``. ``make eco-src`` copies the RTL, testbench,
+model and ``design.json`` to ``build/eco/src``, applies the ECO's three
+patches there and runs the patched ``gen_cases.py``, which writes its command
+files into ``build/eco/src/tests/cases``. The patched testbench finds that
+folder from its own source path, so release 1.2's files in ``tests/cases``
+and release 1.2's testbench stay as they are. CI runs the patched testbench
+with ``make eco-bench``, which runs the lock, design and bench checks of the
+sign-off command on ``signoff/wcc_eco.toml``.
+
+There are twelve runs, release 1.2's eleven and ``refill_repeat``, which runs
+as ``+test=refill_repeat +verilator+rand+reset+2 +verilator+seed+13``.
+
+Refill checks
+~~~~~~~~~~~~~
+
+The AXI4 slave follows each refill from its first AR to the end of its last
+burst. These checks hold in every run:
+
+* A bad burst must be followed by exactly one repeat, read from the address
+  of the first burst whatever ``SPILL_BASE`` holds by then. A third read
+  burst fails the run, and so does a repeat whose AR comes before the first
+  burst has ended.
+* The stripe is marked errored only when the repeat is bad as well. After a
+  good repeat it must send P and Q and get its host completion.
+* No fragment beat may be accepted from the first AR to the end of the last
+  burst.
+* When the slave answers at once (``arready`` always high and no gaps in R),
+  the repeat's AR must come no later than 16 + L cycles after the first AR,
+  where L is the latency of the first burst. On the patched RTL it comes
+  exactly 16 + L cycles after.
+* Every beat of a bad burst carries the inverted spill data, not only the
+  beat with the error. P and Q are therefore right only if the repeat
+  rewrote all four pairs.
+* ``REFILL_COUNT`` counts refills, not bursts. The testbench counts a refill
+  at its first AR only.
+
+In ``axi_errors`` each of the two refills with SLVERR on beat 3 and DECERR on
+beat 0 now has one bad burst. Both must be repeated, and their stripes must
+stay clean. None of the run's other checks changed.
+
+The patch adds these commands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - Action
+   * - ``set rerr_all N``
+     - Every burst of the next N refills is bad.
+   * - ``refill_mark``
+     - Note ``REFILL_COUNT``, ``AXI_ERROR_COUNT`` and the refills seen, and
+       start new tallies of bad bursts, repeats and errored stripes.
+   * - ``refilled``
+     - Since the mark, ``REFILL_COUNT`` must have risen by exactly the
+       refills seen on AR, which must reach a given floor, and
+       ``AXI_ERROR_COUNT`` by exactly the bad read bursts and bad write
+       responses. Those, the repeats and the stripes errored by a refill
+       must equal the file.
+   * - ``write_on``
+     - An APB write started at the first AR of a refill (``ar``) or after N
+       beats of its repeat (``rrepeat``). A repeat sent before the write has
+       ended fails the run.
+   * - ``reset_on``, ``reset_wait``
+     - ``reset_on`` also takes the ``ar`` and ``rrepeat`` events. A
+       ``presetn`` pulse alone drops no commands, and ``reset_wait`` waits
+       until it is over.
+
+The ``refill_repeat`` run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most steps open 31 stripes of K = 2 in random slots, so the block spills one
+of them, and then send the last fragments in random order. The first one for
+the spilled stripe starts its refill with the errors that the step sets.
+Completions come after 6 to 20 cycles and the slave answers after 2 to 12.
+For every refill, ``refilled`` checks the bursts, AXI4 errors and errored
+outcome that ``refill_reads()`` of the reference model gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Step
+     - Stimulus
+     - Checked
+   * - One bad burst
+     - SLVERR or DECERR on beat 3 of the first burst, good repeat
+     - P and Q right, host completion,
+       ``AXI_ERROR_COUNT`` up by exactly 1, ``REFILL_COUNT`` by 1
+   * - Bad beat first and last
+     - The same with the error on beat 0 and then on beat 7
+     - As above
+   * - Every burst bad
+     - Error on beat 5 of both bursts
+     - Exactly two bursts, the stripe errored with its ``ERROR_SLOT`` bit
+       and no host completion, ``AXI_ERROR_COUNT`` up by 2
+   * - ``SPILL_BASE`` during a refill
+     - Read latency of 60 cycles and a bad first burst. A write of
+       ``SPILL_BASE_LO`` starts at the first AR and ends inside the first
+       burst, then the same for ``SPILL_BASE_HI``.
+     - The repeat reads the first burst's address, and the next refill,
+       with one bad burst, reads from the new base
+   * - ``presetn`` alone
+     - ``presetn`` pulsed after two beats of the repeat
+     - The refill goes on with one repeat and the counts of the first step
+   * - Spill error beside a repeat
+     - 32 stripes of K = 3, so two are spilled and a spill runs beside the
+       refill. Its first write response fails, and a write response latency
+       of 0 to 8 cycles moves that error from 5 cycles before to 5 cycles
+       after the repeat's AR.
+     - ``AXI_ERROR_COUNT`` up by exactly 2 at each of the nine points, with
+       one repeat and no errored stripe
+   * - ``rst_n`` in the repeat
+     - ``rst_n`` alone at the repeat's AR, and again after three beats of
+       the repeat. The testbench's slave is reset with the block, and the
+       APB access comes in the first ``pclk`` cycle after the release.
+     - After ``CTRL.ENABLE``, a refill with one bad burst is repeated and
+       the stripe is not errored
+
+Results
+~~~~~~~
+
+Every run ends with ``BENCH PASS`` on the patched RTL. The twelve runs take
+about 2.3 s of simulation together, and the bench check 23 to 25 s with the
+compile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Result
+   * - ``workload``
+     - 9,838
+     - Pass, ``FIGURE ingress_gbps 217.71``
+   * - ``rates``
+     - 21,785
+     - Pass
+   * - ``spill``
+     - 29,353
+     - Pass
+   * - ``backpressure``
+     - 11,521
+     - Pass
+   * - ``stress``
+     - 11,173
+     - Pass
+   * - ``tags``
+     - 21,156
+     - Pass
+   * - ``errors``
+     - 34,821
+     - Pass
+   * - ``axi_errors``
+     - 14,327
+     - Pass
+   * - ``registers``
+     - 30,458
+     - Pass
+   * - ``resets``
+     - 30,756
+     - Pass
+   * - ``reset_sweep``
+     - 24,829
+     - Pass
+   * - ``refill_repeat``
+     - 40,688
+     - Pass
+
+The new checks were seen failing on a source copy with ``eco/model.patch``
+and ``eco/tb.patch`` but without ``eco/rtl.patch``, whose RTL is release
+1.2's and never repeats a read. There ten runs pass and two fail.
+``refill_repeat`` stops with::
+
+   BENCH FAIL at 1672.860 ns, cycle 1423, case line 117: fragment beat accepted during the refill of slot 235, after its bad read burst and before the repeat
+
+``axi_errors`` stops with the same message for slot 177, at case line 837.
+Release 1.2 ends the refill with the stripe errored after the bad burst and
+lets the stream go on, while the testbench still waits for the repeat.
+
+The sign-off command's gatesim check runs the patched testbench on the ECO's
+netlist. It passed 24 of 24 items in the sign-off of the first ECO trial
+(run r27). The command's mutants check passed on the patched RTL.
+
+What is not covered in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The block chooses the slot that it refills, so the generator cannot call
+  the model's ``Wcc.refill()``. ``REFILL_COUNT`` is held to the refills that
+  the testbench sees on AR.
+* The check that the stream stops begins at the first AR. The LOAD before
+  it is not covered.
+* The hold of the stalled beat (22 + L cycles, or 38 + 2L with a repeat) is
+  not measured. Only the gap of 16 + L cycles between the two ARs is.
+* A ``SPILL_BASE`` write that lands exactly in the LOAD response cycle is
+  not tried, nor one before it that moves both bursts.
+* Nothing at the ports shows whether the spill and refill error pulses land
+  in the same cycle. The sweep over the repeat's AR only makes it likely
+  that one of its points does.
+* Whether ``+verilator+rand+reset+2`` gives the repeat flag a random value
+  cannot be seen from the ports.
+* The checks for a third read burst and for the repeat's address never
+  fired on the patched RTL, and they have not been seen failing.
+* The four-state reset check on the patched RTL (Own checks of the netlist,
+  Reset in four states) shows the repeat flag unknown after reset, but the
+  X reaches no output because that testbench runs no refill.
+
 Own checks of the netlist
 -------------------------
 
@@ -619,6 +834,11 @@ Chain  Clock   Flops      Buffers      ``scan_out`` is
 
 All 11,803 scan flops are on a chain and every compared bit matched (2,964 to
 4,350 bits per chain). No chain has an inverter on its path.
+
+In release 1.3 the check runs on the ECO's final layout with the list of
+used spares. The repeat flag lies in chain 1, which holds 1,470 flops instead
+of 1,469 and no longer inverts, because the flag's QN adds one inversion.
+All nine chains shifted with 0 mismatches, over 11,833 scan flops.
 
 Reset in four states
 ~~~~~~~~~~~~~~~~~~~~
