@@ -578,11 +578,22 @@ input, of which the 17 spares touch eight. That gives 17 + 7 + 8 + 8 = 40
 nets, the ceiling of the ``nets_rerouted`` goal. A tie net that keeps only inputs of a used spare,
 such as the B inputs of an AO22 used as an AND, keeps its wire.
 
-The ECO's global route keeps these nets on M2 to M5, below the clock trunk,
-because an incremental detailed route spaces new wires from kept trunk
-wires by the default rule (run r16). The detailed router gets the route
-stage's layers back, since with M5 as its top layer it stopped on the kept
-M6 and M7 wires of untouched nets (DRT-0415, run r27).
+The detailed router also writes back the wire of every net with a
+non-default rule, the 212 trunk-rule clock nets, and moves the rule onto
+their pin stubs, which the route stage had routed at the default width
+(``TAPER`` in DEF). No shape moves (run r27), but the wires differ from
+release 1.2's. The script keeps those wires aside during the route and puts
+them back, so that the 40 nets above are the only ones that change.
+
+The ECO's global route gives the trunk layers, M6 and M7, no capacity, so
+these nets get guides below the clock trunk. An incremental detailed route
+spaces new wires from kept trunk wires by the default rule, where the kit's
+table asks more beside a wide wire (run r16). In run r27 the repeat net
+still got one guide on M6 when the layers were only narrowed to M2 to M5,
+and the sign-off route check found it 2 spacing violations from a trunk net
+there. The routing layers themselves stay the route stage's, because a
+detailed router with M5 as its top layer stopped on the kept M6 and M7
+wires of untouched nets (DRT-0415, run r27).
 
 Expected timing
 ~~~~~~~~~~~~~~~

@@ -32,7 +32,6 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/src.stamp
 export ECO_START ?= $(WORK)/11_final.odb
 export ECO_WORK
 export ECO_SPARES := eco/spares.txt
-export ECO_LAYERS := M2-M5
 ECO_FINAL_FILES := $(foreach suffix,odb def v spef sdc lef,$(ECO_WORK)/11_final.$(suffix))
 # Release 1.2's rules build the stream, the views and the reports from the ECO's final files; -o keeps them
 # from building those files again through release 1.2's stages.
@@ -52,7 +51,7 @@ eco-views: $(ECO_FINAL_FILES)
 # A make run on the ECO's work folder (ECO_MAKE, eco-synth) takes release 1.2's rules, so these stay out of it.
 ifneq ($(WORK),$(ECO_WORK))
 $(ECO_WORK)/10_eco.stamp: $(ECO_START) FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/common.tcl eco/refill_repeat.tcl $(ECO_SPARES) $(SDC_FILES) $< -- "$(ECO_LAYERS) | $(ROUTE_SETTINGS)"
+	@$(STAMP) $@ $(FLOW_DIR)/common.tcl eco/refill_repeat.tcl $(ECO_SPARES) $(SDC_FILES) $< -- "$(ROUTE_SETTINGS)"
 
 $(ECO_WORK)/10_eco.odb: $(ECO_WORK)/10_eco.stamp $(CORNER_LIBS)
 	$(OPENROAD) eco/refill_repeat.tcl -log $(ECO_WORK)/10_eco.log

@@ -182,6 +182,24 @@ proc redirect {register net} {
   return $old
 }
 
+# routing layers
+# The layers are the route stage's, with the clock trunk on its rule's layers. The trunk layers get no
+# global-routing capacity for the ECO's nets, so that their guides stay below the trunk: an incremental
+# detailed route spaces new wires from kept trunk wires by the default rule, where the kit's table asks more
+# beside a wide wire. In run r27 a guide on M6 let the repeat net run beside a trunk wire there.
+set rule [$block findNonDefaultRule clock_trunk]
+set trunk_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} {
+    lappend trunk_layers [$layer getName]
+  }
+}
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
+foreach layer $trunk_layers {
+  set_global_routing_layer_adjustment $layer 1.0
+}
+
 global_route -start_incremental
 
 # repeat decode
@@ -315,23 +333,7 @@ if {[lsort $listed] ne [lsort [dict keys $taken]]} {
 record "[dict size $taken] spares used, as listed in $::env(ECO_SPARES)"
 
 # routing
-# The ECO's guides stay on M2 to M5, below the clock trunk. An incremental detailed route spaces its nets from
-# kept trunk wires by the default rule, where the kit's table asks more beside a wide wire. Clock nets above
-# the leaf level keep the trunk's layers: given M2 to M5 as well, the global route took every clock net afresh
-# and the trunk lost its wires (run r27). The detailed router gets the route stage's signal layers back, since
-# with M5 as its top layer it stopped on the kept M6 and M7 wires of untouched nets (DRT-0415).
-set rule [$block findNonDefaultRule clock_trunk]
-set trunk_layers {}
-foreach layer [[ord::get_db_tech] getLayers] {
-  set layer_rule [$rule getLayerRule $layer]
-  if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} {
-    lappend trunk_layers [$layer getName]
-  }
-}
-set clock_layers [lindex $trunk_layers 0]-[lindex $trunk_layers end]
-set_routing_layers -signal $::env(ECO_LAYERS) -clock $clock_layers
 global_route -end_incremental -congestion_report_file $::env(ECO_WORK)/eco_congestion.rpt
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $clock_layers
 
 set touched {}
 foreach inst [$block getInsts] {
@@ -362,6 +364,44 @@ set handle [open $::env(ECO_WORK)/eco_nets.txt w]
 puts $handle [join [lsort [dict keys $touched]] \n]
 close $handle
 
+# wires of the kept rule nets
+# The detailed router writes back every net with a non-default rule, and puts the rule on the pin stubs that
+# were routed at the default width (TAPER in DEF), though no shape moves: in run r27 that was all 212 clock
+# nets of the trunk rule. Their wires are kept apart before the route and put back after it wherever the
+# shapes are the same, so the ECO changes only its own nets.
+proc wire_shapes {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch -- $opcode \
+      $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT {
+        lappend shapes path [[$decoder getLayer] getName]
+      } \
+      $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
+        lappend shapes point [$decoder getPoint]
+      } \
+      $odb::dbWireDecoder_VIA {
+        lappend shapes via [[$decoder getVia] getName]
+      } \
+      $odb::dbWireDecoder_TECH_VIA {
+        lappend shapes via [[$decoder getTechVia] getName]
+      } \
+      $odb::dbWireDecoder_RECT {
+        lappend shapes rect
+      }
+  }
+  return $shapes
+}
+
+set rule_wires {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+  set holder [odb::dbWire_create $block]
+  $holder append [$net getWire]
+  dict set rule_wires [$net getName] [list $net $holder [wire_shapes [$net getWire]]]
+}
+
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $::env(ECO_WORK)/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 set_thread_count $::env(THREADS)
@@ -370,6 +410,21 @@ record "$violations routing violations"
 if {$violations} {
   error "the ECO route left $violations violations, see $::env(ECO_WORK)/eco_drc.rpt"
 }
+
+set restored 0
+set moved {}
+dict for {name entry} $rule_wires {
+  lassign $entry net holder shapes
+  if {[$net getWire] ne "NULL" && [wire_shapes [$net getWire]] eq $shapes} {
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append $holder
+    incr restored
+  } else {
+    lappend moved $name
+  }
+  odb::dbWire_destroy $holder
+}
+record "$restored of [dict size $rule_wires] kept rule nets put back as they were, [llength $moved] moved by the router: $moved"
 
 global_connect
 check_placement -verbose
