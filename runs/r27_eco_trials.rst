@@ -18,8 +18,9 @@ a           first run                                         stopped at the det
 b           layers given by ``set_routing_layers`` only       stopped at the detailed route, DRT-0415
 c           detailed router back on M2 to M7                  routed, 0 violations, database not written
 d           the same, run again                               routed, 0 violations; sign-off FAIL
-e           spare buffer on ``repeat``; clock layers kept     routed, 0 violations; 212 rule nets marked
-f           wires of the kept rule nets put back              see below
+e           spare buffer on ``repeat``; clock layers kept     routed, 0 violations; sign-off FAIL
+f           wires of the kept rule nets put back              routed, 0 violations; 212 of 212 put back
+g           trunk layers without global-route capacity        routed, 0 violations; 40 nets changed
 ==========  ================================================  ==========================================
 
 In trial a the detailed router refused its own layer options:
@@ -91,3 +92,31 @@ writes them. The 212 nets are the clock nets of the trunk rule.
 Trial f keeps the wire of every untouched net with a non-default rule in a
 spare wire object of the block before the detailed route, and puts it back
 after the route wherever the router left the shapes the same.
+
+Trials e to g
+-------------
+
+Trial e's sign-off passed the electrical check, so the buffer cleared the
+slew, but failed two others:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1147 s
+           fail rules/Metal_Spacing/M6: 2 in .../routing/violations.txt: clk_branch_14_net and eco_repeat_north at 42.185 84.448 um, clk_branch_14_net and eco_repeat_north at 44.087 84.640 um
+   FAIL  goals        7 of 8 items passed, 0 s
+           fail nets_rerouted: 172 (at most 40)
+
+The new net from the buffer to ``arvalid`` had one global-route guide on M6
+and five wire paths there, beside a trunk wire. That is the spacing fault of
+run r16: the incremental detailed route holds new wires to the default
+spacing from a kept wide wire. Narrowing the layers to M2 to M5 had not
+kept the guide off M6.
+
+Trial f put the 212 rule wires back and changed nothing else. Its log reads
+``212 of 212 kept rule nets put back as they were, 0 moved by the router``.
+Its repeat net still ran on M6, so it was not signed off.
+
+Trial g gives M6 and M7 no global-route capacity for the ECO's nets and
+leaves the routing layers as the route stage's. The repeat net's guides and
+wires now stay on M1 to M5. The DEF of the final database differs from
+r25's in exactly the 40 nets of the ECO, and in no other net.

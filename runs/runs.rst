@@ -269,6 +269,26 @@ estimates.
      - 0 router; DRC clean (sampled)
      - 69,830 cells and 1,260 spares, 10,572 um2 with spares, 60.8%; 34,099 decap cells
      - spare clocks tied; release 1.2
+   * - r26
+     - 47277ac
+     - release 1.2 built again from a clean clone of 1992842, to GDS
+     - as r25
+     - as r25
+     - as r25
+     - none
+     - as r25
+     - as r25
+     - final database, DEF and netlist byte for byte r25's (runs/r26_release_12_rebuild.rst)
+   * - r27
+     - 47277ac with eco/rtl.patch
+     - ECO trials a to g on r25's final database, sign-off of d and e
+     - +10.7 (sign-off, trial d)
+     - 0
+     - +3.5 (sign-off, trial d)
+     - none
+     - 0 router in d to g; 2 M6 spacing in e
+     - 69,830 cells, 17 of the 1,260 spares in use from trial e
+     - slew buffer on the repeat net, rule wires put back, trunk layers closed to the ECO's guides (runs/r27_eco_trials.rst)
 
 RTL freeze
 ----------
