@@ -607,6 +607,29 @@ into the next scan input, start and end on one leaf. One more load on a leaf
 of 30 moves its slew by well under 1 ps against the 44.7 ps worst slew of
 release 1.2.
 
+Measured on trial g of run r27, with the final extraction at SS and FF in
+one session (the sign-off command's own figures are in the run records):
+
+=============================  =================  =================
+D pin                          Setup, r25 to ECO  Hold, r25 to ECO
+=============================  =================  =================
+``state[0]``                   +453.5 to +404.6   +42.8 to +52.7
+``state[1]``                   +450.2 to +402.7   +51.5 to +52.9
+``state[2]``                   +493.7 to +441.0   +45.0 to +60.9
+``pairs_written[2]``           +490.0 to +446.5   +49.1 to +64.7
+``read_error``                 +776.9 to +476.4   +39.6 to +58.0
+``refill_axi_error``           +490.7 to +430.0   +25.1 to +42.0
+``arvalid``                    +449.0 to +388.5   +1.0 to +23.0
+repeat flag                    (tied) to +538.2   (tied) to +27.6
+=============================  =================  =================
+
+The slack is in ps. The paths lost 44 to 60 ps of setup, or 300 ps at
+``read_error``, whose clear now waits for the repeat decode 47 um away, and
+every hold slack grew. The leaf's slew did move more than expected. At the
+clock pin of ``state[0]`` it went from 25.0 to 28.3 ps at SS, and the flag's
+clock pin has 28.1 ps. The leaf net was routed again as a whole, not only
+extended to its new load. The worst clock slew of the block stays 44.7 ps.
+
 Timing budget of the tight stages
 ---------------------------------
 

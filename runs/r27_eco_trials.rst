@@ -120,3 +120,34 @@ Trial g gives M6 and M7 no global-route capacity for the ECO's nets and
 leaves the routing layers as the route stage's. The repeat net's guides and
 wires now stay on M1 to M5. The DEF of the final database differs from
 r25's in exactly the 40 nets of the ECO, and in no other net.
+
+The sign-off command on trial g, with only the checks that trials d and e
+had failed or that the routing could move:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 119 s
+   PASS  electrical   13 of 13 items passed, 211 s
+   PASS  slack        42 of 42 items passed, 211 s
+   PASS  routing      6 of 6 items passed, 340 s
+   PASS  clocks       16 of 16 items passed, 687 s
+
+Its figures give ``nets_rerouted`` 40, ``cells_added``, ``cells_removed``,
+``cells_moved`` and ``cells_resized`` 0, setup +10.7 ps and hold +3.5 ps.
+The goals check itself ended in an error there, because ``--only`` left out
+the bench and size figures that two of the specification's goals need. The
+clock report passed at every corner and mode (91.2% of the clock wire on M6
+and M7), the placement check with the used-spare list passed its 82 checks
+and the scan shift simulation passed on all nine chains. Trial g's script
+is the one that the clean run r28 uses.
+
+================================  =================  ================  ================
+Figure                            r25 (release 1.2)  trial d           trial g
+================================  =================  ================  ================
+spares in use                     0                  16                17
+nets changed against r25          0                  251 in the DEF    40
+sign-off slew violations          0                  6 pins            0
+setup, worst (SS)                 +11.0 ps           +10.7 ps          +10.7 ps
+hold, worst (FF)                  +3.5 ps            +3.5 ps           +3.5 ps
+route check                       clean              clean             clean
+================================  =================  ================  ================
