@@ -498,22 +498,22 @@ The script finds every net from the registers' names and the gates that
 drive their D pins, and stops with an error where the database differs from
 what it expects. On r25's database it finds:
 
-==========================  ==========  ==================================================
-Signal                      Net (r25)   Found as
-==========================  ==========  ==================================================
-``burst_end``               _31374_     input A1 of the gate driving ``pairs_written[2]``,
-                                        also the select of ``refill_errored``
-``read_error``, true        _46637_     the inverter on ``read_error``'s QN that feeds
-                                        ``refill_errored``
-core reset, active low      net32027,   input C of the ``pairs_written[2]`` gate, and input
-                            net31974    B of the ``arvalid`` gate, both from one root
-``STATE_RESPONSE``          _31385_     the NOR2 behind the buffers on the clear of
-                                        ``read_error``
-leaf of the state register  clk_leaf_   CLK of ``state[0]``, traced to the ``clk`` port
-                            105_net     through buffers only, so no clock gate
-scan enable                 net39478    SE of ``state[0]``
-chain input of the flag     _03136_     QN of ``state[0]``, the SI of ``refill_axi_error``
-==========================  ==========  ==================================================
+=============================  =====================  ==================================================
+Signal                         Net (r25)              Found as
+=============================  =====================  ==================================================
+``burst_end``                  ``_31374_``            input A1 of the gate driving ``pairs_written[2]``,
+                                                      also the select of ``refill_errored``
+``read_error``, true           ``_46637_``            the inverter on ``read_error``'s QN that feeds
+                                                      ``refill_errored``
+core reset, active low         ``net32027``,          input C of the ``pairs_written[2]`` gate, and input
+                               ``net31974``           B of the ``arvalid`` gate, both from one root
+``STATE_RESPONSE``             ``_31385_``            the NOR2 behind the buffers on the clear of
+                                                      ``read_error``
+leaf of the state register     ``clk_leaf_105_net``   CLK of ``state[0]``, traced to the ``clk`` port
+                                                      through buffers only, so no clock gate
+scan enable                    ``net39478``           SE of ``state[0]``
+chain input of the flag        ``_03136_``            QN of ``state[0]``, the SI of ``refill_axi_error``
+=============================  =====================  ==================================================
 
 Spares
 ~~~~~~
