@@ -355,7 +355,33 @@ bytes) and writes its base into ``SPILL_BASE``, aligned to 256 bytes. The
 block writes and reads the area with eight-beat INCR bursts of 32-byte beats,
 one of each open at a time, with ID 0. No burst crosses a 4 KiB boundary.
 The area is scratch space, and its contents mean something only to the
-block.
+block. Software may move ``SPILL_BASE`` only while every slot is idle
+(before the first ``CTRL.ENABLE`` after ``rst_n``, or once the stream has
+stopped and every stripe sent has retired), because a stripe spilled at the
+old base would be refilled from the new one without an error.
+
+Refill read repeat (release 1.3)
+--------------------------------
+
+From release 1.3 a refill read burst with a bad response (``SLVERR`` or
+``DECERR``) on any beat is read once more from the same address, after the
+last pair of the first burst has been written. The interconnect therefore
+sees two eight-beat reads of one slot in a row, never three. Only a bad
+repeat makes the stripe errored. ``AXI_ERROR_COUNT`` counts every bad burst
+once, and ``REFILL_COUNT`` every refill once. The fragment stream stays
+stopped through both bursts, for 38 + 2L cycles against 22 + L without a
+repeat, where L is the slave's read latency and the stripe table and the
+slave add no waits. A release 1.2 part makes the
+stripe errored on the first bad burst.
+
+The change is made in metal only on release 1.2's layout (the physical
+design document, Refill read repeat in metal only). The outline, pins,
+placement, base layers and clock tree are release 1.2's, so a floorplan or
+a power plan made for release 1.2 holds unchanged. ``make eco-handoff``
+builds release 1.3's views from the ECO's final database into
+``build/eco/wcc/handoff/``, with the same files and read-back as
+``make handoff``. Its ``reports/spare_cells.rpt`` marks the 17 spares that
+the change uses as ``used``.
 
 What was run and what was not
 -----------------------------
