@@ -25,7 +25,7 @@ except ImportError:
 RTL = Path(__file__).resolve().parent.parent / "rtl"
 
 WIDTH, HEIGHT = 900, 620
-LEGEND_HEIGHT = 110
+LEGEND_HEIGHT = 128
 MARGIN = 10
 BACKGROUND = (255, 255, 255)
 
@@ -48,6 +48,7 @@ UNASSIGNED = CLOCK_TREE + 1
 SPARE = UNASSIGNED + 1
 CATEGORY_COLOURS = [colour for _, _, colour in UNITS] + [(90, 90, 90), (200, 200, 200)]
 SPARE_COLOUR = (230, 0, 230)
+USED_SPARE_COLOUR = (0, 170, 0)
 MACRO_FILL = (236, 236, 236)
 MACRO_HATCH = (170, 170, 170)
 MACRO_EDGE = (60, 60, 60)
@@ -307,13 +308,20 @@ def main():
         y0, y1 = min(y0, y_mid - 0.5), max(y1, y_mid + 0.5)
         fill(round(x0), round(y0), round(x1), round(y1), TRUNK_COLOUR)
 
-    # spares as 3 by 3 marks
+    # spares as 3 by 3 marks, those in use (an output driving a net) as 5 by 5 marks on top
+    used = []
     for inst, unit in zip(cells, category):
         if unit == SPARE:
             box = inst.getBBox()
             x0, y0, x1, y1 = to_pixels(box.xMin(), box.yMin(), box.xMax(), box.yMax())
             x, y = int((x0 + x1) / 2), int((y0 + y1) / 2)
             fill(x - 1, y - 1, x + 2, y + 2, SPARE_COLOUR)
+            if "_tie_" not in inst.getName() and any(
+                    iterm.isOutputSignal() and iterm.getNet() is not None and len(iterm.getNet().getITerms()) > 1
+                    for iterm in inst.getITerms()):
+                used.append((x, y))
+    for x, y in used:
+        fill(x - 2, y - 2, x + 3, y + 3, USED_SPARE_COLOUR)
 
     # legend
     text = kdb.TextGenerator.default_generator()
@@ -335,11 +343,14 @@ def main():
                 (None, "SRAM macro", "macro"),
                 (TRUNK_COLOUR, "clock trunk, M6 and M7" if trunk else "clock trunk (not routed)", "line"),
                 (SPARE_COLOUR, f"spare cells ({shares['spare']})", "box")]
+    if used:
+        entries.append((USED_SPARE_COLOUR, f"spare cells in use ({len(used)})", "box"))
     band = round(top + die.dy() * scale) + 12
     column_width = (WIDTH - 2 * MARGIN) // 4
+    rows = -(-len(entries) // 4)
     for number, (colour, label, mark) in enumerate(entries):
-        x = MARGIN + (number // 4) * column_width
-        y = band + (number % 4) * 18
+        x = MARGIN + (number // rows) * column_width
+        y = band + (number % rows) * 18
         if mark == "box":
             fill(x, y, x + 14, y + 10, colour)
         elif mark == "line":
@@ -351,7 +362,7 @@ def main():
     by_name = logic - shares["connectivity"] - shares[None]
     write(f"wcc {database.stem}, {die.dx() / 1000:.1f} x {die.dy() / 1000:.1f} um, {logic} logic cells"
           f" by unit: {100.0 * by_name / logic:.0f}% from names, {100.0 * shares['connectivity'] / logic:.0f}%"
-          " from connectivity", MARGIN, band + 4 * 18 + 4, (70, 70, 70))
+          " from connectivity", MARGIN, band + rows * 18 + 4, (70, 70, 70))
 
     # PNG, 8-bit RGB
     raw = b"".join(b"\x00" + bytes(row) for row in image)
