@@ -1,5 +1,5 @@
 r13: scan chains stitched again in the order of the clock tree's leaves
-======================================================================
+=======================================================================
 
 Run r10 inserted 8,589 hold buffers at the clock stage, 11.4% of its cells.
 ``scripts/hold_classes.tcl`` classes the hold misses of a database with a

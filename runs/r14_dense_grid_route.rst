@@ -9,17 +9,17 @@ scan_out gates inserted at scan stitching, an M8 strap on every rail
 
 Up to global routing the run went as planned:
 
-==============================  ==============  ==============
-Figure                          r10             r14
-==============================  ==============  ==============
-placed setup WNS (ideal clock)  -37.5 ps        -37.5 ps
-shift pairs across leaves       8,195           667 (668 leaves)
-hold buffers at the clock stage 8,589           3,183
-cells after the clock stage     75,126          69,950
-setup, hold after the tree      n/a             +10.2 ps, +5.0 ps
-setup at global route           -20.9 ps        -100.9 ps
-setup, hold after its repair    n/a             +9.0 ps, +0.6 ps
-==============================  ==============  ==============
+=================================  ==============  ==============
+Figure                             r10             r14
+=================================  ==============  ==============
+placed setup WNS (ideal clock)     -37.5 ps        -37.5 ps
+shift pairs across leaves          8,195           667 (668 leaves)
+hold buffers at the clock stage    8,589           3,183
+cells after the clock stage        75,126          69,950
+setup, hold after the tree         n/a             +10.2 ps, +5.0 ps
+setup at global route              -20.9 ps        -100.9 ps
+setup, hold after its repair       n/a             +9.0 ps, +0.6 ps
+=================================  ==============  ==============
 
 Global routing needed its extra iterations to remove overflow, and took the
 trunk rule off 13 clock nets (``GRT-0273 Disabled NDR (to reduce

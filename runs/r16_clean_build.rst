@@ -1,5 +1,5 @@
 r16: clean build of the changed flow on r11's grid
-=================================================
+==================================================
 
 A build from a clean checkout at commit 0e6c3e8 into an empty build folder,
 started with ``make signoff SIGNOFF_FLAGS=--record``: the flow of r14 with
@@ -21,16 +21,16 @@ iterations (29,263, 5,271, 4,573, 296, 43, 2, 2, 0 violations), where r14
 on the dense grid stalled at 6,266. This confirms that the dense grid, not
 the clock tree or the restitch, stalled r14.
 
-==============================  ==============  ==============
-Figure                          r10             r16
-==============================  ==============  ==============
-hold buffers at the clock stage 8,589           3,183
-cells after the clock stage     75,126          69,950
-setup at global route           -20.9 ps        -66.4 ps
-setup, extracted route          n/a             +15.3 ps
-hold, extracted route           n/a             -7.0 ps
-router violations               0               0
-==============================  ==============  ==============
+=================================  ==============  ==============
+Figure                             r10             r16
+=================================  ==============  ==============
+hold buffers at the clock stage    8,589           3,183
+cells after the clock stage        75,126          69,950
+setup at global route              -20.9 ps        -66.4 ps
+setup, extracted route             n/a             +15.3 ps
+hold, extracted route              n/a             -7.0 ps
+router violations                  0               0
+=================================  ==============  ==============
 
 The ECO stage (at 0e6c3e8, before its slew margin went from 10% to 5%) ran
 two rounds. The run was stopped while it wrote the GDS, and ``make signoff``

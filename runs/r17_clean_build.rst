@@ -1,5 +1,5 @@
 r17: clean build with the clock tree of commit b44e30f, on r11's grid
-====================================================================
+=====================================================================
 
 A build from a clean checkout at commit fb16155 into an empty build folder,
 started with ``make signoff SIGNOFF_FLAGS=--record``: the clock tree as
