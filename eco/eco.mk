@@ -45,7 +45,9 @@ eco-route: $(ECO_WORK)/10_eco.odb
 eco-final: $(ECO_FINAL_FILES)
 eco-gds: $(ECO_FINAL_FILES)
 	$(ECO_MAKE) gds
-eco-views: $(ECO_FINAL_FILES)
+# The views target also names the stream, so it waits for eco-gds, which would otherwise write the same file
+# beside it under make -j (run r28).
+eco-views: $(ECO_FINAL_FILES) eco-gds
 	$(ECO_MAKE) $(ECO_LIBS) views
 
 # A make run on the ECO's work folder (ECO_MAKE, eco-synth) takes release 1.2's rules, so these stay out of it.
