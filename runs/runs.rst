@@ -289,6 +289,16 @@ estimates.
      - 0 router in d to g; 2 M6 spacing in e
      - 69,830 cells, 17 of the 1,260 spares in use from trial e
      - slew buffer on the repeat net, rule wires put back, trunk layers closed to the ECO's guides (runs/r27_eco_trials.rst)
+   * - r28
+     - 47277ac with eco/rtl.patch
+     - clean ``make signoff`` at 6c13489: release 1.2 SIGNOFF PASS; the ECO's views failed (make race), ECO sign-off continued at ad8de3b
+     - +10.7 (sign-off, ECO)
+     - 0
+     - +3.5 (sign-off, ECO)
+     - none
+     - 0 router; DRC clean (sampled)
+     - 69,830 cells, 17 of the 1,260 spares in use; 40 nets rerouted, no cell changed
+     - release 1.3 layout (runs/r28_release_13_build.rst)
 
 RTL freeze
 ----------

@@ -9,62 +9,75 @@ and parity fragment, and sends one host completion per stripe. It is one flat
 level in ASAP7, closed at 850 MHz to a ten-year long-life grade, with eight
 SRAM macros.
 
-![Routed layout of run r25](runs/layout.png)
+![Routed layout of release 1.3 from run r28](runs/layout.png)
 
-Routed layout of run r25, the build of release 1.2, with the standard cells
-coloured by unit, the eight SRAM macros hatched, the M6 and M7 clock trunk in
-black and the 42 spare-cell clusters in magenta. The 2x2 parity macro block
-sits east of centre, the command map and stripe table in the south-west and
-the context table on the west edge. About a fifth of the cells carry their
-unit in a name. The rest take the unit of their neighbours through the nets,
-so the borders between units are approximate where their logic mixes, as in
-the channel between the parity macros. Filler, decap and tap cells are not
+Routed layout of release 1.3 from run r28, with the standard cells coloured
+by unit, the eight SRAM macros hatched, the M6 and M7 clock trunk in black,
+the 42 spare-cell clusters in magenta and the 17 spares that release 1.3
+uses in green (beside the refill state register and near the AXI4 pins).
+The 2x2 parity macro block sits east of centre, the command map and stripe
+table in the south-west and the context table on the west edge. About a
+fifth of the cells carry their unit in a name. The rest take the unit of
+their neighbours through the nets, so the borders between units are
+approximate where their logic mixes. Filler, decap and tap cells are not
 drawn.
 
 ## Status
 
-**Signed off: SIGNOFF PASS** in one `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout at commit bad6916 into an empty build folder (run
-r25, 28 checks passed, the locked limits compared; frozen, antenna, rebuilt,
-levels, faults and record not applicable), with the clock report passing at
-every corner and mode and every own check passing. The release run of the sign-off command on r25's
-build also gave SIGNOFF PASS (Release 1.2 below). signoff/pending is empty.
+**Release 1.3: SIGNOFF PASS for both sign-off configurations, from run r28,
+with one caveat.** Run r28 was one `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout at commit 6c13489 into an empty build folder, with the
+locked limits compared. Its release 1.2 part gave SIGNOFF PASS for
+`signoff/wcc.toml` (28 checks passed) with the clock report and every own
+check passing. Its ECO part stopped on a fault of the make file (the ECO's
+stream and views were built at once), so after the fix at commit ad8de3b
+`make eco-signoff` went on in the same checkout and build folder and gave
+SIGNOFF PASS for `signoff/wcc_eco.toml` (29 checks passed, the frozen table
+and the goals of no cell added, removed, moved or resized and at most 40
+nets rerouted among them), with the clock report passing at every corner
+and mode and every own check passing. A single uninterrupted clean run of
+release 1.3, the release run of the sign-off command on its configuration
+and its hand-off views are still to do. signoff/pending is empty.
 
-Release 1.2 adds spare cells and decap cells to the base layers. Every
-figure in the table below comes from r25 unless another row says so.
+Release 1.3 adds the refill read repeat as a metal-only ECO on release
+1.2's layout (Release 1.3 below). Every figure in the table comes from the
+ECO's layout in r28 unless another row says so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained ingress rate, K = 12 | at least 217.5 Gb/s | 217.71 Gb/s | bench `workload` |
+| Sustained ingress rate, K = 12 | at least 217.5 Gb/s | 217.71 Gb/s | release 1.3 bench `workload` |
 | Line rate for K = 4 to 12 | 100% | 100.00% at K = 4 over the steady-state window | bench `rates` |
 | K = 1 rate | 50% of line rate in the steady state | 50.18% with shuffled completions, 66.67% in order (first to last, not compared: 48.68% and 66.75%) | bench `rates` |
 | Host completion latency | at most 6 cycles | 4 to 5 cycles | bench `errors` |
-| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | 1.176 ns | +11.0 ps worst (both modes at SS, TT and FF) | r25, sign-off |
-| Hold at SS, TT and FF, extracted | no negative slack | +3.5 ps worst (FF) | r25, sign-off |
-| Cells as placed | about 50,000 | 49,807 logic cells (the sign-off figure `logic_cells`: the synthesized netlist without buffers and ties), 55,370 synthesized (`synth_cells`, every cell but the 8 macros), 69,830 of the design placed with the tree, hold and repair buffers (`placed_cells` 71,090 less the 1,260 spare cells and ties; no fill, decap or taps) | r25 |
-| Spare cells | (plan, release 1.2) | 1,260 in 42 clusters (924 gates and flip-flops, 336 ties), 147.0 um2, every logic cell within 25 um of a cluster (farthest 21.8 um) | r25, own placement check |
+| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | 1.176 ns | +10.7 ps worst (both modes at SS, TT and FF); the repeat logic keeps over +388 ps | r28, sign-off |
+| Hold at SS, TT and FF, extracted | no negative slack | +3.5 ps worst (FF) | r28, sign-off |
+| Cells as placed | about 50,000 | 49,807 logic cells (the sign-off figure `logic_cells`: the synthesized netlist without buffers and ties), 55,370 synthesized (`synth_cells`, every cell but the 8 macros), 69,830 of the design placed with the tree, hold and repair buffers (`placed_cells` 71,090 less the 1,260 spare cells and ties; no fill, decap or taps), and 17 spares wired by release 1.3; the resynthesis of the patched RTL has 55,618 cells (`synth_cells`) | r25, r28 |
+| Spare cells | (plan, release 1.2) | 1,260 in 42 clusters (924 gates and flip-flops, 336 ties), 147.0 um2, every logic cell within 25 um of a cluster (farthest 21.8 um); 17 in use by release 1.3, in clusters 23, 34 and 35 | r25, r28, own placement check |
 | Decap | (plan, release 1.2) | 34,099 cells, 7,495 um2, 120.2 pF at TT and 104.3 pF at SS by ngspice, against about 700 pF that the estimate of doc/physical.rst asks for the rails | r25 |
 | Die | 3:2, 54% at the start | 217.404 x 146.340 um (31,814.9 um2), 60.8% final utilization (cells, spares, taps and macros) | r25 |
-| SLVT share | at most 25% of cells | 1.7% of the standard cells | r25, own cell-mix check |
-| Max transition, data | 80 ps | met, no pin over | r25, sign-off |
-| Clock insertion and skew at SS | at most 350 ps, 80 ps | 302.8 ps, 47.5 ps (functional mode) | r25, own clock report |
-| Clock slew | at most 50 ps | 44.7 ps worst at every corner and mode | r25, own clock report |
-| Clock wire on M6 and M7 above the leaf level | at least 90% | 91.2% of 9,124 um | r25, clock-layer report |
-| Static IR drop | within 2% per rail | 1.48% (10.4 mV) | r25, sign-off |
-| DRC | no class beyond a stock block's | clean in the sampled windows | r25, sign-off |
-| Routing and LVS | no open, no short | clean | r25, sign-off |
-| Power at the workload | | 70.8 mW, without the decap cells' 367 nW of leakage | r25, sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3%, 95% | r25, sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | r25, sign-off `coverage` |
+| SLVT share | at most 25% of cells | 1.7% of the standard cells | r28, own cell-mix check |
+| Max transition, data | 80 ps | met, no pin over | r28, sign-off |
+| Clock insertion and skew at SS | at most 350 ps, 80 ps | 302.8 ps, 47.5 ps (functional mode) | r28, own clock report |
+| Clock slew | at most 50 ps | 44.7 ps worst at every corner and mode; 28.1 ps at the repeat flag's clock pin (SS) | r28, own clock report |
+| Clock wire on M6 and M7 above the leaf level | at least 90% | 91.2% of 9,124 um | r28, clock-layer report |
+| Static IR drop | within 2% per rail | 1.48% (10.4 mV) | r28, sign-off |
+| DRC | no class beyond a stock block's | clean in the sampled windows | r28, sign-off |
+| Routing and LVS | no open, no short | clean | r28, sign-off |
+| Power at the workload | | 70.9 mW, without the decap cells' 367 nW of leakage | r28, sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3%, 95% | r28, sign-off `mutants` (release 1.3 bench) |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | r28, sign-off `coverage` (release 1.3 bench) |
+| Metal-only change | no cell added, removed, moved or resized; base layers, placement, pins, outline, ports and clock tree kept | 0 cells added, removed, moved or resized; 40 nets rerouted against a ceiling of 40; frozen check passed | r28, sign-off `frozen` and goals |
 
 The RTL is frozen at commit 1f3f73c (runs/runs.rst says what that means,
 and lists the one later change with its reason). The testbench and its
 command files are held equal to the locked copies by the sign-off command's
-`lock` check. The own checks passed on r25's final database: the scan shift
-simulation through all nine chains (0 mismatches), the four-state reset
-simulation (no unknown control output), the cell mix and the placement
-check with the spare plan. runs/signoff.csv holds r25's figures, written by
-the sign-off command with `--record`.
+`lock` check. The own checks passed on r28's two final databases: the scan
+shift simulation through all nine chains (0 mismatches), the four-state
+reset simulation (no unknown control output), the cell mix and the
+placement check with the spare plan, which on release 1.3's layout treats
+the 17 spares in `eco/spares.txt` as logic. runs/signoff.csv holds r28's
+figures for both configurations (`wcc` and `wcc-eco`), written by the
+sign-off command with `--record`.
 
 What the sign-off command reads as estimates: the four SRAM types have
 typical-only timing views (derated by 10% against 5% for the cells) and no
@@ -87,6 +100,57 @@ Weaknesses that stay listed:
   under the Interface specification (doc/verification.rst, Logic that no
   port-level test can reach). Tags 0 to 15 are never a Q tag in the
   scattered-tag walk of the `tags` run (doc/verification.rst).
+- Release 1.3's bench leaves some of the repeat untested
+  (doc/verification.rst, Release 1.3 testbench): the stop of the stream is
+  checked from the first AR on, not through the LOAD before it; the length
+  of the stop is not measured, only the gap between the two ARs; a
+  SPILL_BASE write in the LOAD-response cycle, or one before it, is not
+  tried; and its checks against a third AR and a repeat from another
+  address were never seen failing. The four-state reset simulation shows
+  the repeat flag unknown after reset without reaching an output, because
+  that testbench runs no refill.
+- Moving SPILL_BASE while a stripe is spilled makes its refill read the
+  wrong area without an error (review finding E5). The specification now
+  forbids it, and no test can catch software that breaks the rule.
+
+## Release 1.3
+
+- Version 1.3 adds the refill read repeat: a refill read burst with a bad
+  response is read once more from the same address, and only a second bad
+  burst makes the stripe errored (doc/interface.rst, Spill and refill). A
+  release 1.2 part makes the stripe errored on the first bad burst.
+- It is made in metal only on release 1.2's final database, as make builds
+  it: 17 spare cells of clusters 23, 34 and 35 are wired as the repeat logic
+  and the repeat flag, and 40 nets are routed again (doc/physical.rst,
+  Refill read repeat in metal only). No cell is added, removed, moved or
+  resized. `eco/refill_repeat.tcl` finds every object by query.
+- Release 1.2's RTL, testbench, command files, constraints and stages are
+  unchanged, and make still builds its database byte for byte (runs r26 and
+  r28). The RTL, model and testbench changes are the patches in `eco/`,
+  which make applies to a copy under `build/eco/src/`.
+- From run r28 (runs/r28_release_13_build.rst): one `make signoff` from a
+  clean checkout at commit 6c13489 into an empty build folder, continued
+  for the ECO's part at commit ad8de3b after a make fault, with SIGNOFF
+  PASS for `signoff/wcc.toml` and `signoff/wcc_eco.toml`, the clock report
+  passing on both layouts at every corner and mode, and the own checks
+  passing on both (scan shift through all nine chains with the flag in
+  chain 1, four-state reset on each RTL, cell mix, placement check with the
+  used-spare list, and that check failing on a copy with one unused spare
+  wired).
+- Open: the release run (`signoff run signoff/wcc_eco.toml --release`) on
+  r28's build and a single uninterrupted clean run were not run yet.
+- Open: `make eco-handoff` (release 1.3's views, with the spare report
+  marking the 17 spares in use) has not been run on r28's build. The ECO's
+  GDS, LEF and Liberty views were built by r28 itself.
+- The ECO was brought up in run r27 (runs/r27_eco_trials.rst), whose
+  trials found and fixed a slew miss on the repeat net, the trunk nets'
+  rule marks that the detailed router rewrote, and a spacing fault beside
+  the clock trunk. The models, the second review of the change and the
+  bench are in doc/models.rst, doc/design_review.rst and
+  doc/verification.rst.
+- CI (`make test`) also runs release 1.3's testbench, twelve runs, on the
+  patched RTL. It passed on a clean clone with an empty HOME at commit
+  3049efc in 17 min 26 s.
 
 ## Release 1.2
 
