@@ -114,6 +114,15 @@ The rest are the sign-off command's and the clock report's. The worst setup
 path of the block lost 0.3 ps, and we have not traced which of the
 rerouted nets moved it.
 
-Not run: the release run of the sign-off command on ``wcc_eco.toml``, the
-hand-off views of release 1.3 (``make eco-handoff``) and a single clean run
-without the continuation.
+``make eco-handoff`` then built release 1.3's views from the ECO's final
+database and read each back:
+
+.. code-block:: text
+
+   odb: read back, pins match the ports
+   gds: read back, pins match the ports
+   liberty_ss: read back, pins match the ports
+   summary: ... total 1260, 17 in use
+
+Not finished in this build's time: the release run of the sign-off command
+on ``wcc_eco.toml``. Not run: a single clean run without the continuation.

@@ -35,9 +35,10 @@ stream and views were built at once), so after the fix at commit ad8de3b
 SIGNOFF PASS for `signoff/wcc_eco.toml` (29 checks passed, the frozen table
 and the goals of no cell added, removed, moved or resized and at most 40
 nets rerouted among them), with the clock report passing at every corner
-and mode and every own check passing. A single uninterrupted clean run of
-release 1.3, the release run of the sign-off command on its configuration
-and its hand-off views are still to do. signoff/pending is empty.
+and mode and every own check passing. `make eco-handoff` built and read
+back every view of release 1.3. A single uninterrupted clean run and the
+release run of the sign-off command on release 1.3's configuration are
+still to do. signoff/pending is empty.
 
 Release 1.3 adds the refill read repeat as a metal-only ECO on release
 1.2's layout (Release 1.3 below). Every figure in the table comes from the
@@ -139,9 +140,10 @@ Weaknesses that stay listed:
   wired).
 - Open: the release run (`signoff run signoff/wcc_eco.toml --release`) on
   r28's build and a single uninterrupted clean run were not run yet.
-- Open: `make eco-handoff` (release 1.3's views, with the spare report
-  marking the 17 spares in use) has not been run on r28's build. The ECO's
-  GDS, LEF and Liberty views were built by r28 itself.
+- `make eco-handoff` on r28's build (checkout at ad8de3b) built release
+  1.3's views from the ECO's final database and read each one back with
+  its pins matching the ports; the spare report lists the 1,260 spares
+  with 17 in use.
 - The ECO was brought up in run r27 (runs/r27_eco_trials.rst), whose
   trials found and fixed a slew miss on the repeat net, the trunk nets'
   rule marks that the detailed router rewrote, and a spacing fault beside
