@@ -124,5 +124,12 @@ database and read each back:
    liberty_ss: read back, pins match the ports
    summary: ... total 1260, 17 in use
 
-Not finished in this build's time: the release run of the sign-off command
-on ``wcc_eco.toml``. Not run: a single clean run without the continuation.
+The release run of the sign-off command on this build, from the r28
+checkout with its runs/signoff.csv and an output folder of its own:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS wcc-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Not run: a single clean run without the continuation.

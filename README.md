@@ -36,9 +36,11 @@ SIGNOFF PASS for `signoff/wcc_eco.toml` (29 checks passed, the frozen table
 and the goals of no cell added, removed, moved or resized and at most 40
 nets rerouted among them), with the clock report passing at every corner
 and mode and every own check passing. `make eco-handoff` built and read
-back every view of release 1.3. A single uninterrupted clean run and the
-release run of the sign-off command on release 1.3's configuration are
-still to do. signoff/pending is empty.
+back every view of release 1.3. The release run of the sign-off command on
+r28's build (`signoff run signoff/wcc_eco.toml --release`, its own
+`--out`) gave SIGNOFF PASS with 30 checks passed, the record check 20 of 20
+against r28's runs/signoff.csv among them. A single uninterrupted clean run
+of release 1.3 is still to do. signoff/pending is empty.
 
 Release 1.3 adds the refill read repeat as a metal-only ECO on release
 1.2's layout (Release 1.3 below). Every figure in the table comes from the
@@ -138,8 +140,11 @@ Weaknesses that stay listed:
   chain 1, four-state reset on each RTL, cell mix, placement check with the
   used-spare list, and that check failing on a copy with one unused spare
   wired).
-- Open: the release run (`signoff run signoff/wcc_eco.toml --release`) on
-  r28's build and a single uninterrupted clean run were not run yet.
+- Release run: `signoff run signoff/wcc_eco.toml --release` on r28's build
+  (checkout at ad8de3b with r28's runs/signoff.csv, its own `--out`):
+  SIGNOFF PASS, 30 checks passed, record 20 of 20; antenna, rebuilt, levels
+  and faults not applicable.
+- Open: a single uninterrupted clean `make signoff` of release 1.3.
 - `make eco-handoff` on r28's build (checkout at ad8de3b) built release
   1.3's views from the ECO's final database and read each one back with
   its pins matching the ports; the spare report lists the 1,260 spares
