@@ -61,7 +61,7 @@
      hit_slot = -1;
      hit_reads = 0;
      stripe_floor = stripes_opened;
-@@ -674,9 +695,20 @@
+@@ -674,9 +695,31 @@
    int r_beat = 0;
    longint r_due = 0;
    bit r_error = 1'b0;
@@ -80,10 +80,21 @@
 +  int closed_slot = -1;
 +  int closed_bursts = 0;
 +
++  // the cycle of each of the last 256 beats accepted, in acceptance order
++  longint accept_cycles [256];
++
++  // The beat 0 that starts a refill is the first of its slot taken after the
++  // slot's good spill write response (index in acceptance order, or -1).
++  longint load_beat0 [256];
++
++  initial begin
++    for (int i = 0; i < 256; i++) load_beat0[i] = -1;
++  end
++
    function automatic void axi_reset();
      aw_open = 1'b0;
      aw_have = 1'b0;
-@@ -684,6 +716,11 @@
+@@ -684,9 +727,15 @@
      b_scheduled = 1'b0;
      ar_open = 1'b0;
      r_beat = 0;
@@ -95,10 +106,33 @@
      for (int i = 0; i < 256; i++) begin
        spilled[i] = 1'b0;
        write_fails[i] = 0;
-@@ -709,6 +746,11 @@
++      load_beat0[i] = -1;
+     end
+   endfunction
+ 
+@@ -709,6 +758,30 @@
      return (exokay != 0 && chance(50)) ? 2'b01 : 2'b00;
    endfunction
  
++  // From the beat 0 that starts a refill to the refill's first AR, only the
++  // two beats behind it may be taken, which fill the skid buffer while the
++  // beat stalls in I1 (the specification, Stalls and Skid buffer).
++  function automatic void load_check(int slot);
++    longint first;
++    longint behind;
++    first = load_beat0[slot];
++    load_beat0[slot] = -1;
++    if (first < 0) begin
++      fail($sformatf("first AR of a refill of slot %0d, with no beat 0 of the slot taken since its spill write response", slot));
++      return;
++    end
++    behind = in_accepted - first - 1;
++    if (behind > 2) begin
++      fail($sformatf("fragment beat accepted in cycle %0d during the LOAD of the refill of slot %0d: %0d beats taken between its beat 0 in cycle %0d and its first AR in cycle %0d, where the skid buffer holds 2",
++                     behind < 250 ? accept_cycles[(first + 3) % 256] : -1, slot, behind, behind < 250 ? accept_cycles[first % 256] : -1, cycle));
++    end
++  endfunction
++
 +  function automatic void note_event(string name, int beat);
 +    if (trigger_event == name && trigger_beat == beat) trigger_hit = 1'b1;
 +    if (write_event == name && write_beat == beat) write_hit = 1'b1;
@@ -107,17 +141,19 @@
    // ---------------------------------------------------------------------
    // Monitors and responders, all sampled at the core clock edge
  
-@@ -793,6 +835,9 @@
+@@ -793,6 +866,11 @@
        progress = 1'b1;
        stall_cycles = 0;
        if (disabled_window) fail("beat accepted while CTRL.ENABLE is 0");
 +      if (refill_open)
 +        fail($sformatf("fragment beat accepted during the refill of slot %0d, %s", ar_slot,
 +                       repeat_due ? "after its bad read burst and before the repeat" : read_repeat ? "in the repeat" : "in its read burst"));
++      accept_cycles[in_accepted % 256] = cycle;
++      if (in_beat == 0 && spilled[frag_in_slot] && load_beat0[frag_in_slot] < 0) load_beat0[frag_in_slot] = in_accepted;
        in_accepted++;
        if (in_beat == 0) begin
          if (drive_frag.stripe >= 0 && !st_entered[drive_frag.stripe]) stripe_entry(drive_frag.stripe);
-@@ -979,7 +1024,7 @@
+@@ -979,7 +1057,7 @@
          w_buffer[w_count] = axi_wdata;
          if (axi_wlast != (w_count == 7)) fail($sformatf("axi_wlast %0b on W beat %0d", axi_wlast, w_count));
          w_count++;
@@ -126,7 +162,7 @@
        end
      end
      if (aw_have && w_count == 8 && !b_scheduled && b_hold == 0) begin
-@@ -1000,6 +1045,8 @@
+@@ -1000,11 +1078,14 @@
        if (aw_slot == hit_slot) hit_b_cycle = cycle;
        if (axi_bresp[1]) begin
          axi_error_bursts++;
@@ -135,7 +171,13 @@
          write_fails[aw_slot]++;
          if (write_fails[aw_slot] == 2) mark_errored(aw_slot, "a spill write failed twice");
        end else begin
-@@ -1018,43 +1065,93 @@
+         for (int i = 0; i < 8; i++) memory[aw_slot][i] = w_buffer[i];
+         spilled[aw_slot] = 1'b1;
++        load_beat0[aw_slot] = -1;
+         write_fails[aw_slot] = 0;
+       end
+       aw_open = 1'b0;
+@@ -1018,43 +1099,94 @@
      end
  
      // AXI4 read address
@@ -182,6 +224,7 @@
 +        refill_fails = (rerr_all > 0);
 +        if (rerr_all > 0) rerr_all--;
 +        read_bursts++;
++        load_check(slot);
 +      end
        ar_open = 1'b1;
        ar_slot = slot;
@@ -246,7 +289,7 @@
        axi_rresp <= (r_error && r_beat == rerr_beat) ? error_resp() : good_resp();
        axi_rlast <= (r_beat == 7);
      end else if (axi_rvalid && axi_rready) begin
-@@ -1588,6 +1685,7 @@
+@@ -1588,6 +1720,7 @@
        "werr": werr = low;
        "rerr": rerr = low;
        "rerr_beat": rerr_beat = low;
@@ -254,7 +297,7 @@
        "exokay": exokay = low;
        "tagwait": tagwait = low;
        "hcpl_lat": hcpl_lat = low;
-@@ -1617,7 +1715,7 @@
+@@ -1617,7 +1750,7 @@
      if (spill_mode == 3 && spills == 0) fail("SPILL_COUNT is 0 after more than 32 stripes were open at once");
      if (spill_mode == 2 && spills < refills)
        fail($sformatf("SPILL_COUNT %0d below REFILL_COUNT %0d", spills, refills));
@@ -263,7 +306,7 @@
      $display("note: line %0d: %0d host completions, SPILL_COUNT %0d, REFILL_COUNT %0d, %0d AXI4 error bursts, %0d stale completions",
               line_number, host_received, spills, refills, axi_error_bursts, stale_count);
    endtask
-@@ -1885,6 +1983,42 @@
+@@ -1885,6 +2018,42 @@
          reg_read(SPILL_COUNT, spill_mark);
        end
  
@@ -306,7 +349,7 @@
        "spilled": begin
          void'($sscanf(line, "%s %d", op, count));
          reg_read(SPILL_COUNT, data);
-@@ -2033,7 +2167,7 @@
+@@ -2033,7 +2202,7 @@
            trigger_beat = beat;
            cycles = 0;
          end
@@ -315,7 +358,7 @@
          reset_done = 1'b0;
          trigger_hit = 1'b0;
          fork
-@@ -2058,6 +2192,28 @@
+@@ -2058,6 +2227,28 @@
          cut = 1'b0;
        end
  
@@ -344,7 +387,7 @@
        "pulse": begin
          void'($sscanf(line, "%s %s %f %d", op, text, length_ns, cycles));
          fork
-@@ -2104,12 +2260,28 @@
+@@ -2104,12 +2295,28 @@
      endcase
    endtask
  
