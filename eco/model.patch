@@ -295,7 +295,7 @@
      for beat in (3, 0):
          case.set(rerr=1, rerr_beat=beat)
          open_many(160, 34)
-@@ -859,6 +880,132 @@
+@@ -859,6 +880,157 @@
      case.end()
  
  
@@ -351,6 +351,31 @@
 +
 +    case.note("every burst of one refill bad: two bursts, then the stripe is errored")
 +    checked_round(ref.REFILL_BURSTS + 1, beat=5)
++
++    # The length of the stop with the stripe-table port free: the final
++    # fragments come 8 cycles apart and their completions are held until the
++    # last one has gone, so no line request or completion update meets the
++    # LOAD. The slave answers at once at a fixed latency, so the stalled beat
++    # must leave I1 in cycle 22 + L of the stop, or 38 + 2L with a repeat.
++    with case.own_rng(121):
++        for latency in (0, 7):
++            for bad_bursts in (0, 1):
++                case.note(f"length of the stop, {bad_bursts} bad burst(s), read latency knob {latency}")
++                slots = open_stripes()
++                case.refill_mark()
++                case.set(r_lat=latency, hold_exact=1)
++                fail_reads(bad_bursts, beat=6)
++                held = case.group()
++                case.rng.shuffle(slots)
++                for slot in slots:
++                    case.frag(slot, 1, group=held, parity_plan=(0, held, 0, held))
++                    case.wait(8)
++                case.release(held)
++                case.sync()
++                case.set(hold_exact=0, r_lat="2:12")
++                refilled(bad_bursts)
++                case.counters()
++                case.errslots()
 +
 +    # The write starts after the first AR and ends inside the first burst,
 +    # which a read latency of 60 cycles leaves room for.
@@ -428,7 +453,7 @@
  def registers():
      case = Case("registers", 8)
      case.note("reset values")
-@@ -1022,6 +1169,7 @@
+@@ -1022,6 +1194,7 @@
      tags()
      errors()
      axi_errors()

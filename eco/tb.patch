@@ -12,15 +12,17 @@
    "spec": "doc/interface.rst",
 --- a/tb/wcc_tb.sv
 +++ b/tb/wcc_tb.sv
-@@ -255,6 +255,7 @@
+@@ -255,6 +255,9 @@
    int werr = 0;
    int rerr = 0;
    int rerr_beat = 0;
 +  int rerr_all = 0;
++  int hold_exact = 0;
++  int holds_compared = 0;
    int exokay = 0;
    int tagwait = -1;
    int hcpl_lat = 0;
-@@ -362,6 +363,13 @@
+@@ -362,6 +365,13 @@
    int axi_error_bursts = 0;
    int read_bursts = 0;
    logic [31:0] spill_mark = '0;
@@ -34,7 +36,7 @@
    int stripes_opened = 0;
    int stripe_floor = 0;
  
-@@ -395,6 +403,12 @@
+@@ -395,6 +405,12 @@
    int trigger_beat = 0;
    bit trigger_hit = 1'b0;
  
@@ -47,7 +49,7 @@
    // rate measurement
    bit measuring = 1'b0;
    longint measured_beats = 0;
-@@ -628,6 +642,13 @@
+@@ -628,6 +644,13 @@
      axi_error_bursts = 0;
      read_bursts = 0;
      spill_mark = '0;
@@ -61,7 +63,7 @@
      hit_slot = -1;
      hit_reads = 0;
      stripe_floor = stripes_opened;
-@@ -674,9 +695,31 @@
+@@ -674,9 +697,41 @@
    int r_beat = 0;
    longint r_due = 0;
    bit r_error = 1'b0;
@@ -79,13 +81,23 @@
 +  longint refill_latency = 0;
 +  int closed_slot = -1;
 +  int closed_bursts = 0;
++  longint repeat_ar_cycle = 0;
++  longint repeat_latency = 0;
 +
-+  // the cycle of each of the last 256 beats accepted, in acceptance order
++  // Beats in the order of acceptance: the cycle of each of the last 256, and
++  // the count of transport beats taken, which leave in the same order.
 +  longint accept_cycles [256];
++  longint out_taken = 0;
 +
 +  // The beat 0 that starts a refill is the first of its slot taken after the
 +  // slot's good spill write response (index in acceptance order, or -1).
 +  longint load_beat0 [256];
++
++  // stalled beat 0 of the open or last refill, timed to its transport beat
++  longint hold_index = -1;
++  longint hold_accept = 0;
++  int hold_slot = 0;
++  bit hold_prompt = 1'b0;
 +
 +  initial begin
 +    for (int i = 0; i < 256; i++) load_beat0[i] = -1;
@@ -94,7 +106,7 @@
    function automatic void axi_reset();
      aw_open = 1'b0;
      aw_have = 1'b0;
-@@ -684,9 +727,15 @@
+@@ -684,9 +739,17 @@
      b_scheduled = 1'b0;
      ar_open = 1'b0;
      r_beat = 0;
@@ -103,6 +115,8 @@
 +    read_repeat = 1'b0;
 +    refill_fails = 1'b0;
 +    closed_slot = -1;
++    hold_index = -1;
++    out_taken = in_accepted;
      for (int i = 0; i < 256; i++) begin
        spilled[i] = 1'b0;
        write_fails[i] = 0;
@@ -110,18 +124,20 @@
      end
    endfunction
  
-@@ -709,6 +758,30 @@
+@@ -709,6 +772,74 @@
      return (exokay != 0 && chance(50)) ? 2'b01 : 2'b00;
    endfunction
  
 +  // From the beat 0 that starts a refill to the refill's first AR, only the
 +  // two beats behind it may be taken, which fill the skid buffer while the
-+  // beat stalls in I1 (the specification, Stalls and Skid buffer).
++  // beat stalls in I1 (the specification, Stalls and Skid buffer). The beat's
++  // transport beat is then timed for the length of the stop.
 +  function automatic void load_check(int slot);
 +    longint first;
 +    longint behind;
 +    first = load_beat0[slot];
 +    load_beat0[slot] = -1;
++    hold_index = -1;
 +    if (first < 0) begin
 +      fail($sformatf("first AR of a refill of slot %0d, with no beat 0 of the slot taken since its spill write response", slot));
 +      return;
@@ -130,6 +146,48 @@
 +    if (behind > 2) begin
 +      fail($sformatf("fragment beat accepted in cycle %0d during the LOAD of the refill of slot %0d: %0d beats taken between its beat 0 in cycle %0d and its first AR in cycle %0d, where the skid buffer holds 2",
 +                     behind < 250 ? accept_cycles[(first + 3) % 256] : -1, slot, behind, behind < 250 ? accept_cycles[first % 256] : -1, cycle));
++      return;
++    end
++    hold_index = first;
++    hold_accept = accept_cycles[first % 256];
++    hold_slot = slot;
++    hold_prompt = (ar_rdy == 100 && r_gap == 0 && rdy_out == 100 && out_hold == 0);
++  endfunction
++
++  // The stalled beat 0 leaves I1 in cycle H of the stop (the specification,
++  // Length of the stop: cycle 0 is its first cycle in I1). It was taken from
++  // the pins into I0 at the edge that the acceptance shows, entered I1 at the
++  // next edge, and after the cycle in which it leaves I1 its transport FIFO
++  // entry is written at one edge, the output register loads at the next, and
++  // the transport beat is taken at the one after. So H is the cycle of the
++  // transport beat less the cycle of the acceptance less 4.
++  function automatic void hold_measured(longint now);
++    longint held;
++    longint expected;
++    string figure;
++    hold_index = -1;
++    if ((refill_open && ar_slot == hold_slot) || closed_slot != hold_slot) begin
++      fail($sformatf("beat 0 of slot %0d left the block before the end of its refill", hold_slot));
++      return;
++    end
++    held = now - hold_accept - 4;
++    if (closed_bursts == 2) begin
++      expected = 38 + refill_latency + repeat_latency;
++      figure = $sformatf("38 + %0d + %0d", refill_latency, repeat_latency);
++    end else begin
++      expected = 22 + refill_latency;
++      figure = $sformatf("22 + %0d", refill_latency);
++    end
++    $display("note: beat 0 of slot %0d left I1 in cycle %0d of the stop, against %s = %0d for a free stripe-table port, %0s",
++             hold_slot, held, figure, expected, hold_exact != 0 ? "compared" : "not compared");
++    if (hold_exact != 0) begin
++      holds_compared++;
++      if (!hold_prompt)
++        fail($sformatf("the hold of beat 0 of slot %0d was to be compared, but the slave or the transport sink did not answer at once", hold_slot));
++      else if (held > expected)
++        fail($sformatf("stalled beat 0 of slot %0d held %0d cycles in I1, more than %s = %0d", hold_slot, held, figure, expected));
++      else if (held != expected)
++        fail($sformatf("stalled beat 0 of slot %0d held %0d cycles in I1, not %s = %0d", hold_slot, held, figure, expected));
 +    end
 +  endfunction
 +
@@ -141,7 +199,7 @@
    // ---------------------------------------------------------------------
    // Monitors and responders, all sampled at the core clock edge
  
-@@ -793,6 +866,11 @@
+@@ -793,6 +924,11 @@
        progress = 1'b1;
        stall_cycles = 0;
        if (disabled_window) fail("beat accepted while CTRL.ENABLE is 0");
@@ -153,7 +211,16 @@
        in_accepted++;
        if (in_beat == 0) begin
          if (drive_frag.stripe >= 0 && !st_entered[drive_frag.stripe]) stripe_entry(drive_frag.stripe);
-@@ -979,7 +1057,7 @@
+@@ -822,6 +958,8 @@
+         fail($sformatf("transport beat (slot %0d index %0d) that was never sent", frag_out_slot, frag_out_index));
+       end else begin
+         beat = beat_q.pop_front();
++        if (out_taken == hold_index) hold_measured(cycle);
++        out_taken++;
+         if (frag_out_data != beat.data || frag_out_slot != beat.slot || frag_out_index != beat.index || frag_out_last != beat.last)
+           fail($sformatf("transport beat differs: slot %0d/%0d index %0d/%0d last %0b/%0b data %0s",
+                          frag_out_slot, beat.slot, frag_out_index, beat.index, frag_out_last, beat.last,
+@@ -979,7 +1117,7 @@
          w_buffer[w_count] = axi_wdata;
          if (axi_wlast != (w_count == 7)) fail($sformatf("axi_wlast %0b on W beat %0d", axi_wlast, w_count));
          w_count++;
@@ -162,7 +229,7 @@
        end
      end
      if (aw_have && w_count == 8 && !b_scheduled && b_hold == 0) begin
-@@ -1000,11 +1078,14 @@
+@@ -1000,11 +1138,14 @@
        if (aw_slot == hit_slot) hit_b_cycle = cycle;
        if (axi_bresp[1]) begin
          axi_error_bursts++;
@@ -177,7 +244,7 @@
          write_fails[aw_slot] = 0;
        end
        aw_open = 1'b0;
-@@ -1018,43 +1099,94 @@
+@@ -1018,43 +1159,97 @@
      end
  
      // AXI4 read address
@@ -208,6 +275,8 @@
 +        repeat_due = 1'b0;
 +        read_repeat = 1'b1;
 +        repeated_reads++;
++        repeat_ar_cycle = cycle;
++        hold_prompt &= (ar_rdy == 100 && r_gap == 0);
 +      end else begin
 +        slot = spill_slot(axi_araddr, "read");
 +        if (!spilled[slot] && slot == closed_slot && closed_bursts == 2)
@@ -252,6 +321,7 @@
 -        mark_errored(ar_slot, "a refill read failed");
 -      end
 +      if (r_beat == 0 && !read_repeat) refill_latency = cycle - refill_ar_cycle;
++      if (r_beat == 0 && read_repeat) repeat_latency = cycle - repeat_ar_cycle;
 +      if (axi_rresp[1]) r_bad = 1'b1;
        r_beat++;
 -      if (trigger_event == "rbeat" && r_beat == trigger_beat) trigger_hit = 1'b1;
@@ -289,15 +359,20 @@
        axi_rresp <= (r_error && r_beat == rerr_beat) ? error_resp() : good_resp();
        axi_rlast <= (r_beat == 7);
      end else if (axi_rvalid && axi_rready) begin
-@@ -1588,6 +1720,7 @@
+@@ -1588,6 +1783,12 @@
        "werr": werr = low;
        "rerr": rerr = low;
        "rerr_beat": rerr_beat = low;
 +      "rerr_all": rerr_all = low;
++      "hold_exact": begin
++        if (hold_exact != 0 && low == 0 && holds_compared == 0) fail("hold_exact was set, but no stalled beat 0 was timed");
++        hold_exact = low;
++        holds_compared = 0;
++      end
        "exokay": exokay = low;
        "tagwait": tagwait = low;
        "hcpl_lat": hcpl_lat = low;
-@@ -1617,7 +1750,7 @@
+@@ -1617,7 +1818,7 @@
      if (spill_mode == 3 && spills == 0) fail("SPILL_COUNT is 0 after more than 32 stripes were open at once");
      if (spill_mode == 2 && spills < refills)
        fail($sformatf("SPILL_COUNT %0d below REFILL_COUNT %0d", spills, refills));
@@ -306,7 +381,7 @@
      $display("note: line %0d: %0d host completions, SPILL_COUNT %0d, REFILL_COUNT %0d, %0d AXI4 error bursts, %0d stale completions",
               line_number, host_received, spills, refills, axi_error_bursts, stale_count);
    endtask
-@@ -1885,6 +2018,42 @@
+@@ -1885,6 +2086,42 @@
          reg_read(SPILL_COUNT, spill_mark);
        end
  
@@ -349,7 +424,7 @@
        "spilled": begin
          void'($sscanf(line, "%s %d", op, count));
          reg_read(SPILL_COUNT, data);
-@@ -2033,7 +2202,7 @@
+@@ -2033,7 +2270,7 @@
            trigger_beat = beat;
            cycles = 0;
          end
@@ -358,7 +433,7 @@
          reset_done = 1'b0;
          trigger_hit = 1'b0;
          fork
-@@ -2058,6 +2227,28 @@
+@@ -2058,6 +2295,28 @@
          cut = 1'b0;
        end
  
@@ -387,7 +462,7 @@
        "pulse": begin
          void'($sscanf(line, "%s %s %f %d", op, text, length_ns, cycles));
          fork
-@@ -2104,12 +2295,28 @@
+@@ -2104,12 +2363,28 @@
      endcase
    endtask
  
