@@ -251,7 +251,7 @@
          fragment is counted here, and the testbench marks the victim errored."""
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -144,6 +144,23 @@
+@@ -144,6 +144,32 @@
          self.model.unknown(count)
          self.emit("unknown", count)
  
@@ -272,10 +272,19 @@
 +        plain write, so the caller repeats the write after that sync."""
 +        self.emit("write_on", event, beat, f"{addr:03x}", f"{data & 0xFFFFFFFF:08x}")
 +
++    def write_load(self, offset, addr, data):
++        """Register write aimed at the LOAD of the next refill. The testbench
++        holds the next fragment of a spilled slot until the block is quiet,
++        starts the write, and drives the fragment's beat 0 so that the write's
++        request reaches regs offset cycles after the beat is taken. The model
++        sees no write, so the caller writes the register again after the next
++        sync."""
++        self.emit("write_load", offset, f"{addr:03x}", f"{data & 0xFFFFFFFF:08x}")
++
      def counters(self):
          """Counter check. SPILL_COUNT and REFILL_COUNT are held to the AXI4 traffic by the
          testbench, and must be 0 while no more than 28 stripes have been open since reset,
-@@ -183,6 +200,10 @@
+@@ -183,6 +209,10 @@
      def reset_on(self, event, beat, kind, length_ns):
          self.emit("reset_on", event, beat, kind, length_ns)
  
@@ -286,7 +295,7 @@
      def resume(self):
          self.emit("resume")
          next_inst = self.model.next_inst
-@@ -846,7 +867,7 @@
+@@ -846,7 +876,7 @@
      case.errslots()
      case.clear_errors()
  
@@ -295,7 +304,7 @@
      for beat in (3, 0):
          case.set(rerr=1, rerr_beat=beat)
          open_many(160, 34)
-@@ -859,6 +880,157 @@
+@@ -859,6 +889,176 @@
      case.end()
  
  
@@ -397,6 +406,25 @@
 +        checked_round(1, beat=4)
 +        case.write(register, kept)
 +
++    # A write aimed at the LOAD: its request in the LOAD response cycle is
++    # not used by the refill, and one in the cycle before moves both bursts
++    # (the specification, Refill engine). The first burst is bad, so both
++    # bursts show the address.
++    with case.own_rng(122):
++        for register, value, kept in ((ref.SPILL_BASE_LO, 0x7E95B000, base & 0xFFFFFFFF),
++                                      (ref.SPILL_BASE_HI, 0x3A, base >> 32)):
++            for offset, where in ((6, "in the LOAD response cycle"), (5, "in the cycle before it")):
++                case.note(f"SPILL_BASE word {register:03x} written {where}")
++                slots = open_stripes()
++                case.refill_mark()
++                fail_reads(1, beat=3)
++                case.write_load(offset, register, value)
++                finish(slots)
++                case.sync()
++                case.write(register, kept)
++                refilled(1)
++                case.counters()
++
 +    case.note("presetn alone during a repeat")
 +    slots = open_stripes()
 +    case.refill_mark()
@@ -453,7 +481,7 @@
  def registers():
      case = Case("registers", 8)
      case.note("reset values")
-@@ -1022,6 +1194,7 @@
+@@ -1022,6 +1222,7 @@
      tags()
      errors()
      axi_errors()

@@ -63,7 +63,7 @@
      hit_slot = -1;
      hit_reads = 0;
      stripe_floor = stripes_opened;
-@@ -674,9 +697,41 @@
+@@ -674,9 +697,59 @@
    int r_beat = 0;
    longint r_due = 0;
    bit r_error = 1'b0;
@@ -99,6 +99,24 @@
 +  int hold_slot = 0;
 +  bit hold_prompt = 1'b0;
 +
++  // SPILL_BASE write aimed at the LOAD of the next refill (write_load)
++  bit aim_armed = 1'b0;
++  int aim_offset = 0;
++  logic [11:0] aim_addr = '0;
++  logic [31:0] aim_data = '0;
++  bit aim_pending = 1'b0;
++  bit aim_alt_valid = 1'b0;
++  int aim_slot = 0;
++  longint aim_accept = 0;
++  longint aim_edge = 0;
++  logic [39:0] aim_old = '0;
++  logic [39:0] aim_new = '0;
++  longint apb_setup_cycle = 0;
++  longint aim_delay = -1;
++  int apb_setups = 0;
++  bit ready_watch = 1'b0;
++  longint ready_rise = -1;
++
 +  initial begin
 +    for (int i = 0; i < 256; i++) load_beat0[i] = -1;
 +  end
@@ -106,7 +124,7 @@
    function automatic void axi_reset();
      aw_open = 1'b0;
      aw_have = 1'b0;
-@@ -684,9 +739,17 @@
+@@ -684,15 +757,27 @@
      b_scheduled = 1'b0;
      ar_open = 1'b0;
      r_beat = 0;
@@ -116,6 +134,7 @@
 +    refill_fails = 1'b0;
 +    closed_slot = -1;
 +    hold_index = -1;
++    aim_pending = 1'b0;
 +    out_taken = in_accepted;
      for (int i = 0; i < 256; i++) begin
        spilled[i] = 1'b0;
@@ -124,7 +143,16 @@
      end
    endfunction
  
-@@ -709,6 +772,74 @@
++  // While an aimed SPILL_BASE write is open, a spill may already use its new
++  // base, so the write channel accepts either.
+   function automatic int spill_slot(logic [39:0] addr, string channel);
+     logic [39:0] offset;
+     offset = addr - spill_base;
++    if (aim_alt_valid && (offset[7:0] != 8'd0 || offset >= 40'd65536)) offset = addr - aim_new;
+     if (offset[7:0] != 8'd0 || offset >= 40'd65536) begin
+       fail($sformatf("%s address %h is not a slot's spill area (SPILL_BASE %h)", channel, addr, spill_base));
+       return 0;
+@@ -709,6 +794,110 @@
      return (exokay != 0 && chance(50)) ? 2'b01 : 2'b00;
    endfunction
  
@@ -152,6 +180,8 @@
 +    hold_accept = accept_cycles[first % 256];
 +    hold_slot = slot;
 +    hold_prompt = (ar_rdy == 100 && r_gap == 0 && rdy_out == 100 && out_hold == 0);
++    if (aim_pending && hold_accept != aim_accept)
++      fail($sformatf("beat 0 of slot %0d taken in cycle %0d, not in cycle %0d as the SPILL_BASE write was aimed", slot, hold_accept, aim_accept));
 +  endfunction
 +
 +  // The stalled beat 0 leaves I1 in cycle H of the stop (the specification,
@@ -191,6 +221,40 @@
 +    end
 +  endfunction
 +
++  function automatic logic [39:0] base_after(logic [39:0] base, logic [11:0] addr, logic [31:0] data);
++    if (addr == SPILL_BASE_LO) return {base[39:32], data[31:8], 8'h00};
++    if (addr == SPILL_BASE_HI) return {data[7:0], base[31:8], 8'h00};
++    return base;
++  endfunction
++
++  // The address register takes SPILL_BASE at every edge while the LOAD
++  // response is awaited, last at the edge that ends the response cycle, and
++  // that edge raises arvalid, so with arready high the edge that takes AR is
++  // the next one. regs takes a write at the edge that ends its request, so a
++  // write taken at an earlier edge moves both bursts, and one taken at that
++  // edge or later moves neither (the specification, Refill engine).
++  function automatic void aim_check();
++    longint last_load;
++    longint offset;
++    bit moved;
++    logic [39:0] expected;
++    string relation;
++    aim_pending = 1'b0;
++    last_load = cycle - 1;
++    offset = aim_edge - last_load;
++    moved = offset < 0;
++    expected = (moved ? aim_new : aim_old) + {24'd0, 8'(aim_slot), 8'h00};
++    relation = (offset == 0) ? "in the LOAD response cycle" :
++               (offset < 0) ? $sformatf("%0d cycle(s) before the LOAD response cycle", -offset) :
++               $sformatf("%0d cycle(s) after the LOAD response cycle", offset);
++    $display("note: SPILL_BASE write for slot %0d requested %s; first AR in cycle %0d from %h, the %s base",
++             aim_slot, relation, cycle, axi_araddr, moved ? "new" : "old");
++    if (cycle != aim_accept + 7)
++      fail($sformatf("first AR of slot %0d came %0d cycles after its beat 0 was taken, where the aim took 7 from the Length of the stop", aim_slot, cycle - aim_accept));
++    if (axi_araddr != expected)
++      fail($sformatf("first read of slot %0d from %h, expected %h: the SPILL_BASE write was requested %s", aim_slot, axi_araddr, expected, relation));
++  endfunction
++
 +  function automatic void note_event(string name, int beat);
 +    if (trigger_event == name && trigger_beat == beat) trigger_hit = 1'b1;
 +    if (write_event == name && write_beat == beat) write_hit = 1'b1;
@@ -199,7 +263,15 @@
    // ---------------------------------------------------------------------
    // Monitors and responders, all sampled at the core clock edge
  
-@@ -793,6 +924,11 @@
+@@ -764,6 +953,7 @@
+       if (frag_in_ready) fail("frag_in_ready high inside the init sweep");
+     end
+     if (rst_n && !enable_seen && frag_in_ready) fail("frag_in_ready high before CTRL.ENABLE was set");
++    if (ready_watch && frag_in_ready && ready_rise < 0) ready_rise = cycle;
+ 
+     out_payload = {frag_out_data, frag_out_slot, frag_out_index, frag_out_last, frag_out_tag, 3'd0};
+     p_payload = {par_p_data, par_p_slot, par_p_last, par_p_tag};
+@@ -793,6 +983,11 @@
        progress = 1'b1;
        stall_cycles = 0;
        if (disabled_window) fail("beat accepted while CTRL.ENABLE is 0");
@@ -211,7 +283,7 @@
        in_accepted++;
        if (in_beat == 0) begin
          if (drive_frag.stripe >= 0 && !st_entered[drive_frag.stripe]) stripe_entry(drive_frag.stripe);
-@@ -822,6 +958,8 @@
+@@ -822,6 +1017,8 @@
          fail($sformatf("transport beat (slot %0d index %0d) that was never sent", frag_out_slot, frag_out_index));
        end else begin
          beat = beat_q.pop_front();
@@ -220,7 +292,7 @@
          if (frag_out_data != beat.data || frag_out_slot != beat.slot || frag_out_index != beat.index || frag_out_last != beat.last)
            fail($sformatf("transport beat differs: slot %0d/%0d index %0d/%0d last %0b/%0b data %0s",
                           frag_out_slot, beat.slot, frag_out_index, beat.index, frag_out_last, beat.last,
-@@ -979,7 +1117,7 @@
+@@ -979,7 +1176,7 @@
          w_buffer[w_count] = axi_wdata;
          if (axi_wlast != (w_count == 7)) fail($sformatf("axi_wlast %0b on W beat %0d", axi_wlast, w_count));
          w_count++;
@@ -229,7 +301,7 @@
        end
      end
      if (aw_have && w_count == 8 && !b_scheduled && b_hold == 0) begin
-@@ -1000,11 +1138,14 @@
+@@ -1000,11 +1197,14 @@
        if (aw_slot == hit_slot) hit_b_cycle = cycle;
        if (axi_bresp[1]) begin
          axi_error_bursts++;
@@ -244,7 +316,7 @@
          write_fails[aw_slot] = 0;
        end
        aw_open = 1'b0;
-@@ -1018,43 +1159,97 @@
+@@ -1018,43 +1218,102 @@
      end
  
      // AXI4 read address
@@ -278,7 +350,12 @@
 +        repeat_ar_cycle = cycle;
 +        hold_prompt &= (ar_rdy == 100 && r_gap == 0);
 +      end else begin
-+        slot = spill_slot(axi_araddr, "read");
++        if (aim_pending) begin
++          slot = aim_slot;
++          aim_check();
++        end else begin
++          slot = spill_slot(axi_araddr, "read");
++        end
 +        if (!spilled[slot] && slot == closed_slot && closed_bursts == 2)
 +          fail($sformatf("third read burst for the refill of slot %0d", slot));
 +        else if (!spilled[slot])
@@ -359,7 +436,135 @@
        axi_rresp <= (r_error && r_beat == rerr_beat) ? error_resp() : good_resp();
        axi_rlast <= (r_beat == 7);
      end else if (axi_rvalid && axi_rready) begin
-@@ -1588,6 +1783,12 @@
+@@ -1233,6 +1492,8 @@
+     int falls;
+     pstep();
+     apb_psel = 1'b1;
++    apb_setup_cycle = cycle;
++    apb_setups++;
+     apb_penable = 1'b0;
+     apb_pwrite = write;
+     apb_paddr = addr;
+@@ -1323,6 +1584,7 @@
+         frag_in_valid = 1'b0;
+         step();
+       end
++      if (beat == 0 && aim_armed && spilled[f.slot]) aim_refill(f);
+       drive_frag = f;
+       frag_in_valid = 1'b1;
+       frag_in_data = fragment_beat(f.seed, beat);
+@@ -1357,6 +1619,110 @@
+   endtask
+ 
+   // ---------------------------------------------------------------------
++  // SPILL_BASE write aimed at the LOAD of a refill
++  //
++  // The cycle in which an APB write reaches regs is not visible at the pins,
++  // but it lies a fixed number of core cycles after the setup of an access
++  // that starts at the same phase of pclk against clk. The rising edges of
++  // pclk come 8.503 core periods apart, so every other one falls at nearly
++  // the same phase, and one in a band of 0.1 to 0.29 of a core period after
++  // a rising edge of clk keeps every pclk edge of the access, and its setup
++  // 2 ns later, clear of the core edges.
++
++  task automatic pclk_phase_align();
++    real phase;
++    forever begin
++      pstep();
++      phase = ($realtime - 2.0 + 10.0) / period_ns - 0.5;
++      phase = phase - $floor(phase);
++      if (phase >= 0.1 && phase <= 0.29) break;
++    end
++  endtask
++
++  // The offset is found with CTRL.ENABLE: while it is clear and the next beat
++  // is a beat 0, frag_in_ready is low. regs takes the write that sets it at
++  // an edge W, ready for the next cycle is computed from it in the cycle
++  // after W and registered at W + 1, and the testbench sees it high at the
++  // edge W + 2 (the specification, Skid buffer).
++  task automatic aim_calibrate(output longint offset);
++    int waited;
++    longint setup;
++    offset = 0;
++    reg_write(CTRL, {ctrl_shadow[31:1], 1'b0});
++    repeat (8) step();
++    if (frag_in_ready) fail("frag_in_ready high with CTRL.ENABLE clear and a beat 0 next");
++    pclk_phase_align();
++    ready_rise = -1;
++    ready_watch = 1'b1;
++    reg_write(CTRL, {ctrl_shadow[31:1], 1'b1});
++    setup = apb_setup_cycle;
++    waited = 0;
++    while (ready_rise < 0 && waited < 200) begin
++      step();
++      waited++;
++    end
++    ready_watch = 1'b0;
++    if (ready_rise < 0) fail("frag_in_ready never rose after CTRL.ENABLE was set");
++    offset = ready_rise - 2 - setup;
++  endtask
++
++  // Quiet but for the P and Q segments of the stripe that the fragment about
++  // to be sent finishes, which its X line has already announced.
++  function automatic bit busy_before(int stripe);
++    bit others;
++    others = 1'b0;
++    foreach (p_q[i]) if (p_q[i].stripe != stripe) others = 1'b1;
++    foreach (q_q[i]) if (q_q[i].stripe != stripe) others = 1'b1;
++    return others || beat_q.size() != 0 || p_beat != 0 || q_beat != 0 || tc_busy || released_pending() != 0 || host_waiting != 0;
++  endfunction
++
++  // With the block quiet, the write is started at a pclk edge in the band,
++  // and the beat 0 of the spilled slot is driven so that it is taken the
++  // given number of cycles before the edge at which regs takes the write.
++  // With the stripe-table port free, the LOAD response cycle is cycle 4 of
++  // the stop and ends 6 cycles after that beat is taken (Length of the stop),
++  // so an offset of 6 aims the request at the response cycle and 5 at the
++  // cycle before it.
++  task automatic aim_refill(frag_t f);
++    longint offset;
++    longint target;
++    int setups;
++    int slot;
++    slot = f.slot;
++    aim_armed = 1'b0;
++    while (busy_before(f.stripe) && !cut) step();
++    repeat (16) step();
++    aim_calibrate(offset);
++    if (aim_delay >= 0 && offset != aim_delay)
++      fail($sformatf("an APB write from the same pclk phase reached regs %0d cycles after its setup, and %0d at an earlier aim", offset, aim_delay));
++    aim_delay = offset;
++    aim_old = spill_base;
++    aim_new = base_after(spill_base, aim_addr, aim_data);
++    pclk_phase_align();
++    setups = apb_setups;
++    aim_alt_valid = 1'b1;
++    fork
++      begin
++        reg_write(aim_addr, aim_data);
++        aim_alt_valid = 1'b0;
++        $display("note: aimed write of %h to %h ran from cycle %0d to %0d, taken by regs at the edge of cycle %0d", aim_data, aim_addr, write_start, write_end, aim_edge);
++      end
++    join_none
++    while (apb_setups == setups) step();
++    aim_edge = apb_setup_cycle + offset;
++    target = aim_edge - longint'(aim_offset);
++    $display("note: SPILL_BASE write set up in cycle %0d, reaching regs %0d cycles later; beat 0 of slot %0d aimed at cycle %0d", apb_setup_cycle, offset, slot, target);
++    if (cycle >= target - 1) begin
++      fail($sformatf("the beat 0 of slot %0d cannot be aimed at cycle %0d, which is not after cycle %0d", slot, target, cycle));
++      return;
++    end
++    while (cycle < target - 1) step();
++    aim_slot = slot;
++    aim_accept = target;
++    aim_pending = 1'b1;
++  endtask
++
++  // ---------------------------------------------------------------------
+   // Resets
+ 
+   // Wait until the core has come out of reset and swept its stripe table,
+@@ -1588,6 +1954,12 @@
        "werr": werr = low;
        "rerr": rerr = low;
        "rerr_beat": rerr_beat = low;
@@ -372,7 +577,7 @@
        "exokay": exokay = low;
        "tagwait": tagwait = low;
        "hcpl_lat": hcpl_lat = low;
-@@ -1617,7 +1818,7 @@
+@@ -1617,7 +1989,7 @@
      if (spill_mode == 3 && spills == 0) fail("SPILL_COUNT is 0 after more than 32 stripes were open at once");
      if (spill_mode == 2 && spills < refills)
        fail($sformatf("SPILL_COUNT %0d below REFILL_COUNT %0d", spills, refills));
@@ -381,7 +586,22 @@
      $display("note: line %0d: %0d host completions, SPILL_COUNT %0d, REFILL_COUNT %0d, %0d AXI4 error bursts, %0d stale completions",
               line_number, host_received, spills, refills, axi_error_bursts, stale_count);
    endtask
-@@ -1885,6 +2086,42 @@
+@@ -1859,6 +2231,14 @@
+       "sync": begin
+         void'($sscanf(line, "%s %d", op, count));
+         sync(count);
++        if (aim_armed) begin
++          fail("a SPILL_BASE write was aimed at a refill, but no fragment of a spilled slot followed");
++          aim_armed = 1'b0;
++        end
++        if (aim_pending) begin
++          fail($sformatf("the beat 0 of slot %0d was aimed at a refill, but no read followed", aim_slot));
++          aim_pending = 1'b0;
++        end
+       end
+ 
+       "wait": begin
+@@ -1885,6 +2265,42 @@
          reg_read(SPILL_COUNT, spill_mark);
        end
  
@@ -424,7 +644,7 @@
        "spilled": begin
          void'($sscanf(line, "%s %d", op, count));
          reg_read(SPILL_COUNT, data);
-@@ -2033,7 +2270,7 @@
+@@ -2033,7 +2449,7 @@
            trigger_beat = beat;
            cycles = 0;
          end
@@ -433,12 +653,22 @@
          reset_done = 1'b0;
          trigger_hit = 1'b0;
          fork
-@@ -2058,6 +2295,28 @@
+@@ -2058,6 +2474,38 @@
          cut = 1'b0;
        end
  
 +      "reset_wait": begin
 +        while (!reset_done) step();
++      end
++
++      // A SPILL_BASE write aimed at the LOAD of the next refill, the request
++      // landing the given number of cycles after the refill's beat 0 is taken.
++      "write_load": begin
++        void'($sscanf(line, "%s %d %h %h", op, count, value, data));
++        aim_armed = 1'b1;
++        aim_offset = count;
++        aim_addr = 12'(value);
++        aim_data = data;
 +      end
 +
 +      "write_on": begin
@@ -462,7 +692,7 @@
        "pulse": begin
          void'($sscanf(line, "%s %s %f %d", op, text, length_ns, cycles));
          fork
-@@ -2104,12 +2363,28 @@
+@@ -2104,12 +2552,28 @@
      endcase
    endtask
  
