@@ -570,8 +570,9 @@ as ``+test=refill_repeat +verilator+rand+reset+2 +verilator+seed+13``.
 Refill checks
 ~~~~~~~~~~~~~
 
-The AXI4 slave follows each refill from its first AR to the end of its last
-burst. These checks hold in every run:
+The testbench follows each refill from the beat 0 that starts it to the end
+of its last burst. That beat 0 is the first of its slot taken after the
+slot's good spill write response. These checks hold in every run:
 
 * A bad burst must be followed by exactly one repeat, read from the address
   of the first burst whatever ``SPILL_BASE`` holds by then. A third read
@@ -579,12 +580,39 @@ burst. These checks hold in every run:
   burst has ended.
 * The stripe is marked errored only when the repeat is bad as well. After a
   good repeat it must send P and Q and get its host completion.
-* No fragment beat may be accepted from the first AR to the end of the last
-  burst.
+* The fragment stream stops at the beat 0 that starts the refill. That beat
+  stalls in I1, and the skid buffer takes at most the two beats behind it
+  (the specification, Stalls and Skid buffer). So from that beat 0 to the
+  first AR, through the wait for a free context, the LOAD and its response,
+  at most two more beats may be accepted. From the first AR to the end of
+  the last burst no beat may be accepted. A first AR for a slot with no such
+  beat 0 also fails the run. The check of the LOAD is made at the first AR
+  and names the cycle of the first beat too many.
 * When the slave answers at once (``arready`` always high and no gaps in R),
   the repeat's AR must come no later than 16 + L cycles after the first AR,
   where L is the latency of the first burst. On the patched RTL it comes
   exactly 16 + L cycles after.
+* The hold of the stalled beat 0 is timed from its acceptance to its
+  transport beat. The beat enters I1 at the edge after it is taken. After
+  the cycle in which it leaves I1, its transport FIFO entry is written at
+  one edge, the output register loads at the next and the transport beat is
+  taken at the one after. The cycle of the stop in which the beat leaves I1,
+  counted from its first cycle in I1 as in the specification (Length of the
+  stop), is therefore the cycle of the transport beat less the cycle of the
+  acceptance less 4. With L1 and L2 the latencies of the two bursts, the
+  figure is 22 + L1 for a refill without a repeat and 38 + L1 + L2 with one
+  (38 + 2L when both latencies are L). The specification adds every cycle
+  that the LOAD waits for the stripe-table port, so the figure is exact only
+  with the port free. Where the command file sets ``hold_exact``, the step
+  keeps the port free, the slave and the transport sink must answer at once,
+  and the hold must equal the figure. In every other refill the hold is
+  printed as a note and not compared.
+* A ``SPILL_BASE`` write aimed at the LOAD (``write_load``) must move both
+  bursts of the refill to the new base if regs takes it before the edge that
+  ends the LOAD response cycle, and neither burst if regs takes it at that
+  edge or later, which is a request in the response cycle or after it (the
+  specification, Refill engine). With ``arready`` high, that edge is the one
+  before the edge that takes the first AR.
 * Every beat of a bad burst carries the inverted spill data, not only the
   beat with the error. P and Q are therefore right only if the repeat
   rewrote all four pairs.
@@ -594,6 +622,26 @@ burst. These checks hold in every run:
 In ``axi_errors`` each of the two refills with SLVERR on beat 3 and DECERR on
 beat 0 now has one bad burst. Both must be repeated, and their stripes must
 stay clean. None of the run's other checks changed.
+
+The cycle in which an APB write reaches regs is not visible at the pins, so
+the aimed write is timed in two steps. The testbench holds the next fragment
+of a spilled slot until the block is quiet, clears ``CTRL.ENABLE``, and
+sets it again with a write that starts at a ``pclk`` edge falling 0.1 to
+0.29 of a core period after a rising edge of ``clk``. The rising edges of
+``pclk`` come 8.503 core periods apart, so every edge of an access started
+in that band, and its setup 2 ns later, stays clear of the core edges, and
+the access reaches regs a fixed number of core cycles after its setup.
+While ``CTRL.ENABLE`` is clear and a beat 0 is next, ``frag_in_ready`` is
+low. regs takes the write that sets it at an edge W, and the testbench sees
+``frag_in_ready`` high at the edge W + 2 (the specification, Skid buffer),
+which gives that number: 11 core cycles on the patched RTL, at all four
+aims. The ``SPILL_BASE`` write then starts from the same band, and the beat
+0 is driven so that it is taken 6 cycles, or 5, before the edge at which
+regs takes the write. With the stripe-table port free, the first AR is taken
+7 cycles after the beat 0 and the LOAD response cycle is cycle 4 of the
+stop, so the request lands in the response cycle, or in the cycle before
+it. The testbench checks that the first AR came 7 cycles after the beat 0
+and that the delay was the same at every aim.
 
 The patch adds these commands:
 
@@ -605,6 +653,11 @@ The patch adds these commands:
      - Action
    * - ``set rerr_all N``
      - Every burst of the next N refills is bad.
+   * - ``set hold_exact N``
+     - With N = 1 the hold of every stalled beat 0 must equal the figure of
+       the Length of the stop. The slave and the transport sink must answer
+       at once, and when N returns to 0 at least one hold must have been
+       compared, else the run fails.
    * - ``refill_mark``
      - Note ``REFILL_COUNT``, ``AXI_ERROR_COUNT`` and the refills seen, and
        start new tallies of bad bursts, repeats and errored stripes.
@@ -618,6 +671,11 @@ The patch adds these commands:
      - An APB write started at the first AR of a refill (``ar``) or after N
        beats of its repeat (``rrepeat``). A repeat sent before the write has
        ended fails the run.
+   * - ``write_load OFFSET ADDR DATA``
+     - A ``SPILL_BASE`` write aimed at the LOAD of the next refill, so that
+       regs takes it OFFSET cycles after the refill's beat 0 is taken. The
+       model sees no write, so the file writes the register again after the
+       next ``sync``. A ``sync`` with the aim still open fails the run.
    * - ``reset_on``, ``reset_wait``
      - ``reset_on`` also takes the ``ar`` and ``rrepeat`` events. A
        ``presetn`` pulse alone drops no commands, and ``reset_wait`` waits
@@ -651,12 +709,29 @@ outcome that ``refill_reads()`` of the reference model gives.
      - Error on beat 5 of both bursts
      - Exactly two bursts, the stripe errored with its ``ERROR_SLOT`` bit
        and no host completion, ``AXI_ERROR_COUNT`` up by 2
+   * - Length of the stop
+     - Four steps: no bad burst, and a bad first burst with the error on beat
+       6, each at read latency knobs 0 and 7 (L = 1 and L = 8), with
+       ``hold_exact`` set. The final fragments go 8 cycles apart and their
+       completions are held until the last one has gone, so no line request
+       or completion update meets the LOAD.
+     - The beat 0 leaves I1 in cycle 22 + L of the stop (23 and 30), or 38 +
+       2L with the repeat (40 and 54). The refill counts as in the first
+       step, with no AXI4 error where no burst is bad
    * - ``SPILL_BASE`` during a refill
      - Read latency of 60 cycles and a bad first burst. A write of
        ``SPILL_BASE_LO`` starts at the first AR and ends inside the first
        burst, then the same for ``SPILL_BASE_HI``.
      - The repeat reads the first burst's address, and the next refill,
        with one bad burst, reads from the new base
+   * - ``SPILL_BASE`` aimed at the LOAD
+     - A bad first burst with the error on beat 3, and a write of
+       ``SPILL_BASE_LO`` aimed with ``write_load`` at the LOAD response
+       cycle (offset 6), then at the cycle before it (offset 5). Then the
+       same for ``SPILL_BASE_HI``.
+     - Both bursts read from the old base after the write in the response
+       cycle, and from the new base after the write in the cycle before,
+       with one repeat and no errored stripe
    * - ``presetn`` alone
      - ``presetn`` pulsed after two beats of the repeat
      - The refill goes on with one repeat and the counts of the first step
@@ -677,9 +752,10 @@ outcome that ``refill_reads()`` of the reference model gives.
 Results
 ~~~~~~~
 
-Every run ends with ``BENCH PASS`` on the patched RTL. The twelve runs take
-about 2.3 s of simulation together, and the bench check 23 to 25 s with the
-compile.
+Every run ends with ``BENCH PASS`` on the patched RTL, in a pass of ``make
+eco-src eco-bench`` from an empty ``build/eco/src``. The twelve runs take
+296,589 cycles and 3.1 s of simulation together on a shared machine, and the
+bench check 26 s with the compile.
 
 .. list-table::
    :header-rows: 1
@@ -721,10 +797,10 @@ compile.
      - 24,829
      - Pass
    * - ``refill_repeat``
-     - 40,688
+     - 56,572
      - Pass
 
-The new checks were seen failing on a source copy with ``eco/model.patch``
+The checks were first seen failing on a source copy with ``eco/model.patch``
 and ``eco/tb.patch`` but without ``eco/rtl.patch``, whose RTL is release
 1.2's and never repeats a read. There ten runs pass and two fail.
 ``refill_repeat`` stops with::
@@ -733,11 +809,80 @@ and ``eco/tb.patch`` but without ``eco/rtl.patch``, whose RTL is release
 
 ``axi_errors`` stops with the same message for slot 177, at case line 837.
 Release 1.2 ends the refill with the stripe errored after the bad burst and
-lets the stream go on, while the testbench still waits for the repeat.
+lets the stream go on, while the testbench still waits for the repeat. The
+same two lines came out again with the testbench of the table above.
 
-The sign-off command's gatesim check runs the patched testbench on the ECO's
+On release 1.2's RTL both runs stop at that first failure, so the checks for
+a third burst and for the repeat's address, and the three checks of the LOAD,
+the hold and the aimed write, are not reached there. Each of them was
+therefore seen failing once on a copy of the patched RTL with one change. The copies were made from
+``eco/rtl.patch`` under ``build/`` and are not kept in the repository. Each
+ran the twelve runs of the table above; the runs not named passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Check
+     - Change to the patched RTL
+     - Failing runs and the first failure
+   * - Address of the repeat
+     - The address register takes the live ``SPILL_BASE`` again when the
+       repeat is sent
+     - ``refill_repeat``, in the step ``SPILL_BASE`` during a refill:
+       ``BENCH FAIL at 21334.404 ns, cycle 18142, case line 1388: repeat read
+       of slot 236 from 4d5f1b1c00, expected 4d2c5eec00 as in its first
+       burst``
+   * - Third read burst
+     - Every bad burst is repeated: the repeat flag is left out of the repeat
+       condition
+     - ``refill_repeat``, in the step Every burst bad: ``BENCH FAIL at
+       9269.820 ns, cycle 7883, case line 572: third read burst for the
+       refill of slot 4``
+   * - Stop during the LOAD
+     - The skid buffer's ready leaves out the full spare register while a
+       refill runs
+     - ``spill``, ``backpressure``, ``stress``, ``axi_errors``, ``resets``
+       and ``refill_repeat``, each with this check first. In
+       ``refill_repeat``: ``BENCH FAIL at 1646.988 ns, cycle 1401, case line
+       121: fragment beat accepted in cycle 1396 during the LOAD of the
+       refill of slot 235: 8 beats taken between its beat 0 in cycle 1392
+       and its first AR in cycle 1401, where the skid buffer holds 2``
+   * - Length of the stop
+     - ``done`` follows a registered copy of the end of the last burst, so
+       every refill ends one cycle late
+     - ``refill_repeat``, in the first step of Length of the stop (no bad
+       burst, L = 1): ``BENCH FAIL at 11925.228 ns, cycle 10141, case line
+       741: stalled beat 0 of slot 101 held 24 cycles in I1, more than 22 +
+       1 = 23``. No other check saw the change.
+   * - Write in the LOAD response cycle
+     - The first AR carries the live ``SPILL_BASE``, the repeat the address
+       register
+     - ``refill_repeat``, at offset 6 for ``SPILL_BASE_LO``: ``BENCH FAIL at
+       31063.452 ns, cycle 26415, case line 2001: first read of slot 213
+       from 4d7e968500, expected 4d2c5ed500: the SPILL_BASE write was
+       requested in the LOAD response cycle``
+   * - Write before the LOAD response cycle
+     - The address register takes ``SPILL_BASE`` with the LOAD request
+       instead of in the response cycle
+     - ``refill_repeat``, at offset 5 for ``SPILL_BASE_LO``: ``BENCH FAIL at
+       32834.508 ns, cycle 27921, case line 2103: first read of slot 194
+       from 4d2c5ec200, expected 4d7e967200: the SPILL_BASE write was
+       requested 1 cycle(s) before the LOAD response cycle``
+
+With the testbench above, the lock, design, bench and mutants checks of the
+sign-off command on ``signoff/wcc_eco.toml`` pass. The mutants check catches
+28 of the 30 mutants drawn over all modules and 19 of the 20 in control
+logic. Its three survivors are the full term in the write enable of the P
+parity FIFO and the valid bit of the registered victim pick in the spill
+start, both in the list of logic that no port-level test can reach, and the
+reset stuck at 0 in the clear of the slot states in ``ingress``. The
+sign-off command's gatesim check runs the patched testbench on the ECO's
 netlist. It passed 24 of 24 items in the sign-off of the first ECO trial
-(run r27). The command's mutants check passed on the patched RTL.
+(run r27), with the testbench as it was before the checks of the LOAD, the
+hold and the aimed write. It has not been run with them, because it needs
+the ECO's netlists, which were not built for this revision, and neither has
+the coverage check.
 
 What is not covered in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -745,19 +890,37 @@ What is not covered in release 1.3
 * The block chooses the slot that it refills, so the generator cannot call
   the model's ``Wcc.refill()``. ``REFILL_COUNT`` is held to the refills that
   the testbench sees on AR.
-* The check that the stream stops begins at the first AR. The LOAD before
-  it is not covered.
-* The hold of the stalled beat (22 + L cycles, or 38 + 2L with a repeat) is
-  not measured. Only the gap of 16 + L cycles between the two ARs is.
-* A ``SPILL_BASE`` write that lands exactly in the LOAD response cycle is
-  not tried, nor one before it that moves both bursts.
+* The stop during the LOAD is checked at the first AR. The refill of an
+  errored stripe sends no read and is not checked, and neither is a refill
+  that a core reset cuts before its first AR.
+* The hold of the stalled beat is compared only in the four steps of Length
+  of the stop, with the stripe-table port free. The specification gives no
+  bound when the LOAD waits for the port, so in every other refill the hold
+  is only printed. In the final pass it was never below the figure, and up
+  to 2 cycles above it in the other steps of ``refill_repeat`` and up to 153
+  cycles above it in ``spill``.
+* The hold is read at the transport output, with the path from I1 to the
+  output register taken as the fixed four edges of the specification's
+  pipeline. That path is not timed on its own.
+* The aimed write rests on the delay from an APB setup to regs found with
+  ``CTRL.ENABLE`` and ``frag_in_ready``, and on the timing of the Skid
+  buffer section. regs cannot be seen from the pins. If the ready were one
+  register later than the specification gives, the aim would move by one
+  cycle and the address check would fail on the refill, not on the ready.
+* Only the LOAD response cycle and the cycle before it are aimed at, both
+  with the stripe-table port free. A write that lands while the LOAD waits
+  for a busy port, which by the specification also moves both bursts, is
+  not tried.
 * Nothing at the ports shows whether the spill and refill error pulses land
   in the same cycle. The sweep over the repeat's AR only makes it likely
   that one of its points does.
 * Whether ``+verilator+rand+reset+2`` gives the repeat flag a random value
   cannot be seen from the ports.
-* The checks for a third read burst and for the repeat's address never
-  fired on the patched RTL, and they have not been seen failing.
+* The checks for a third read burst and for the repeat's address still
+  never fire on the patched RTL. They, and the three checks added for the
+  LOAD, the hold and the aimed write, were each seen failing once on a copy
+  of the patched RTL with one change (Results), and those copies are not
+  kept.
 * The four-state reset check on the patched RTL (Own checks of the netlist,
   Reset in four states) shows the repeat flag unknown after reset, but the
   X reaches no output because that testbench runs no refill.

@@ -103,15 +103,18 @@ Weaknesses that stay listed:
   under the Interface specification (doc/verification.rst, Logic that no
   port-level test can reach). Tags 0 to 15 are never a Q tag in the
   scattered-tag walk of the `tags` run (doc/verification.rst).
-- Release 1.3's bench leaves some of the repeat untested
-  (doc/verification.rst, Release 1.3 testbench): the stop of the stream is
-  checked from the first AR on, not through the LOAD before it; the length
-  of the stop is not measured, only the gap between the two ARs; a
-  SPILL_BASE write in the LOAD-response cycle, or one before it, is not
-  tried; and its checks against a third AR and a repeat from another
-  address were never seen failing. The four-state reset simulation shows
-  the repeat flag unknown after reset without reaching an output, because
-  that testbench runs no refill.
+- Release 1.3's bench leaves some of the repeat untested (the verification
+  document, Release 1.3 testbench, What is not covered in release 1.3): the
+  length of the stop is held to its figure only in four steps with the
+  stripe-table port free, and only printed elsewhere; a SPILL_BASE write is
+  aimed only at the LOAD response cycle and the cycle before it, with the
+  port free; and the stop during the LOAD is checked only for refills that
+  send a read. Its checks against a third AR and a repeat from another
+  address, and those of the LOAD, the stop's length and the aimed write,
+  were each seen failing once on a changed copy of the patched RTL. The
+  gatesim check has not been run with the current bench. The four-state
+  reset simulation shows the repeat flag unknown after reset without
+  reaching an output, because that testbench runs no refill.
 - Moving SPILL_BASE while a stripe is spilled makes its refill read the
   wrong area without an error (review finding E5). The specification now
   forbids it, and no test can catch software that breaks the rule.
