@@ -754,8 +754,9 @@ Results
 
 Every run ends with ``BENCH PASS`` on the patched RTL, in a pass of ``make
 eco-src eco-bench`` from an empty ``build/eco/src``. The twelve runs take
-296,589 cycles and 3.1 s of simulation together on a shared machine, and the
-bench check 26 s with the compile.
+296,589 cycles in every pass, and 2.4 to 3.1 s of simulation together on a
+shared machine, against the 40 s limit. The bench check takes 23 to 26 s
+with the compile.
 
 .. list-table::
    :header-rows: 1
