@@ -874,7 +874,7 @@ ran the twelve runs of the table above; the runs not named passed.
 With the testbench above, the lock, design, bench and mutants checks of the
 sign-off command on ``signoff/wcc_eco.toml`` pass. The mutants check catches
 28 of the 30 mutants drawn over all modules and 19 of the 20 in control
-logic. Its three survivors are the full term in the write enable of the P
+logic. The three survivors of the two draws are the full term in the write enable of the P
 parity FIFO and the valid bit of the registered victim pick in the spill
 start, both in the list of logic that no port-level test can reach, and the
 reset stuck at 0 in the clear of the slot states in ``ingress``. The
