@@ -68,11 +68,13 @@ OpenSTA's ``write_timing_model`` drops the derates of the SDC, so the views
 are written from copies of the corner's libraries with their delay tables
 scaled, late ones for max paths and early ones for min paths, and from two
 copies of the SPEF whose wire resistance carries the net derate. The scaled
-resistance stands in for the net derate. On run r21 the SS view's clock tree
-path arcs came within 1.5 ps of the latency that OpenSTA reports on the
-final database with the SS libraries, the SDC's derates and the same
-constraints (rising edge 197.5 to 287.8 ps in the view against 198.0 to
-286.9 ps, falling edge 217.8 to 315.3 ps against 218.4 to 313.9 ps). Do not derate the ``wcc`` cell again at chip level (give it a
+resistance stands in for the net derate. In release 1.3's views from run
+r29 the SS view's clock tree path arcs of ``clk`` came within 1.7 ps of the
+latency that OpenSTA reports on the ECO's final database with the SS
+libraries, the SDC's derates and the same constraints (rising edge 198.5 to
+289.9 ps in the view against 198.9 to 288.9 ps, falling edge 218.2 to
+317.7 ps against 218.7 to 316.1 ps). Release 1.2's views of run r21 came
+within 1.5 ps in the same comparison. Do not derate the ``wcc`` cell again at chip level (give it a
 ``set_timing_derate`` of 1.0). Each view carries the clock pins' insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the
 supplies as ``pg_pin`` groups.
@@ -382,6 +384,16 @@ builds release 1.3's views from the ECO's final database into
 ``build/eco/wcc/handoff/``, with the same files and read-back as
 ``make handoff``. Its ``reports/spare_cells.rpt`` marks the 17 spares that
 the change uses as ``used``.
+
+Run r29 built release 1.3 in one ``make signoff`` from a clean checkout into
+an empty build folder and gave ``SIGNOFF PASS`` for release 1.2's layout and
+for the change, with the clock report and the own checks passing on both.
+The release run of the command on the change passed, and ``make
+eco-handoff`` built and read back every view. The change keeps release
+1.2's figures in the tables above, except for two. Its worst setup slack is
++10.7 ps at SS against +11.0 ps, and its workload power 70.9 mW against
+70.8 mW. Hold, clock insertion and skew, the clock slew, the IR drop and
+the pins are the same.
 
 What was run and what was not
 -----------------------------

@@ -299,6 +299,16 @@ estimates.
      - 0 router; DRC clean (sampled)
      - 69,830 cells, 17 of the 1,260 spares in use; 40 nets rerouted, no cell changed
      - release 1.3 layout (runs/r28_release_13_build.rst)
+   * - r29
+     - 47277ac with eco/rtl.patch
+     - one clean ``make signoff`` at 0cfa5af: SIGNOFF PASS for release 1.2 and for the ECO, hand-off views, release run
+     - +10.7 (sign-off, ECO)
+     - 0
+     - +3.5 (sign-off, ECO)
+     - none
+     - 0 router; DRC clean (sampled)
+     - as r28
+     - release 1.3, both databases byte for byte r28's (runs/r29_release_13_clean_build.rst)
 
 RTL freeze
 ----------

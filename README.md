@@ -24,27 +24,24 @@ drawn.
 
 ## Status
 
-**Release 1.3: SIGNOFF PASS for both sign-off configurations, from run r28,
-with one caveat.** Run r28 was one `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout at commit 6c13489 into an empty build folder, with the
-locked limits compared. Its release 1.2 part gave SIGNOFF PASS for
-`signoff/wcc.toml` (28 checks passed) with the clock report and every own
-check passing. Its ECO part stopped on a fault of the make file (the ECO's
-stream and views were built at once), so after the fix at commit ad8de3b
-`make eco-signoff` went on in the same checkout and build folder and gave
-SIGNOFF PASS for `signoff/wcc_eco.toml` (29 checks passed, the frozen table
-and the goals of no cell added, removed, moved or resized and at most 40
-nets rerouted among them), with the clock report passing at every corner
-and mode and every own check passing. `make eco-handoff` built and read
-back every view of release 1.3. The release run of the sign-off command on
-r28's build (`signoff run signoff/wcc_eco.toml --release`, its own
-`--out`) gave SIGNOFF PASS with 30 checks passed, the record check 20 of 20
-against r28's runs/signoff.csv among them. A single uninterrupted clean run
-of release 1.3 is still to do. signoff/pending is empty.
+**Release 1.3: SIGNOFF PASS for both sign-off configurations, from run
+r29.** Run r29 was one uninterrupted `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout at commit 0cfa5af into an empty build folder, with the
+locked limits compared, in 2 h 44 min. It gave SIGNOFF PASS for
+`signoff/wcc.toml` (release 1.2's layout, 28 checks passed) and for
+`signoff/wcc_eco.toml` (the change, 29 checks passed, the frozen table and
+the goals of no cell added, removed, moved or resized and at most 40 nets
+rerouted among them), with the clock report passing at every corner and
+mode and every own check passing on both layouts. The release run of the
+sign-off command on r29's build (`signoff run signoff/wcc_eco.toml
+--release`, its own `--out`) gave SIGNOFF PASS with 30 checks passed, the
+record check 20 of 20 among them, and `make eco-handoff` built and read
+back every view of release 1.3. signoff/pending is empty.
 
 Release 1.3 adds the refill read repeat as a metal-only ECO on release
 1.2's layout (Release 1.3 below). Every figure in the table comes from the
-ECO's layout in r28 unless another row says so.
+ECO's layout in r29 unless another row says so. r29's databases are byte
+for byte those of run r28, and its figures in runs/signoff.csv are r28's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,35 +49,35 @@ ECO's layout in r28 unless another row says so.
 | Line rate for K = 4 to 12 | 100% | 100.00% at K = 4 over the steady-state window | bench `rates` |
 | K = 1 rate | 50% of line rate in the steady state | 50.18% with shuffled completions, 66.67% in order (first to last, not compared: 48.68% and 66.75%) | bench `rates` |
 | Host completion latency | at most 6 cycles | 4 to 5 cycles | bench `errors` |
-| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | 1.176 ns | +10.7 ps worst (both modes at SS, TT and FF); the repeat logic keeps over +388 ps | r28, sign-off |
-| Hold at SS, TT and FF, extracted | no negative slack | +3.5 ps worst (FF) | r28, sign-off |
-| Cells as placed | about 50,000 | 49,807 logic cells (the sign-off figure `logic_cells`: the synthesized netlist without buffers and ties), 55,370 synthesized (`synth_cells`, every cell but the 8 macros), 69,830 of the design placed with the tree, hold and repair buffers (`placed_cells` 71,090 less the 1,260 spare cells and ties; no fill, decap or taps), and 17 spares wired by release 1.3; the resynthesis of the patched RTL has 55,618 cells (`synth_cells`) | r25, r28 |
-| Spare cells | (plan, release 1.2) | 1,260 in 42 clusters (924 gates and flip-flops, 336 ties), 147.0 um2, every logic cell within 25 um of a cluster (farthest 21.8 um); 17 in use by release 1.3, in clusters 23, 34 and 35 | r25, r28, own placement check |
+| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | 1.176 ns | +10.7 ps worst (both modes at SS, TT and FF); the repeat logic keeps over +388 ps | r29, sign-off; the repeat logic from an STA session on trial g of r27, the same database |
+| Hold at SS, TT and FF, extracted | no negative slack | +3.5 ps worst (FF) | r29, sign-off |
+| Cells as placed | about 50,000 | 49,807 logic cells (the sign-off figure `logic_cells`: the synthesized netlist without buffers and ties), 55,370 synthesized (`synth_cells`, every cell but the 8 macros), 69,830 of the design placed with the tree, hold and repair buffers (`placed_cells` 71,090 less the 1,260 spare cells and ties; no fill, decap or taps), and 17 spares wired by release 1.3; the resynthesis of the patched RTL has 55,618 cells (`synth_cells`) | r25, r29 |
+| Spare cells | (plan, release 1.2) | 1,260 in 42 clusters (924 gates and flip-flops, 336 ties), 147.0 um2, every logic cell within 25 um of a cluster (farthest 21.8 um); 17 in use by release 1.3, in clusters 23, 34 and 35 | r25, r29, own placement check |
 | Decap | (plan, release 1.2) | 34,099 cells, 7,495 um2, 120.2 pF at TT and 104.3 pF at SS by ngspice, against about 700 pF that the estimate of doc/physical.rst asks for the rails | r25 |
 | Die | 3:2, 54% at the start | 217.404 x 146.340 um (31,814.9 um2), 60.8% final utilization (cells, spares, taps and macros) | r25 |
-| SLVT share | at most 25% of cells | 1.7% of the standard cells | r28, own cell-mix check |
-| Max transition, data | 80 ps | met, no pin over | r28, sign-off |
-| Clock insertion and skew at SS | at most 350 ps, 80 ps | 302.8 ps, 47.5 ps (functional mode) | r28, own clock report |
-| Clock slew | at most 50 ps | 44.7 ps worst at every corner and mode; 28.1 ps at the repeat flag's clock pin (SS) | r28, own clock report |
-| Clock wire on M6 and M7 above the leaf level | at least 90% | 91.2% of 9,124 um | r28, clock-layer report |
-| Static IR drop | within 2% per rail | 1.48% (10.4 mV) | r28, sign-off |
-| DRC | no class beyond a stock block's | clean in the sampled windows | r28, sign-off |
-| Routing and LVS | no open, no short | clean | r28, sign-off |
-| Power at the workload | | 70.9 mW, without the decap cells' 367 nW of leakage | r28, sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3%, 95% | r28, sign-off `mutants` (release 1.3 bench) |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | r28, sign-off `coverage` (release 1.3 bench) |
-| Metal-only change | no cell added, removed, moved or resized; base layers, placement, pins, outline, ports and clock tree kept | 0 cells added, removed, moved or resized; 40 nets rerouted against a ceiling of 40; frozen check passed | r28, sign-off `frozen` and goals |
+| SLVT share | at most 25% of cells | 1.7% of the standard cells | r29, own cell-mix check |
+| Max transition, data | 80 ps | met, no pin over | r29, sign-off |
+| Clock insertion and skew at SS | at most 350 ps, 80 ps | 302.8 ps, 47.5 ps (functional mode) | r29, own clock report |
+| Clock slew | at most 50 ps | 44.7 ps worst at every corner and mode; 28.1 ps at the repeat flag's clock pin (SS) | r29, own clock report; the flag's pin from an STA session on trial g of r27, the same database |
+| Clock wire on M6 and M7 above the leaf level | at least 90% | 91.2% of 9,124 um | r29, clock-layer report |
+| Static IR drop | within 2% per rail | 1.48% (10.4 mV) | r29, sign-off |
+| DRC | no class beyond a stock block's | clean in the sampled windows | r29, sign-off |
+| Routing and LVS | no open, no short | clean | r29, sign-off |
+| Power at the workload | | 70.9 mW, without the decap cells' 367 nW of leakage | r29, sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3%, 95% | r29, sign-off `mutants` (release 1.3 bench) |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | r29, sign-off `coverage` (release 1.3 bench) |
+| Metal-only change | no cell added, removed, moved or resized; base layers, placement, pins, outline, ports and clock tree kept | 0 cells added, removed, moved or resized; 40 nets rerouted against a ceiling of 40; frozen check passed | r29, sign-off `frozen` and goals |
 
 The RTL is frozen at commit 1f3f73c (runs/runs.rst says what that means,
 and lists the one later change with its reason). The testbench and its
 command files are held equal to the locked copies by the sign-off command's
-`lock` check. The own checks passed on r28's two final databases: the scan
+`lock` check. The own checks passed on r29's two final databases: the scan
 shift simulation through all nine chains (0 mismatches), the four-state
 reset simulation (no unknown control output), the cell mix and the
 placement check with the spare plan, which on release 1.3's layout treats
-the 17 spares in `eco/spares.txt` as logic. runs/signoff.csv holds r28's
-figures for both configurations (`wcc` and `wcc-eco`), written by the
-sign-off command with `--record`.
+the 17 spares in `eco/spares.txt` as logic. runs/signoff.csv holds the
+figures of both configurations (`wcc` and `wcc-eco`), written by the
+sign-off command with `--record` in r28 and written again unchanged in r29.
 
 What the sign-off command reads as estimates: the four SRAM types have
 typical-only timing views (derated by 10% against 5% for the cells) and no
@@ -131,27 +128,25 @@ Weaknesses that stay listed:
   Refill read repeat in metal only). No cell is added, removed, moved or
   resized. `eco/refill_repeat.tcl` finds every object by query.
 - Release 1.2's RTL, testbench, command files, constraints and stages are
-  unchanged, and make still builds its database byte for byte (runs r26 and
-  r28). The RTL, model and testbench changes are the patches in `eco/`,
+  unchanged, and make still builds its database byte for byte (runs r26,
+  r28 and r29). The RTL, model and testbench changes are the patches in `eco/`,
   which make applies to a copy under `build/eco/src/`.
-- From run r28 (runs/r28_release_13_build.rst): one `make signoff` from a
-  clean checkout at commit 6c13489 into an empty build folder, continued
-  for the ECO's part at commit ad8de3b after a make fault, with SIGNOFF
-  PASS for `signoff/wcc.toml` and `signoff/wcc_eco.toml`, the clock report
-  passing on both layouts at every corner and mode, and the own checks
-  passing on both (scan shift through all nine chains with the flag in
-  chain 1, four-state reset on each RTL, cell mix, placement check with the
-  used-spare list, and that check failing on a copy with one unused spare
-  wired).
-- Release run: `signoff run signoff/wcc_eco.toml --release` on r28's build
-  (checkout at ad8de3b with r28's runs/signoff.csv, its own `--out`):
-  SIGNOFF PASS, 30 checks passed, record 20 of 20; antenna, rebuilt, levels
-  and faults not applicable.
-- Open: a single uninterrupted clean `make signoff` of release 1.3.
-- `make eco-handoff` on r28's build (checkout at ad8de3b) built release
-  1.3's views from the ECO's final database and read each one back with
-  its pins matching the ports; the spare report lists the 1,260 spares
-  with 17 in use.
+- From run r29 (runs/r29_release_13_clean_build.rst): one uninterrupted
+  `make signoff` from a clean checkout at commit 0cfa5af into an empty
+  build folder, with SIGNOFF PASS for `signoff/wcc.toml` and
+  `signoff/wcc_eco.toml`, the clock report passing on both layouts at every
+  corner and mode, and the own checks passing on both (scan shift through
+  all nine chains with the flag in chain 1, four-state reset on each RTL,
+  cell mix, placement check with the used-spare list, and that check
+  failing on a copy with one unused spare wired). Both final databases are
+  byte for byte those of run r28 (runs/r28_release_13_build.rst), whose
+  ECO part needed a continuation after a make fault.
+- Release run: `signoff run signoff/wcc_eco.toml --release` on r29's build
+  (the r29 checkout, its own `--out`): SIGNOFF PASS, 30 checks passed,
+  record 20 of 20; antenna, rebuilt, levels and faults not applicable.
+- `make eco-handoff` on r29's build built release 1.3's views from the
+  ECO's final database and read each one back with its pins matching the
+  ports; the spare report lists the 1,260 spares with 17 in use.
 - The ECO was brought up in run r27 (runs/r27_eco_trials.rst), whose
   trials found and fixed a slew miss on the repeat net, the trunk nets'
   rule marks that the detailed router rewrote, and a spacing fault beside
