@@ -73,8 +73,9 @@ r29 the SS view's clock tree path arcs of ``clk`` came within 1.7 ps of the
 latency that OpenSTA reports on the ECO's final database with the SS
 libraries, the SDC's derates and the same constraints (rising edge 198.5 to
 289.9 ps in the view against 198.9 to 288.9 ps, falling edge 218.2 to
-317.7 ps against 218.7 to 316.1 ps). Release 1.2's views of run r21 came
-within 1.5 ps in the same comparison. Do not derate the ``wcc`` cell again at chip level (give it a
+317.7 ps against 218.7 to 316.1 ps). The TT and FF views came within
+1.6 ps in the same comparison, and release 1.2's SS view of run r21 within
+1.5 ps. Do not derate the ``wcc`` cell again at chip level (give it a
 ``set_timing_derate`` of 1.0). Each view carries the clock pins' insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the
 supplies as ``pg_pin`` groups.

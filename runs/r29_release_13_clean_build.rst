@@ -89,19 +89,21 @@ Liberty view is byte for byte r28's:
    liberty_ff: read back, pins match the ports
    summary: ... total 1260, 17 in use
 
-The clock tree path arcs of ``clk`` in the SS view were compared with
-``report_clock_latency`` in one OpenROAD session on the ECO's final
-database, with the SS libraries, ``view_func.sdc`` (which sources the
+The clock tree path arcs of ``clk`` in each Liberty view were compared with
+``report_clock_latency`` in an OpenROAD session on the ECO's final
+database, with the corner's libraries, ``view_func.sdc`` (which sources the
 grade's derates) and the final SPEF:
 
-=============  ==================  ==================
-Edge           SS view             final database
-=============  ==================  ==================
-rising         198.5 to 289.9 ps   198.9 to 288.9 ps
-falling        218.2 to 317.7 ps   218.7 to 316.1 ps
-=============  ==================  ==================
+======  =======  ==================  ==================
+Corner  Edge     view                final database
+======  =======  ==================  ==================
+SS      rising   198.5 to 289.9 ps   198.9 to 288.9 ps
+SS      falling  218.2 to 317.7 ps   218.7 to 316.1 ps
+TT      rising   162.1 to 240.7 ps   162.4 to 239.7 ps
+TT      falling  171.4 to 258.6 ps   172.1 to 257.0 ps
+FF      rising   143.7 to 216.4 ps   144.0 to 215.7 ps
+FF      falling  148.6 to 229.1 ps   149.2 to 227.6 ps
+======  =======  ==================  ==================
 
-The view is within 1.7 ps of the database, against 1.5 ps for release
-1.2's views in run r21.
-
-Not run in r29: the TT and FF views were not compared in the same way.
+Every view is within 1.7 ps of the database, against 1.5 ps at SS for
+release 1.2's views in run r21.
