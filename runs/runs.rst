@@ -309,6 +309,16 @@ estimates.
      - 0 router; DRC clean (sampled)
      - as r28
      - release 1.3, both databases byte for byte r28's (runs/r29_release_13_clean_build.rst)
+   * - r30
+     - 47277ac with eco/rtl.patch
+     - ``make eco-signoff`` at dfd8e92 on a copy of r29's build: SIGNOFF PASS for the ECO with the wider bench
+     - as r29
+     - as r29
+     - as r29
+     - none
+     - as r29
+     - as r29
+     - gatesim, bench, coverage and mutants with the bench of dfd8e92 (runs/r30_release_13_bench_signoff.rst)
 
 RTL freeze
 ----------

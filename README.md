@@ -101,17 +101,17 @@ Weaknesses that stay listed:
   port-level test can reach). Tags 0 to 15 are never a Q tag in the
   scattered-tag walk of the `tags` run (doc/verification.rst).
 - Release 1.3's bench leaves some of the repeat untested (the verification
-  document, Release 1.3 testbench, What is not covered in release 1.3): the
+  document, Release 1.3 testbench, What is not covered in release 1.3). The
   length of the stop is held to its figure only in four steps with the
-  stripe-table port free, and only printed elsewhere; a SPILL_BASE write is
-  aimed only at the LOAD response cycle and the cycle before it, with the
-  port free; and the stop during the LOAD is checked only for refills that
-  send a read. Its checks against a third AR and a repeat from another
-  address, and those of the LOAD, the stop's length and the aimed write,
-  were each seen failing once on a changed copy of the patched RTL. The
-  gatesim check has not been run with the current bench. The four-state
-  reset simulation shows the repeat flag unknown after reset without
-  reaching an output, because that testbench runs no refill.
+  stripe-table port free, and is only printed elsewhere. A SPILL_BASE write
+  is aimed only at the LOAD response cycle and the cycle before it, with
+  the port free. The stop during the LOAD is checked only for refills that
+  send a read. The checks against a third AR and a repeat from another
+  address never fire on the patched RTL. They and the checks of the LOAD,
+  the stop's length and the aimed write were each seen failing once on a
+  changed copy of the patched RTL. The four-state reset simulation shows
+  the repeat flag unknown after reset without reaching an output, because
+  that testbench runs no refill.
 - Moving SPILL_BASE while a stripe is spilled makes its refill read the
   wrong area without an error (review finding E5). The specification now
   forbids it, and no test can catch software that breaks the rule.
@@ -144,6 +144,14 @@ Weaknesses that stay listed:
 - Release run: `signoff run signoff/wcc_eco.toml --release` on r29's build
   (the r29 checkout, its own `--out`): SIGNOFF PASS, 30 checks passed,
   record 20 of 20; antenna, rebuilt, levels and faults not applicable.
+- Commit dfd8e92 widens release 1.3's bench: the stop of the stream is
+  checked through the LOAD, the hold of the stalled beat is timed, and
+  SPILL_BASE writes are aimed at the LOAD response cycle and the cycle
+  before it. `make eco-signoff` at that commit, on a copy of r29's build
+  (run r30, runs/r30_release_13_bench_signoff.rst), gave SIGNOFF PASS for
+  `signoff/wcc_eco.toml` with the new bench in gatesim, bench, coverage and
+  mutants, and the clock report and own checks passed again. No clean
+  `make signoff` was run at that commit.
 - `make eco-handoff` on r29's build built release 1.3's views from the
   ECO's final database and read each one back with its pins matching the
   ports; the spare report lists the 1,260 spares with 17 in use.
@@ -155,7 +163,7 @@ Weaknesses that stay listed:
   doc/verification.rst.
 - CI (`make test`) also runs release 1.3's testbench, twelve runs, on the
   patched RTL. It passed on a clean clone with an empty HOME at commit
-  3049efc in 17 min 26 s.
+  dfd8e92 in 16 min 27 s.
 
 ## Release 1.2
 
