@@ -11,7 +11,8 @@ SRAM macros.
 
 ![Routed layout of release 1.3 from run r28](runs/layout.png)
 
-Routed layout of release 1.3 from run r28, with the standard cells coloured
+Routed layout of release 1.3 from run r28 (r29 rebuilt the same database
+byte for byte), with the standard cells coloured
 by unit, the eight SRAM macros hatched, the M6 and M7 clock trunk in black,
 the 42 spare-cell clusters in magenta and the 17 spares that release 1.3
 uses in green (beside the refill state register and near the AXI4 pins).
@@ -64,8 +65,8 @@ for byte those of run r28, and its figures in runs/signoff.csv are r28's.
 | DRC | no class beyond a stock block's | clean in the sampled windows | r29, sign-off |
 | Routing and LVS | no open, no short | clean | r29, sign-off |
 | Power at the workload | | 70.9 mW, without the decap cells' 367 nW of leakage | r29, sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3%, 95% | r29, sign-off `mutants` (release 1.3 bench) |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | r29, sign-off `coverage` (release 1.3 bench) |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3%, 95% | r29 and r30 (the wider bench of dfd8e92), sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | r29 and r30 (the wider bench of dfd8e92), sign-off `coverage` |
 | Metal-only change | no cell added, removed, moved or resized; base layers, placement, pins, outline, ports and clock tree kept | 0 cells added, removed, moved or resized; 40 nets rerouted against a ceiling of 40; frozen check passed | r29, sign-off `frozen` and goals |
 
 The RTL is frozen at commit 1f3f73c (runs/runs.rst says what that means,
