@@ -37,7 +37,10 @@ mode and every own check passing on both layouts. The release run of the
 sign-off command on r29's build (`signoff run signoff/wcc_eco.toml
 --release`, its own `--out`) gave SIGNOFF PASS with 30 checks passed, the
 record check 20 of 20 among them, and `make eco-handoff` built and read
-back every view of release 1.3. signoff/pending is empty.
+back every view of release 1.3. signoff/pending is empty. Commit dfd8e92
+later widened release 1.3's testbench, and `make eco-signoff` with it on a
+copy of r29's build (run r30) gave SIGNOFF PASS for the change again. No
+clean `make signoff` has been run at a commit after 0cfa5af.
 
 Release 1.3 adds the refill read repeat as a metal-only ECO on release
 1.2's layout (Release 1.3 below). Every figure in the table comes from the
