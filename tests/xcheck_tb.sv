@@ -1,4 +1,4 @@
-// Four-state reset check of the wcc RTL with idle inputs
+// Four-state reset check of the wcc RTL, idle and then through one spill and one refill
 `timescale 1ns/1ps
 
 module xcheck_tb;
@@ -7,11 +7,43 @@ module xcheck_tb;
   localparam realtime PCLK_PERIOD = 10.0;
   localparam realtime PCLK_PHASE = 3.3137;
   localparam int RUN_CYCLES = 600;
+  localparam int STRIPES = 31;
+  localparam int PHASE_CYCLES = 4000;
+  localparam int SETTLE_CYCLES = 300;
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] SPILL_COUNT = 12'h030;
+  localparam logic [11:0] REFILL_COUNT = 12'h034;
+  localparam logic [11:0] AXI_ERROR_COUNT = 12'h038;
+  localparam logic [11:0] ERROR_SLOT0 = 12'h040;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
+
+  // inputs, all 0 through the idle phase
+  logic         frag_in_valid = 1'b0;
+  logic [255:0] frag_in_data = '0;
+  logic [7:0]   frag_in_slot = '0;
+  logic [3:0]   frag_in_index = '0;
+  logic         frag_in_last = 1'b0;
+  logic         frag_out_ready = 1'b0;
+  logic         par_p_ready = 1'b0;
+  logic         par_q_ready = 1'b0;
+  logic         axi_awready = 1'b0;
+  logic         axi_wready = 1'b0;
+  logic [1:0]   axi_bresp = '0;
+  logic         axi_bvalid = 1'b0;
+  logic         axi_arready = 1'b0;
+  logic [255:0] axi_rdata = '0;
+  logic [1:0]   axi_rresp = '0;
+  logic         axi_rlast = 1'b0;
+  logic         axi_rvalid = 1'b0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
 
   wire         frag_in_ready;
   wire         frag_out_valid;
@@ -54,27 +86,27 @@ module xcheck_tb;
     .rst_n          (rst_n),
     .pclk           (pclk),
     .presetn        (presetn),
-    .frag_in_valid  (1'b0),
+    .frag_in_valid  (frag_in_valid),
     .frag_in_ready  (frag_in_ready),
-    .frag_in_data   (256'd0),
-    .frag_in_slot   (8'd0),
-    .frag_in_index  (4'd0),
-    .frag_in_last   (1'b0),
+    .frag_in_data   (frag_in_data),
+    .frag_in_slot   (frag_in_slot),
+    .frag_in_index  (frag_in_index),
+    .frag_in_last   (frag_in_last),
     .frag_out_valid (frag_out_valid),
-    .frag_out_ready (1'b0),
+    .frag_out_ready (frag_out_ready),
     .frag_out_data  (frag_out_data),
     .frag_out_slot  (frag_out_slot),
     .frag_out_index (frag_out_index),
     .frag_out_last  (frag_out_last),
     .frag_out_tag   (frag_out_tag),
     .par_p_valid    (par_p_valid),
-    .par_p_ready    (1'b0),
+    .par_p_ready    (par_p_ready),
     .par_p_data     (par_p_data),
     .par_p_slot     (par_p_slot),
     .par_p_last     (par_p_last),
     .par_p_tag      (par_p_tag),
     .par_q_valid    (par_q_valid),
-    .par_q_ready    (1'b0),
+    .par_q_ready    (par_q_ready),
     .par_q_data     (par_q_data),
     .par_q_slot     (par_q_slot),
     .par_q_last     (par_q_last),
@@ -82,22 +114,22 @@ module xcheck_tb;
     .axi_awaddr     (axi_awaddr),
     .axi_awlen      (axi_awlen),
     .axi_awvalid    (axi_awvalid),
-    .axi_awready    (1'b0),
+    .axi_awready    (axi_awready),
     .axi_wdata      (axi_wdata),
     .axi_wlast      (axi_wlast),
     .axi_wvalid     (axi_wvalid),
-    .axi_wready     (1'b0),
-    .axi_bresp      (2'd0),
-    .axi_bvalid     (1'b0),
+    .axi_wready     (axi_wready),
+    .axi_bresp      (axi_bresp),
+    .axi_bvalid     (axi_bvalid),
     .axi_bready     (axi_bready),
     .axi_araddr     (axi_araddr),
     .axi_arlen      (axi_arlen),
     .axi_arvalid    (axi_arvalid),
-    .axi_arready    (1'b0),
-    .axi_rdata      (256'd0),
-    .axi_rresp      (2'd0),
-    .axi_rlast      (1'b0),
-    .axi_rvalid     (1'b0),
+    .axi_arready    (axi_arready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .axi_rvalid     (axi_rvalid),
     .axi_rready     (axi_rready),
     .tcpl_valid     (1'b0),
     .tcpl_ready     (tcpl_ready),
@@ -105,11 +137,11 @@ module xcheck_tb;
     .hcpl_valid     (hcpl_valid),
     .hcpl_ready     (1'b0),
     .hcpl_data      (hcpl_data),
-    .apb_psel       (1'b0),
-    .apb_penable    (1'b0),
-    .apb_pwrite     (1'b0),
-    .apb_paddr      (12'd0),
-    .apb_pwdata     (32'd0),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
     .apb_prdata     (apb_prdata),
     .apb_pready     (apb_pready),
     .apb_pslverr    (apb_pslverr),
@@ -176,10 +208,171 @@ module xcheck_tb;
     if (checking)
       sample();
 
+  // clk cycles from the release of the resets
+  int cycle = 0;
+  int deadline = 0;
+
+  always @(posedge clk)
+    if (checking)
+      cycle++;
+
+  // Inputs change a fifth of a period after the edge, so a ready or valid seen here holds up to the next edge.
+  task automatic step();
+    @(posedge clk);
+    #(0.2 * CLK_PERIOD);
+  endtask
+
+  task automatic pstep();
+    @(posedge pclk);
+    #2.0;
+  endtask
+
+  // APB master
+  bit apb_error = 1'b0;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data);
+    int waits;
+    pstep();
+    apb_psel = 1'b1;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    pstep();
+    apb_penable = 1'b1;
+    waits = 0;
+    while (apb_pready !== 1'b1 && waits < 200) begin
+      pstep();
+      waits++;
+    end
+    read_data = apb_prdata;
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
+      $display("APB %s of %h did not end cleanly (pready %b, pslverr %b)", write ? "write" : "read", address,
+               apb_pready, apb_pslverr);
+      apb_error = 1'b1;
+    end
+    pstep();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    apb_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    apb_access(1'b0, address, 32'd0, data);
+  endtask
+
+  // fragment driver
+  int fragments_out = 0;
+
+  always @(posedge clk)
+    if (frag_out_valid === 1'b1 && frag_out_ready && frag_out_last === 1'b1)
+      fragments_out++;
+
+  function automatic logic [255:0] fragment_beat(input logic [7:0] slot, input logic [3:0] index, input int beat);
+    return {8{8'hA5, slot, 4'(index), 4'(beat), 8'(slot ^ 8'h3C)}};
+  endfunction
+
+  task automatic send_fragment(input logic [7:0] slot, input logic [3:0] index);
+    for (int beat = 0; beat < 4; beat++) begin
+      frag_in_valid = 1'b1;
+      frag_in_data = fragment_beat(slot, index, beat);
+      frag_in_slot = slot;
+      frag_in_index = index;
+      frag_in_last = beat == 3;
+      while (frag_in_ready !== 1'b1 && cycle < deadline)
+        step();
+      step();
+    end
+    frag_in_valid = 1'b0;
+    frag_in_last = 1'b0;
+  endtask
+
+  // AXI4 slave
+  // Writes are kept per slot and read back, and the first read burst is answered with SLVERR on every beat.
+  logic [255:0] spill_area [256][8];
+  int write_bursts = 0;
+  int read_bursts = 0;
+  logic [7:0] first_spill_slot;
+
+  task automatic write_slave();
+    logic [7:0] slot;
+    forever begin
+      axi_awready = 1'b1;
+      while (axi_awvalid !== 1'b1)
+        step();
+      slot = axi_awaddr[15:8];
+      step();
+      axi_awready = 1'b0;
+
+      axi_wready = 1'b1;
+      for (int beat = 0; beat < 8; ) begin
+        if (axi_wvalid === 1'b1) begin
+          spill_area[slot][beat] = axi_wdata;
+          beat++;
+        end
+        step();
+      end
+      axi_wready = 1'b0;
+
+      axi_bvalid = 1'b1;
+      axi_bresp = 2'b00;
+      while (axi_bready !== 1'b1)
+        step();
+      step();
+      axi_bvalid = 1'b0;
+      if (write_bursts == 0)
+        first_spill_slot = slot;
+      write_bursts++;
+      $display("spill write of slot %0d answered OKAY at %0.3f ns", slot, $realtime);
+    end
+  endtask
+
+  task automatic read_slave();
+    logic [7:0] slot;
+    logic bad;
+    forever begin
+      axi_arready = 1'b1;
+      while (axi_arvalid !== 1'b1)
+        step();
+      slot = axi_araddr[15:8];
+      step();
+      axi_arready = 1'b0;
+
+      bad = read_bursts == 0;
+      for (int beat = 0; beat < 8; beat++) begin
+        axi_rvalid = 1'b1;
+        axi_rdata = bad ? {256{1'b1}} : spill_area[slot][beat];
+        axi_rresp = bad ? 2'b10 : 2'b00;
+        axi_rlast = beat == 7;
+        while (axi_rready !== 1'b1)
+          step();
+        step();
+      end
+      axi_rvalid = 1'b0;
+      axi_rlast = 1'b0;
+      axi_rresp = 2'b00;
+      read_bursts++;
+      if (bad)
+        $display("refill read of slot %0d answered SLVERR at %0.3f ns", slot, $realtime);
+      else
+        $display("refill read of slot %0d answered OKAY at %0.3f ns", slot, $realtime);
+    end
+  endtask
+
   initial begin
     realtime rst_ns;
     int preset_periods;
     int failed;
+    string missed;
+    logic [31:0] spills;
+    logic [31:0] refills;
+    logic [31:0] axi_errors;
+    logic [31:0] error_slots;
 
     // minimum lengths from the Interface specification, and a length of 0 never asserts the reset
     rst_ns = 40.0;
@@ -204,9 +397,55 @@ module xcheck_tb;
     join
     $display("resets released at %0.3f ns", $realtime);
 
+    // idle phase
     checking = 1'b1;
     repeat (RUN_CYCLES) @(posedge clk);
+
+    // spill under slot pressure
+    // One fragment of index 0 in each of 31 stripes of width 12 leaves one context free, below the two
+    // that the block keeps, so exactly one stripe is spilled.
+    missed = "";
+    deadline = cycle + PHASE_CYCLES;
+    frag_out_ready = 1'b1;
+    par_p_ready = 1'b1;
+    par_q_ready = 1'b1;
+    fork
+      write_slave();
+      read_slave();
+    join_none
+    apb_write(CTRL, 32'h0000_00C1);
+    for (int slot = 0; slot < STRIPES; slot++)
+      send_fragment(8'(slot), 4'd0);
+    while (write_bursts == 0 && cycle < deadline)
+      step();
+    if (write_bursts == 0)
+      missed = "no spill write";
+
+    // refill with a bad first burst
+    // The fragment waits a few cycles past the write response, so that it finds the slot spilled.
+    if (missed == "") begin
+      deadline = cycle + PHASE_CYCLES;
+      repeat (16)
+        step();
+      send_fragment(first_spill_slot, 4'd1);
+      while ((read_bursts == 0 || fragments_out < STRIPES + 1) && cycle < deadline)
+        step();
+      if (read_bursts == 0)
+        missed = "no refill read";
+      else if (fragments_out < STRIPES + 1)
+        missed = $sformatf("%0d of %0d fragments out", fragments_out, STRIPES + 1);
+    end
+
+    // settle, then read the counters
+    repeat (SETTLE_CYCLES)
+      step();
+    apb_read(SPILL_COUNT, spills);
+    apb_read(REFILL_COUNT, refills);
+    apb_read(AXI_ERROR_COUNT, axi_errors);
+    apb_read(ERROR_SLOT0, error_slots);
     checking = 1'b0;
+    $display("%0d spill writes, %0d refill reads; SPILL_COUNT %0d, REFILL_COUNT %0d, AXI_ERROR_COUNT %0d, ERROR_SLOT0 %h",
+             write_bursts, read_bursts, spills, refills, axi_errors, error_slots);
 
     failed = 0;
     for (int index = 0; index < OUTPUTS; index++)
@@ -215,9 +454,12 @@ module xcheck_tb;
                  unknown_samples[index]);
         failed++;
       end
-    $display("%0d control outputs checked over %0d clk cycles after reset, %0d unknown", OUTPUTS, RUN_CYCLES,
-             failed);
-    if (failed != 0)
+    $display("%0d control outputs checked over %0d clk cycles after reset, %0d unknown", OUTPUTS, cycle, failed);
+    if (missed != "")
+      $display("traffic phase incomplete: %s", missed);
+    if (apb_error)
+      $display("an APB access ended with an error");
+    if (failed != 0 || missed != "" || apb_error)
       $display("XCHECK FAIL");
     else
       $display("XCHECK PASS");
