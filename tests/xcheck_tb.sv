@@ -373,6 +373,7 @@ module xcheck_tb;
     logic [31:0] refills;
     logic [31:0] axi_errors;
     logic [31:0] error_slots;
+    bit counters_wrong;
 
     // minimum lengths from the Interface specification, and a length of 0 never asserts the reset
     rst_ns = 40.0;
@@ -447,6 +448,17 @@ module xcheck_tb;
     $display("%0d spill writes, %0d refill reads; SPILL_COUNT %0d, REFILL_COUNT %0d, AXI_ERROR_COUNT %0d, ERROR_SLOT0 %h",
              write_bursts, read_bursts, spills, refills, axi_errors, error_slots);
 
+    // counters
+    // One refill with one bad burst counts 1 in each on both releases, with a good repeat or none. An unknown
+    // that an if statement hides from the ports can still leave its mark here.
+    counters_wrong = 1'b0;
+    if ($isunknown({spills, refills, axi_errors, error_slots}) || refills != 1 || axi_errors != 1 ||
+        read_bursts > 2) begin
+      $display("counters wrong: REFILL_COUNT %0d and AXI_ERROR_COUNT %0d, expected 1 and 1, with %0d read bursts",
+               refills, axi_errors, read_bursts);
+      counters_wrong = 1'b1;
+    end
+
     failed = 0;
     for (int index = 0; index < OUTPUTS; index++)
       if (unknown_samples[index] != 0) begin
@@ -459,7 +471,7 @@ module xcheck_tb;
       $display("traffic phase incomplete: %s", missed);
     if (apb_error)
       $display("an APB access ended with an error");
-    if (failed != 0 || missed != "" || apb_error)
+    if (failed != 0 || missed != "" || apb_error || counters_wrong)
       $display("XCHECK FAIL");
     else
       $display("XCHECK PASS");
