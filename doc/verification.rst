@@ -922,9 +922,15 @@ What is not covered in release 1.3
   LOAD, the hold and the aimed write, were each seen failing once on a copy
   of the patched RTL with one change (Results), and those copies are not
   kept.
-* The four-state reset check on the patched RTL (Own checks of the netlist,
-  Reset in four states) shows the repeat flag unknown after reset, but the
-  X reaches no output because that testbench runs no refill.
+* The four-state reset check (Own checks of the netlist, Reset in four
+  states) now runs one refill with a bad first burst and a good repeat on
+  the patched RTL. No control output is unknown through it, and the
+  counters read 1, so the flag is cleared before its first use. The control
+  outputs alone would not show an uncleared flag, because Icarus takes the
+  else branch of an ``if`` on an unknown condition. That check sees it only
+  through ``AXI_ERROR_COUNT``. It does not run a core reset in the middle
+  of a repeat, a bad repeat, or more than one refill, and the netlist is not
+  simulated in four states.
 
 Own checks of the netlist
 -------------------------
@@ -953,7 +959,9 @@ database::
        chain's length, with the chain's polarity
    * - ``xcheck``
      - RTL of ``design.json``
-     - no control output is X or Z after both resets have been applied
+     - no control output is X or Z after both resets have been applied,
+       through an idle phase, a spill and a refill with a bad first burst,
+       and the refill and AXI4 error counters read 1
    * - ``cell-mix``
      - database
      - SLVT is at most 25% of the standard cells
@@ -1010,30 +1018,81 @@ Reset in four states
 ``scripts/xcheck.py`` builds the RTL with the macro models and the ICGx1
 model under Icarus, with the testbench ``tests/xcheck_tb.sv``. Both resets
 start low. ``rst_n`` is released after 40 ns and ``presetn`` after four
-``pclk`` edges, the minimum lengths of the Interface specification, and the
-block then runs for 600 ``clk`` cycles (past the init sweep) with every input
-at 0. The clocks are those of the main testbench (1.176 ns, and 10 ns for
-``pclk`` from a phase of 3.3137 ns). From the release of the later reset,
-every valid, ready and last output, ``apb_pready``, ``apb_pslverr`` and
-``scan_out`` is sampled at each falling edge of its clock. The plusargs
-``+rst_ns=`` and ``+preset_periods=`` change the reset lengths, and 0 leaves
-that reset high throughout. An assertion message from the RTL also fails the
-run.
+``pclk`` edges, the minimum lengths of the Interface specification. The
+clocks are those of the main testbench (1.176 ns, and 10 ns for ``pclk``
+from a phase of 3.3137 ns). The plusargs ``+rst_ns=`` and
+``+preset_periods=`` change the reset lengths, and 0 leaves that reset high
+throughout.
 
-On the current RTL this check fails. Fifteen outputs are known from the first
-sample, but ``frag_out_last``, ``par_p_last`` and ``par_q_last`` stay X for
-the whole run::
+The block first runs for 600 ``clk`` cycles (past the init sweep) with every
+input at 0. The testbench then drives the ports as the Interface
+specification describes. It writes 0x0C1 to ``CTRL`` (ENABLE, WIDTH 12) and
+sends fragment 0 of a stripe in each of slots 0 to 30. That leaves one
+context free, so the block spills one stripe, and its write burst is
+answered with OKAY. About 16 cycles after the write response the testbench
+sends fragment 1 of the spilled slot, which makes the block refill it. The
+first read burst is answered with SLVERR on all eight beats. A second burst,
+which only release 1.3 sends, returns the data of the spill write with OKAY.
+The refill takes a context, so a second stripe is spilled, and every write
+is answered with OKAY. The transport and parity streams are always ready and
+no completion is sent. After 300 more cycles the testbench reads
+``SPILL_COUNT``, ``REFILL_COUNT``, ``AXI_ERROR_COUNT`` and ``ERROR_SLOT0``.
 
-   frag_out_last is X or Z from 42.336 ns, in 670 samples
-   par_p_last is X or Z from 42.336 ns, in 670 samples
-   par_q_last is X or Z from 42.336 ns, in 670 samples
-   18 control outputs checked over 600 clk cycles after reset, 3 unknown
+From the release of the later reset to the end, every valid, ready and last
+output, ``apb_pready``, ``apb_pslverr`` and ``scan_out`` is sampled at each
+falling edge of its clock. The run fails when any of these holds:
 
-Each of these bits is part of the output register of its ``stream_fifo``,
-which loads only with a beat and has no reset. The stream's valid is low, so
-the value is never taken, but the bit is unknown until the first beat leaves.
-Either that register bit gets a reset or ``last`` is judged as payload
-qualified by its valid. Until one of them is decided, ``make xcheck`` fails.
+* a sampled output is X or Z
+* no spill write or no refill read comes within 4,000 ``clk`` cycles of its
+  step, or the refilled fragment does not reach the transport output
+* an APB access does not end within 200 ``pclk`` cycles or ends with
+  ``apb_pslverr``
+* ``REFILL_COUNT`` or ``AXI_ERROR_COUNT`` reads other than 1, any of the four
+  registers reads X or Z, or more than two read bursts are seen
+* the RTL prints an assertion message
+
+The counters are there because the control outputs alone do not show an
+unknown repeat flag. The flag reaches the refill engine's state and its
+``axi_arvalid`` only through ``if`` statements, and Icarus takes the else
+branch of an ``if`` whose condition is unknown. An uncleared flag therefore
+ends the refill after the bad burst, as release 1.2 does, with every output
+known. It does leave the refill's error pulse unknown for a cycle, and from
+then on the core counts no AXI4 error, so ``AXI_ERROR_COUNT`` stays at 0.
+One bad burst counts 1 on both releases, with or without a good repeat.
+
+Results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``clk`` cycles after reset
+     - Spill writes
+     - Read bursts
+     - ``REFILL_COUNT``
+     - ``AXI_ERROR_COUNT``
+     - Unknown outputs
+     - Result
+   * - Release 1.2 (``design.json``)
+     - 1,343
+     - 2
+     - 1
+     - 1
+     - 1
+     - 0 of 18
+     - pass
+   * - Release 1.3 (``build/eco/src/design.json``)
+     - 1,360
+     - 2
+     - 2
+     - 1
+     - 1
+     - 0 of 18
+     - pass
+
+Each run takes about 3.4 s, the build included, for 1.6 us of simulated
+time. ``ERROR_SLOT0`` reads 0 on both. On release 1.2 the refilled stripe is
+errored, but it has not retired when the register is read.
 
 A missing ``presetn`` alone does not show here, because the APB bridge is
 also reset by ``rst_n`` through its own synchronizer and ``apb_pready`` is
@@ -1078,8 +1137,18 @@ Each check was run once on a broken input, in scratch copies under
      - 2,215 mismatches on chain 3
    * - ``xcheck`` with ``+rst_ns=0`` (``rst_n`` never asserted)
      - 13 of the 18 outputs X, and assertion messages from the RTL
+   * - ``xcheck`` on a copy of the patched RTL whose repeat flag is not
+       cleared in ``STATE_RESPONSE``, so it stays X
+     - ``counters wrong: REFILL_COUNT 1 and AXI_ERROR_COUNT 0, expected 1
+       and 1, with 1 read bursts``, and 0 of the 18 outputs X
    * - Database with 20,000 RVT cells swapped to SLVT
      - ``SLVT is 30.6% of standard cells, above 25%``
 
 The shift runs without delays, so it says nothing about hold on the shift
 paths, and capture mode is not simulated.
+
+The copy with the uncleared flag fails only on its counter. As given in
+Reset in four states, the flag's X stops at the ``if`` statements of the
+refill engine, so the refill ends after one burst and ``axi_arvalid`` stays
+0. We have not seen this check fail on an unknown control output caused by
+the flag.

@@ -113,9 +113,11 @@ Weaknesses that stay listed:
   send a read. The checks against a third AR and a repeat from another
   address never fire on the patched RTL. They and the checks of the LOAD,
   the stop's length and the aimed write were each seen failing once on a
-  changed copy of the patched RTL. The four-state reset simulation shows
-  the repeat flag unknown after reset without reaching an output, because
-  that testbench runs no refill.
+  changed copy of the patched RTL. The four-state reset simulation now
+  runs one refill with a bad first burst and a good repeat, with every
+  control output known and the refill and AXI4 error counters at 1. An
+  uncleared repeat flag shows there only in `AXI_ERROR_COUNT`, because
+  Icarus takes the else branch of an `if` on an unknown condition.
 - Moving SPILL_BASE while a stripe is spilled makes its refill read the
   wrong area without an error (review finding E5). The specification now
   forbids it, and no test can catch software that breaks the rule.
