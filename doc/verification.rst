@@ -1090,13 +1090,16 @@ Results:
      - 0 of 18
      - pass
 
-Each run takes about 3.4 s, the build included, for 1.6 us of simulated
-time. ``ERROR_SLOT0`` reads 0 on both. On release 1.2 the refilled stripe is
+Each run takes about 3.5 s, the build included, for 1.6 us of simulated
+time. A run that waits out both 4,000-cycle limits takes about 30 s. ``ERROR_SLOT0`` reads 0 on both. On release 1.2 the refilled stripe is
 errored, but it has not retired when the register is read.
 
-A missing ``presetn`` alone does not show here, because the APB bridge is
-also reset by ``rst_n`` through its own synchronizer and ``apb_pready`` is
-forced low by a register that this reset clears.
+A missing ``presetn`` alone leaves the idle phase clean, because the APB
+bridge is also reset by ``rst_n`` through its own synchronizer and
+``apb_pready`` is forced low by a register that this reset clears. It does
+show in the second phase. With ``+preset_periods=0`` the write of ``CTRL``
+never ends (``apb_pready`` stays 0 for 200 ``pclk`` cycles), no fragment is
+accepted and the run fails with no spill write.
 
 Cell mix
 ~~~~~~~~
@@ -1137,6 +1140,9 @@ Each check was run once on a broken input, in scratch copies under
      - 2,215 mismatches on chain 3
    * - ``xcheck`` with ``+rst_ns=0`` (``rst_n`` never asserted)
      - 13 of the 18 outputs X, and assertion messages from the RTL
+   * - ``xcheck`` with ``+preset_periods=0`` (``presetn`` never asserted)
+     - ``APB access to 000 (write 1) did not end cleanly (pready 0, pslverr
+       0)``, no spill write, and 0 of the 18 outputs X
    * - ``xcheck`` on a copy of the patched RTL whose repeat flag is not
        cleared in ``STATE_RESPONSE``, so it stays X
      - ``counters wrong: REFILL_COUNT 1 and AXI_ERROR_COUNT 0, expected 1

@@ -247,7 +247,7 @@ module xcheck_tb;
     end
     read_data = apb_prdata;
     if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
-      $display("APB %s of %h did not end cleanly (pready %b, pslverr %b)", write ? "write" : "read", address,
+      $display("APB access to %h (write %b) did not end cleanly (pready %b, pslverr %b)", address, write,
                apb_pready, apb_pslverr);
       apb_error = 1'b1;
     end
