@@ -1091,7 +1091,8 @@ Results:
      - pass
 
 Each run takes about 3.5 s, the build included, for 1.6 us of simulated
-time. A run that waits out both 4,000-cycle limits takes about 30 s. ``ERROR_SLOT0`` reads 0 on both. On release 1.2 the refilled stripe is
+time. A run that waits out both 4,000-cycle limits takes about 30 s.
+``ERROR_SLOT0`` reads 0 on both. On release 1.2 the refilled stripe is
 errored, but it has not retired when the register is read.
 
 A missing ``presetn`` alone leaves the idle phase clean, because the APB
