@@ -39,3 +39,25 @@ coverage (99.8% of lines and branches) and the mutants caught (93.3% and
 
 Not run at dfd8e92: a clean ``make signoff``. Release 1.2's part does not
 read the changed patches, and r30 reused r29's build for the ECO.
+
+Four-state reset check with a refill
+------------------------------------
+
+Commit bee7808 and the three after it add a spill and a refill with a bad
+first burst and a good repeat to the four-state reset check, with the
+refill and AXI4 error counters read at the end (the verification document,
+Reset in four states). The check was run on the r30 checkout at a5b51c6 on
+both RTLs, and on a copy of the patched RTL whose repeat flag is not
+cleared:
+
+.. code-block:: text
+
+   release 1.2:  18 control outputs checked over 1343 clk cycles after reset, 0 unknown
+                 xcheck: pass
+   release 1.3:  18 control outputs checked over 1360 clk cycles after reset, 0 unknown
+                 xcheck: pass
+   flag copy:    18 control outputs checked over 1343 clk cycles after reset, 0 unknown
+                 XCHECK FAIL (counters wrong: REFILL_COUNT 1 and AXI_ERROR_COUNT 0)
+
+The other own checks and the sign-off command were not run again at
+a5b51c6, since the check reads the RTL only and no other input changed.

@@ -40,7 +40,9 @@ record check 20 of 20 among them, and `make eco-handoff` built and read
 back every view of release 1.3. signoff/pending is empty. Commit dfd8e92
 later widened release 1.3's testbench, and `make eco-signoff` with it on a
 copy of r29's build (run r30) gave SIGNOFF PASS for the change again. No
-clean `make signoff` has been run at a commit after 0cfa5af.
+clean `make signoff` has been run at a commit after 0cfa5af. The
+four-state reset check gained a spill and a refill with a repeat after
+r29, and passed on both RTLs at commit a5b51c6 (runs/r30_release_13_bench_signoff.rst).
 
 Release 1.3 adds the refill read repeat as a metal-only ECO on release
 1.2's layout (Release 1.3 below). Every figure in the table comes from the
