@@ -171,7 +171,7 @@ Weaknesses that stay listed:
   doc/verification.rst.
 - CI (`make test`) also runs release 1.3's testbench, twelve runs, on the
   patched RTL. It passed on a clean clone with an empty HOME at commit
-  dfd8e92 in 16 min 27 s.
+  a50aa20 in 16 min 57 s.
 
 ## Release 1.2
 
