@@ -15,7 +15,6 @@ include flow/flow.mk
 -include flow/back.mk
 -include flow/handoff.mk
 include flow/signoff_checks.mk
-include eco/eco.mk
 
 # Function checks of the sign-off command, each into its own folder
 bench:
@@ -27,18 +26,13 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
 
-# Whole sign-off: release 1.2 rebuilt to GDS, the sign-off command in both modes with every check and the
-# project's own checks on its final layout; beside it, release 1.3's ECO on that layout with its own sign-off
-# (eco/eco.mk)
+# Whole sign-off: the block rebuilt to GDS, the sign-off command in both modes with every check, then the
+# clock report and the own checks on the final layout
 signoff: final gds views
-	@$(MAKE) --no-print-directory -k -j 2 signoff-base eco-signoff
-
-.PHONY: signoff-base
-signoff-base:
 	@failed=0; \
 	signoff run $(CONFIG) -D work=$(WORK) -D final=$(WORK)/11_final -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wcc || failed=1; \
 	$(MAKE) clock-report || failed=1; \
-	$(MAKE) -k own-checks CHECK_DESIGN=$(WORK)/11_final.odb || failed=1; \
+	$(MAKE) -k own-checks spare-fault-check CHECK_DESIGN=$(WORK)/11_final.odb || failed=1; \
 	exit $$failed
 
 # Test inputs written by the reference model

@@ -69,7 +69,8 @@
       "+test=axi_errors",
       "+test=registers",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=refill_repeat +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -6,13 +6,13 @@ CHECK_DESIGN ?= $(WORK)/8_place.odb
 OWN_CHECKS ?= build/ownchecks
 export TMPDIR := /tmp
 
-# A change made from spare cells lists the spares that it uses (as in eco/spares.txt). Left empty, every spare is
+# A change made from spare cells lists the spares that it uses, one instance a line. Left empty, every spare is
 # held to the spare plan and kept off the scan chains.
 USED_SPARES ?=
 SPARE_OPTION = $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 XCHECK_DESIGN ?= design.json
 
-.PHONY: scan-check xcheck cell-mix own-checks floorplan-check eco-spare-check
+.PHONY: scan-check xcheck cell-mix own-checks floorplan-check spare-fault-check
 
 own-checks: scan-check xcheck cell-mix floorplan-check
 
@@ -29,28 +29,23 @@ cell-mix:
 floorplan-check:
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(CHECK_DESIGN) $(SPARE_OPTION)
 
-# Spare check of the ECO's database with its list, then of a copy with one unused spare wired
+# Spare check of a copy of the final database with one spare wired
 # The copy must fail with that spare's input among its FAIL lines. Any other outcome, a crash included, fails
 # the target.
-ECO_CHECK_DB ?= build/eco/wcc/11_final.odb
-ECO_USED_SPARES ?= eco/spares.txt
 SPARE_FAULT ?= build/spare_fault
 SPARE_FAULT_CELL ?= spare_22_nand2x1_0
 
-eco-spare-check:
-	@test -f $(ECO_CHECK_DB) || { echo "eco-spare-check: FAIL: no database $(ECO_CHECK_DB)"; exit 1; }
+spare-fault-check:
+	@test -f $(CHECK_DESIGN) || { echo "spare-fault-check: FAIL: no database $(CHECK_DESIGN)"; exit 1; }
 	mkdir -p $(SPARE_FAULT)
-	openroad -python -no_splash -exit scripts/check_floorplan.py $(ECO_CHECK_DB) --used-spares $(ECO_USED_SPARES) \
-	  > $(SPARE_FAULT)/eco.log 2>&1 || { grep -v '^pass' $(SPARE_FAULT)/eco.log; exit 1; }
-	grep '^check_floorplan:\|spares are used' $(SPARE_FAULT)/eco.log
-	SPARE_FAULT_IN=$(ECO_CHECK_DB) SPARE_FAULT_OUT=$(SPARE_FAULT)/wired.odb SPARE_FAULT_CELL=$(SPARE_FAULT_CELL) \
+	SPARE_FAULT_IN=$(CHECK_DESIGN) SPARE_FAULT_OUT=$(SPARE_FAULT)/wired.odb SPARE_FAULT_CELL=$(SPARE_FAULT_CELL) \
 	  openroad -no_init -no_splash -exit scripts/wire_spare.tcl -log $(SPARE_FAULT)/wire_spare.log
 	@status=0; openroad -python -no_splash -exit scripts/check_floorplan.py $(SPARE_FAULT)/wired.odb \
-	  --used-spares $(ECO_USED_SPARES) > $(SPARE_FAULT)/wired.log 2>&1 || status=$$?; \
+	  > $(SPARE_FAULT)/wired.log 2>&1 || status=$$?; \
 	grep '^FAIL\|^check_floorplan:' $(SPARE_FAULT)/wired.log; \
 	if [ $$status -eq 1 ] && grep -q "^FAIL: 1 spare inputs not on a tie net of their cluster: \['$(SPARE_FAULT_CELL)/A on " \
 	    $(SPARE_FAULT)/wired.log && grep -q '^check_floorplan: .* failed$$' $(SPARE_FAULT)/wired.log; then \
-	  echo "eco-spare-check: pass, the ECO's database passes and the copy with $(SPARE_FAULT_CELL) wired fails"; \
+	  echo "spare-fault-check: pass, the copy with $(SPARE_FAULT_CELL) wired fails the placement check"; \
 	else \
-	  echo "eco-spare-check: FAIL: the copy with $(SPARE_FAULT_CELL) wired did not fail on it (exit $$status)"; exit 1; \
+	  echo "spare-fault-check: FAIL: the copy with $(SPARE_FAULT_CELL) wired did not fail on it (exit $$status)"; exit 1; \
 	fi

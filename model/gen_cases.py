@@ -144,6 +144,32 @@ class Case:
         self.model.unknown(count)
         self.emit("unknown", count)
 
+    def refill_mark(self):
+        self.emit("refill_mark")
+
+    def refilled(self, least, read_bad, repeats, errored, write_bad=0):
+        """Refills since the last mark: at least least of them, with exactly
+        the given bad read bursts, bad write responses, repeated bursts and
+        stripes errored by a refill. The testbench holds REFILL_COUNT to the
+        refills that it sees on AR."""
+        self.emit("refilled", least, read_bad, write_bad, repeats, errored)
+
+    def write_on(self, event, beat, addr, data):
+        """Register write started at an AXI4 event of the testbench ("ar" for
+        the first AR of a refill, "rrepeat" for its repeat, with the R beats
+        taken so far). It lands before the next sync. The model sees only a
+        plain write, so the caller repeats the write after that sync."""
+        self.emit("write_on", event, beat, f"{addr:03x}", f"{data & 0xFFFFFFFF:08x}")
+
+    def write_load(self, offset, addr, data):
+        """Register write aimed at the LOAD of the next refill. The testbench
+        holds the next fragment of a spilled slot until the block is quiet,
+        starts the write, and drives the fragment's beat 0 so that the write's
+        request reaches regs offset cycles after the beat is taken. The model
+        sees no write, so the caller writes the register again after the next
+        sync."""
+        self.emit("write_load", offset, f"{addr:03x}", f"{data & 0xFFFFFFFF:08x}")
+
     def counters(self):
         """Counter check. SPILL_COUNT and REFILL_COUNT are held to the AXI4 traffic by the
         testbench, and must be 0 while no more than 28 stripes have been open since reset,
@@ -182,6 +208,10 @@ class Case:
 
     def reset_on(self, event, beat, kind, length_ns):
         self.emit("reset_on", event, beat, kind, length_ns)
+
+    def reset_wait(self):
+        """Wait for a reset_on of presetn alone, which cuts no traffic."""
+        self.emit("reset_wait")
 
     def resume(self):
         self.emit("resume")
@@ -846,7 +876,7 @@ def axi_errors():
     case.errslots()
     case.clear_errors()
 
-    case.note("refill errors: SLVERR on beat 3, DECERR on beat 0")
+    case.note("refill errors, each repeated once: SLVERR on beat 3, DECERR on beat 0")
     for beat in (3, 0):
         case.set(rerr=1, rerr_beat=beat)
         open_many(160, 34)
@@ -856,6 +886,176 @@ def axi_errors():
         case.counters()
         case.errslots()
         case.clear_errors()
+    case.end()
+
+
+def refill_repeat():
+    case = Case("refill_repeat", 12)
+    case.set(cpl_min=6, cpl_max=20, b_lat="2:12", r_lat="2:12")
+    base = 0x4D2C5E0000
+    case.program(width=2, coef=case.random_coef(), spill_base=base)
+
+    # With 31 stripes of K = 2 open, the block spills one of them. Their
+    # final fragments then come in random order, and the first final of a
+    # spilled stripe refills it with the given errors on the read.
+    def open_stripes():
+        slots = case.rng.sample(range(256), 31)
+        for slot in slots:
+            case.frag(slot, 0)
+        case.wait(400)
+        return slots
+
+    def finish(slots):
+        case.rng.shuffle(slots)
+        for slot in slots:
+            case.frag(slot, 1)
+
+    # The first refill after the mark has bad_bursts bad read bursts, and
+    # from REFILL_BURSTS up every burst that it sends is bad.
+    def fail_reads(bad_bursts, beat):
+        if bad_bursts >= ref.REFILL_BURSTS:
+            case.set(rerr_all=1, rerr_beat=beat)
+        else:
+            case.set(rerr=bad_bursts, rerr_beat=beat)
+
+    def refilled(bad_bursts, least=1, write_bad=0):
+        bursts, errors, errored = ref.refill_reads(bad_bursts)
+        case.refilled(least, read_bad=errors, repeats=bursts - 1, errored=int(errored), write_bad=write_bad)
+
+    def checked_round(bad_bursts, beat):
+        slots = open_stripes()
+        case.refill_mark()
+        fail_reads(bad_bursts, beat)
+        finish(slots)
+        case.sync()
+        refilled(bad_bursts)
+        case.counters()
+        case.errslots()
+        case.clear_errors()
+
+    case.note("one bad burst, then a good repeat")
+    checked_round(1, beat=3)
+    case.note("the bad beat first in the burst, then last")
+    checked_round(1, beat=0)
+    checked_round(1, beat=7)
+
+    case.note("every burst of one refill bad: two bursts, then the stripe is errored")
+    checked_round(ref.REFILL_BURSTS + 1, beat=5)
+
+    # The length of the stop with the stripe-table port free: the final
+    # fragments come 8 cycles apart and their completions are held until the
+    # last one has gone, so no line request or completion update meets the
+    # LOAD. The slave answers at once at a fixed latency, so the stalled beat
+    # must leave I1 in cycle 22 + L of the stop, or 38 + 2L with a repeat.
+    with case.own_rng(121):
+        for latency in (0, 7):
+            for bad_bursts in (0, 1):
+                case.note(f"length of the stop, {bad_bursts} bad burst(s), read latency knob {latency}")
+                slots = open_stripes()
+                case.refill_mark()
+                case.set(r_lat=latency, hold_exact=1)
+                fail_reads(bad_bursts, beat=6)
+                held = case.group()
+                case.rng.shuffle(slots)
+                for slot in slots:
+                    case.frag(slot, 1, group=held, parity_plan=(0, held, 0, held))
+                    case.wait(8)
+                case.release(held)
+                case.sync()
+                case.set(hold_exact=0, r_lat="2:12")
+                refilled(bad_bursts)
+                case.counters()
+                case.errslots()
+
+    # The write starts after the first AR and ends inside the first burst,
+    # which a read latency of 60 cycles leaves room for.
+    for register, value, kept in ((ref.SPILL_BASE_LO, 0x5F1A3000, base & 0xFFFFFFFF),
+                                  (ref.SPILL_BASE_HI, 0xB7, base >> 32)):
+        case.note(f"SPILL_BASE word {register:03x} written during a refill whose first burst is bad")
+        slots = open_stripes()
+        case.refill_mark()
+        case.set(r_lat=60)
+        fail_reads(1, beat=2)
+        case.write_on("ar", 0, register, value)
+        finish(slots)
+        case.sync()
+        case.write(register, value)
+        refilled(1)
+        case.counters()
+        case.set(r_lat="2:12")
+        case.note("the next refill reads from the new base")
+        checked_round(1, beat=4)
+        case.write(register, kept)
+
+    # A write aimed at the LOAD: its request in the LOAD response cycle is
+    # not used by the refill, and one in the cycle before moves both bursts
+    # (the specification, Refill engine). The first burst is bad, so both
+    # bursts show the address.
+    with case.own_rng(122):
+        for register, value, kept in ((ref.SPILL_BASE_LO, 0x7E95B000, base & 0xFFFFFFFF),
+                                      (ref.SPILL_BASE_HI, 0x3A, base >> 32)):
+            for offset, where in ((6, "in the LOAD response cycle"), (5, "in the cycle before it")):
+                case.note(f"SPILL_BASE word {register:03x} written {where}")
+                slots = open_stripes()
+                case.refill_mark()
+                fail_reads(1, beat=3)
+                case.write_load(offset, register, value)
+                finish(slots)
+                case.sync()
+                case.write(register, kept)
+                refilled(1)
+                case.counters()
+
+    case.note("presetn alone during a repeat")
+    slots = open_stripes()
+    case.refill_mark()
+    case.reset_on("rrepeat", 2, "apb", 40)
+    fail_reads(1, beat=6)
+    finish(slots)
+    case.reset_wait()
+    case.sync()
+    refilled(1)
+    case.counters()
+    case.errslots()
+
+    # With 32 stripes of K = 3 open, two are spilled and two contexts are
+    # free. No context is freed while fragment 1 goes to every stripe, so the
+    # first refill leaves one free and a spill runs beside it. That spill's
+    # first write response fails and is retried, and its latency moves the
+    # write error pulse across the pulse of the refill's bad burst.
+    case.note("spill write error beside a repeated refill, write response latency swept")
+    case.program(width=3)
+    case.set(r_lat=7)
+    for latency in range(9):
+        slots = case.rng.sample(range(256), 32)
+        for slot in slots:
+            case.frag(slot, 0)
+        case.wait(400)
+        case.refill_mark()
+        case.set(werr=1, b_lat=latency)
+        fail_reads(1, beat=7)
+        for index in (1, 2):
+            case.rng.shuffle(slots)
+            for slot in slots:
+                case.frag(slot, index)
+        case.sync()
+        refilled(1, least=2, write_bad=1)
+        case.counters()
+    case.set(r_lat="2:12", b_lat="2:12")
+    case.program(width=2)
+
+    # The repeat flag has no reset, so a core reset in the repeat may leave
+    # it set. The next refill with a bad burst must still be repeated.
+    for beat in (0, 3):
+        case.note(f"rst_n alone after {beat} beats of a repeat, then a refill with one bad burst")
+        slots = open_stripes()
+        case.reset_on("rrepeat", beat, "core", 40)
+        fail_reads(1, beat=1)
+        finish(slots)
+        case.resume()
+        case.set(rerr=0)
+        case.program(width=2, spill_base=base)
+        checked_round(1, beat=1)
     case.end()
 
 
@@ -1022,6 +1222,7 @@ def main():
     tags()
     errors()
     axi_errors()
+    refill_repeat()
     registers()
     resets()
     reset_sweep()

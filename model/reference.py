@@ -23,6 +23,9 @@ MASK64 = (1 << 64) - 1
 SEGMENT_BYTES = 128
 BEAT_BYTES = 32
 
+# A bad refill burst is read once more, and only a bad repeat errors the stripe
+REFILL_BURSTS = 2
+
 
 class Ambiguous(Exception):
     """The outcome depends on timing that the stimulus does not pin down."""
@@ -59,6 +62,14 @@ def fragment_beats(seed):
             value |= splitmix64((seed * 16 + beat * 4 + word) & MASK64) << (64 * word)
         beats.append(value)
     return beats
+
+
+def refill_reads(bad_bursts):
+    """Read bursts, AXI4 errors counted and the errored outcome of one refill
+    whose first bad_bursts bursts are answered with SLVERR or DECERR."""
+    bursts = min(bad_bursts + 1, REFILL_BURSTS)
+    errors = min(bad_bursts, REFILL_BURSTS)
+    return bursts, errors, bad_bursts >= REFILL_BURSTS
 
 
 def beats_to_bytes(beats):
@@ -253,6 +264,19 @@ class Wcc:
 
     def unknown(self, count):
         self.counters["unknown"] += count
+
+    def refill(self, slot, bad_bursts=0):
+        """A refill of the spilled stripe in slot. An errored stripe is
+        reloaded without a read. Returns the read bursts that the slave sees."""
+        stripe = self.slots[slot]
+        self.counters["refill"] += 1
+        if stripe.errored:
+            return 0
+        bursts, errors, errored = refill_reads(bad_bursts)
+        self.counters["axi_error"] += errors
+        if errored:
+            stripe.errored = True
+        return bursts
 
     def hit(self):
         """A duplicate sent to whichever stripe the spill engine picked. The

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The project's test: function checks of both releases, the flow through spare placement, early constraint checks
+# The project's test: function checks, the flow through spare placement, early constraint checks
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -37,9 +37,6 @@ step() {
 
 # Function: lock, design, bench, mutants and coverage of the sign-off command
 step function signoff run signoff/wcc.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/function
-
-# Release 1.3: the patched testbench on the patched RTL
-step eco-bench make eco-bench SIGNOFF_JOBS=8
 
 # Flow through spare placement, with its own fatal checks
 step flow make spares

@@ -25,6 +25,14 @@ drawn.
 
 ## Status
 
+**Release 2.0, the 900 MHz grade, is under way, and release 1.3 stays the
+signed-off block.** Release 2.0 takes release 1.3's refill read repeat into
+the RTL, the model, the testbench and the command files, and the metal-only
+ECO stage, its sign-off configuration and the patch folder have left the
+head. Release 1.3 builds from commit 68a2075, the last commit before that
+fold (`git checkout 68a2075`, then `make signoff`). Its figures below come
+from run r29 at commit 0cfa5af.
+
 **Release 1.3: SIGNOFF PASS for both sign-off configurations, from run
 r29.** Run r29 was one uninterrupted `make signoff SIGNOFF_FLAGS=--record`
 from a clean checkout at commit 0cfa5af into an empty build folder, with the
