@@ -1,5 +1,5 @@
 # wcc at its pins, for the chip level, functional mode
-set core_period 1176
+set core_period 1110
 set apb_period 10000
 
 # clocks at the pins

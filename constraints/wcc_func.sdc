@@ -1,5 +1,5 @@
 # wcc functional mode
-set core_period 1176
+set core_period 1110
 
 # Scan enable is held off in functional operation.
 set_case_analysis 0 [get_ports scan_en]

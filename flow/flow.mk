@@ -38,7 +38,7 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/wcc_common.sdc constraints/gra
 GRADE_OUT := constraints/grade.sdc constraints/grade_cts.tcl
 
 # synthesis
-export CLOCK_PERIOD_PS := 1176
+export CLOCK_PERIOD_PS := 1110
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 RTL_INCLUDES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON))
 SYNTH_SETTINGS = $(SYNTH_VT_LIST) | $(DONT_USE_CELLS) | $(CLOCK_PERIOD_PS) | $(RTL_FILES) | $(RTL_INCLUDES)

@@ -2,6 +2,15 @@ include = "signoff/wcc.limits.toml"
 design = "design.json"
 patience = 4
 
+# The 900 MHz grade: the core clock at 1.110 ns, and a line-rate bar that one lost cycle in eighteen would fail
+[[goal]]
+figure = "period_ns"
+max = 1.110
+
+[[goal]]
+figure = "bench_ingress_gbps"
+min = 230.0
+
 # The final database and GDS; -D final=build/wcc/8_place points the
 # netlist checks at an earlier stage while the back end is built
 [vars]

@@ -3,7 +3,7 @@
 
 module xcheck_tb;
 
-  localparam realtime CLK_PERIOD = 1.176;
+  localparam realtime CLK_PERIOD = 1.110;
   localparam realtime PCLK_PERIOD = 10.0;
   localparam realtime PCLK_PHASE = 3.3137;
   localparam int RUN_CYCLES = 600;
