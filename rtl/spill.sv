@@ -295,8 +295,8 @@ module spill #(
 
   // ---------------------------------------------------------------------
   // Spill buffer and the W output register. As in the output FIFOs, the
-  // ready pin drives only the output register's load enable, and the head
-  // pointer and count follow a registered copy of the load.
+  // ready pin drives the valid flop's enable and the payload's clock gate,
+  // and the head pointer and count follow a registered copy of the load.
 
   logic [SPILL_DEPTH-1:0] tail;
   logic [SPILL_DEPTH-1:0] tail_after;
@@ -367,11 +367,19 @@ module spill #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_enable) begin
-      axi_wdata <= head_value;
-      axi_wlast <= (beats_loaded + 3'(loaded)) == 3'd7;
-    end
+  // The valid flop above stays on the ungated clock, as in the output FIFOs.
+  logic payload_clk;
+
+  clock_gate u_payload_gate (
+    .clk         (clk),
+    .enable      (load_enable),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    axi_wdata <= head_value;
+    axi_wlast <= (beats_loaded + 3'(loaded)) == 3'd7;
   end
 
   // ---------------------------------------------------------------------

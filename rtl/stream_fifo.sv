@@ -1,9 +1,11 @@
 // Output stream FIFO with clock-gated storage and a pin-timed output register
 //
-// The ready pin drives only the load enable of the output register. The head
-// pointer and count follow a registered copy of that load, so the count is
-// one load behind and never under the true occupancy. The tail entry may be
-// written several times before push commits it, while the FIFO is not full.
+// The ready pin drives the valid flop's enable and the clock gate of the
+// output register's payload, so it sees a few loads instead of one per bit.
+// The head pointer and count follow a registered copy of the load, so the
+// count is one load behind and never under the true occupancy. The tail entry
+// may be written several times before push commits it, while the FIFO is not
+// full.
 module stream_fifo #(
   parameter int DEPTH = 6,
   parameter int WIDTH = 274,
@@ -86,6 +88,9 @@ module stream_fifo #(
   // output register
   assign load_enable = out_ready | ~out_valid;
 
+  // The valid flop stays on the ungated clock with its own reset. Behind the
+  // payload gate, which a stalled sink keeps closed, it would miss the reset
+  // and show a stale beat when reset ends.
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
@@ -94,15 +99,20 @@ module stream_fifo #(
     end
   end
 
-  // Framing bits such as last are cleared by reset and the register loads
-  // only a real entry, so that no control output is unknown while valid is
-  // low. The data bits are not reset.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      out_data <= out_data & ~RESET_MASK;
-    end else if (load_enable && available) begin
-      out_data <= head_value;
-    end
+  // Payload behind its own gate, which opens for a real entry and in reset.
+  // Framing bits such as last are cleared by reset, so that no control output
+  // is unknown while valid is low. The data bits are not reset.
+  logic payload_clk;
+
+  clock_gate u_payload_gate (
+    .clk         (clk),
+    .enable      (reset | (load_enable & available)),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    out_data <= reset ? head_value & ~RESET_MASK : head_value;
   end
 
   always_ff @(posedge clk) begin
