@@ -378,26 +378,33 @@ module ingress (
   logic       request_pending;
 
   // stall
-  logic wait_context;
+  // A beat 0 waits for a free context, a refill, its tags, the stripe-table
+  // request port or FIFO room. Only final_fragment and entry_errored depend on
+  // the context table's read data, which comes late, so they select among
+  // three terms that need no field of the entry.
   logic wait_refill;
-  logic wait_tags;
-  logic wait_table;
-  logic wait_room_first;
   logic wait_room_rest;
+  logic stall_more;
+  logic stall_final;
+  logic stall_emit;
   logic pass0;
 
-  assign wait_context = needs_context & ~free_valid;
   assign wait_refill = i1_state == SPILLED;
-  assign wait_tags = emit ? ~three_free : ~one_free;
-  assign wait_table = (final_fragment | sealed) & request_pending;
-  assign wait_room_first = ~transport_room | (emit & ~(p_room & q_room));
   assign wait_room_rest = ~transport_room | (frag_emit & ~(p_room & q_room));
 
+  assign stall_more = (opening & ~free_valid) | wait_refill | ~one_free | (sealed & request_pending) | ~transport_room;
+  assign stall_final = wait_refill | ~one_free | request_pending | ~transport_room;
+  assign stall_emit = wait_refill | ~three_free | request_pending | ~transport_room | ~(p_room & q_room);
+
   always_comb begin
-    if (i1_beat == 2'd0) begin
-      stall = wait_context | wait_refill | wait_tags | wait_table | wait_room_first;
-    end else begin
+    if (i1_beat != 2'd0) begin
       stall = wait_room_rest;
+    end else if (!final_fragment) begin
+      stall = stall_more;
+    end else if (entry_errored) begin
+      stall = stall_final;
+    end else begin
+      stall = stall_emit;
     end
   end
 
