@@ -59,7 +59,7 @@ Clocks and resets
    * - Port
      - Description
    * - ``clk``
-     - Core clock, 850 MHz (1.176 ns). Everything but the APB bridge.
+     - Core clock, 900 MHz (1.110 ns). Everything but the APB bridge.
    * - ``rst_n``
      - Core reset, active low, asynchronous assertion. Also the AXI4
        interface reset (ARESETn).
@@ -67,6 +67,10 @@ Clocks and resets
      - APB clock, 100 MHz, asynchronous to ``clk``.
    * - ``presetn``
      - APB reset, active low, asynchronous assertion.
+
+Release 2.0 runs ``clk`` at 900 MHz, where release 1.3 ran it at 850 MHz.
+Its ports, registers and behaviour are otherwise those of release 1.3, the
+refill read repeat included.
 
 Each reset is synchronized in its own domain, so it takes effect inside the
 block two cycles of its clock after the pin falls, and it is released two
@@ -83,7 +87,7 @@ Minimum reset lengths, with both clocks running:
      - Minimum low time
      - Reason
    * - ``rst_n``
-     - 40 ns (four ``pclk`` periods, 34 ``clk`` cycles)
+     - 40 ns (four ``pclk`` periods, 36 ``clk`` cycles)
      - The APB bridge must see the core reset through its two-stage
        synchronizer and abandon any handshake in flight.
    * - ``presetn``
@@ -466,12 +470,15 @@ Stream throughput
 -----------------
 
 With ready outputs and a target that completes promptly, the fragment stream
-runs at one beat per cycle (218 Gb/s at 850 MHz) for K from 4 to 12. For K
-of 1 to 3 the stripe table limits it to 4K/(2K+6) of that in the steady
-state: 50% at K = 1 and 80% at K = 2. The window over which that rate is
-measured is defined in the specification (Port budget). A refill stops the
-stream for its read burst, or for both bursts when the read is repeated.
-The length of the stop is derived in the specification (Refill engine).
+runs at one beat per cycle (230.6 Gb/s at 1.110 ns) for K from 4 to 12. The
+218 Gb/s stream of the 200G port then takes 94.5% of the cycles, and the
+spare 5.5% drains the backlog that a stop leaves (the specification, Line
+rate). For K of 1 to 3 the stripe table limits the stream to 4K/(2K+6) of
+line rate in the steady state: 50% at K = 1 and 80% at K = 2. The window over
+which that rate is measured is defined in the specification (Port budget). A
+refill stops the stream for its read burst, or for both bursts when the read
+is repeated. The length of the stop is derived in the specification (Refill
+engine).
 
 Where requests meet
 -------------------

@@ -9,6 +9,11 @@ that builds it is ``flow/flow.mk`` with one script per stage in ``flow/``, and
 the scripts derive the macro places and the grid from the fixed outline and
 the macro views.
 
+Release 2.0 goes through release 1.2's stages, closed at 1.110 ns (900 MHz)
+instead of 1.176 ns, with its refill read repeat synthesized from the RTL
+where release 1.3 wired it in metal from spare cells, and with a clock gate
+on the payload of each output register.
+
 Floorplan
 ---------
 
@@ -18,8 +23,8 @@ with a width to height ratio of 3:2. We round the height up to whole rows
 (0.270 um) and the width up to whole sites (0.054 um). A margin of 2.16 um
 (eight rows) separates the core from the die edge and carries the pins. The
 result is written into ``flow/flow.mk`` as constants (``CORE_WIDTH``,
-``CORE_HEIGHT`` and ``CORE_MARGIN``), so that repair and the ECO stage, which
-add cells later, can never move the outline.
+``CORE_HEIGHT`` and ``CORE_MARGIN``), so that repair and the post-route
+repair stage (``eco``), which add cells later, can never move the outline.
 
 ======================================  =======================
 Figure (frozen scan netlist, run r10)   Value
@@ -38,7 +43,8 @@ the height is the square root of 30,157 / 1.5, which is 141.79 um, rounded up
 to 526 rows. The width is 1.5 times the height, 213.03 um, rounded up to
 3,946 sites. The plan's estimate of 195 x 130 um assumed 50,000 cells. The
 frozen netlist has about 55,000, of which 11,700 are flip-flops, and scan
-adds a quarter to each flip-flop's area, so the core came out larger.
+adds a quarter to each flip-flop's area, so the core came out larger. Every
+release since 1.1 keeps this outline, release 2.0 included.
 
 Cells grow after the scan netlist. Repair of slew and capacitance at the
 80 ps limit, and later the clock tree and hold buffers, add area, so the
@@ -140,6 +146,15 @@ region 31.9, branch 41.4) and 39.6 ps below it (leaf buffer 35.8, wire 3.8).
 The earliest flops, behind the small configuration gates, arrived at
 248.1 ps, which sets the skew of 55.8 ps.
 
+Each output register's payload has a clock gate of its own (the
+specification, Output registers). Its flops sit next to their pins, the
+transport, P and Q registers on the east edge and the W register on the
+north edge, so each gate is placed with them. A gate of the tree takes the
+place of a feed buffer and drives region buffers, as for the FIFO entries.
+Where one gate cannot hold the 50 ps clock slew at its 257 to 278 flops,
+buffers go under it, or the ready pin drives a few gates, each for part of
+the payload. The valid flop of each register stays on an ungated leaf.
+
 ``pclk`` serves only the APB bridge, the APB side of the crossing and one
 scan chain, and gets a small tree of its own rooted next to its pin.
 
@@ -239,6 +254,13 @@ the clock wire's M6/M7 share fell from r17's 90.8% to 86.8% on the route. The
 grid as built is therefore trial e, d with the M9 straps every 10.8 um again:
 1.41% on VDD, set by the cells at the clock feed buffers in the parity
 channel (9.9 mV), and 1.17% on VSS, set by the context table (8.2 mV).
+
+Release 2.0 keeps this grid. Its cells draw the same charge per cycle at a
+clock 6.0% faster (900.9 / 850), so their current rises by that much. Release
+1.3's sign-off gave 1.48% (10.4 mV) at 850 MHz, and if every current rose with
+the clock that would become 11.0 mV, 1.57%. The IR check holds each macro at
+its fixed 3 mW, so we expect about 1.6% at most, against the 2% limit. This is
+an estimate until release 2.0's sign-off runs its IR check.
 
 Where a rail ends under an M9 strap at a macro grid's edge, pdngen leaves
 the rail's own stack with a V8 array cut short at that edge, inside the M8-M9
@@ -345,9 +367,11 @@ legal placement and puts each cell of a cluster, widest first, into the free
 site nearest to the cluster's point, so no design cell moves. Every input is
 tied low through the cluster's own tie cells, at most eight inputs to a tie,
 and every output is left open. The spares and their ties are placed FIRM and
-marked dont_touch, and so are the tie nets, so that repair and the ECO leave
-them alone. Every logic cell lies within 25 um of a cluster's centre
-(``SPARE_REACH``), and the farthest one is 21.6 um away.
+marked dont_touch, and so are the tie nets, so that repair and the
+post-route repair leave them alone. Every logic cell lies within 25 um of a
+cluster's centre (``SPARE_REACH``), and on release 1.2's placement the
+farthest one was 21.6 um away. Release 2.0 places the same plan, as in
+release 1.2, on its own netlist, and no spare is in use.
 
 The clock pins of the spare flip-flops and of the spare clock gate are tied
 low like their other inputs, so the spares add nothing to the clock tree. A
@@ -412,6 +436,20 @@ that the grid gives, and the difference, 24.6 pC, must come from the rails'
 own capacitance. Over the next 100 ps the draw falls to 218 mA, and the grid
 recharges the rails. So the rails need 24.6 pC / 35 mV = 700 pF.
 
+At 1.110 ns every flop, gate and macro read still switches once a cycle, so
+the block draws the same charge per cycle, and its power rises with the clock
+to about 75 mW at the workload (70.9 mW x 900.9 / 850). The burst stays as
+it is: 27.3 pC within 100 ps, and 40.3 pC from the macro reads in 200 ps
+(3.2 mW a macro at 900.9 MHz). Only the combinational cells' 18.3 pC is
+spread over a shorter cycle, 16.5 mA instead of 15.6 mA, so the first 100 ps
+take 24.7 pC from the rails, and the rails still need about 700 pF. What the
+shorter cycle does take away is recharge time. After the macro reads, 910 ps
+of the cycle are left instead of 976 ps. Through 0.143 ohm, 700 pF recharge
+with a time constant of about 100 ps, so nine time constants pass before the
+next edge, and each cycle starts from full rails as before. These figures
+scale release 1.1's sign-off power and are estimates until release 2.0's
+own sign-off power is measured.
+
 The cells already give most of the capacitance that their own burst needs.
 Their pins (129.3 pF at TT) and wires (93.3 pF) hold 222.6 pF, of which
 24.1 pF switch in a cycle (the 10.0 mW of net switching power). The quiet
@@ -427,15 +465,17 @@ cell netlists with its transistor models (``make decap-figures``, tables in
 0.321 um2, 16.7 fF per um2 at TT, and leaks 16 pW, since both of its
 transistors are on with no voltage across them. The rows have about
 11,100 um2 free after the clock tree and the route repairs, which would hold
-at most 185 pF of decap. The ECO stage needs part of it, so every free
-interval keeps six sites at its west end, and the rest takes decap, widest
-cell first, in the parity channel, where the read-modify-write of both banks
-switches next to the macros, in the ingress and GF lane area, and everywhere
-else the rows allow. In run r25 that put 34,923 decap cells (7,625 um2,
-122.2 pF at TT) into the rows before the detailed route. The ECO took out 824
-of them around the cells that it added, so the final layout holds 34,099
-(7,495 um2, 120.2 pF at TT and 104.3 pF at SS, 367 nW of leakage at TT and
-435 nW at SS). FILLER cells take only what is left after the ECO.
+at most 185 pF of decap. The post-route repair needs part of it, so every
+free interval keeps six sites at its west end, and the rest takes decap,
+widest cell first, in the parity channel, where the read-modify-write of
+both banks switches next to the macros, in the ingress and GF lane area, and
+everywhere else the rows allow. On release 1.2's layout (run r25) that put
+34,923 decap cells (7,625 um2, 122.2 pF at TT) into the rows before the
+detailed route. The post-route repair took out 824 of them around the cells
+that it added, so the final layout holds 34,099 (7,495 um2, 120.2 pF at TT
+and 104.3 pF at SS, 367 nW of leakage at TT and 435 nW at SS). FILLER cells
+take only what is left after that repair. Release 2.0's layout gets its
+decap the same way, and its own build gives the counts.
 
 The rails then hold about 320 pF against the 700 pF of this estimate. The
 cells' own burst is covered twice over, and the shortfall of about 380 pF
@@ -445,215 +485,66 @@ estimates that no tool here checks (the burst widths, the macro power and
 the absence of supply capacitance in the macro views), and no dynamic drop
 analysis was run.
 
-Refill read repeat in metal only
---------------------------------
-
-Release 1.3 repeats a refill read burst that had a bad response (the
-specification, Refill engine). It is made on release 1.2's final database
-with spare cells and new wires only. No cell is added, removed, moved or
-resized, and the base layers stay as they are. The ECO is
-``eco/refill_repeat.tcl``, and ``make eco-route`` runs it on the
-``11_final.odb`` that release 1.2's stages build.
-
-The logic change
-~~~~~~~~~~~~~~~~
-
-We derive the change by resynthesizing the patched RTL with release 1.2's
-synthesis script and comparing the fan-in of every register with release
-1.2's netlist (``eco/netlist_diff.py``). One register is new, the repeat flag
-``u_refill.read_repeat``, and nine read it: ``u_refill.state[2:0]``,
-``u_refill.pairs_written[2]``, ``refill_bank`` and ``refill_row[0]`` (bits 0
-and 1 of ``pairs_written``), ``u_refill.read_error``, ``refill_axi_error``
-(the refill's AXI error pulse) and ``arvalid``. The repeat happens when
-``pairs_written`` is 3, where the increment already gives 0 in bits 0 and 1,
-so those two keep their function. The other fan-in differences in the list
-come from ABC mapping unchanged logic afresh, and the equivalence check of
-the sign-off decides the function of every register.
-
-With ``repeat = burst_end & read_error & ~flag``, where ``burst_end`` is the
-write of the last pair, the new next states in terms of release 1.2's are:
-
-======================  ===============================================
-Register                Next state in release 1.3
-======================  ===============================================
-``state[1]``, ``[0]``   old next state, or ``repeat`` outside reset
-``state[2]``            old next state and not ``repeat``
-``pairs_written[2]``    old next state and not ``repeat``
-``read_error``          old next state and not ``repeat``
-``refill_axi_error``    old next state, or ``repeat`` outside reset
-``arvalid``             old next state, or ``repeat`` outside reset
-``read_repeat``         0 in ``STATE_RESPONSE``, else ``repeat`` or held
-======================  ===============================================
-
-So ``state`` stays at ``STATE_READ`` (3) instead of going to ``STATE_DONE``
-(4), the pair count and the error flag start again from 0, a second AR is
-raised and the AXI error pulse counts the bad burst. The old next-state net
-of each register becomes an input of a spare gate, whose output takes over
-the register's D pin.
-
-Nets found by query
-~~~~~~~~~~~~~~~~~~~
-
-The script finds every net from the registers' names and the gates that
-drive their D pins, and stops with an error where the database differs from
-what it expects. On r25's database it finds:
-
-=============================  =====================  ==================================================
-Signal                         Net (r25)              Found as
-=============================  =====================  ==================================================
-``burst_end``                  ``_31374_``            input A1 of the gate driving ``pairs_written[2]``,
-                                                      also the select of ``refill_errored``
-``read_error``, true           ``_46637_``            the inverter on ``read_error``'s QN that feeds
-                                                      ``refill_errored``
-core reset, active low         ``net32027``,          input C of the ``pairs_written[2]`` gate, and input
-                               ``net31974``           B of the ``arvalid`` gate, both from one root
-``STATE_RESPONSE``             ``_31385_``            the NOR2 behind the buffers on the clear of
-                                                      ``read_error``
-leaf of the state register     ``clk_leaf_105_net``   CLK of ``state[0]``, traced to the ``clk`` port
-                                                      through buffers only, so no clock gate
-scan enable                    ``net39478``           SE of ``state[0]``
-chain input of the flag        ``_03136_``            QN of ``state[0]``, the SI of ``refill_axi_error``
-=============================  =====================  ==================================================
-
-Spares
-~~~~~~
-
-Each gate takes the nearest spare of its kind to the register that it
-serves. The state logic fits in cluster 23, whose centre (61.3, 84.9) lies
-within 5 um of the refill state register. ``read_error`` and ``arvalid`` sit
-near the north edge, next to the AXI4 pins, and take an AO22 of clusters 35
-and 34. ``eco/spares.txt`` lists the 17 spares with their roles, and the
-script stops if its choice differs from that list.
-
-==================  ========  ======================================  =========
-Spare               Kind      Function                                Distance
-==================  ========  ======================================  =========
-spare_23_invx2_0    INVx2     flag, true polarity                     3.4 um
-spare_23_nand2x1_0  NAND2x1   ``burst_end`` and ``read_error``        2.8 um
-spare_23_nor2x1_2   NOR2x1    ``repeat``                              2.6 um
-spare_23_invx2_1    INVx2     ``repeat``, inverted                    3.6 um
-spare_23_ao22x1_0   AO22x1    ``state[1]`` set                        3.3 um
-spare_23_ao22x1_1   AO22x1    ``state[0]`` set                        3.8 um
-spare_23_nand2x1_2  NAND2x1   ``state[2]`` cleared                    3.5 um
-spare_23_xnor2x1_0  XNOR2x1   ``state[2]`` cleared, inverted          1.8 um
-spare_23_nand2x1_1  NAND2x1   ``pairs_written[2]`` cleared            1.6 um
-spare_23_xnor2x1_1  XNOR2x1   ``pairs_written[2]`` cleared, inverted  1.1 um
-spare_23_aoi22x1_0  AOI22x1   AXI error pulse                         2.0 um
-spare_23_nor2x1_1   NOR2x1    AXI error pulse, inverted               2.2 um
-spare_23_aoi22x1_1  AOI22x1   flag next state                         4.3 um
-spare_23_sdfhx1_0   SDFHx1    repeat flag                             4.9 um
-spare_35_ao22x1_0   AO22x1    ``read_error`` cleared                  7.6 um
-spare_23_bufx2_1    BUFx2     ``repeat`` to ``arvalid``               3.2 um
-spare_34_ao22x1_1   AO22x1    ``arvalid`` set                         16.3 um
-==================  ========  ======================================  =========
-
-The distance is from the spare's centre to the register's. An AO22 with
-both A inputs on one net is an OR with an AND term, and with its B inputs
-left on the tie net it is an AND. The kit's XNOR2 with one input tied low is
-an inverter, and the cluster's two inverters are already taken. The
-``arvalid`` gate sits 60 um north of cluster 23, and that wire on the NOR2's
-own output gave 151 ps of slew at SS in the first trial (run r27), so a
-spare buffer of cluster 23 drives it. The other 15 cells of cluster 23 and
-every other cluster stay spare.
-
-The flag's clock pin joins ``clk_leaf_105_net``, the leaf of the refill state
-register, and never the leaf of a refill buffer entry, which is gated
-(review finding E1). That leaf drives 30 clock pins in release 1.2 and 31
-after the change. The flag goes into its scan chain between ``state[0]`` and
-``refill_axi_error``, two consecutive chain flops of that same leaf, with SE
-on the scan-enable tree (finding E2). The chain grows by one flop and one
-inversion, since the flag's QN drives the next scan input.
-
-Nets cut and joined, and the ceiling
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Seven D pins leave their old next-state nets (``_31388_``, ``_31391_``,
-``_16534_``, ``_46621_``, ``_16525_``, ``_16535_``, ``_16536_``) for new nets
-driven by the spares, and the SI of ``refill_axi_error`` leaves ``_03136_``
-for the flag's QN. Every net on a pin of a used spare is routed again: the
-17 new nets, the seven old next-state nets, the eight existing nets that the
-spares read (``burst_end``, ``read_error``, both reset nets, ``STATE_RESPONSE``,
-the leaf, the scan enable and ``_03136_``), and the tie nets that lose an
-input, of which the 17 spares touch eight. That gives 17 + 7 + 8 + 8 = 40
-nets, the ceiling of the ``nets_rerouted`` goal. A tie net that keeps only inputs of a used spare,
-such as the B inputs of an AO22 used as an AND, keeps its wire.
-
-The detailed router also writes back the wire of every net with a
-non-default rule, the 212 trunk-rule clock nets, and moves the rule onto
-their pin stubs, which the route stage had routed at the default width
-(``TAPER`` in DEF). No shape moves (run r27), but the wires differ from
-release 1.2's. The script keeps those wires aside during the route and puts
-them back, so that the 40 nets above are the only ones that change.
-
-The ECO's global route gives the trunk layers, M6 and M7, no capacity, so
-these nets get guides below the clock trunk. An incremental detailed route
-spaces new wires from kept trunk wires by the default rule, where the kit's
-table asks more beside a wide wire (run r16). In run r27 the repeat net
-still got one guide on M6 when the layers were only narrowed to M2 to M5,
-and the sign-off route check found it 2 spacing violations from a trunk net
-there. The routing layers themselves stay the route stage's, because a
-detailed router with M5 as its top layer stopped on the kept M6 and M7
-wires of untouched nets (DRT-0415, run r27).
-
-Expected timing
-~~~~~~~~~~~~~~~
-
-On r25's database the worst setup slack through ``burst_end`` is +450 ps at
-SS, and the new gates add three to four stages (about 80 ps) ahead of the
-D pins, so these paths keep more than 350 ps. The repeat logic only lengthens
-paths into those registers, so their hold slack (+43 ps and more at FF)
-grows. The flag's own paths, from its QN through one AOI22 back to its D and
-into the next scan input, start and end on one leaf. One more load on a leaf
-of 30 moves its slew by well under 1 ps against the 44.7 ps worst slew of
-release 1.2.
-
-Measured on trial g of run r27, with the final extraction at SS and FF in
-one session (the sign-off command's own figures are in the run records):
-
-=============================  =================  =================
-D pin                          Setup, r25 to ECO  Hold, r25 to ECO
-=============================  =================  =================
-``state[0]``                   +453.5 to +404.6   +42.8 to +52.7
-``state[1]``                   +450.2 to +402.7   +51.5 to +52.9
-``state[2]``                   +493.7 to +441.0   +45.0 to +60.9
-``pairs_written[2]``           +490.0 to +446.5   +49.1 to +64.7
-``read_error``                 +776.9 to +476.4   +39.6 to +58.0
-``refill_axi_error``           +490.7 to +430.0   +25.1 to +42.0
-``arvalid``                    +449.0 to +388.5   +1.0 to +23.0
-repeat flag                    (tied) to +538.2   (tied) to +27.6
-=============================  =================  =================
-
-The slack is in ps. The paths lost 44 to 60 ps of setup, or 300 ps at
-``read_error``, whose clear now waits for the repeat decode 47 um away, and
-every hold slack grew. The leaf's slew did move more than expected. At the
-clock pin of ``state[0]`` it went from 25.0 to 28.3 ps at SS, and the flag's
-clock pin has 28.1 ps. The leaf net was routed again as a whole, not only
-extended to its new load. The worst clock slew of the block stays 44.7 ps.
-
 Timing budget of the tight stages
 ---------------------------------
 
-At 1.176 ns and SS, every register-to-register stage loses 35 ps to setup
-uncertainty and about 50 ps to the flop's clock-to-output and setup, and the
-late derate of 1.113 stretches the rest. The tight stages are:
+Release 2.0 is closed at 1.110 ns. At SS, every register-to-register stage
+loses 35 ps to setup uncertainty and about 50 ps to the flop's
+clock-to-output and setup, and the late derate of 1.113 (1.05 OCV x 1.06
+aging) stretches the rest. None of these losses depends on the period, so
+each stage has 66 ps less room than at release 1.3's 1.176 ns. The tight
+stages are:
 
-=============================  =================================================  ===================
-Stage                          Path                                               Room at SS
-=============================  =================================================  ===================
-parity read-modify-write       macro ``rd_out``, zero select, XOR, ``wd_in``      840 ps after 254 ps
-I1 stall                       context-table read, finality, hold of I0 and I1    840 ps after 254 ps
-I0 lookup                      CAM compare and encode, slot state, table address  1,030 ps
-ready inputs                   output stream ready to its load enables            551 ps
-asynchronous reset to ports    ``rst_n`` to every ready and valid output          586 ps
-=============================  =================================================  ===================
+=============================  =================================================  ======================  ===================
+Stage                          Path                                               Room at 1.110 ns        Room at 1.176 ns
+=============================  =================================================  ======================  ===================
+parity read-modify-write       macro ``rd_out``, zero select, XOR, ``wd_in``      774 ps after 254 ps     840 ps after 254 ps
+I1 stall                       context-table read, finality, hold of I0 and I1    774 ps after 254 ps     840 ps after 254 ps
+stripe-table merge             stripe-table read, row update and retire, write    774 ps after 254 ps     840 ps after 254 ps
+I0 lookup                      CAM compare and encode, slot state, table address  964 ps                  1,030 ps
+ready inputs                   output stream ready to the valid flop and gate     485 ps, 345 ps at gate  551 ps
+asynchronous reset to ports    ``rst_n`` to every ready and valid output          485 ps                  551 ps
+=============================  =================================================  ======================  ===================
 
-The macro read delay of 254 ps is the typical-only view under the 1.166 late
-derate, so every figure that rests on it is an estimate. A ready input of an
-output stream has one period less its 590 ps port budget and the 35 ps
-uncertainty. The
-reset path runs from the south-west corner to the east edge, and it is
-bounded by one core period less the 590 ps output budget of the east-side
-streams.
+The macro read delay of 254 ps is the typical-only view's 218 ps under the
+late derate of 1.166 (1.10 x 1.06). All four macro types give the same
+218 ps, and every figure that rests on them is an estimate. The three
+macro stages keep 840 - 66 = 774 ps after the read, and the I0 lookup
+1,030 - 66 = 964 ps. The stripe-table merge still fits in one cycle. Each
+update reads its row in one cycle and writes it in the next, and the slot
+compares of a merge are registered in the read cycle, so only the row
+update, the retire decision and the write data follow the read.
+
+A ready input of an output stream has one period less its 590 ps port budget
+and the 35 ps uncertainty, 1,110 - 590 - 35 = 485 ps, from the pin to the
+gate's enable and the valid flop. The gate's enable is timed at the gate's own
+clock pin, which leads its flops by the tree below it. In r10's routed tree a
+gate in place of a feed buffer led its flops by about 140 ps (gate 27.0,
+region 31.9, branch 41.4 and leaf 39.6 ps), which leaves about 345 ps for a
+buffer, the OR with not valid, the AND with the beat available and the gate's
+setup. In release 1.2 the same pin drove the load enables of about 280 flops,
+and that path was the worst of the layout, with 11 ps to spare at 1.176 ns
+(run r25).
+
+The reset path runs from ``rst_n`` at the south-west corner to the reset
+gating of the east-side ready and valid outputs, the farthest of them at the
+north end of the east edge, about 364 um away (217.4 + 146.3 um). It is
+bounded by one core period less the 590 ps output budget and the 35 ps
+uncertainty, 1,110 - 590 - 35 = 485 ps for those 364 um, so the net needs
+repeaters on the upper layers. Release 1.3's figure was 586 ps at 1.176 ns,
+without the uncertainty (the design review, finding G4).
+
+In scan shift the gates' test enable comes from ``scan_en``, which has about
+6 ns (10 ns less its 4 ns port budget and the 35 ps uncertainty).
+
+SLVT, which release 1.3 used for 1.7% of its standard cells, may grow on the
+critical paths within the 25% cap, at the cost of leakage. A layout closed at
+1.110 ns also meets 1.176 ns, the longest period that the specification
+allows, because setup only gains from a longer period and hold does not depend
+on it. The port budgets, the uncertainty, the derates, the transition limits,
+the clock tree targets, the trunk layers and their share, the SLVT cap, the
+outline, the grid and its IR limit, and the 100 MHz of ``shift`` and ``pclk``
+are those of release 1.3.
 
 Flow stages
 -----------
@@ -723,10 +614,10 @@ the following:
   within ``SPARE_REACH`` of the centre of some cluster, taken as the mean of
   the centres of its cells
 
-``SPARE_REACH`` is 25 um. On ``8_spares.odb`` the farthest logic cell is
-21.6 um from a cluster centre (``place26286``, in the channel between the
-two Q macros of the parity block), and 120 cells lie beyond 20 um. The grid
-pitch is 23.7 um each way, so in the open core no cell is more than about
+``SPARE_REACH`` is 25 um. On release 1.2's ``8_spares.odb`` the farthest logic
+cell is 21.6 um from a cluster centre (``place26286``, in the channel between
+the two Q macros of the parity block), and 120 cells lie beyond 20 um. The
+grid pitch is 23.7 um each way, so in the open core no cell is more than about
 17 um from a centre. Only the parity channel and the east strip, where the
 points over the macros are missing, come near the limit.
 
@@ -768,8 +659,7 @@ Spares in use
 ^^^^^^^^^^^^^
 
 A change built from spares lists the spares that it takes, one instance a
-line followed by its role, with ``#`` starting a comment. The refill read
-repeat of release 1.3 uses 16 of them (``eco/spares.txt``). Given that list
+line followed by its role, with ``#`` starting a comment. Given that list
 (``--used-spares``, or ``USED_SPARES`` in make), the check treats the listed
 spares as logic. Each must still be a spare of its cluster, of its kind and
 Vt and FIRM, but it may lose dont_touch, and the tie and open-output rules
@@ -784,46 +674,28 @@ give way to these:
 Every spare that is not listed is held to the whole plan above, so a wired
 spare missing from the list fails, and so does a listed name that is no
 spare of any cluster. A tie net may be left without a load in a cluster that
-has used spares, because its only loads can all be taken into use (two ties
-of cluster 23 are left so). The report gives the split, for example ``16
-spares are used as logic and 908 are held to the spare plan``. Without the
-list the check is release 1.2's and gives the same lines.
+has used spares, because its only loads can all be taken into use. The
+report gives the number of spares used as logic and the number held to the
+spare plan. These rules were seen to fail on release 1.3's final database,
+once with a used spare left off the list (its inputs off their tie net, its
+output connected and its dont_touch missing) and once with a name added that
+is no spare (``1 used spares are not spares of any cluster``). Release 2.0
+uses no spare, so its sign-off runs the check without a list.
 
-``make eco-spare-check ECO_CHECK_DB=...`` runs the check with the list on
-the ECO's final database, which must pass. It then writes a copy through
+``make spare-fault-check`` writes a copy of the final database through
 ``scripts/wire_spare.tcl`` in which the unused ``spare_22_nand2x1_0`` has
 ``A`` moved onto a design net (the output of ``u_refill.state[0]``) and
 ``Y`` onto a new net, and the target fails unless the check fails on that
 input. Note that the new net on ``Y`` has no load, so the output alone would
 pass, since a spare output counts as connected only when its net reaches
-another pin.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 45 55
-
-   * - Database and list
-     - Result
-   * - ECO's ``11_final.odb`` with ``eco/spares.txt``
-     - ``82 passed, 0 failed``
-   * - the copy with ``spare_22_nand2x1_0`` wired
-     - ``1 spare inputs not on a tie net of their cluster: ['spare_22_nand2x1_0/A on _03136_']``
-   * - ECO's database, ``spare_35_ao22x1_0`` left off the list
-     - its two inputs not on a tie net, its output connected and its
-       dont_touch missing
-   * - ECO's database, ``spare_99_nand2x1_0`` added to the list
-     - ``1 used spares are not spares of any cluster``
-   * - release 1.2's ``11_final.odb`` with ``eco/spares.txt``
-     - ``16 used spares drive no design net``, and the chains hold 11832 of
-       11833 scan flops
-   * - release 1.2's ``11_final.odb`` without a list
-     - ``77 passed, 0 failed``
+another pin. On release 1.3's final database the copy failed with
+``1 spare inputs not on a tie net of their cluster:
+['spare_22_nand2x1_0/A on _03136_']``, and release 1.2's ``11_final.odb``
+passed the check without a list (``77 passed, 0 failed``).
 
 The scan shift check (``scripts/scan_shift.py``) takes the same list. A
 listed spare flip-flop must then lie on exactly one chain, and an unlisted
-one on a chain fails. On the ECO's database the repeat flag
-(``spare_23_sdfhx1_0``) makes chain 1 one flop longer, 1,470 flops, and its
-shift no longer inverts.
+one on a chain fails.
 
 ``check-place`` passes the list to this check only. The unclocked-register
 list of ``flow/check_place.tcl`` still leaves out every spare by name, so a

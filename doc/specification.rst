@@ -15,6 +15,11 @@ This document describes how the inside works, for anyone who has to change,
 verify or lay out the RTL. All logic runs on the core clock ``clk`` except the
 APB side of the register bridge, which runs on ``pclk``.
 
+Release 2.0 differs from release 1.3 in three ways: the core clock is
+900 MHz (1.110 ns) instead of 850 MHz, the refill read repeat is part of the
+RTL of ``refill``, and each output register loads its payload through a
+clock gate (Output registers).
+
 Units
 -----
 
@@ -354,8 +359,8 @@ used.
 Output FIFOs and their depths
 -----------------------------
 
-Each output stream has a FIFO and an output register. The ready input drives
-only the load enable of its output register (``ready or not valid``). The head
+Each output stream has a FIFO and an output register (Output registers,
+below). The output register loads when ``ready or not valid``. The head
 pointer and the count follow a registered copy of that load, so in the cycle
 after a load the output register is fed from the entry after the head. The
 count is therefore one load behind, and never below the true occupancy.
@@ -382,7 +387,7 @@ register but is still counted, so the count reads 2:
    * - Term
      - Transport
      - P and Q
-   * - Count (one beat held, one behind the registered ready)
+   * - Count (one beat held, one behind the registered load)
      - 2
      - 2
    * - Beats past I1 that enter before the beat in I1
@@ -405,6 +410,34 @@ stripes that finish in a row, or K = 1 stripes) then pass at one beat per
 cycle. With a slower or stalling sink, the I1 stall keeps the FIFOs from
 overflowing and nothing is lost. The FIFO entries are clock-gated, one gate
 per entry, opened by a write to that entry.
+
+Output registers
+~~~~~~~~~~~~~~~~
+
+The output registers of ``frag_out``, ``par_p`` and ``par_q``, and the W
+register that the spill buffer feeds (``axi_w``), are built alike. Each is
+split so that its ready pin has only a few loads:
+
+* The valid flop is clocked from an ungated leaf of ``clk``. It has its own
+  enable (``ready or not valid``) and a synchronous reset.
+* The payload flops (data and the other fields) load through one clock gate
+  per output register. Its enable is
+  ``reset or ((ready or not valid) and a beat is available)``, and its test
+  enable is ``scan_en``, as for every gate of the block. The framing bit
+  ``last`` is cleared in reset, and the data bits are not reset.
+
+The ready pin then drives one gate enable, the valid flop's enable and one
+more flop (the registered copy of the load), instead of the load enables of
+about 280 payload flops (278 in the transport register). The outputs still
+come straight from flops placed next to their pins.
+
+The valid flop must stay off the gate. A sink that holds ready low while valid
+is high keeps a gate enabled by ``ready or not valid`` closed for the whole
+reset, so a valid flop behind it would miss the reset and raise valid with a
+stale beat when the reset ends (the design review, finding G1). Ready is not
+registered for the output register either, because the register has to know at
+each edge whether its beat was taken. A registered ready loses a beat when
+ready falls and repeats one when it rises (finding G2).
 
 Tags and command-map writes
 ---------------------------
@@ -558,7 +591,9 @@ not marked spilled.
 The spill buffer holds ``SPILL_DEPTH`` beats of 256 bits, one clock gate per
 entry. A read is issued only if ``count + 2 x (read in flight) + 2`` fits,
 where the count is the same lagging count as in the output FIFOs. At depth 2
-the engine has one read in flight at a time.
+the engine has one read in flight at a time. The W register is an output
+register like those of the FIFOs (Output registers): ``axi_wvalid`` is on the
+ungated clock, and ``axi_wdata`` and ``axi_wlast`` load through one gate.
 
 Refill engine
 -------------
@@ -591,9 +626,6 @@ once, so the context is busy through I1 from then on) and starts the refill:
    register, marks the slot on chip, and the beat goes on as a hit.
    ``count_refill`` pulses once for the refill, repeated or not.
 
-A release 1.2 part has no step 4, so its first bad burst makes the stripe
-errored.
-
 ``rready`` is registered. It is given only when the buffer, after this
 cycle's push and pop, has room for the beat that may be accepted now as well
 as the next one. Two entries are the minimum, because the pair write needs a
@@ -619,21 +651,18 @@ counted. The hardware does not check the rule.
 The repeat flag ``read_repeat`` has no reset term. It is cleared in every
 cycle of ``STATE_RESPONSE``, while the engine waits for the stripe-table row,
 and set by the repeat, so every refill reaches its first burst with it clear.
-A core
-reset in the middle of a repeat returns the engine to idle like any refill in
-progress and may leave the flag at 1, which does nothing while the engine is
-idle. Clearing it at ``done`` instead would leave that 1 in place after such
-a reset, and the next refill with one bad burst would end errored without a
-repeat.
+A core reset in the middle of a repeat returns the engine to idle like any
+refill in progress and may leave the flag at 1, which does nothing while the
+engine is idle. Clearing it at ``done`` instead would leave that 1 in place
+after such a reset, and the next refill with one bad burst would end errored
+without a repeat.
 
-In release 1.3 the flag and its gates are spare cells wired in metal. The
-flag is clocked from an ungated leaf of ``clk``, one that also clocks the
-refill state register, and it is stitched into a scan chain between two
-consecutive chain flops of that leaf with its scan enable on ``scan_en``. It
-must not sit behind a refill buffer entry's gate (enabled by
-``r_valid & tail[i]``), because that gate is closed in the cycle the last
-pair is written. The flag would then never be set, and a slave that keeps
-failing would be read again until ``rst_n``.
+The flag is an ordinary register of ``refill`` on the ungated ``clk``, like
+the state register, and it is on a scan chain like every other flop. It must
+not share a refill buffer entry's gate (enabled by ``r_valid & tail[i]``),
+because that gate is closed in the cycle the last pair is written. The flag
+would then never be set, and a slave that keeps failing would be read again
+until ``rst_n``.
 
 Both engines use their own copy of the address arithmetic and both AXI4 error
 pulses go to one counter input. When they pulse in the same cycle the top
@@ -695,7 +724,7 @@ AR therefore comes 16 + L cycles after the first one.
 The beat 0 that started the refill is held in I1 for 22 + L cycles when the
 first burst is good, which is also the longest stop of a release 1.2 part.
 With a repeat it is held for 38 + 2L cycles, 16 + L more. At L = 4 that is
-26 cycles against 46 (30.6 ns against 54.1 ns). No refill issues a third
+26 cycles against 46 (28.9 ns against 51.1 ns). No refill issues a third
 burst, so 38 + 2L is the longest stop for a refill. Every cycle that the
 LOAD waits for the stripe-table port (behind a line request or a completion
 update, or with the host completion FIFO full), that ``arvalid`` waits for
@@ -868,6 +897,67 @@ line sets the rate, and the window must take a beat in every cycle.
 Each spill and refill of a stripe adds a SAVE and a LOAD, and each bad
 fragment of a sealed slot an ERROR. A refill stops the line anyway, so these
 are not counted against line rate.
+
+Line rate
+---------
+
+At 1.110 ns one 256-bit beat per cycle is 256 / 1.110 = 230.63 Gb/s. The
+stream from the 200G port is about 218 Gb/s, so it needs 218 / 230.63 =
+94.52% of the cycles, and 5.48% (about 5.5%) are spare. At 850 MHz one beat
+per cycle was 217.6 Gb/s, with no spare cycle.
+
+The spare cycles drain what a stop leaves behind. While the line is stopped
+for S cycles, the source goes on at 0.9452 beats per cycle, so a backlog of
+about 0.945 S beats waits upstream. With every sink ready and no other stop,
+the line then gains 0.0548 beats per cycle on the source, and the backlog is
+drained in about 0.9452 / 0.0548 x S = 17.26 S cycles. For example, a refill
+with a repeat at L = 4 stops the line for S = 46 cycles (Length of the stop),
+which leaves about 43.5 beats (0.9452 x 46) and takes about 794 cycles to
+drain.
+
+A refill stops the line for 22 + L cycles with a good first burst and for
+38 + 2L with the repeat, and longer when the LOAD or the slave waits (Length
+of the stop). For the backlog of one refill to be gone before the next stop,
+refills without a repeat must start at least (1 + 17.26) x (22 + L) cycles
+apart, and refills with one (1 + 17.26) x (38 + 2L):
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - Stop, good first burst
+     - Spacing
+     - Stop with the repeat
+     - Spacing
+   * - 4
+     - 26 cycles
+     - 475 cycles (527 ns)
+     - 46 cycles
+     - 840 cycles (932 ns)
+   * - 8
+     - 30 cycles
+     - 548 cycles (608 ns)
+     - 54 cycles
+     - 986 cycles (1,094 ns)
+
+These spacings assume that the transport takes the faster stream, one beat
+per cycle, and that no other stop (an I1 stall for a tag or for FIFO room)
+comes in that time. Refills closer together lose no data, because
+``frag_in_ready`` holds the DMA engine back, but the port then falls below
+218 Gb/s.
+
+The testbench runs at the design's period, so its line-rate figure moves
+with the clock. A workload that reaches 217.5 Gb/s at 1.110 ns could have
+lost 1 - 217.5 / 230.63 = 5.7% of the cycles, and the locked sign-off bar of
+217.5 Gb/s would pass it. The workload run's own floor, 0.99914 of the line
+rate at the period it runs at (217.5 Gb/s over the 217.69 Gb/s of one beat
+per cycle at 1.176 ns), still fails it below 230.43 Gb/s. Release 2.0's
+sign-off also holds the workload figure to at least 230.0 Gb/s, which leaves
+room for 0.27% of the cycles to be lost, and the locked bar stays. The
+workload measured 230.66 Gb/s at 1.110 ns on the RTL, before the output
+registers got their gates. The figure counts the beats from the first
+accepted beat to the last over the time between them, so a stream at one
+beat per cycle reads slightly above 230.63 Gb/s.
 
 Memories
 --------
@@ -1131,7 +1221,7 @@ Clocks, resets and modes
      - Period
      - Domain
    * - ``clk``
-     - 1.176 ns (850 MHz)
+     - 1.110 ns (900.9 MHz)
      - All units but the APB side of the bridge
    * - ``pclk``
      - 10 ns (100 MHz)
@@ -1198,7 +1288,7 @@ asynchronous assertion of its synchronizer provides.
      - Clocks
      - Settings
    * - func
-     - ``clk`` 1.176 ns, ``pclk`` 10 ns
+     - ``clk`` 1.110 ns, ``pclk`` 10 ns
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - shift
      - ``clk`` 10 ns, ``pclk`` 10 ns
@@ -1223,8 +1313,9 @@ Clock gating
 ~~~~~~~~~~~~
 
 Clock gates (``clock_gate``, an ICGx1 cell) sit on wide storage that is
-written rarely or one entry at a time. Their test enable is ``scan_en``, so
-every gated flop shifts in scan mode.
+written rarely or one entry at a time, and on the payload of each output
+register, which takes the load enables off the ready pins. Their test enable
+is ``scan_en``, so every gated flop shifts in scan mode.
 
 .. list-table::
    :header-rows: 1
@@ -1247,6 +1338,9 @@ every gated flop shifts in scan mode.
    * - Configuration words in ``regs``
      - 6
      - Write of that word, or reset
+   * - Output register payloads (transport, P, Q and W)
+     - 4
+     - Reset, or a load with a beat available
 
 Size
 ----
@@ -1282,13 +1376,14 @@ placement buffering, gives these counts. They are estimates for sizing only.
      - 34
 
 Each beat of depth adds 512 flip-flops (one entry in each buffer) and about
-1,200 to 2,200 cells with the read muxes.
+1,200 to 2,200 cells with the read muxes. The counts were taken before the
+output registers got their gates, which add four clock gates at every depth.
 
 Timing notes
 ------------
 
-A stage has about 1.03 ns of logic at the slow corner. These are the paths
-that the RTL was arranged around:
+At 1.110 ns a stage has about 0.96 ns of logic at the slow corner. These are
+the paths that the RTL was arranged around:
 
 .. list-table::
    :header-rows: 1
@@ -1312,8 +1407,9 @@ that the RTL was arranged around:
        including the three room flags. Registers past I1 load without the
        stall.
    * - Ready inputs
-     - Each ready pin feeds only its output register's enable (OR with not
-       valid) and one register that records the load.
+     - Each ready pin feeds its output register's gate enable, the valid
+       flop's enable (OR with not valid) and one register that records the
+       load. The payload flops load through the gate.
    * - Victim busy
      - The busy bit of the victim, which includes this cycle's CAM compare,
        withdraws the SAVE request, so the path runs from the head register
