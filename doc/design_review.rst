@@ -312,3 +312,93 @@ stop, the ingress CAM assertion, and the flag's clock, scan chain and
 unknown power-up value. The slew, skew and hold effect of joining the flag
 to its leaf and chain cannot be judged from these documents and is left to
 the ECO sign-off.
+
+Review of the 900 MHz grade
+---------------------------
+
+Release 2.0 runs the core clock at 1.110 ns and loads the payload of each
+output register through a clock gate. So far the locked testbench has
+passed at 1.110 ns (16 of 16 runs, the workload at 230.66 Gb/s) on the RTL
+before the output registers got their gates. The other runs in the last
+column, the extra testbench (``wcc_stream_tb``) and everything on the final
+netlist among them, belong to release 2.0's sign-off and have not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The gated output register misses the reset. A spill is under way
+       with ``axi_wvalid`` at 1, and the AXI4 slave, reset by the same
+       ``rst_n``, holds ``axi_wready`` low. A gate enable of ``ready or not
+       valid`` stays 0 for the whole reset, so a valid flop behind it keeps
+       1, and ``axi_wvalid`` rises with a stale beat when ``rst_n`` rises.
+       The same happens to ``frag_out``, ``par_p`` and ``par_q`` under
+       transport back-pressure when the core is reset alone.
+     - serious
+     - Only the payload flops are gated. The valid flop stays on an ungated
+       leaf with its own enable and a synchronous reset (the specification,
+       Output registers).
+     - Each reset alone with every sink's ready held low throughout, in the
+       extra testbench (``wcc_stream_tb``), on the RTL and on the final
+       netlist.
+   * - G2
+     - A registered ready loses or repeats beats. With ready 1 in cycle n-1
+       and 0 in cycle n while beat A is shown, a registered ready still
+       reads 1, so B replaces A. With 0 and then 1, A is taken twice.
+       Avoiding both halves the stream.
+     - serious
+     - No registered ready. Where one gate cannot hold the 50 ps clock
+       slew, buffers go under it or the ready pin drives a few gates.
+     - The ``backpressure`` and ``stress`` runs of the testbench, the extra
+       testbench's sinks whose ready toggles every cycle and at random, and
+       the clock report at every gate's leaf.
+   * - G3
+     - The throughput claim, and a bar that cannot see it. One beat per
+       cycle is 217.6 Gb/s at 850 MHz and 230.6 Gb/s at 1.110 ns, a spare
+       share of 5.5%. At 1.110 ns the sign-off's 217.5 Gb/s bar passes a
+       workload with 5.7% of the cycles lost. Only the workload run's own
+       floor (0.99914 of the line rate at its period) would still fail it.
+     - serious
+     - The figures are corrected, the workload runs at the new period, the
+       sign-off configuration adds a 230 Gb/s bar on the workload figure,
+       and the specification states the refill rate that can be drained
+       (Line rate).
+     - The ``workload`` run at 1.110 ns against that bar, and the extra
+       testbench's run with the source paced at 218 Gb/s, which measures
+       the drain after a refill with its repeat.
+   * - G4
+     - The reset-to-port budget without the uncertainty. One period less
+       the 590 ps output budget leaves 520 ps at 1.110 ns, but the 35 ps
+       uncertainty applies as well, which leaves 485 ps.
+     - minor
+     - The physical design notes give the figure with the uncertainty
+       (Timing budget of the tight stages), and the net gets repeaters on
+       the upper layers.
+     - The sign-off timing of the reset paths to the ports at SS.
+
+The rest held when it was worked out again at 1.110 ns. The I0 lookup keeps
+964 ps, and the read-modify-write and the I1 stall 774 ps after the 254 ps
+macro read. The derates stay at 1.113 and 1.166. Scan shift, with
+``scan_en`` on the gates' test enable, has about 6 ns. A layout closed at
+1.110 ns meets 850 MHz as well. The stripe-table rates for K = 1 to 3 and
+every figure given in cycles are unchanged.
+
+The review also found a weakness of the testbench, not of the design. At
+1.111 ns the testbench's clock comes out at 1.112 ns, and the locked
+testbench's run ``refill_repeat`` stopped on its watchdog while its aimed
+``SPILL_BASE`` write searched for a ``pclk`` phase. At that ratio the phase
+that it computes moves by only 0.1% of a core cycle per ``pclk`` cycle. The
+grade is therefore constrained at 1.110 ns, whose half period is a whole
+555 ps.
+
+Second review of the 900 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second review, by a reviewer who gets only the changed specification and
+the plan, is reported in rows of its own under this heading.
