@@ -593,7 +593,10 @@ entry. A read is issued only if ``count + 2 x (read in flight) + 2`` fits,
 where the count is the same lagging count as in the output FIFOs. At depth 2
 the engine has one read in flight at a time. The W register is an output
 register like those of the FIFOs (Output registers): ``axi_wvalid`` is on the
-ungated clock, and ``axi_wdata`` and ``axi_wlast`` load through one gate.
+ungated clock, and ``axi_wdata`` and ``axi_wlast`` load through one gate. That
+gate opens on ``ready or not valid`` alone. ``axi_wlast`` is decoded from the
+beat counters, which reset clears, and valid is low in reset, so the gate is
+open then and the register needs no reset term.
 
 Refill engine
 -------------
@@ -1340,7 +1343,7 @@ is ``scan_en``, so every gated flop shifts in scan mode.
      - Write of that word, or reset
    * - Output register payloads (transport, P, Q and W)
      - 4
-     - Reset, or a load with a beat available
+     - Reset, or a load with a beat available (W: ``ready or not valid``)
 
 Size
 ----
