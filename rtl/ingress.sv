@@ -9,6 +9,7 @@
 module ingress (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   // fragment stream in
   input  logic         frag_in_valid,
@@ -191,16 +192,30 @@ module ingress (
     end
   end
 
+  // The head and I1 data registers load through clock gates. Their load
+  // enables follow the I1 stall, which comes late after the context table's
+  // read, and a gate enable is one load where 256 enables were a deep tree.
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= spare_valid ? spare_data : frag_in_data;
+  end
+
   always_ff @(posedge clk) begin
     if (head_load) begin
       if (spare_valid) begin
-        head_data <= spare_data;
         head_slot <= spare_slot;
         head_index <= spare_index;
         head_last <= spare_last;
         head_beat <= spare_beat;
       end else begin
-        head_data <= frag_in_data;
         head_slot <= frag_in_slot;
         head_index <= frag_in_index;
         head_last <= frag_in_last;
@@ -288,9 +303,21 @@ module ingress (
     end
   end
 
+  logic i1_clk;
+
+  clock_gate u_i1_gate (
+    .clk         (clk),
+    .enable      (i1_load),
+    .test_enable (scan_en),
+    .gated_clk   (i1_clk)
+  );
+
+  always_ff @(posedge i1_clk) begin
+    i1_data <= head_data;
+  end
+
   always_ff @(posedge clk) begin
     if (i1_load) begin
-      i1_data <= head_data;
       i1_slot <= head_slot;
       i1_index <= head_index;
       i1_last <= head_last;

@@ -311,6 +311,7 @@ module wcc #(
   ingress u_ingress (
     .clk                   (clk),
     .reset                 (reset),
+    .scan_en               (scan_en),
     .frag_in_valid         (frag_in_valid),
     .frag_in_ready         (frag_in_ready_q),
     .frag_in_data          (frag_in_data),
