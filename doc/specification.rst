@@ -1316,9 +1316,12 @@ Clock gating
 ~~~~~~~~~~~~
 
 Clock gates (``clock_gate``, an ICGx1 cell) sit on wide storage that is
-written rarely or one entry at a time, and on the payload of each output
-register, which takes the load enables off the ready pins. Their test enable
-is ``scan_en``, so every gated flop shifts in scan mode.
+written rarely or one entry at a time, on the payload of each output
+register, which takes the load enables off the ready pins, and on the head and
+I1 data registers of ``ingress``, which takes them off the I1 stall. The stall
+follows the context table's read late in the cycle, and one gate enable is a
+far shorter path than the buffer tree to 256 enables. Their test enable is
+``scan_en``, so every gated flop shifts in scan mode.
 
 .. list-table::
    :header-rows: 1
@@ -1344,6 +1347,9 @@ is ``scan_en``, so every gated flop shifts in scan mode.
    * - Output register payloads (transport, P, Q and W)
      - 4
      - Reset, or a load with a beat available (W: ``ready or not valid``)
+   * - ``head_data`` and ``i1_data`` in ``ingress``
+     - 2
+     - The register's load (``head_load``, ``i1_load``)
 
 Size
 ----

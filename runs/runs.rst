@@ -331,3 +331,20 @@ review or a failing test, and is recorded here.
 
 - 47277ac: the tag take is held for a cycle before its decode, because run r05
   failed setup on that path after the freeze (record r05).
+
+Release 2.0 changes the RTL again, each change from a placed trial at
+1.110 ns (record r31):
+
+- 2947068: release 1.3's refill read repeat becomes ordinary RTL of
+  ``refill`` (the fold of release 1.3's patches).
+- 2678d57: the payload of each output register loads through its own clock
+  gate, with the valid flop on the ungated clock. Trial r31a had 242
+  endpoints behind ``frag_out_ready`` at -76.7 ps, the pin fanning out to the
+  load enables of about 280 flops (design review, finding G1, for the valid
+  flop).
+- 7f761d2: the beat 0 stall selects among three terms that need no field of
+  the context-table entry. Trials r31a and r31b had the I1 hold of
+  ``transport_data`` at -71 ps and -47 ps behind the context table's read.
+- cd13d97: ``head_data`` and ``i1_data`` load through clock gates opened by
+  their load enables. Trial r31c still had 256 endpoints at -80.7 ps on the
+  I1 hold, 260 ps of the path in the enable tree and the hold mux.
