@@ -400,5 +400,52 @@ grade is therefore constrained at 1.110 ns, whose half period is a whole
 Second review of the 900 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A second review, by a reviewer who gets only the changed specification and
-the plan, is reported in rows of its own under this heading.
+A second reviewer got only the changed specification and the plan, and
+worked the new period, the output registers, the drain and the clock tree
+through again. It found no serious fault. Three minor ones follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The 230.0 Gb/s bar is looser than the workload run's own floor. At
+       1.110 ns that floor is 0.99914 x 230.63 = 230.43 Gb/s. The run
+       counts about 7,844 beats, so it fails after about 8 lost cycles,
+       while the 230.0 bar fails only after about 22. A stall of 10 cycles
+       gives 230.37 Gb/s, which fails the run and passes the bar. The
+       specification's "room for 0.27% of the cycles" overstated the room.
+     - minor
+     - The specification states that the run's floor binds, at about 8 lost
+       cycles. The sign-off keeps its 230.0 Gb/s goal as a second bar on
+       the recorded figure.
+     - The ``workload`` run at 1.110 ns (its floor) and the sign-off goal
+       ``bench_ingress_gbps``.
+   * - T2
+     - The stated cause of the watchdog stop at 1.111 ns does not add up.
+       With the simulated clock at 1.112 ns, the ``pclk`` phase moves by
+       10,000 - 9 x 1,112 = -8 ps a ``pclk`` cycle, 0.72% of a core cycle,
+       not 0.1%. The 0.1% holds for a clock of exactly 1.111 ns. So the
+       real cause of that stop is not known.
+     - minor
+     - None in the design. The testbench is locked, and the grade stays at
+       1.110 ns, where every run passes. The weakness stays listed with
+       this arithmetic, and its cause is open.
+     - The locked testbench at 1.110 ns, 16 runs passing.
+   * - T3
+     - One of the plan's fallbacks for a gate that cannot hold the clock
+       slew, a buffer level under the gate, adds about 35 ps to its flops.
+       Tap to branch becomes about 174 ps against the 150 ps allocation,
+       and the skew to the earliest flop about 91 ps against 80 ps.
+     - minor
+     - Only the other fallback is allowed, a ready pin driving a few gates,
+       which keeps every flop at one depth. In the trial clock trees of
+       record r31 every payload gate drives a single region buffer beside
+       it, so neither is needed.
+     - The clock report on the final layout (insertion, skew and slew at
+       every corner and mode).

@@ -955,10 +955,11 @@ lost 1 - 217.5 / 230.63 = 5.7% of the cycles, and the locked sign-off bar of
 217.5 Gb/s would pass it. The workload run's own floor, 0.99914 of the line
 rate at the period it runs at (217.5 Gb/s over the 217.69 Gb/s of one beat
 per cycle at 1.176 ns), still fails it below 230.43 Gb/s. Release 2.0's
-sign-off also holds the workload figure to at least 230.0 Gb/s, which leaves
-room for 0.27% of the cycles to be lost, and the locked bar stays. The
-workload measured 230.66 Gb/s at 1.110 ns on the RTL, before the output
-registers got their gates. The figure counts the beats from the first
+sign-off also holds the workload figure to at least 230.0 Gb/s, and the
+locked bar stays. Of the two, the run's floor binds: the run counts about
+7,844 beats, so it fails after about 8 lost cycles, and the 230.0 Gb/s bar
+only after about 22. The workload measured 230.66 Gb/s at 1.110 ns on the
+RTL, with the output registers and the ingress data registers gated. The figure counts the beats from the first
 accepted beat to the last over the time between them, so a stream at one
 beat per cycle reads slightly above 230.63 Gb/s.
 
