@@ -95,3 +95,9 @@ reason = "four-phase APB request and acknowledge levels, each through a two-stag
 scheme = "qualified"
 from = ["u_apb_bridge.held_write", "u_apb_bridge.held_address", "u_apb_bridge.held_wdata", "u_apb_bridge.acknowledge_rdata", "u_apb_bridge.acknowledge_error"]
 reason = "held access fields and read data, stable while the synchronized request or acknowledge that qualifies them rises"
+
+# Stream testbench: paced drain after a refill stop, each reset alone under held sinks, toggling sinks
+[[extra_bench]]
+top = "wcc_stream_tb"
+files = ["tests/wcc_stream_tb.sv"]
+plusargs = ["+test=drain", "+test=core_reset", "+test=apb_reset", "+test=toggle", "+test=random +seed=5"]
