@@ -12,7 +12,7 @@ USED_SPARES ?=
 SPARE_OPTION = $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 XCHECK_DESIGN ?= design.json
 
-.PHONY: scan-check xcheck cell-mix own-checks floorplan-check spare-fault-check
+.PHONY: scan-check xcheck cell-mix own-checks floorplan-check spare-fault-check stream-bench stream-bench-netlist
 
 own-checks: scan-check xcheck cell-mix floorplan-check
 
@@ -24,6 +24,15 @@ xcheck:
 
 cell-mix:
 	openroad -python -no_splash -exit scripts/cell_mix.py $(CHECK_DESIGN)
+
+# Stream testbench on the RTL of design.json, and on a netlist or database (the final one unless CHECK_DESIGN is given)
+STREAM_DESIGN = $(if $(filter file,$(origin CHECK_DESIGN)),$(WORK)/11_final.odb,$(CHECK_DESIGN))
+
+stream-bench:
+	python3 scripts/stream_bench.py --work build/stream/rtl
+
+stream-bench-netlist:
+	python3 scripts/stream_bench.py --netlist $(STREAM_DESIGN) --work build/stream/netlist
 
 # Floorplan and spare check of any database, outside the flow's stages
 floorplan-check:

@@ -38,6 +38,9 @@ step() {
 # Function: lock, design, bench, mutants and coverage of the sign-off command
 step function signoff run signoff/wcc.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/function
 
+# Stream testbench on the RTL, through its own runner
+step stream-bench make stream-bench
+
 # Flow through spare placement, with its own fatal checks
 step flow make spares
 
