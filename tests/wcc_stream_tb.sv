@@ -344,6 +344,8 @@ module wcc_stream_tb;
 
   completion_t completion_q[$];
   int completion_latency = 12;
+  bit completion_pause = 1'b0;
+  bit free_completions = 1'b0;
 
   // ---------------------------------------------------------------------
   // Sink ready policies
@@ -642,6 +644,7 @@ module wcc_stream_tb;
     r_bad = bad_first_read && !repeat_due[slot];
     repeat_due[slot] = r_bad;
     r_first = cycle + 1 + longint'(read_latency);
+    completion_pause = 1'b0;
     read_bursts++;
     if (r_bad) bad_read_bursts++;
   endfunction
@@ -762,6 +765,8 @@ module wcc_stream_tb;
           source_q.delete(i);
           source_busy = 1'b1;
           source_beat = 0;
+          // Length of the stop takes the stripe-table port to be free, so no completion meets the LOAD.
+          if (source_cur.trigger && !free_completions) completion_pause = 1'b1;
           break;
         end
       end
@@ -807,7 +812,7 @@ module wcc_stream_tb;
     end
 
     // target
-    next_tcpl_valid = completion_q.size() != 0 && completion_q[0].due <= edge_next && rst_n;
+    next_tcpl_valid = completion_q.size() != 0 && completion_q[0].due <= edge_next && !completion_pause && rst_n;
     next_tcpl_data = next_tcpl_valid ? {32'd0, 16'd0, 7'd0, completion_q[0].tag} : {junk[31:0], junk};
   endfunction
 
@@ -1014,6 +1019,7 @@ module wcc_stream_tb;
     aw_open = 1'b0;
     b_wait = 1'b0;
     ar_open = 1'b0;
+    completion_pause = 1'b0;
   endfunction
 
   task automatic power_on();
@@ -1055,6 +1061,8 @@ module wcc_stream_tb;
     int stop_bound;
 
     void'($value$plusargs("read_latency=%d", read_latency));
+    void'($value$plusargs("completion_latency=%d", completion_latency));
+    free_completions = $test$plusargs("free_completions");
     void'($value$plusargs("source_gbps=%f", source_gbps));
     bad_first_read = 1'b1;
     power_on();
