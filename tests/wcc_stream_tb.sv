@@ -1137,7 +1137,9 @@ module wcc_stream_tb;
   // ---------------------------------------------------------------------
   // Runs: one reset alone in mid-traffic, every sink held low
 
-  task automatic fill_every_stream();
+  // With reuse set, slot 77 takes the place of slot 30, so the good stripe after a core reset lands on a slot
+  // that held an open stripe.
+  task automatic fill_every_stream(input bit reuse);
     int stripe;
 
     // a host completion waits behind hcpl_ready
@@ -1151,7 +1153,7 @@ module wcc_stream_tb;
     // a spill write waits behind axi_wready
     apb_write(CTRL, 32'(1 | (12 << 4)));
     sink_mode[SINK_W] = READY_LOW;
-    for (int slot = 0; slot < 31; slot++) queue_fragment(marker_stripe(slot, 12), 0);
+    for (int slot = 0; slot < 31; slot++) queue_fragment(marker_stripe(reuse && slot == 30 ? 77 : slot, 12), 0);
     wait_valid(SINK_W, 3000);
     wait_quiet_streams("31 open stripes");
 
@@ -1204,7 +1206,7 @@ module wcc_stream_tb;
   task automatic run_core_reset();
     realtime edge_time;
     power_on();
-    fill_every_stream();
+    fill_every_stream(1'b1);
 
     // rst_n alone for its minimum length, a third of a period after an edge
     @(posedge clk);
@@ -1239,7 +1241,7 @@ module wcc_stream_tb;
     realtime edge_time;
     logic [31:0] ctrl_value;
     power_on();
-    fill_every_stream();
+    fill_every_stream(1'b0);
 
     // presetn alone for its minimum length, a third of a pclk period after a pclk edge
     @(posedge pclk);
