@@ -9,7 +9,9 @@ outcomes of any fragment and completion sequence, and ``model/gen_cases.py``
 turns a set of scenarios into command files in ``tests/cases/``, one per run.
 The testbench reads the command file named by ``+test``, drives it into the
 block, and checks everything that comes out against the file and against the
-rules of the Interface specification.
+rules of the Interface specification. A second testbench, ``wcc_stream_tb``,
+measures a paced stream through a refill and checks each reset alone and
+sinks whose ready toggles (Stream testbench).
 
 How a run works
 ---------------
@@ -931,6 +933,322 @@ What is not covered in release 1.3
   through ``AXI_ERROR_COUNT``. It does not run a core reset in the middle
   of a repeat, a bad repeat, or more than one refill, and the netlist is not
   simulated in four states.
+
+Stream testbench
+----------------
+
+``wcc_stream_tb`` in ``tests/wcc_stream_tb.sv`` is a second testbench of
+``wcc``, written from the Interface specification and from the
+specification's figures for the 900 MHz grade. Like ``wcc_tb`` it drives and
+reads the ports only. It holds the block to three things that the main
+testbench does not measure: how long a refill with a repeat stops a paced
+200G source and how long the backlog takes to drain, what each reset alone
+does to beats held in the output registers, and whether a sink whose ready
+changes in every cycle gets every beat once and in order.
+
+The sign-off command runs it as an ``[[extra_bench]]`` of
+``signoff/wcc.toml``, so it counts for coverage and mutants but not for the
+bench or gate-simulation checks. Its own runner builds and runs it on the
+RTL of ``design.json`` or on a gate netlist::
+
+   make stream-bench
+   make stream-bench-netlist CHECK_DESIGN=build/wcc/11_final.odb
+
+``scripts/stream_bench.py`` takes its runs from the ``[[extra_bench]]``
+entry and appends ``+period_ns`` from the first clock of the design
+description. For a database it writes the netlist through
+``scripts/write_netlist.tcl``, and it takes the cell models from
+``scan_shift.py``. A netlist run starts every flop and memory from a random
+value (``+verilator+rand+reset+2``). The runner prints the last line and the
+``FIGURE`` lines of every run and exits non-zero unless every run ends with
+``BENCH PASS``. A missing tool or file, a failed build and a time-out fail it
+too. ``scripts/test.sh`` runs ``make stream-bench``.
+
+How the bench works
+~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at ``+period_ns`` (1.110 ns by default) and ``pclk`` at 10 ns
+from a phase of 3.3137 ns, as in the main testbench. Every handshake is
+sampled in the last tenth of the ``clk`` cycle, when the pins hold what the
+next edge takes, and inputs change a fifth of a period after the edge. The
+checks therefore read the same on the RTL and on a netlist without delays.
+
+The stripes come from ``model/stream_plan.py``. It draws a 32-bit seed for
+each fragment, runs every stripe through the reference model and writes the
+slots, widths, seeds and the expected P and Q segments into
+``tests/wcc_stream_plan.svh``, which the bench includes. The runner fails
+when that file no longer matches the model. Fragment data come from the
+seeds through splitmix64, as in the main testbench. P and Q do not depend on
+the order in which a stripe's fragments arrive, so the bench chooses the
+order while it runs. It has to, because it learns which slot was spilled
+only from the AXI4 write address. Traffic sent before a reset in the reset
+runs carries 16'hDEAD in every 32-bit word instead, so that a stale beat is
+recognised on any stream.
+
+These checks hold in every run:
+
+* The transport stream equals the accepted input beat for beat (data, slot,
+  index and last), with one tag per fragment.
+* A tag on the transport or parity streams is not already outstanding. The
+  target answers every fragment and segment 12 cycles after its last beat
+  with status 0.
+* P and Q segments leave in the order in which their stripes finished, with
+  the model's data, the stripe's slot and ``last`` on beat 3 only. The bench
+  also keeps each stripe's partial parity over GF(2^8) with the reset
+  coefficients, and fails if it differs from the model when the stripe
+  finishes.
+* A host completion names a stripe whose K + 2 completions have all been
+  accepted, carries its K and the next sequence number since ``rst_n``, and
+  comes once.
+* The AXI4 slave checks the address and length of every burst, eight W
+  beats with ``wlast`` on the eighth, and that each W beat equals the
+  stripe's partial parity in the order P beat 0, Q beat 0, P beat 1 and so
+  on. A read must be of a slot with a good spill write, and is answered from
+  the memory of that write.
+* Valid and payload stay as they are until ready, on every output stream.
+* ``apb_pready`` is low while ``presetn`` is low.
+* A watchdog ends the run after 3,000 cycles without a transfer on any port
+  or APB, and a run stops at 40,000 cycles.
+
+A fragment that the source takes up while its slot's spill write is open
+could cancel that spill, and a cancelled burst may carry a mix of old and
+new parity. The source therefore holds back a fragment of a slot from the
+write address until the write response, and the W data of a spill that
+starts within 16 cycles of a beat of its stripe are not compared. No run on
+the RTL or on a netlist has hit that case, so every W beat was compared.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Plusargs
+     - What it does and checks
+     - Cycles
+   * - ``+test=drain``
+     - 31 stripes of K = 12 are opened, so one is spilled. A source paced at
+       218 Gb/s then finishes two stripes, sends fragment 1 of the spilled
+       stripe and finishes the rest, with every sink always ready. The
+       refill's first read burst is answered with SLVERR on every beat and
+       its repeat with the spilled data. The stop, backlog and drain are
+       measured (below), and all 31 stripes are checked end to end.
+       ``REFILL_COUNT`` and ``AXI_ERROR_COUNT`` must read 1,
+       ``SPILL_COUNT`` 1 and ``HCPL_COUNT`` 31, with exactly two read
+       bursts.
+     - 2,388
+   * - ``+test=core_reset``
+     - Every output stream is filled with ``hcpl_ready``, ``axi_wready``,
+       ``frag_out_ready``, ``par_p_ready`` and ``par_q_ready`` held low
+       (below), then ``rst_n`` alone is asserted for 40 ns. After the init
+       sweep a good K = 4 stripe runs in slot 77, which held an open stripe
+       before the reset.
+     - 1,479
+   * - ``+test=apb_reset``
+     - The same filling, then ``presetn`` alone for 40 ns. The held beats
+       must then leave intact once the sinks are ready, and a good K = 4
+       stripe follows.
+     - 1,183
+   * - ``+test=toggle``
+     - Five phases, one for each of ``frag_out``, ``par_p``, ``par_q``,
+       ``axi_w`` and ``hcpl``, in which that sink's ready falls and rises in
+       every cycle and every other sink is always ready. Each phase opens
+       34 stripes of K = 4 and then sends fragments 1 to 3 of each in turn,
+       so the block spills and refills all through it.
+     - 12,716
+   * - ``+test=random +seed=5``
+     - The same with the ready of the sink under test drawn at random in
+       every cycle, from a generator seeded by ``+seed``.
+     - 12,522
+
+The five runs together simulate 34 us of core time in about 0.4 s on the
+RTL. The build takes 23 to 28 s.
+
+Stop and drain
+~~~~~~~~~~~~~~
+
+The source in ``drain`` adds 218 / 256 beats per ns to a credit in every
+cycle, 0.9452 beats at 1.110 ns, and makes a beat ready whenever the credit
+passes 1. The backlog is the number of beats made ready and not yet taken.
+The bench counts as the stop S every cycle from the refill's beat 0 on in
+which a beat waits and the block does not take it. The drain time D runs
+from the last cycle of the stop to the first cycle in which the backlog is
+back to its level in the cycle before the stop. A stop cycle before the
+refill's beat 0 or after the drain fails the run, because no other stop is
+expected in the window.
+
+The bounds follow from the specification's figures for the 218 Gb/s port
+(Length of the stop):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bound
+   * - Stop
+     - S at most 38 + 2L, with L the slave's read latency (4 by default,
+       ``+read_latency``)
+   * - Peak backlog
+     - at most 0.9452 S + 2 beats
+   * - Drain
+     - D at most 17.26 S + 19 cycles
+
+The 19 cycles allow for the credit's rounding. The backlog is counted in
+whole beats while the credit keeps a fraction, so the last beat of a backlog
+can take up to 1 / 0.0548 = 18.3 cycles longer to drain than 17.26 S.
+
+Length of the stop takes the stripe-table port to be free. A completion that
+meets the refill's LOAD delays it, so the target sends no completion from
+the cycle in which the source starts the refill's fragment to the refill's
+first AR. ``+free_completions`` lifts that pause, and
+``+completion_latency`` moves the completions against the LOAD.
+
+Resets under held sinks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both reset runs fill the streams in the same way, with WIDTH set for each
+step while the source is idle:
+
+1. A K = 1 stripe in slot 200 with ``hcpl_ready`` low, so its host
+   completion waits.
+2. ``axi_wready`` low and fragment 0 of 31 stripes of K = 12, so the block
+   spills one and ``axi_wvalid`` waits.
+3. ``frag_out_ready``, ``par_p_ready`` and ``par_q_ready`` low and six K = 1
+   stripes, so that the transport, P and Q streams show beats and the
+   source stalls.
+
+The reset is asserted a third of a period after an edge of its own clock
+and held for the minimum of the Interface specification (40 ns), with every
+ready still low. It ends at the first ``clk`` edge after the pin rises. Each
+of ``frag_out_valid``, ``par_p_valid``, ``par_q_valid``, ``axi_awvalid``,
+``axi_wvalid``, ``axi_arvalid`` and ``hcpl_valid`` is watched at every change
+of its value, between edges as well, and a rise before that edge fails the
+run. Every ready stays low for 30 more cycles.
+
+After ``rst_n`` every one of these valids must be low at that edge and stay
+low until the bench sends new traffic, and a beat with the 16'hDEAD pattern
+on any stream after the reset is reported as a beat from before it. The
+AXI4 slave and the target are reset with the block, and completions owed
+before the reset are not sent.
+
+During ``presetn`` no core valid may change at all. After it the five
+streams must still show their beats, ``CTRL`` must read back ENABLE and the
+last WIDTH, and once the sinks are ready every held beat must leave in order
+and intact: the transport beats, the P and Q segments, the spill write and
+the host completion.
+
+Results
+~~~~~~~
+
+On the RTL at commit 2678d57 with this bench, and on release 1.3's final
+netlist of run r29 (the folded refill repeat, before the output registers of
+2678d57), every run ends with ``BENCH PASS`` with the same cycle counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - r29 final netlist
+   * - ``drain``
+     - Pass. ``FIGURE drain_stop_cycles 46``, ``FIGURE drain_cycles 789``,
+       ``FIGURE drain_backlog_beats 45``, ``FIGURE drain_ratio 17.15``
+     - Pass, the same figures
+   * - ``core_reset``
+     - Pass
+     - Pass
+   * - ``apb_reset``
+     - Pass
+     - Pass
+   * - ``toggle``
+     - Pass, 6,770 output beats, 315 spill writes and 315 refills
+     - Pass
+   * - ``random +seed=5``
+     - Pass, 6,674 output beats, 303 spill writes and 302 refills
+     - Pass
+
+The stop equals 38 + 2L exactly. ``drain`` with ``+read_latency=1`` gives a
+stop of 40 cycles, a drain of 685 and a peak of 39 beats, and with
+``+read_latency=8`` 54, 927 and 52, all within the bounds. The ratio D / S
+stays between 17.12 and 17.17. The netlist build takes about 4 min and the
+five runs about 3 s together.
+
+With the completions running free, the stop depends on where they fall
+against the LOAD. At ``+completion_latency`` of 11, 20 and 24 it is 47
+cycles, and at 16 it is 48. Length of the stop counts these cycles as
+additions to the figure, but the 900 MHz grade's figure of 38 + 2L as the
+longest stop, and the spacing of (1 + 17.26) x (38 + 2L) cycles between
+refills, leave them out.
+
+With the extra bench, the sign-off command's function checks (``--only
+lock,design,bench,mutants,coverage``) pass with the same figures as the
+main bench alone: 99.8% of lines and branches, 28 of 30 mutants and 19 of 20
+in control logic. The three survivors are those named in Logic that no
+port-level test can reach, and this bench does not catch them either.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each check was run once on a broken input. The RTL copies sit under
+``build/stream/mutants/``, each with its own ``design.json``, and change
+only the transport FIFO where a stream is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Input
+     - Run
+     - Outcome
+   * - Transport valid flop behind a clock gate that only its load opens
+     - ``core_reset``
+     - ``frag_out_valid changes at 1044.000 ns, before the first clk edge
+       after rst_n ends (1045.066 ns)``, ``a stream still shows a beat after
+       the core reset``, ``frag_out shows slot 101 index 0 with no beat sent
+       (a beat from before the core reset)``
+   * - Transport valid flop without its reset
+     - ``core_reset``
+     - The same three messages
+   * - ``presetn`` also at the core reset synchronizer
+     - ``apb_reset``
+     - ``frag_out valid fell before its beat was taken``, and the same for
+       ``par_p``, ``par_q``, ``axi_w`` and ``hcpl``
+   * - Transport output register loaded on a registered copy of ready
+     - ``toggle``, ``random``
+     - ``frag_out payload changed while valid waited for ready``,
+       ``frag_out beat 0 of slot 40 index 0 differs``
+   * - Repeat's AR sent three cycles late
+     - ``drain``
+     - ``stop of 49 cycles exceeds 38 + 2L = 46 at L = 4``
+   * - Source at 225 Gb/s (``+source_gbps=225``)
+     - ``drain``
+     - ``peak backlog of 46 beats exceeds 0.9452 S + 2 = 45.48``, ``drain of
+       1273 cycles exceeds 17.26 S + 19 = 813.0 (D / S = 27.67)``
+   * - Completions free against the LOAD (``+free_completions
+       +completion_latency=16``)
+     - ``drain``
+     - ``stop of 48 cycles exceeds 38 + 2L = 46 at L = 4``
+
+The first two copies fail through the top's AND of every valid with
+``rst_n``. The stale valid flop shows as soon as the pin rises, 1 ns before
+the first edge after the reset.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* The drain is measured for one refill at the default completion timing and
+  at L of 1, 4 and 8. Back-to-back refills, a stop with a bad repeat and
+  spills during the drain are not run.
+* Each reset is asserted once, at one point of one filling and at its
+  minimum length. A reset during an APB access, in test mode, or in the
+  middle of a refill is left to the main testbench.
+* The ready of ``axi_awready``, ``axi_arready`` and the target stays
+  prompt, and only one sink at a time changes its ready.
+* No stripe has a bad fragment, a failed completion or a failed write, and
+  the coefficients keep their reset values.
+* Release 2.0's synthesized netlist with the output registers of 2678d57 has
+  not been simulated with this bench yet.
 
 Own checks of the netlist
 -------------------------

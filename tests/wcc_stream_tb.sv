@@ -33,8 +33,9 @@ module wcc_stream_tb;
   real period_ns;
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  // Both resets fall just after time 0, so that the synchronizers see an edge and reset at once from any start.
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
 
   // ports
   logic frag_in_valid = 1'b0;
