@@ -1079,7 +1079,7 @@ refill's beat 0 or after the drain fails the run, because no other stop is
 expected in the window.
 
 The bounds follow from the specification's figures for the 218 Gb/s port
-(Length of the stop):
+(Line rate) and from Length of the stop:
 
 .. list-table::
    :header-rows: 1
@@ -1141,9 +1141,10 @@ the host completion.
 Results
 ~~~~~~~
 
-On the RTL at commit 2678d57 with this bench, and on release 1.3's final
-netlist of run r29 (the folded refill repeat, before the output registers of
-2678d57), every run ends with ``BENCH PASS`` with the same cycle counts.
+On the RTL at commit 3ff94e0 (the output registers of 2678d57 and the
+ingress data gates of cd13d97), and on release 1.3's final netlist of run r29,
+every run ends with ``BENCH PASS`` with the same cycle counts. The RTL at
+2678d57 gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -1176,10 +1177,10 @@ five runs about 3 s together.
 
 With the completions running free, the stop depends on where they fall
 against the LOAD. At ``+completion_latency`` of 11, 20 and 24 it is 47
-cycles, and at 16 it is 48. Length of the stop counts these cycles as
-additions to the figure, but the 900 MHz grade's figure of 38 + 2L as the
-longest stop, and the spacing of (1 + 17.26) x (38 + 2L) cycles between
-refills, leave them out.
+cycles, and at 16 it is 48. Line rate says that the stop is longer when the
+LOAD waits, but its spacing of (1 + 17.26) x (38 + 2L) cycles between refills
+leaves those cycles out. Two cycles of wait at L = 4 take the spacing from
+840 to 876 cycles.
 
 With the extra bench, the sign-off command's function checks (``--only
 lock,design,bench,mutants,coverage``) pass with the same figures as the

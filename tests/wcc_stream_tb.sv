@@ -20,7 +20,7 @@ module wcc_stream_tb;
   localparam realtime RESET_NS = 40.0;
   localparam realtime PCLK_NS = 10.0;
 
-  // Figures of the 218 Gb/s port against one 256-bit beat per cycle (the specification, Length of the stop)
+  // 218 Gb/s port against one 256-bit beat per cycle (the specification, Line rate)
   localparam real SOURCE_GBPS = 218.0;
   localparam real BACKLOG_PER_STOP = 0.9452;
   localparam real DRAIN_PER_STOP = 17.26;
@@ -751,7 +751,6 @@ module wcc_stream_tb;
     if (transfer) idle_cycles = 0;
   endfunction
 
-  // next input values
   // Values planned here reach the pins after the coming edge, so the design takes them at the one after.
   function automatic void plan_inputs();
     longint edge_next;
@@ -793,7 +792,7 @@ module wcc_stream_tb;
       next_frag_last = junk[12];
     end
 
-    // sinks; wready only inside a write burst
+    // sinks, with wready only inside a write burst
     for (int sink = 0; sink < SINKS; sink++) next_sink[sink] = sink_next(sink);
     next_sink[SINK_W] = next_sink[SINK_W] && aw_open;
 
@@ -1039,7 +1038,7 @@ module wcc_stream_tb;
     for (int sink = 0; sink < SINKS; sink++) sink_mode[sink] = mode;
   endfunction
 
-  // plan stripe number, all fragments in index order
+  // stripes of the plan and of the marker pattern
   function automatic int plan_stripe(int plan);
     return new_stripe(PLAN_SLOT[plan], PLAN_WIDTH[plan], plan);
   endfunction
