@@ -982,8 +982,8 @@ seeds through splitmix64, as in the main testbench. P and Q do not depend on
 the order in which a stripe's fragments arrive, so the bench chooses the
 order while it runs. It has to, because it learns which slot was spilled
 only from the AXI4 write address. Traffic sent before a reset in the reset
-runs carries 16'hDEAD in every 32-bit word instead, so that a stale beat is
-recognised on any stream.
+runs carries 16'hDEAD in the upper half of every 32-bit word instead, so
+that a stale beat is recognised on any stream.
 
 These checks hold in every run:
 

@@ -206,7 +206,7 @@ module wcc_stream_tb;
     return value;
   endfunction
 
-  // Traffic sent before a reset carries 16'hDEAD in every word, so a stale beat shows at once.
+  // Traffic sent before a reset carries 16'hDEAD in every 32-bit word, so a stale beat shows at once.
   function automatic logic [255:0] marker_beat(logic [7:0] slot, logic [3:0] index, int beat);
     return {8{16'hDEAD, slot, index, 4'(beat)}};
   endfunction
