@@ -1144,7 +1144,9 @@ Results
 On the RTL at commit 3ff94e0 (the output registers of 2678d57 and the
 ingress data gates of cd13d97), and on release 1.3's final netlist of run r29,
 every run ends with ``BENCH PASS`` with the same cycle counts. The RTL at
-2678d57 gave the same figures.
+2678d57 gave the same figures, and so did a synthesized netlist of the
+release 1.3 RTL before the output registers (the same file as the
+resynthesis of run r29).
 
 .. list-table::
    :header-rows: 1
@@ -1166,14 +1168,15 @@ every run ends with ``BENCH PASS`` with the same cycle counts. The RTL at
      - Pass, 6,770 output beats, 315 spill writes and 315 refills
      - Pass
    * - ``random +seed=5``
-     - Pass, 6,674 output beats, 303 spill writes and 302 refills
+     - Pass, 6,682 output beats, 304 spill writes and 303 refills
      - Pass
 
 The stop equals 38 + 2L exactly. ``drain`` with ``+read_latency=1`` gives a
 stop of 40 cycles, a drain of 685 and a peak of 39 beats, and with
 ``+read_latency=8`` 54, 927 and 52, all within the bounds. The ratio D / S
-stays between 17.12 and 17.17. The netlist build takes about 4 min and the
-five runs about 3 s together.
+stays between 17.12 and 17.17. The netlist build takes about 3 min for
+the final netlist and 2.5 min for the synthesized one, and the five runs
+about 2 s together.
 
 With the completions running free, the stop depends on where they fall
 against the LOAD. At ``+completion_latency`` of 11, 20 and 24 it is 47
@@ -1183,8 +1186,8 @@ leaves those cycles out. Two cycles of wait at L = 4 take the spacing from
 840 to 876 cycles.
 
 With the extra bench, the sign-off command's function checks (``--only
-lock,design,bench,mutants,coverage``) pass with the same figures as the
-main bench alone: 99.8% of lines and branches, 28 of 30 mutants and 19 of 20
+lock,design,bench,mutants,coverage``, 4.5 min at ``-j 4``) pass on the RTL at
+3ff94e0 with the same figures as the main bench alone: 99.8% of lines and branches, 28 of 30 mutants and 19 of 20
 in control logic. The three survivors are those named in Logic that no
 port-level test can reach, and this bench does not catch them either.
 
@@ -1248,8 +1251,9 @@ What it leaves out
   prompt, and only one sink at a time changes its ready.
 * No stripe has a bad fragment, a failed completion or a failed write, and
   the coefficients keep their reset values.
-* Release 2.0's synthesized netlist with the output registers of 2678d57 has
-  not been simulated with this bench yet.
+* No netlist of release 2.0's RTL, with the output registers of 2678d57, has
+  been simulated with this bench. Both netlists run so far have release
+  1.3's output registers.
 
 Own checks of the netlist
 -------------------------
