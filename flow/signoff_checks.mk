@@ -14,7 +14,7 @@ XCHECK_DESIGN ?= design.json
 
 .PHONY: scan-check xcheck cell-mix own-checks floorplan-check spare-fault-check stream-bench stream-bench-netlist
 
-own-checks: scan-check xcheck cell-mix floorplan-check
+own-checks: scan-check xcheck cell-mix floorplan-check stream-bench-netlist
 
 scan-check:
 	python3 scripts/scan_shift.py $(CHECK_DESIGN) --work $(OWN_CHECKS)/scan $(SPARE_OPTION)
