@@ -945,7 +945,11 @@ apart, and refills with one (1 + 17.26) x (38 + 2L):
 
 These spacings assume that the transport takes the faster stream, one beat
 per cycle, and that no other stop (an I1 stall for a tag or for FIFO room)
-comes in that time. Refills closer together lose no data, because
+comes in that time. Every cycle that the stop grows by adds 18.26 cycles to
+the spacing. A LOAD that meets a completion update on the stripe-table port
+waits one or two cycles (a stop of 47 or 48 cycles at L = 4 in the stream
+testbench), which raises the spacing with the repeat to 858 or 876 cycles.
+Refills closer together lose no data, because
 ``frag_in_ready`` holds the DMA engine back, but the port then falls below
 218 Gb/s.
 
@@ -959,8 +963,8 @@ sign-off also holds the workload figure to at least 230.0 Gb/s, and the
 locked bar stays. Of the two, the run's floor binds: the run counts about
 7,844 beats, so it fails after about 8 lost cycles, and the 230.0 Gb/s bar
 only after about 22. The workload measured 230.66 Gb/s at 1.110 ns on the
-RTL, with the output registers and the ingress data registers gated. The figure counts the beats from the first
-accepted beat to the last over the time between them, so a stream at one
+RTL, with the output registers and the ingress data registers gated. The
+figure counts the beats from the first accepted beat to the last over the time between them, so a stream at one
 beat per cycle reads slightly above 230.63 Gb/s.
 
 Memories
