@@ -310,7 +310,12 @@ set feeds [build_level clk feed [build_level clk region [build_level clk branch 
 
 # gated flops
 # Each gate takes the place of a feed buffer: it moves to the middle of the region buffers of its own flops
-# and keeps its output net, which now drives them.
+# and keeps its output net, which now drives them. Where those region buffers lie further apart than
+# CTS_GATE_DIAMETER, the gate is copied for each group of them within that diameter, on the same enable, so
+# that no gate net runs across the core. In run r31 a transport FIFO entry's regions spread 115 um on both
+# sides of the parity block, and its gate net's slew came to 77 ps before routing.
+set gate_diameter [expr {round($::env(CTS_GATE_DIAMETER) * $dbu)}]
+set gate_copies 0
 foreach gate $gates {
   set gated_net [[$gate getFirstOutput] getNet]
   set gated_flops {}
@@ -320,17 +325,35 @@ foreach gate $gates {
     }
   }
   set gated_regions [build_level clk region [build_level clk branch [build_leaves clk $gated_flops]]]
-  foreach load $gated_regions {
-    [lindex $load 0] connect $gated_net
+  set groups [split_loads $gated_regions [llength $gated_regions] $gate_diameter]
+  set copy $gate
+  foreach group $groups {
+    if {$copy eq "NULL"} {
+      set copy [odb::dbInst_create $block [$gate getMaster] clk_gate_copy_[incr gate_copies]]
+      $copy setPlacementStatus PLACED
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set gated_net [odb::dbNet_create $block clk_gate_copy_${gate_copies}_net]
+      $gated_net setSigType CLOCK
+      [$copy getFirstOutput] connect $gated_net
+    }
+    foreach load $group {
+      [lindex $load 0] connect $gated_net
+    }
+    if {[llength $group] > 1} {
+      $copy swapMaster [[ord::get_db] findMaster $::env(CTS_WIDE_GATE_CELL)]
+    }
+    lassign [box_of $group] x0 y0 x1 y1
+    lassign [clear_of_macros [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]] x y
+    $copy setLocation [expr {$x - [[$copy getMaster] getWidth] / 2}] [expr {$y - [[$copy getMaster] getHeight] / 2}]
+    lappend feeds [list [input_of $copy] $x $y]
+    set copy NULL
   }
-  if {[llength $gated_regions] > 1} {
-    $gate swapMaster [[ord::get_db] findMaster $::env(CTS_WIDE_GATE_CELL)]
-  }
-  lassign [box_of $gated_regions] x0 y0 x1 y1
-  lassign [clear_of_macros [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]] x y
-  $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
-  lappend feeds [list [input_of $gate] $x $y]
 }
+puts "$gate_copies clock gates copied"
 
 # tap beside the parity block
 # The tap buffers stand against the west side of the parity block at its middle height, on the trunk's side of
