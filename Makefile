@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 8
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: all test bench mutants coverage model cases signoff clean picture decap-figures
+.PHONY: all test bench mutants coverage model cases signoff clean picture decap-figures worst-paths
 
 all: place
 
@@ -45,6 +45,14 @@ test:
 
 clean:
 	rm -rf build/wcc build/signoff
+
+# Worst setup endpoints of a stage's database, grouped by start and end register
+PATHS_DB ?= 8_place.odb
+PATHS_OUT ?= build/paths/$(basename $(PATHS_DB))
+worst-paths:
+	@mkdir -p $(dir $(PATHS_OUT))
+	PATHS_DB=$(PATHS_DB) PATHS_OUT=$(PATHS_OUT) $(OPENROAD) scripts/worst_paths.tcl -log $(PATHS_OUT).log
+	python3 scripts/path_groups.py $(PATHS_OUT).tsv
 
 # Layout picture for the README, from the latest placed or routed database
 PICTURE_DB ?= build/wcc/8_place.odb
