@@ -319,6 +319,16 @@ estimates.
      - as r29
      - as r29
      - gatesim, bench, coverage and mutants with the bench of dfd8e92 (runs/r30_release_13_bench_signoff.rst)
+   * - r31
+     - b028893 to cd13d97
+     - placement trials a to d at 1.110 ns, clock tree on c, d and e (e: d's placement with copied gates)
+     - -48.4 placed (d); +11.8 after the tree (e)
+     - -922.8 placed (d)
+     - +4.7 after the tree (e)
+     - not routed
+     - not routed
+     - 9,717 cells (d, placed)
+     - ready pins behind payload gates, I1 data behind gates, gate copies for spread gate nets (runs/r31_placement_trials_1110.rst)
 
 RTL freeze
 ----------
