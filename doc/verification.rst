@@ -522,6 +522,15 @@ What is not covered
   mutants drawn over all modules are caught, against 27 in the same checks
   run without the step. The three that still survive lie in the logic
   listed below.
+* The testbench's clock is only right at a period with a whole number of
+  picoseconds in its half period. At 1.111 ns its clock comes out at
+  1.112 ns, and in a run at that period ``refill_repeat`` stopped on its
+  watchdog while its aimed ``SPILL_BASE`` write searched for a ``pclk``
+  phase. The cause is not established: the plan put it down to a phase that
+  moves by 0.1% of a core cycle per ``pclk`` cycle, which holds at exactly
+  1.111 ns, but at 1.112 ns the phase moves by 0.72% (design review, finding
+  T2). The testbench is locked, and the grade is constrained at 1.110 ns,
+  where every run passes.
 
 Logic that no port-level test can reach
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
