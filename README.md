@@ -233,20 +233,18 @@ netlists in `$PDK_ROOT/asap7`); no kit file is copied here.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, which CI runs through `.ci/run`: lock, design, bench, mutants and coverage of the sign-off command, release 1.3's testbench on the patched RTL, the flow through spare placement with its checks, the floorplan check and `signoff run --early` |
-| `make bench` | Release 1.2's testbench, eleven runs, through the sign-off command |
-| `make eco-bench` | Release 1.3's testbench, twelve runs, on the patched RTL (`eco/`, applied to a copy under `build/eco/src/`) |
+| `make test` | The test command, which CI runs through `.ci/run`: lock, design, bench, mutants and coverage of the sign-off command (with the stream testbench as an extra bench), the stream testbench on the RTL, the flow through spare placement with its checks, the floorplan check and `signoff run --early` |
+| `make bench` | The testbench, twelve runs, through the sign-off command |
+| `make stream-bench` | The stream testbench, five runs, on the RTL; `make stream-bench-netlist` runs it on the final netlist (or on `CHECK_DESIGN`) |
 | `make place` | Synthesis, scan flop swap, floorplan, macros, pins, grid, global and detailed placement into `build/wcc/` |
 | `make spares` | The above, then the spare-cell clusters in free sites of the placement (`8_spares.odb`) |
 | `make check-place` | check_setup, macro legality, supply connection and the floorplan, scan and spare-cell targets on a placed database (`8_spares.odb` unless `CHECK_DB` names another) |
+| `make worst-paths` | The violating setup endpoints of a stage's database (`PATHS_DB`, default `8_place.odb`) at SS, grouped by start and end register |
 | `make final gds views` | Clock tree, routing with decap, ECO, fill and extraction, GDS, LEF and Liberty views for three corners, into `build/wcc/` |
-| `make signoff` | The above, then the whole `signoff run` in both modes, the clock report and the own checks on release 1.2's layout, and beside them release 1.3's ECO with its own `signoff run`, clock report and own checks; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
-| `make eco-route eco-final eco-gds eco-views` | Release 1.3's metal-only ECO (`eco/refill_repeat.tcl`) on release 1.2's final database, then the finish stage, GDS and Liberty views, into `build/eco/wcc/` |
-| `make eco-signoff` | The ECO's `signoff run` with `signoff/wcc_eco.toml`, its clock report and own checks, and the placement check on a copy with one unused spare wired, which must fail |
-| `make eco-handoff` | The hand-off views of release 1.3 from the ECO's final database, into `build/eco/wcc/handoff/` |
+| `make signoff` | The above, then the whole `signoff run` in both modes, the clock report, the own checks on the final layout (scan shift, four-state reset, cell mix, placement check with the spare plan, stream testbench on the final netlist) and the placement check on a copy with one spare wired, which must fail; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
 | `make clock-report` | Insertion, skew and slew of every clock pin at each corner and mode, and the clock-layer report, on the final layout |
 | `make handoff` | Copies the final database, GDS and SPEF into `build/wcc/handoff/` and writes beside them the LEF abstract, Liberty at SS, TT and FF with the grade's derates, the netlists with and without supplies, the constraints, the grade files, the clock reports and the spare-cell report, reading each view back as it is built |
-| `make model` | The two Murphi protocol models, and the context model with release 1.3's repeat (outside CI) |
+| `make model` | The two Murphi protocol models, the context model with the refill read repeat (outside CI) |
 | `make cases` | Rewrites the testbench's command files from the reference model |
 | `make picture` | Redraws runs/layout.png from a database (`PICTURE_DB`) |
 | `make decap-figures` | Supply capacitance and leakage of the kit's DECAP cells from ngspice, into `doc/decap_figures.csv` (outside CI) |
@@ -260,11 +258,12 @@ folder. It is never committed.
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, and behavioral models of the four SRAM types in `rtl/macros/` |
-| `tb/`, `tests/cases/` | The self-checking testbench and its generated command files |
+| `tb/`, `tests/cases/` | The self-checking testbench and its generated command files, held equal to the locked copies |
+| `tests/` | The stream testbench, the scan shift and four-state reset benches of the own checks, and the clock gate model |
 | `model/` | Python reference model, case generator, Murphi models |
 | `constraints/` | SDC of the `func` and `shift` modes and the generated grade constraints |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the grade set-up script |
 | `scripts/` | Own checks of the placed design and the layout picture |
-| `signoff/` | Sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | Sign-off configuration and the specification's limits (the list of open items is `tb/pending`) |
 | `doc/` | Specification, interface, completion side, physical design, verification, models, design review, integration notes |
 | `runs/` | Table of runs, a record of each decisive run, the layout picture |
