@@ -151,9 +151,20 @@ specification, Output registers). Its flops sit next to their pins, the
 transport, P and Q registers on the east edge and the W register on the
 north edge, so each gate is placed with them. A gate of the tree takes the
 place of a feed buffer and drives region buffers, as for the FIFO entries.
-Where one gate cannot hold the 50 ps clock slew at its 257 to 278 flops,
-buffers go under it, or the ready pin drives a few gates, each for part of
-the payload. The valid flop of each register stays on an ungated leaf.
+The head and I1 data registers of ``ingress`` have a gate each as well. The
+valid flop of each output register stays on an ungated leaf.
+
+A gate whose flops are spread out cannot hold the 50 ps slew on one net.
+The transport FIFO's entries lie on both sides of the parity block, and in
+trial r31d the gate of one entry drove five region buffers over
+115 x 59 um, with 76.8 ps at the far one before routing. The tree therefore
+copies a gate whose region buffers lie more than 50 um apart (half
+perimeter), one copy for each group of them within that distance, on the
+same enable (``CTS_GATE_DIAMETER``). Every copy sits at the depth of a feed
+buffer, so no flop moves deeper in the tree. A buffer level under the gate
+would have added about 35 ps to those flops and broken the 150 ps from the
+tap to the branch buffers (design review, finding T3). In trial r31e the
+tree had 20 copies and a worst gate-net slew of 14.9 ps.
 
 ``pclk`` serves only the APB bridge, the APB side of the crossing and one
 scan chain, and gets a small tree of its own rooted next to its pin.
