@@ -313,7 +313,9 @@ set feeds [build_level clk feed [build_level clk region [build_level clk branch 
 # and keeps its output net, which now drives them. Where those region buffers lie further apart than
 # CTS_GATE_DIAMETER, the gate is copied for each group of them within that diameter, on the same enable, so
 # that no gate net runs across the core. In run r31 a transport FIFO entry's regions spread 115 um on both
-# sides of the parity block, and its gate net's slew came to 77 ps before routing.
+# sides of the parity block, and its gate net's slew came to 77 ps before routing. Each copy is one more feed,
+# so the diameter copies only such gates: at 50 um run r32 made 20 copies, 13 more spokes and twice the tap
+# buffers, and the net to the taps reached 51.3 ps at FF.
 set gate_diameter [expr {round($::env(CTS_GATE_DIAMETER) * $dbu)}]
 set gate_copies 0
 foreach gate $gates {
@@ -440,6 +442,39 @@ while {[llength $frontier]} {
   }
   set frontier $next
 }
+
+# strap columns
+# The buffers above the branch level draw the largest currents of the tree, and clear_of_macros piles them up
+# at the rail ends beside a macro. Each moves sideways to stand between the VSS and VDD straps of the nearest
+# M9 pair, where the rails of both supplies have their stacks, unless that point lies in a keepout. In run r32
+# four spoke and feed buffers at the rail ends beside a parity macro, 5.7 um from the nearest VDD stack,
+# dropped VDD by 14.5 mV (2.07%).
+array set strap_centres {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend strap_centres($name) [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+set pair_centres {}
+foreach power [lsort -integer -unique $strap_centres(VDD)] {
+  set ground [lindex [lsort -integer -index 1 [lmap x $strap_centres(VSS) {list $x [expr {abs($x - $power)}]}]] 0 0]
+  lappend pair_centres [expr {($power + $ground) / 2}]
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clk_(tap|spoke|feed|region)_} [$inst getName]]} continue
+  lassign [inst_centre $inst] x y
+  set column [lindex [lsort -integer -index 1 [lmap centre $pair_centres {list $centre [expr {abs($centre - $x)}]}]] 0 0]
+  if {[clear_of_macros [list $column $y]] ne [list $column $y]} continue
+  set master [$inst getMaster]
+  $inst setLocation [expr {$column - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  incr moved
+}
+puts "$moved buffers above the branch level moved under a strap pair"
 
 # first free row next to a south-edge pin, east of any macro that covers it
 proc beside_pin {port} {
