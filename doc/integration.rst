@@ -8,9 +8,20 @@ everything below holds for each instance on its own.
 
 These notes are for the chip team. They cover what the views hold, how to
 place the two instances, the clock, supply, reset and test connections, and
-the timing that the chip has to meet at the pins. Figures quoted from a run
+the timing that the chip has to meet at the pins. They describe release 1.3,
+the signed-off block, built from commit 68a2075. Figures quoted from a run
 come from run r25, the build of release 1.2 (see the last section), unless
 they name another.
+
+Release 2.0 runs ``clk`` at 1.110 ns and is not signed off yet (run r32
+failed the static drop on VDD by 0.07 points and two clock targets). Its
+outline, pin names, pin edges, layers and supply pins are those below, but
+the flow places the pins again from the placement, so 1,923 of its 1,932
+pins in run r32 lie elsewhere along their edge than in release 1.3. The
+tables of pin spans, the clock arcs and the figures below are release
+1.3's, and none of them may be taken for release 2.0. Release 2.0's views
+come from ``make handoff`` as for release 1.3, and its ``constraints/``
+carry the 1.110 ns period.
 
 Views
 -----
@@ -294,7 +305,8 @@ resets                   ``rst_n``, ``presetn``      none   asynchronous  4 ns
 each input at least as strongly as a BUFx2, loads each output with at most
 5 fF, and keeps transitions at the pins within 80 ps for data and 50 ps for
 the clocks. The block's own constraints are ``constraints/wcc_func.sdc`` for
-the functional mode at 850 MHz and ``constraints/wcc_shift.sdc`` for scan
+the functional mode (850 MHz in release 1.3, 900 MHz in release 2.0) and
+``constraints/wcc_shift.sdc`` for scan
 shift at 100 MHz, which every check of the block reads.
 
 ``constraints/wcc_boundary.sdc`` restates the functional mode at the pins for

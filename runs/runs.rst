@@ -329,6 +329,16 @@ estimates.
      - not routed
      - 9,717 cells (d, placed)
      - ready pins behind payload gates, I1 data behind gates, gate copies for spread gate nets (runs/r31_placement_trials_1110.rst)
+   * - r32
+     - cd13d97
+     - clean ``make signoff`` at 9c2c6b9 to GDS, views and sign-off (SIGNOFF FAIL, 27 passed, ``ir`` failed; clock report misses at FF and the M6 and M7 share)
+     - +11.6 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - none after extra iterations
+     - 0 router; DRC clean (sampled)
+     - 70,010 placed cells, 60.2%
+     - release 2.0's first build: VDD drop 2.07%, tap-net slew 51.3 ps at FF, 89.4% on M6 and M7, all from the gate copies (runs/r32_release_20_first_build.rst)
 
 RTL freeze
 ----------

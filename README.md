@@ -6,92 +6,79 @@ the RDMA transport, while it accumulates Reed-Solomon P and Q parity over
 GF(2^8) for up to 32 stripes on chip, spills partial parity to host memory
 over AXI4 under slot pressure, tracks the target completion of every data
 and parity fragment, and sends one host completion per stripe. It is one flat
-level in ASAP7, closed at 850 MHz to a ten-year long-life grade, with eight
-SRAM macros.
+level in ASAP7 with eight SRAM macros, built to a ten-year long-life grade.
+Release 1.3 is signed off at 850 MHz. Release 2.0 runs the core clock at
+900 MHz (1.110 ns) and is not signed off yet.
 
-![Routed layout of release 1.3 from run r28](runs/layout.png)
+![Routed layout of release 2.0 from run r32](runs/layout.png)
 
-Routed layout of release 1.3 from run r28 (r29 rebuilt the same database
-byte for byte), with the standard cells coloured
-by unit, the eight SRAM macros hatched, the M6 and M7 clock trunk in black,
-the 42 spare-cell clusters in magenta and the 17 spares that release 1.3
-uses in green (beside the refill state register and near the AXI4 pins).
-The 2x2 parity macro block sits east of centre, the command map and stripe
-table in the south-west and the context table on the west edge. About a
-fifth of the cells carry their unit in a name. The rest take the unit of
-their neighbours through the nets, so the borders between units are
-approximate where their logic mixes. Filler, decap and tap cells are not
-drawn.
+Routed layout of release 2.0 from run r32, with the standard cells coloured
+by unit, the eight SRAM macros hatched, the M6 and M7 clock trunk in black
+and the 42 spare-cell clusters in magenta. The 2x2 parity macro block sits
+east of centre, the command map and stripe table in the south-west and the
+context table on the west edge. About a quarter of the cells carry their
+unit in a name. The rest take the unit of their neighbours through the
+nets, so the borders between units are approximate where their logic mixes.
+Filler, decap and tap cells are not drawn.
 
 ## Status
 
-**Release 2.0, the 900 MHz grade, is under way, and release 1.3 stays the
-signed-off block.** Release 2.0 takes release 1.3's refill read repeat into
-the RTL, the model, the testbench and the command files, and the metal-only
-ECO stage, its sign-off configuration and the patch folder have left the
-head. Release 1.3 builds from commit 68a2075, the last commit before that
-fold (`git checkout 68a2075`, then `make signoff`). Its figures below come
-from run r29 at commit 0cfa5af.
+**Release 2.0, the 900 MHz grade, is not signed off. Release 1.3 stays the
+signed-off block.** Release 1.3 builds from commit 68a2075 (`git checkout
+68a2075`, then `make signoff`), and its figures come from run r29 at commit
+0cfa5af (Release 1.3 below).
 
-**Release 1.3: SIGNOFF PASS for both sign-off configurations, from run
-r29.** Run r29 was one uninterrupted `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout at commit 0cfa5af into an empty build folder, with the
-locked limits compared, in 2 h 44 min. It gave SIGNOFF PASS for
-`signoff/wcc.toml` (release 1.2's layout, 28 checks passed) and for
-`signoff/wcc_eco.toml` (the change, 29 checks passed, the frozen table and
-the goals of no cell added, removed, moved or resized and at most 40 nets
-rerouted among them), with the clock report passing at every corner and
-mode and every own check passing on both layouts. The release run of the
-sign-off command on r29's build (`signoff run signoff/wcc_eco.toml
---release`, its own `--out`) gave SIGNOFF PASS with 30 checks passed, the
-record check 20 of 20 among them, and `make eco-handoff` built and read
-back every view of release 1.3. signoff/pending is empty. Commit dfd8e92
-later widened release 1.3's testbench, and `make eco-signoff` with it on a
-copy of r29's build (run r30) gave SIGNOFF PASS for the change again. No
-clean `make signoff` has been run at a commit after 0cfa5af. The
-four-state reset check gained a spill and a refill with a repeat after
-r29, and passed on both RTLs at commit a5b51c6 (runs/r30_release_13_bench_signoff.rst).
+Run r32 was the first clean `make signoff SIGNOFF_FLAGS=--record` of release
+2.0, from a checkout at commit 9c2c6b9 into an empty build folder
+(runs/r32_release_20_first_build.rst). Setup and hold close at SS, TT and FF
+in both modes, both goals of release 2.0 pass, and 27 checks of the sign-off
+command pass. It gave SIGNOFF FAIL on one check, the static drop on VDD
+(2.07% against 2%), and the clock report missed two targets: the slew at
+the tap buffers' inputs at FF (51.3 ps against 50 ps) and the share of the
+clock wire on M6 and M7 (89.4% against 90%). All three come from the clock
+tree's gate copies, which doubled the tap buffers and piled spoke buffers at
+the rail ends beside a parity macro. Commit e7452dc copies far fewer gates
+and stands the upper tree buffers between an M9 strap pair. Run r33, its
+clean build, is the next run, and no figure of it is in this README. The
+three misses stand in `tb/pending` (the list of open items) with their
+figures.
 
-Release 1.3 adds the refill read repeat as a metal-only ECO on release
-1.2's layout (Release 1.3 below). Every figure in the table comes from the
-ECO's layout in r29 unless another row says so. r29's databases are byte
-for byte those of run r28, and its figures in runs/signoff.csv are r28's.
+Every figure in the table comes from r32 unless the row says otherwise. The
+figures of release 1.3 are in the last column for comparison.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 2.0, r32 | Release 1.3, r29 |
 |---|---|---|---|
-| Sustained ingress rate, K = 12 | at least 217.5 Gb/s | 217.71 Gb/s | release 1.3 bench `workload` |
-| Line rate for K = 4 to 12 | 100% | 100.00% at K = 4 over the steady-state window | bench `rates` |
-| K = 1 rate | 50% of line rate in the steady state | 50.18% with shuffled completions, 66.67% in order (first to last, not compared: 48.68% and 66.75%) | bench `rates` |
-| Host completion latency | at most 6 cycles | 4 to 5 cycles | bench `errors` |
-| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | 1.176 ns | +10.7 ps worst (both modes at SS, TT and FF); the repeat logic keeps over +388 ps | r29, sign-off; the repeat logic from an STA session on trial g of r27, the same database |
-| Hold at SS, TT and FF, extracted | no negative slack | +3.5 ps worst (FF) | r29, sign-off |
-| Cells as placed | about 50,000 | 49,807 logic cells (the sign-off figure `logic_cells`: the synthesized netlist without buffers and ties), 55,370 synthesized (`synth_cells`, every cell but the 8 macros), 69,830 of the design placed with the tree, hold and repair buffers (`placed_cells` 71,090 less the 1,260 spare cells and ties; no fill, decap or taps), and 17 spares wired by release 1.3; the resynthesis of the patched RTL has 55,618 cells (`synth_cells`) | r25, r29 |
-| Spare cells | (plan, release 1.2) | 1,260 in 42 clusters (924 gates and flip-flops, 336 ties), 147.0 um2, every logic cell within 25 um of a cluster (farthest 21.8 um); 17 in use by release 1.3, in clusters 23, 34 and 35 | r25, r29, own placement check |
-| Decap | (plan, release 1.2) | 34,099 cells, 7,495 um2, 120.2 pF at TT and 104.3 pF at SS by ngspice, against about 700 pF that the estimate of doc/physical.rst asks for the rails | r25 |
-| Die | 3:2, 54% at the start | 217.404 x 146.340 um (31,814.9 um2), 60.8% final utilization (cells, spares, taps and macros) | r25 |
-| SLVT share | at most 25% of cells | 1.7% of the standard cells | r29, own cell-mix check |
-| Max transition, data | 80 ps | met, no pin over | r29, sign-off |
-| Clock insertion and skew at SS | at most 350 ps, 80 ps | 302.8 ps, 47.5 ps (functional mode) | r29, own clock report |
-| Clock slew | at most 50 ps | 44.7 ps worst at every corner and mode; 28.1 ps at the repeat flag's clock pin (SS) | r29, own clock report; the flag's pin from an STA session on trial g of r27, the same database |
-| Clock wire on M6 and M7 above the leaf level | at least 90% | 91.2% of 9,124 um | r29, clock-layer report |
-| Static IR drop | within 2% per rail | 1.48% (10.4 mV) | r29, sign-off |
-| DRC | no class beyond a stock block's | clean in the sampled windows | r29, sign-off |
-| Routing and LVS | no open, no short | clean | r29, sign-off |
-| Power at the workload | | 70.9 mW, without the decap cells' 367 nW of leakage | r29, sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3%, 95% | r29 and r30 (the wider bench of dfd8e92), sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | r29 and r30 (the wider bench of dfd8e92), sign-off `coverage` |
-| Metal-only change | no cell added, removed, moved or resized; base layers, placement, pins, outline, ports and clock tree kept | 0 cells added, removed, moved or resized; 40 nets rerouted against a ceiling of 40; frozen check passed | r29, sign-off `frozen` and goals |
+| Clock period, functional mode | 1.110 ns for release 2.0 (goal `period_ns`), at most 1.176 ns (the locked limit) | 1.110 ns | 1.176 ns |
+| Sustained ingress rate, K = 12 | at least 230.0 Gb/s for release 2.0, at least 217.5 Gb/s (locked) | 230.66 Gb/s | 217.71 Gb/s |
+| Drain after a refill with its repeat, 218 Gb/s source | stop at most 38 + 2L cycles, drain within 17.26 x the stop plus 19 cycles | 46-cycle stop at L = 4, 45 beats of backlog, drained in 789 cycles (17.15 x), on the RTL | not tested |
+| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | no negative slack | +11.6 ps worst (functional mode; +4,951 ps in shift) | +10.7 ps |
+| Hold at SS, TT and FF, extracted | no negative slack | +3.9 ps worst (FF) | +3.5 ps |
+| Ready inputs to their registers and gates, setup at SS | no negative slack | +14.6 ps | +10.7 ps |
+| `rst_n` to the output ports, setup at SS | no negative slack | +94.3 ps | +191.4 ps |
+| Cells | about 50,000 | 48,266 logic cells (`logic_cells`), 53,467 synthesized, 70,010 placed (`placed_cells`, with 1,260 spare cells and ties) | 50,000, 55,618, 71,090 |
+| SLVT share | at most 25% of cells | 1.9% of the standard cells | 1.7% |
+| Clock insertion and skew at SS | at most 350 ps, 80 ps | 310.1 ps, 51.1 ps | 302.8 ps, 47.5 ps |
+| Clock slew | at most 50 ps | **51.3 ps at the tap buffers' inputs at FF** (49.1 ps at SS) | 44.7 ps |
+| Clock wire above the leaf level on M6 and M7 | at least 90% | **89.4% of 9,977 um** | 91.2% of 9,124 um |
+| Static IR drop | within 2% per rail | **2.07% on VDD (14.5 mV)**, 1.51% on VSS | 1.48% |
+| Max transition, data | 80 ps | met, no pin over | met |
+| DRC | no class beyond a stock block's | clean in the sampled windows | clean |
+| Routing and LVS | no open, no short | clean | clean |
+| Die | 217.4 x 146.3 um | 217.404 x 146.340 um, 60.2% final utilization | the same, 60.8% |
+| Power at the workload | | 73.2 mW (clock 7.1 mW, leakage 1.17 mW), without the decap cells' leakage | 70.9 mW |
+| Decap | (plan, release 1.2) | 34,751 cells, 7,840 um2 (about 125 pF by release 1.3's ratio, not run through ngspice again) | 34,099 cells, 120.2 pF at TT |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3%, 95% | 93.3%, 95% |
+| Coverage | 90% of lines and branches | 99.8%, 99.8% | 99.8%, 99.8% |
 
-The RTL is frozen at commit 1f3f73c (runs/runs.rst says what that means,
-and lists the one later change with its reason). The testbench and its
-command files are held equal to the locked copies by the sign-off command's
-`lock` check. The own checks passed on r29's two final databases: the scan
-shift simulation through all nine chains (0 mismatches), the four-state
-reset simulation (no unknown control output), the cell mix and the
-placement check with the spare plan, which on release 1.3's layout treats
-the 17 spares in `eco/spares.txt` as logic. runs/signoff.csv holds the
-figures of both configurations (`wcc` and `wcc-eco`), written by the
-sign-off command with `--record` in r28 and written again unchanged in r29.
+The own checks ran on r32's final layout: the scan shift simulation through
+all nine chains passed, the four-state reset simulation passed, the cell mix
+passed, the placement check with the spare plan passed 77 of 77, the stream
+testbench ran on the final netlist and the placement check ran on a copy
+with one spare wired (runs/r32_release_20_first_build.rst gives their
+results). `make handoff` on r32's build wrote every view and read each one
+back with its pins matching the ports. runs/signoff.csv holds r32's figures,
+written by the sign-off command with `--record`. No release run was made,
+since r32 fails a check.
 
 What the sign-off command reads as estimates: the four SRAM types have
 typical-only timing views (derated by 10% against 5% for the cells) and no
@@ -99,40 +86,74 @@ layout, so paths through them, the macro power and the IR drop at them are
 estimates, and DRC and LVS see them as black boxes with their LEF pins. DRC
 runs on the windows that the command samples (66 of 330). Peak power and
 current density are not measured. The decap cells have no Liberty view, so
-the sign-off power leaves out their leakage, which ngspice puts at
-367 nW at TT.
+the sign-off power leaves out their leakage.
 
 Weaknesses that stay listed:
 
 - The decap plan (doc/physical.rst, Decoupling capacitance) estimates that
   the clock-edge burst with the macro reads needs about 700 pF on the rails
-  within 5% droop. The cells hold about 198 pF and the decap cells
-  120.2 pF, so about 380 pF is left to the chip's grid, as the
-  integration notes say. The estimate rests on assumed burst widths and on
-  the typical-only macro power, and no dynamic drop analysis was run.
+  within 5% droop, also at 1.110 ns. The cells and the decap cells hold
+  about 320 pF, so about 380 pF is left to the chip's grid. The estimate
+  rests on assumed burst widths and on the typical-only macro power, and no
+  dynamic drop analysis was run.
 - Three mutants survive, all in logic that no port-level test can reach
   under the Interface specification (doc/verification.rst, Logic that no
   port-level test can reach). Tags 0 to 15 are never a Q tag in the
-  scattered-tag walk of the `tags` run (doc/verification.rst).
-- Release 1.3's bench leaves some of the repeat untested (the verification
-  document, Release 1.3 testbench, What is not covered in release 1.3). The
-  length of the stop is held to its figure only in four steps with the
-  stripe-table port free, and is only printed elsewhere. A SPILL_BASE write
-  is aimed only at the LOAD response cycle and the cycle before it, with
-  the port free. The stop during the LOAD is checked only for refills that
-  send a read. The checks against a third AR and a repeat from another
-  address never fire on the patched RTL. They and the checks of the LOAD,
-  the stop's length and the aimed write were each seen failing once on a
-  changed copy of the patched RTL. The four-state reset simulation now
-  runs one refill with a bad first burst and a good repeat, with every
-  control output known and the refill and AXI4 error counters at 1. An
-  uncleared repeat flag shows there only in `AXI_ERROR_COUNT`, because
-  Icarus takes the else branch of an `if` on an unknown condition.
+  scattered-tag walk of the `tags` run.
+- The testbench's clock is only right at a period with a whole number of
+  picoseconds in its half period. At 1.111 ns its run `refill_repeat`
+  stopped on its watchdog, and the cause is not established (design review,
+  finding T2).
+- The stream testbench holds the stop of a refill to 38 + 2L cycles only
+  with the stripe-table port free. A LOAD that meets a completion update
+  stops the line one or two cycles longer, which the specification's refill
+  spacing now states.
+- The flow's own final timing report and the sign-off command disagree by
+  about 20 ps on the wire-bound enable path of one gate copy (-6.2 ps against
+  +14.6 ps at SS). The sign-off figure counts, and the cause was not
+  examined.
 - Moving SPILL_BASE while a stripe is spilled makes its refill read the
-  wrong area without an error (review finding E5). The specification now
+  wrong area without an error (review finding E5). The specification
   forbids it, and no test can catch software that breaks the rule.
 
+## Release 2.0
+
+- Version 2.0 runs the core clock at 900 MHz, constrained at 1.110 ns, at
+  the same long-life grade, with every other target of the specification
+  unchanged. One beat per cycle is then 230.6 Gb/s against the 218 Gb/s of
+  the 200G port, so 5.5% of the cycles are spare and a stop of S cycles
+  drains in about 17.3 x S cycles (doc/specification.rst, Line rate).
+- Release 1.3's refill read repeat is ordinary RTL of `refill`, and its
+  testbench and command files are those of the lock. The metal-only ECO
+  stage, its sign-off configuration and the patch folder have left the head.
+- The RTL changes for the period, each from a placed trial (runs/runs.rst
+  lists them with their reports, runs/r31_placement_trials_1110.rst gives
+  the trials): the payload of each output register loads through a clock
+  gate, with the valid flop on the ungated clock (design review, G1); the
+  beat 0 stall is selected by the late entry fields; the ingress head and
+  I1 data registers load through clock gates. Placed timing went from
+  -76.7 ps to -48.4 ps, within 5% of the period.
+- The clock tree copies a gate whose region buffers lie far apart, on the
+  same enable (doc/physical.rst, Clock tree).
+- The constraints put `clk` at 1.110 ns in both modes' SDCs and in
+  design.json, and `signoff/wcc.toml` adds the goals `period_ns` at most
+  1.110 and `bench_ingress_gbps` at least 230.0.
+- A second testbench, `tests/wcc_stream_tb.sv`, written from the
+  specification, runs a 218 Gb/s source through a refill with its repeat
+  and holds the drain to the specification's figure, resets each domain
+  alone under held sinks, and toggles each sink's ready every cycle and at
+  random (doc/verification.rst, Stream testbench). The sign-off command
+  counts it for coverage and mutants, CI runs it on the RTL and `make
+  signoff` on the final netlist.
+- The plan's review of the grade (G1 to G4) and a second review (T1 to T3)
+  are in doc/design_review.rst.
+- CI (`make test`) passed on a clean clone with an empty HOME at commit
+  9c2c6b9 in 19 min 43 s.
+
 ## Release 1.3
+
+Release 1.3 is built from commit 68a2075, whose README, flow and `eco/`
+folder the notes below describe.
 
 - Version 1.3 adds the refill read repeat: a refill read burst with a bad
   response is read once more from the same address, and only a second bad
