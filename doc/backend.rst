@@ -61,9 +61,11 @@ estimate in run r11. Leaf groups there are held to 24 flops within 24 um.
 Once the tree is built, the block is routed globally in the stage, and each
 leaf whose flops read more than 38 ps on that route is split in two. A clock
 gate that drives one region buffer is an ICGx5, and one that drives more is
-an ICGx8DC. A gate whose region buffers lie more than 50 um apart (half
-perimeter) is copied for each group of them within 50 um, on the same
-enable, so that no gate net crosses the core.
+an ICGx8DC. A gate whose region buffers lie more than 100 um apart (half
+perimeter) is copied for each group of them within 100 um, on the same
+enable, so that no gate net crosses the core. Once the tree is placed, each
+tap, spoke, feed and region buffer moves sideways under the nearest pair of
+M9 straps, unless that point lies in a keepout.
 After the grouping, each buffer above the branch level moves from the middle
 of its loads towards its driver, as far as every load still lies ahead, so
 that no path of the tree turns back. Each macro clock pin gets a leaf buffer

@@ -158,13 +158,24 @@ A gate whose flops are spread out cannot hold the 50 ps slew on one net.
 The transport FIFO's entries lie on both sides of the parity block, and in
 trial r31d the gate of one entry drove five region buffers over
 115 x 59 um, with 76.8 ps at the far one before routing. The tree therefore
-copies a gate whose region buffers lie more than 50 um apart (half
+copies a gate whose region buffers lie more than 100 um apart (half
 perimeter), one copy for each group of them within that distance, on the
 same enable (``CTS_GATE_DIAMETER``). Every copy sits at the depth of a feed
 buffer, so no flop moves deeper in the tree. A buffer level under the gate
 would have added about 35 ps to those flops and broken the 150 ps from the
-tap to the branch buffers (design review, finding T3). In trial r31e the
-tree had 20 copies and a worst gate-net slew of 14.9 ps.
+tap to the branch buffers (design review, finding T3). Each copy is a feed
+of its own, so copies are kept few. At 50 um run r32 made 20 copies, and
+its tree went from 16 spokes and 4 taps to 29 spokes and 8 taps, with
+51.3 ps at the taps' inputs at FF and only 89.4% of the upper clock wire on
+M6 and M7. At 100 um a clock-tree trial on r32's placement made 6.
+
+The buffers above the branch level draw the largest currents of the tree.
+Where the tree pushes them out of a macro's keepout they land at the ends of
+the rails, and in run r32 four of them beside a parity macro, 5.7 um from
+the nearest VDD stack, dropped VDD by 14.5 mV (2.07%). Each tap, spoke, feed
+and region buffer therefore moves sideways to stand between the VSS and VDD
+straps of the nearest M9 pair, which are 2 um apart, unless that point lies
+in a keepout.
 
 ``pclk`` serves only the APB bridge, the APB side of the crossing and one
 scan chain, and gets a small tree of its own rooted next to its pin.
