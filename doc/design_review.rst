@@ -443,9 +443,10 @@ through again. It found no serious fault. Three minor ones follow.
        Tap to branch becomes about 174 ps against the 150 ps allocation,
        and the skew to the earliest flop about 91 ps against 80 ps.
      - minor
-     - Only the other fallback is allowed, a ready pin driving a few gates,
-       which keeps every flop at one depth. In the trial clock trees of
-       record r31 every payload gate drives a single region buffer beside
-       it, so neither is needed.
+     - Only the other fallback is allowed: a gate is copied on the same
+       enable, which keeps every flop at one depth (the physical design
+       notes, Clock tree). In run r32 the transport register's payload gate
+       had a copy 103 um from ``frag_out_ready``, whose enable kept +14.6 ps
+       of setup at SS.
      - The clock report on the final layout (insertion, skew and slew at
        every corner and mode).
