@@ -3,7 +3,8 @@ r32: release 2.0, first clean build at 1.110 ns
 
 One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout at commit
 9c2c6b9 into an empty build folder, beside the locked limits, started at
-01:03 UTC and ended at about 04:05, at 4 threads (8 in the detailed routes).
+01:03:13 UTC and ended at 03:56:32 with exit status 2, after 2 h 53 min at 4
+threads (8 in the detailed routes).
 It is the first build of release 2.0: release 1.3's repeat in the RTL, the
 gated output registers and ingress data registers, ``clk`` at 1.110 ns and
 the clock tree with gate copies of trial r31e. Setup and hold close at every
@@ -29,6 +30,11 @@ its targets. Release 2.0 is therefore not signed off by this run.
    xcheck: pass
    cell mix: pass, SLVT is 1.9% of standard cells (limit 25%)
    check_floorplan: 77 passed, 0 failed
+   +test=drain: BENCH PASS (pass, exit 0, 0.3 s, log .../build/stream/netlist/run0.log)
+   ...
+   stream bench: pass, 5 runs
+   FAIL: 1 spare inputs not on a tie net of their cluster: ['spare_22_nand2x1_0/A on _03389_']
+   spare-fault-check: pass, the copy with spare_22_nand2x1_0 wired fails the placement check
 
 The goals of release 2.0 pass: ``period_ns`` is 1.110 and the workload gives
 230.66 Gb/s against the 230.0 Gb/s bar (and the locked 217.5).
@@ -121,10 +127,15 @@ hold about 125 pF.
 Other checks
 ------------
 
+The stream testbench passed its five runs on r32's final netlist, with the
+drain run's figures the same as on the RTL (a stop of 46 cycles, 45 beats
+of backlog, drained in 789 cycles, 17.15 times the stop). This is the
+testbench's first run on a release 2.0 netlist, and it covers the design
+review's G1 row on the final netlist. The ``FAIL`` line above is the
+placement check on a copy with one spare wired, which must fail.
+
 ``make handoff`` on r32's build wrote every view and read each one back with
-its pins matching the ports. The stream testbench on r32's final netlist
-and the placement check on a copy with one spare wired ran as the last own
-checks (runs table). No release run of the sign-off command was made, since
-the build fails ``ir``.
+its pins matching the ports. No release run of the sign-off command was
+made, since the build fails ``ir``.
 
 The layout picture in runs/layout.png is r32's final database.

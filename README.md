@@ -50,7 +50,7 @@ figures of release 1.3 are in the last column for comparison.
 |---|---|---|---|
 | Clock period, functional mode | 1.110 ns for release 2.0 (goal `period_ns`), at most 1.176 ns (the locked limit) | 1.110 ns | 1.176 ns |
 | Sustained ingress rate, K = 12 | at least 230.0 Gb/s for release 2.0, at least 217.5 Gb/s (locked) | 230.66 Gb/s | 217.71 Gb/s |
-| Drain after a refill with its repeat, 218 Gb/s source | stop at most 38 + 2L cycles, drain within 17.26 x the stop plus 19 cycles | 46-cycle stop at L = 4, 45 beats of backlog, drained in 789 cycles (17.15 x), on the RTL | not tested |
+| Drain after a refill with its repeat, 218 Gb/s source | stop at most 38 + 2L cycles, drain within 17.26 x the stop plus 19 cycles | 46-cycle stop at L = 4, 45 beats of backlog, drained in 789 cycles (17.15 x), on the RTL and on r32's final netlist | not tested |
 | Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | no negative slack | +11.6 ps worst (functional mode; +4,951 ps in shift) | +10.7 ps |
 | Hold at SS, TT and FF, extracted | no negative slack | +3.9 ps worst (FF) | +3.5 ps |
 | Ready inputs to their registers and gates, setup at SS | no negative slack | +14.6 ps | +10.7 ps |
@@ -73,9 +73,9 @@ figures of release 1.3 are in the last column for comparison.
 The own checks ran on r32's final layout: the scan shift simulation through
 all nine chains passed, the four-state reset simulation passed, the cell mix
 passed, the placement check with the spare plan passed 77 of 77, the stream
-testbench ran on the final netlist and the placement check ran on a copy
-with one spare wired (runs/r32_release_20_first_build.rst gives their
-results). `make handoff` on r32's build wrote every view and read each one
+testbench passed its five runs on the final netlist (the drain the same as
+on the RTL), and the placement check failed, as it must, on a copy with one
+spare wired. `make handoff` on r32's build wrote every view and read each one
 back with its pins matching the ports. runs/signoff.csv holds r32's figures,
 written by the sign-off command with `--record`. No release run was made,
 since r32 fails a check.
