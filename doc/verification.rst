@@ -1155,7 +1155,9 @@ ingress data gates of cd13d97), and on release 1.3's final netlist of run r29,
 every run ends with ``BENCH PASS`` with the same cycle counts. The RTL at
 2678d57 gave the same figures, and so did a synthesized netlist of the
 release 1.3 RTL before the output registers (the same file as the
-resynthesis of run r29).
+resynthesis of run r29). On the final netlist of run r32, release 2.0's
+first build at commit 9c2c6b9, every run passed as well, with the drain
+run's figures unchanged (``make signoff``'s own checks).
 
 .. list-table::
    :header-rows: 1
@@ -1260,9 +1262,8 @@ What it leaves out
   prompt, and only one sink at a time changes its ready.
 * No stripe has a bad fragment, a failed completion or a failed write, and
   the coefficients keep their reset values.
-* No netlist of release 2.0's RTL, with the output registers of 2678d57, has
-  been simulated with this bench. Both netlists run so far have release
-  1.3's output registers.
+* Of release 2.0's netlists only run r32's final netlist has been
+  simulated with this bench. Its synthesized netlist has not.
 
 Own checks of the netlist
 -------------------------
