@@ -124,7 +124,8 @@ a transfer on any port or APB, and every APB access must end within 200
 Clocks and timing
 ~~~~~~~~~~~~~~~~~
 
-``clk`` runs at the period given by ``+period_ns`` (1.176 ns by default) and
+``clk`` runs at the period given by ``+period_ns`` (1.176 ns by default, and
+the design's 1.110 ns from release 2.0, which the sign-off command appends) and
 ``pclk`` at 10 ns from a phase of 3.3137 ns, so the two edges never line up.
 Testbench threads change inputs a fifth of a core period after the edge and
 read what the monitors recorded at the edge, because a thread that drove an
@@ -439,13 +440,16 @@ Results on the RTL
    * - Run
      - Result
    * - ``workload``
-     - Pass, ``FIGURE ingress_gbps 217.71``.
+     - Pass, ``FIGURE ingress_gbps 230.66`` at 1.110 ns (217.71 at
+       1.176 ns).
    * - ``rates``
      - Pass. Over the steady-state window K = 1 runs at 66.67% of the line
-       rate with completions in order (``FIGURE k1_gbps 145.12``) and at
-       50.18% with shuffled completions (``FIGURE k1_shuffled_gbps 109.23``,
+       rate with completions in order (``FIGURE k1_gbps 153.75`` at
+       1.110 ns, 145.12 at 1.176 ns) and at 50.18% with shuffled
+       completions (``FIGURE k1_shuffled_gbps 116.42``, 109.23 at 1.176 ns,
        492 stripes, 14 cycles ahead of 50% from merged updates). K = 4 runs
-       at 100.00% (``FIGURE k4_gbps 217.69``, 192 stripes). From the first to
+       at 100.00% (``FIGURE k4_gbps 230.63``, 217.69 at 1.176 ns, 192
+       stripes). From the first to
        the last beat the same streams read 66.75%, 48.68% and 100.02%. Run
        through ``+case`` on its own, or after the in-order stream, the
        shuffled K = 1 stream reads
@@ -1352,7 +1356,7 @@ Reset in four states
 model under Icarus, with the testbench ``tests/xcheck_tb.sv``. Both resets
 start low. ``rst_n`` is released after 40 ns and ``presetn`` after four
 ``pclk`` edges, the minimum lengths of the Interface specification. The
-clocks are those of the main testbench (1.176 ns, and 10 ns for ``pclk``
+clocks are those of the main testbench (1.110 ns, and 10 ns for ``pclk``
 from a phase of 3.3137 ns). The plusargs ``+rst_ns=`` and
 ``+preset_periods=`` change the reset lengths, and 0 leaves that reset high
 throughout.
