@@ -445,9 +445,10 @@ Results on the RTL
    * - ``rates``
      - Pass. Over the steady-state window K = 1 runs at 66.67% of the line
        rate with completions in order (``FIGURE k1_gbps 153.75`` at
-       1.110 ns, 145.12 at 1.176 ns) and at 50.18% with shuffled
-       completions (``FIGURE k1_shuffled_gbps 116.42``, 109.23 at 1.176 ns,
-       492 stripes, 14 cycles ahead of 50% from merged updates). K = 4 runs
+       1.110 ns, 145.12 at 1.176 ns) and at 50.48% with shuffled
+       completions (``FIGURE k1_shuffled_gbps 116.42``, 492 stripes). At
+       1.176 ns the shuffled run gave 109.23, 50.18%, 14 cycles ahead of 50%
+       from merged updates. K = 4 runs
        at 100.00% (``FIGURE k4_gbps 230.63``, 217.69 at 1.176 ns, 192
        stripes). From the first to
        the last beat the same streams read 66.75%, 48.68% and 100.02%. Run
