@@ -52,7 +52,7 @@ figures of release 1.3 are in the last column for comparison.
 | Sustained ingress rate, K = 12 | at least 230.0 Gb/s for release 2.0, at least 217.5 Gb/s (locked) | 230.66 Gb/s | 217.71 Gb/s |
 | Line rate for K = 4 to 12 | 100% | 100.00% at K = 4 over the steady-state window (230.63 Gb/s) | 100.00% |
 | K = 1 rate | 50% of line rate in the steady state | 50.48% with shuffled completions, 66.67% in order | 50.18%, 66.67% |
-| Host completion latency | at most 6 cycles | 4 to 5 cycles | 4 to 5 cycles |
+| Host completion latency | at most 6 cycles | 4 cycles in the quiet step of `errors` | 4 to 5 cycles |
 | Drain after a refill with its repeat, 218 Gb/s source | stop at most 38 + 2L cycles, drain within 17.26 x the stop plus 19 cycles | 46-cycle stop at L = 4, 45 beats of backlog, drained in 789 cycles (17.15 x), on the RTL and on r32's final netlist | not tested |
 | Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | no negative slack | +11.6 ps worst (functional mode; +4,951 ps in shift) | +10.7 ps |
 | Hold at SS, TT and FF, extracted | no negative slack | +3.9 ps worst (FF) | +3.5 ps |
