@@ -151,7 +151,11 @@ Weaknesses that stay listed:
 - The plan's review of the grade (G1 to G4) and a second review (T1 to T3)
   are in doc/design_review.rst.
 - CI (`make test`) passed on a clean clone with an empty HOME at commit
-  9c2c6b9 in 19 min 43 s.
+  9c2c6b9 in 19 min 43 s and at 98f40fc in 23 min 32 s, both times beside
+  a flow run on the same machine. It runs the sign-off command's lock,
+  design, bench, mutants and coverage checks with the stream testbench as
+  an extra bench, the stream testbench on the RTL, the flow through spare
+  placement, the floorplan check and `signoff run --early`.
 
 ## Release 1.3
 
