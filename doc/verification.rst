@@ -1162,7 +1162,9 @@ every run ends with ``BENCH PASS`` with the same cycle counts. The RTL at
 release 1.3 RTL before the output registers (the same file as the
 resynthesis of run r29). On the final netlist of run r32, release 2.0's
 first build at commit 9c2c6b9, every run passed as well, with the drain
-run's figures unchanged (``make signoff``'s own checks).
+run's figures unchanged (``make signoff``'s own checks), and so it did on
+r32's synthesized netlist (``make stream-bench-netlist
+CHECK_DESIGN=build/wcc/1_synth.v`` on r32's build).
 
 .. list-table::
    :header-rows: 1
@@ -1267,8 +1269,8 @@ What it leaves out
   prompt, and only one sink at a time changes its ready.
 * No stripe has a bad fragment, a failed completion or a failed write, and
   the coefficients keep their reset values.
-* Of release 2.0's netlists only run r32's final netlist has been
-  simulated with this bench. Its synthesized netlist has not.
+* Of release 2.0's netlists, run r32's synthesized and final netlists have
+  been simulated with this bench, without delays.
 
 Own checks of the netlist
 -------------------------
