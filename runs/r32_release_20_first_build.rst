@@ -65,7 +65,7 @@ buffers within 50 um, the tree made 20 copies, each a feed of its own, and
 went from release 1.3's 16 spokes and 4 taps to 29 spokes and 8 taps. The
 tap net then drives twice the load: the last trunk buffer
 (``clk_trunk_139745``, x = 55.3 um) feeds eight BUFx24 inputs stacked at
-x = 90.9 um over 35.6 um of wire, and the copies' short nets, routed
+x = 90.9 um, 35.6 um away, and the copies' short nets, routed
 largely below M6, add about 850 um of clock wire. The same spokes pile up
 beside the parity macro, which is the IR miss above. The global route of the
 route stage also took the trunk rule off 13 clock nets to ease congestion
