@@ -1,0 +1,41 @@
+r33: release 2.0 with fewer gate copies and the tree buffers under the straps
+=============================================================================
+
+A clean ``make signoff SIGNOFF_FLAGS=--record`` of commit e7452dc, from a
+checkout into an empty build folder, started at 03:50 UTC at 4 threads (8 in
+the detailed routes). It builds r32's RTL and placement with the clock tree
+changes that r32's misses called for: a gate is copied only where its region
+buffers lie more than 100 um apart, and each tap, spoke, feed and region
+buffer stands between the VSS and VDD straps of the nearest M9 pair.
+
+This record holds what was read from r33's final database while the run's
+own sign-off was still under way. The verdict of that sign-off, its own
+checks and its ``runs/signoff.csv`` are not recorded here.
+
+The tree had 6 gate copies, 22 spokes and 6 tap buffers (r32: 20, 29 and 8),
+and 88 buffers moved under a strap pair. The flow's figures:
+
+.. code-block:: text
+
+   after round 2   setup WNS   14.4 ps, TNS      0.0 ps, hold WNS    3.6 ps, TNS     0.0 ps, 0 slew, 0 capacitance, 0 fanout violations
+   stage         final (11_final.odb), extracted
+   setup WNS     14.4 ps
+   hold WNS      3.6 ps
+
+The clock report, run on the final database in the functional mode at SS
+and FF (``scripts/clock_report.tcl``, its own output folder):
+
+.. code-block:: text
+
+   insertion    312.9 ps, limit 350 ps, met
+   skew          56.3 ps, limit 80 ps, met
+   worst slew    46.4 ps at clk_branch_13/A, limit 50 ps, met
+   M6 and M7 share: 90.3% of 10262.5 um, limit 90%, met
+   PASSED (SS)
+   worst slew    45.9 ps at clk_spoke_21/A, limit 50 ps, met
+   PASSED (FF)
+
+Both clock misses of r32 are cleared at these two corners: the worst slew at
+FF falls from 51.3 ps to 45.9 ps, and the share on M6 and M7 rises from
+89.4% to 90.3%, just over the limit. TT and the shift mode were not run
+here.
