@@ -339,6 +339,16 @@ estimates.
      - 0 router; DRC clean (sampled)
      - 70,010 placed cells, 60.2%
      - release 2.0's first build: VDD drop 2.07%, tap-net slew 51.3 ps at FF, 89.4% on M6 and M7, all from the gate copies (runs/r32_release_20_first_build.rst)
+   * - r33
+     - cd13d97
+     - clean ``make signoff`` at e7452dc, final database; its sign-off not recorded
+     - +14.4 (flow, extracted)
+     - 0
+     - +3.6 (flow, extracted)
+     - none
+     - 0 router
+     - not read
+     - 6 gate copies and 6 taps; clock report passes at SS and FF, 90.3% on M6 and M7 (runs/r33_release_20_clock_fix.rst)
 
 RTL freeze
 ----------
