@@ -39,3 +39,16 @@ Both clock misses of r32 are cleared at these two corners: the worst slew at
 FF falls from 51.3 ps to 45.9 ps, and the share on M6 and M7 rises from
 89.4% to 90.3%, just over the limit. TT and the shift mode were not run
 here.
+
+The sign-off command's ``ir`` check alone on the same database
+(``signoff run signoff/wcc.toml --only ir``, its own ``--out``):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 616 s
+   Worstcase IR drop: 1.18e-02 V    Percentage drop  : 1.69 %   (VDD)
+   Worstcase IR drop: 9.95e-03 V    Percentage drop  : 1.42 %   (VSS)
+
+The VDD drop falls from r32's 2.07% (14.5 mV) to 1.69% (11.8 mV), against
+the 2% limit and the plan's estimate of about 1.6%. So all three of r32's
+misses are cleared on r33's final database, by these partial checks.

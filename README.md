@@ -41,9 +41,10 @@ the rail ends beside a parity macro. Commit e7452dc copies far fewer gates
 and stands the upper tree buffers between an M9 strap pair. Run r33, its
 clean build, reached its final database, on which the clock report passed
 at SS and FF in the functional mode, with 45.9 ps of worst slew at FF and
-90.3% of the clock wire on M6 and M7 (runs/r33_release_20_clock_fix.rst).
-Its sign-off verdict is not recorded, so the three misses still stand in
-`tb/pending` (the list of open items) with r32's figures.
+90.3% of the clock wire on M6 and M7, and the sign-off command's `ir`
+check alone passed with 1.69% on VDD (runs/r33_release_20_clock_fix.rst).
+Its whole sign-off verdict is not recorded, so the three misses still stand
+in `tb/pending` (the list of open items) with r32's figures.
 
 Every figure in the table comes from r32 unless the row says otherwise. The
 figures of release 1.3 are in the last column for comparison.
