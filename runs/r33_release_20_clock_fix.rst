@@ -8,9 +8,16 @@ changes that r32's misses called for: a gate is copied only where its region
 buffers lie more than 100 um apart, and each tap, spoke, feed and region
 buffer stands between the VSS and VDD straps of the nearest M9 pair.
 
-This record holds what was read from r33's final database while the run's
-own sign-off was still under way. The verdict of that sign-off, its own
-checks and its ``runs/signoff.csv`` are not recorded here.
+The run's sign-off command gave SIGNOFF PASS, and its figures are in
+runs/signoff.csv (written with ``--record``). Its clock report and own
+checks, which follow the sign-off run, are not recorded here.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1199 s
+   PASS  clocks       16 of 16 items passed, 1318 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS wcc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The tree had 6 gate copies, 22 spokes and 6 tap buffers (r32: 20, 29 and 8),
 and 88 buffers moved under a strap pair. The flow's figures:
