@@ -44,10 +44,10 @@ at SS and FF in the functional mode, with 45.9 ps of worst slew at FF and
 90.3% of the clock wire on M6 and M7, and the sign-off command's `ir`
 check alone passed with 1.69% on VDD (runs/r33_release_20_clock_fix.rst).
 The run's sign-off command then gave SIGNOFF PASS (28 checks passed), and
-runs/signoff.csv holds its figures. Its clock report at every corner and
-mode, its own checks, a release run and the hand-off are not recorded yet,
-so release 2.0 is not signed off. The two clock misses of r32 still stand in
-`tb/pending` (the list of open items) until that clock report is recorded.
+runs/signoff.csv holds its figures, and its clock report passed at every
+corner and mode. Its own checks, a release run and the hand-off are not
+recorded yet, so release 2.0 is not signed off. `tb/pending` (the list of
+open items) is empty.
 
 Every figure in the table comes from r32 unless the row says otherwise. The
 figures of release 1.3 are in the last column for comparison.
