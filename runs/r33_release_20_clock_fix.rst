@@ -11,7 +11,8 @@ buffer stands between the VSS and VDD straps of the nearest M9 pair.
 The run's sign-off command gave SIGNOFF PASS, and its figures are in
 runs/signoff.csv (written with ``--record``). The clock report of ``make
 signoff`` then passed at SS, TT and FF in both modes (90.3% on M6 and M7).
-The own checks that follow it were not recorded here.
+Its own checks passed when they were run again on its build (Own checks and
+hand-off, below).
 
 .. code-block:: text
 
@@ -46,7 +47,8 @@ and FF (``scripts/clock_report.tcl``, its own output folder):
 Both clock misses of r32 are cleared at these two corners: the worst slew at
 FF falls from 51.3 ps to 45.9 ps, and the share on M6 and M7 rises from
 89.4% to 90.3%, just over the limit. TT and the shift mode were not run
-here.
+here, and ``make signoff``'s own clock report then passed at every corner
+in both modes.
 
 The sign-off command's ``ir`` check alone on the same database
 (``signoff run signoff/wcc.toml --only ir``, its own ``--out``):
@@ -60,3 +62,25 @@ The sign-off command's ``ir`` check alone on the same database
 The VDD drop falls from r32's 2.07% (14.5 mV) to 1.69% (11.8 mV), against
 the 2% limit and the plan's estimate of about 1.6%. So all three of r32's
 misses are cleared on r33's final database, by these partial checks.
+
+Own checks and hand-off
+-----------------------
+
+The run was stopped from outside during the scan shift simulation of its
+own checks, after the sign-off command and the clock report had finished.
+The own checks were then run again on its build (``make -k own-checks
+spare-fault-check CHECK_DESIGN=build/wcc/11_final.odb``), and every one
+passed:
+
+.. code-block:: text
+
+   scan shift: pass
+   xcheck: pass
+   cell mix: pass, SLVT is 1.8% of standard cells (limit 25%)
+   check_floorplan: 77 passed, 0 failed
+   stream bench: pass, 5 runs
+   spare-fault-check: pass, the copy with spare_22_nand2x1_0 wired fails the placement check
+
+``make handoff`` on the same build wrote every view and read each one back
+with its pins matching the ports. Since the run itself did not end, release
+2.0 was signed off from run r34, a clean build at a later commit.
