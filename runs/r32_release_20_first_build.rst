@@ -108,7 +108,7 @@ clock wire above the leaf on M6 and M7          91.2% of 9,124 um      89.4% of 
 SLVT share of standard cells                    1.7%                   1.9%
 synthesized cells (``synth_cells``)             55,618                 53,467
 placed cells (``placed_cells``)                 71,090                 70,010
-hold buffers                                    2,560                  1,423
+hold buffers in the final database             2,708                  3,535
 utilization                                     60.8%                  60.2%
 power at the workload                           70.9 mW                73.2 mW
 clock power                                     6.46 mW                7.14 mW
@@ -116,6 +116,11 @@ leakage                                         1.169 mW               1.174 mW
 static IR drop, VDD                             1.48% (10.4 mV)        2.07% (14.5 mV)
 decap cells                                     34,099, 7,495 um2      34,751, 7,840 um2
 ==============================================  =====================  =====================
+
+The hold buffer row counted the tool's ``RSZ-0032`` line of the clock stage
+at first (1,423 in r32), but r32's clock-stage database holds 3,374 cells
+from that repair, so the row now counts the final databases (r29's is the
+ECO layout of run r28, the same file).
 
 Synthesis has 2,151 fewer cells than release 1.3's resynthesis, since the
 gated data registers lose their hold muxes (512 in ingress and about 1,100 in
