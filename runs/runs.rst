@@ -341,14 +341,24 @@ estimates.
      - release 2.0's first build: VDD drop 2.07%, tap-net slew 51.3 ps at FF, 89.4% on M6 and M7, all from the gate copies (runs/r32_release_20_first_build.rst)
    * - r33
      - cd13d97
-     - clean ``make signoff`` at e7452dc, final database; its sign-off not recorded
-     - +14.4 (flow, extracted)
+     - clean ``make signoff`` at e7452dc: SIGNOFF PASS and the clock report; stopped in its own checks, which passed when run again on its build
+     - +14.4
      - 0
-     - +3.6 (flow, extracted)
+     - +3.5 (FF)
      - none
-     - 0 router
-     - not read
-     - 6 gate copies and 6 taps; clock report passes at SS and FF, 90.3% on M6 and M7 (runs/r33_release_20_clock_fix.rst)
+     - 0 router, clean in the sampled windows
+     - cells 10,371
+     - 6 gate copies and 6 taps; clears r32's IR, clock slew and M6/M7 misses (runs/r33_release_20_clock_fix.rst)
+   * - r34
+     - cd13d97
+     - clean ``make signoff`` at 0a3e78b: SIGNOFF PASS, clock report and own checks pass; release run and hand-off
+     - +14.4
+     - 0
+     - +3.5 (FF)
+     - none
+     - 0 router, clean in the sampled windows
+     - cells 10,371
+     - release 2.0 signed off, byte for byte r33's layout (runs/r34_release_20_signoff.rst)
 
 RTL freeze
 ----------
