@@ -89,10 +89,13 @@ and M7. A detailed route of that tree on r10's placement gave 303.9 ps of insert
 49.0 ps) and 90.3% of the upper clock wire on M6 and M7. The settings above
 (shorter last trunk leg, larger tap fanout, leaf splitting) came from that
 route and were judged only on the placement estimate (302.4 ps, 47.2 ps skew,
-48.8 ps slew) and on a global route with the dense grid of run r14. They are
-open until a routed build and the clock report judge them. Runs r14 and r16
-were built with the earlier settings (tap fanout 3, leaves of 20 within
-20 um, no leaf splitting).
+48.8 ps slew) and on a global route with the dense grid of run r14. Runs r14
+and r16 were built with the earlier settings (tap fanout 3, leaves of 20
+within 20 um, no leaf splitting). On release 2.0's routed layout (run r34),
+with six gate copies and the upper buffers under the straps, the clock
+report gives 312.9 ps of insertion, 56.3 ps of skew and 46.4 ps of worst
+slew at SS, 45.9 ps of slew at FF, and 90.3% of the upper clock wire on M6
+and M7.
 
 Every clock net above the leaf level gets the grade's ``clock_trunk`` rule
 from ``constraints/grade_cts.tcl``: three times the minimum width on M6 and

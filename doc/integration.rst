@@ -8,20 +8,18 @@ everything below holds for each instance on its own.
 
 These notes are for the chip team. They cover what the views hold, how to
 place the two instances, the clock, supply, reset and test connections, and
-the timing that the chip has to meet at the pins. They describe release 1.3,
-the signed-off block, built from commit 68a2075. Figures quoted from a run
-come from run r25, the build of release 1.2 (see the last section), unless
-they name another.
+the timing that the chip has to meet at the pins. They describe release 2.0,
+which runs ``clk`` at 900 MHz (1.110 ns) and is built from commit 0a3e78b.
+Figures quoted from a run come from run r34, the clean build of that commit,
+unless they name another.
 
-Release 2.0 runs ``clk`` at 1.110 ns and is not signed off yet (run r32
-failed the static drop on VDD by 0.07 points and two clock targets). Its
-outline, pin names, pin edges, layers and supply pins are those below, but
-the flow places the pins again from the placement, so 1,923 of its 1,932
-pins in run r32 lie elsewhere along their edge than in release 1.3. The
-tables of pin spans, the clock arcs and the figures below are release
-1.3's, and none of them may be taken for release 2.0. Release 2.0's views
-come from ``make handoff`` as for release 1.3, and its ``constraints/``
-carry the 1.110 ns period.
+Release 2.0 keeps release 1.3's outline, pin names, pin edges, pin layers
+and supply straps, but the flow places the pins again from the new
+placement, so 1,923 of the 1,932 signal pins lie elsewhere along their edge
+than in release 1.3, and ``presetn`` has moved from M7 to M5. A floorplan
+made for release 1.3 therefore needs its pin access and its channels checked
+again against the tables below. Release 1.3 (850 MHz) stays buildable from
+commit 68a2075, whose copy of these notes describes its views.
 
 Views
 -----
@@ -79,14 +77,28 @@ OpenSTA's ``write_timing_model`` drops the derates of the SDC, so the views
 are written from copies of the corner's libraries with their delay tables
 scaled, late ones for max paths and early ones for min paths, and from two
 copies of the SPEF whose wire resistance carries the net derate. The scaled
-resistance stands in for the net derate. In release 1.3's views from run
-r29 the SS view's clock tree path arcs of ``clk`` came within 1.7 ps of the
-latency that OpenSTA reports on the ECO's final database with the SS
-libraries, the SDC's derates and the same constraints (rising edge 198.5 to
-289.9 ps in the view against 198.9 to 288.9 ps, falling edge 218.2 to
-317.7 ps against 218.7 to 316.1 ps). The TT and FF views came within
-1.6 ps in the same comparison, and release 1.2's SS view of run r21 within
-1.5 ps. Do not derate the ``wcc`` cell again at chip level (give it a
+resistance stands in for the net derate. Each corner's view is written in
+an OpenROAD run of its own, with only that corner's libraries loaded, so
+that no view takes another corner's clock-to-output, and from an SDC
+without a driving cell on ``clk``, so that the arcs do not count the driver.
+
+The views' clock tree path arcs of ``clk`` were compared with the latency
+that OpenSTA reports on run r34's final database with the corner's
+libraries, the grade's derates and the final SPEF:
+
+======  =======  ==================  ==================
+Corner  Edge     view                final database
+======  =======  ==================  ==================
+SS      rising   198.8 to 299.6 ps   199.1 to 298.5 ps
+SS      falling  218.7 to 329.5 ps   219.2 to 327.8 ps
+TT      rising   162.4 to 248.7 ps   162.9 to 247.8 ps
+TT      falling  171.9 to 268.0 ps   172.6 to 266.4 ps
+FF      rising   144.8 to 223.9 ps   145.1 to 223.2 ps
+FF      falling  149.4 to 237.9 ps   150.0 to 236.4 ps
+======  =======  ==================  ==================
+
+Every view is within 1.7 ps of the database, as release 1.3's were.
+Do not derate the ``wcc`` cell again at chip level (give it a
 ``set_timing_derate`` of 1.0). Each view carries the clock pins' insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the
 supplies as ``pg_pin`` groups.
@@ -101,17 +113,18 @@ Every signal pin sits on the die edge, 0.084 um deep on M4 and M5 and
 =======================  ======  ======  ======  =====================
 Interface                Edge    Layers  Pins    Span along the edge
 =======================  ======  ======  ======  =====================
-fragment stream in       west    M4, M6  271     y 74.0 to 131.3 um
-transport stream out     east    M4, M6  280     y 57.2 to 131.1 um
-P parity stream out      east    M4, M6  276     y 76.9 to 135.0 um
-Q parity stream out      east    M4, M6  276     y 7.3 to 57.7 um
-AXI4 master              north   M5, M7  624     x 8.1 to 216.4 um
-target completions in    south   M5, M7  66      x 8.2 to 59.2 um
-host completions out     south   M5, M7  34      x 13.1 to 33.9 um
-APB slave                south   M5, M7  81      x 7.2 to 69.3 um
-scan and test            south   M5, M7  20      x 7.9 to 39.1 um
+fragment stream in       west    M4, M6  271     y 68.5 to 129.8 um
+transport stream out     east    M4, M6  280     y 55.2 to 132.2 um
+P parity stream out      east    M4, M6  276     y 69.1 to 134.3 um
+Q parity stream out      east    M4, M6  276     y 15.8 to 63.9 um
+AXI4 master              north   M5, M7  624     x 5.2 to 216.3 um
+target completions in    south   M5, M7  66      x 7.7 to 86.8 um
+host completions out     south   M5, M7  34      x 13.5 to 38.7 um
+APB slave                south   M5, M7  81      x 7.3 to 64.8 um
+scan and test            south   M5, M7  20      x 7.2 to 30.9 um
 =======================  ======  ======  ======  =====================
 
+The spans give the centres of the first and last pin of each interface.
 The clock and reset pins sit at the south-west corner.
 
 ===========  ======  =====  ==============
@@ -119,8 +132,8 @@ Pin          Edge    Layer  Centre
 ===========  ======  =====  ==============
 ``clk``      south   M5     x = 2.268 um
 ``rst_n``    south   M5     x = 6.156 um
-``pclk``     south   M5     x = 10.812 um
-``presetn``  south   M7     x = 15.312 um
+``pclk``     south   M5     x = 9.996 um
+``presetn``  south   M5     x = 17.388 um
 ===========  ======  =====  ==============
 
 The pins lie on the kit's routing tracks counted from the block's origin,
@@ -140,8 +153,8 @@ direction.
 A mirrored instance is legal but costs pin access. Mirrored, the two pin
 layers of an edge ask for origins that no single position gives, so some
 pins miss the chip's tracks. In MY an origin that puts the M5 pins on track
-leaves all 268 M7 pins of the north and south edges off track, and in MX
-the same happens to the 445 M6 pins of the west and east edges. Mirroring
+leaves all 298 M7 pins of the north and south edges off track, and in MX
+the same happens to the 476 M6 pins of the west and east edges. Mirroring
 also moves the clock entry. In MY ``clk`` enters at the south-east corner
 (x = 215.136 um from the instance's lower left), in MX at the north-west
 corner, and in R180 at the north-east corner. The tree inside is the same in
@@ -166,19 +179,19 @@ Clocks
 ``clk`` comes from the DPU clock spine and enters at the south-west corner,
 on M5 at x = 2.268 um. The block was closed with a BUFx4 driving the pin and
 a clock slew of at most 50 ps, so the spine should drive the pin at least as
-strongly. A root buffer next to the pin drives the trunk on M6 and M7 to the
-tap beside the parity macros.
+strongly. A root buffer next to the pin drives the trunk on M6 and M7 to six
+tap buffers beside the parity macros.
 
 The insertion delay from the pin to the registers and macros, from the
-clock reports of run r25 on the extracted layout in the functional mode with
+clock reports of run r34 on the extracted layout in the functional mode with
 the grade's derates:
 
 ======  ===========  =========  =======
 Corner  Earliest     Latest     Skew
 ======  ===========  =========  =======
-SS      255.3 ps     302.8 ps   47.5 ps
-TT      205.9 ps     248.4 ps   42.5 ps
-FF      180.5 ps     221.7 ps   41.2 ps
+SS      256.6 ps     312.9 ps   56.3 ps
+TT      206.7 ps     256.7 ps   50.1 ps
+FF      181.8 ps     229.4 ps   47.5 ps
 ======  ===========  =========  =======
 
 These figures include the BUFx4 at the pin. The Liberty views hold the same
@@ -188,9 +201,9 @@ registers by the view's insertion delay, since the port budgets below count
 from the clock edge at the block's registers.
 
 ``pclk`` is the APB clock of the configuration fabric. It enters on M5 at
-x = 10.812 um and has a small tree of its own, which serves the APB side of
-the bridge and scan chain 8. The sign-off run on r25 measured its mean
-arrival at the registers as 91.2 ps at SS, 71.4 ps at TT and 61.2 ps at FF.
+x = 9.996 um and has a small tree of its own, which serves the APB side of
+the bridge and scan chain 8. The sign-off run on r34 measured its mean
+arrival at the registers as 86.5 ps at SS, 67.0 ps at TT and 57.0 ps at FF.
 
 The two clocks are asynchronous. The block crosses between them with a
 four-phase request and acknowledge handshake through two-flop synchronizers,
@@ -209,35 +222,37 @@ which the abstract covers.
 
 The specification gives the block 2% of the supply as static drop on each
 rail, measured from the M9 pins inward. The chip's grid has to keep its own
-share within the rest of the chip's budget. Run r25 measured 1.48%
-(10.4 mV), the worst of the two rails, so the chip's grid has the rest of
-its budget less that share at the block's straps.
+share within the rest of the chip's budget. Run r34 measured 1.69% (11.8 mV
+on VDD, 1.42% on VSS), the worst of the two rails, so the chip's grid has
+the rest of its budget less that share at the block's straps.
 
-The block carries about 120 pF of decap cells (from release 1.2) beside the
-cells' own 198 pF or so between the rails. The physical design document
-estimates that the clock-edge burst, with the macro reads on the same rails,
-needs about 700 pF within 5% droop, so the chip's grid and its decoupling
-at the M9 straps have to supply the other 380 pF or so. That figure rests on
-the typical-only macro power and on assumed burst widths. No dynamic drop
-analysis was run for the block.
+The block carries 34,508 decap cells (7,782 um2), which hold about 125 pF at
+TT by the kit's ngspice figures for each cell, beside the cells' own 198 pF
+or so between the rails. The physical design document estimates that the
+clock-edge burst, with the macro reads on the same rails, needs about 700 pF
+within 5% droop, so the chip's grid and its decoupling at the M9 straps have
+to supply the other 380 pF or so. That figure rests on the typical-only
+macro power and on assumed burst widths. No dynamic drop analysis was run
+for the block.
 
 The sign-off command measures power as the average over the functional
 workload at TT, with the activity of the final netlist.
 
 ==========================  ===========
-Part (run r25)              Power
+Part (run r34)              Power
 ==========================  ===========
-SRAM macros                 43.8 mW
-combinational cells         10.8 mW
+SRAM macros                 44.9 mW
+combinational cells         11.4 mW
 registers                   9.8 mW
-clock network               6.5 mW
-total                       70.8 mW
+clock network               7.0 mW
+total                       73.0 mW
 of which leakage            1.2 mW
 ==========================  ===========
 
-That is about 100 mA per instance at 0.7 V. There is no peak figure, since
-the sign-off command measures only the workload average. The macro power
-rests on the typical-only SRAM models and is an estimate.
+That is about 104 mA per instance at 0.7 V, 3% more than release 1.3 at 850
+MHz. There is no peak figure, since the sign-off command measures only the
+workload average. The macro power rests on the typical-only SRAM models and
+is an estimate.
 
 Resets and start-up
 -------------------
@@ -305,8 +320,7 @@ resets                   ``rst_n``, ``presetn``      none   asynchronous  4 ns
 each input at least as strongly as a BUFx2, loads each output with at most
 5 fF, and keeps transitions at the pins within 80 ps for data and 50 ps for
 the clocks. The block's own constraints are ``constraints/wcc_func.sdc`` for
-the functional mode (850 MHz in release 1.3, 900 MHz in release 2.0) and
-``constraints/wcc_shift.sdc`` for scan
+the functional mode at 1.110 ns and ``constraints/wcc_shift.sdc`` for scan
 shift at 100 MHz, which every check of the block reads.
 
 ``constraints/wcc_boundary.sdc`` restates the functional mode at the pins for
@@ -322,17 +336,18 @@ Test
 
 There are nine scan chains. Chains 0 to 7 shift on ``clk`` and chain 8 on
 ``pclk``, so no chain mixes clocks. The lengths come from the scan stitch of
-the placement that run r25 was routed from. The spare flip-flops are on no
+the placement that run r34 was routed from. The spare flip-flops are on no
 chain.
 
 =========  =====  ======  =================================
 Chain      Clock  Flops   Pins
 =========  =====  ======  =================================
-0 to 7     clk    1,469   ``scan_in[n]`` to ``scan_out[n]``
+0 to 6     clk    1,469   ``scan_in[n]`` to ``scan_out[n]``
+7          clk    1,470   ``scan_in[7]`` to ``scan_out[7]``
 8          pclk   80      ``scan_in[8]`` to ``scan_out[8]``
 =========  =====  ======  =================================
 
-At 100 MHz a full load of the long chains takes 1,469 cycles, or 14.7 us.
+At 100 MHz a full load of the long chains takes 1,470 cycles, or 14.7 us.
 
 Each ``scan_out`` is the AND of its chain's last flop and ``scan_en``, placed
 ahead of the port's output buffer. It is therefore 0 in functional use and in
@@ -375,61 +390,49 @@ block. Software may move ``SPILL_BASE`` only while every slot is idle
 stopped and every stripe sent has retired), because a stripe spilled at the
 old base would be refilled from the new one without an error.
 
-Refill read repeat (release 1.3)
---------------------------------
+Refill read repeat
+------------------
 
-From release 1.3 a refill read burst with a bad response (``SLVERR`` or
-``DECERR``) on any beat is read once more from the same address, after the
-last pair of the first burst has been written. The interconnect therefore
-sees two eight-beat reads of one slot in a row, never three. Only a bad
-repeat makes the stripe errored. ``AXI_ERROR_COUNT`` counts every bad burst
-once, and ``REFILL_COUNT`` every refill once. The fragment stream stays
-stopped through both bursts, for 38 + 2L cycles against 22 + L without a
-repeat, where L is the slave's read latency and the stripe table and the
-slave add no waits. A release 1.2 part makes the
-stripe errored on the first bad burst.
+A refill read burst with a bad response (``SLVERR`` or ``DECERR``) on any
+beat is read once more from the same address, after the last pair of the
+first burst has been written. The interconnect therefore sees two
+eight-beat reads of one slot in a row, never three. Only a bad repeat makes
+the stripe errored. ``AXI_ERROR_COUNT`` counts every bad burst once, and
+``REFILL_COUNT`` every refill once. The fragment stream stays stopped
+through both bursts, for 38 + 2L cycles against 22 + L without a repeat,
+where L is the slave's read latency and the stripe table and the slave add
+no waits. At 900 MHz the block has 5.5% of its cycles to spare against a
+218 Gb/s stream, so a stop of S cycles drains in about 17.3 x S cycles
+(the specification, Line rate).
 
-The change is made in metal only on release 1.2's layout (the physical
-design document, Refill read repeat in metal only). The outline, pins,
-placement, base layers and clock tree are release 1.2's, so a floorplan or
-a power plan made for release 1.2 holds unchanged. ``make eco-handoff``
-builds release 1.3's views from the ECO's final database into
-``build/eco/wcc/handoff/``, with the same files and read-back as
-``make handoff``. Its ``reports/spare_cells.rpt`` marks the 17 spares that
-the change uses as ``used``.
-
-Run r29 built release 1.3 in one ``make signoff`` from a clean checkout into
-an empty build folder and gave ``SIGNOFF PASS`` for release 1.2's layout and
-for the change, with the clock report and the own checks passing on both.
-The release run of the command on the change passed, and ``make
-eco-handoff`` built and read back every view. The change keeps release
-1.2's figures in the tables above, except for two. Its worst setup slack is
-+10.7 ps at SS against +11.0 ps, and its workload power 70.9 mW against
-70.8 mW. Hold, clock insertion and skew, the clock slew, the IR drop and
-the pins are the same.
+Release 1.3 made the same change in metal only on release 1.2's layout.
+In release 2.0 the repeat is ordinary RTL, synthesized and placed with the
+rest of the block, so its function is release 1.3's and its layout is new.
 
 What was run and what was not
 -----------------------------
 
-Run r25 was one ``make signoff`` from a clean checkout into an empty build
+Run r34 was one ``make signoff`` from a clean checkout into an empty build
 folder, and its sign-off run gave ``SIGNOFF PASS`` with the locked limits
-compared. The release run of the command (``--release``) judged the same
-build again: ``SIGNOFF PASS``, 29 checks passed (frozen, antenna, rebuilt,
-levels and faults not applicable).
+compared and release 2.0's two goals met (``period_ns`` 1.110,
+``bench_ingress_gbps`` 230.66). The release run of the command
+(``--release``) judged the same build again: ``SIGNOFF PASS``, 29 checks
+passed (frozen, antenna, rebuilt, levels and faults not applicable).
 
 =================================  ==============================================================
-Check on run r25                   Result
+Check on run r34                   Result
 =================================  ==============================================================
 DRC                                clean in the windows that the sign-off command samples, 66 of
                                    330, with the flow's KLayout deck
 LVS                                clean. The sign-off command holds each cell's layout to its
                                    library's and traces the metal to every pin, with no device
                                    extraction on this kit
-setup at SS                        met, +11.0 ps worst
-hold at SS, TT and FF              met, +3.5 ps worst
+setup at SS                        met, +14.4 ps worst
+hold at SS, TT and FF              met, +3.5 ps worst (FF)
 data transitions                   met, no pin over 80 ps
-clock insertion and slew at SS     302.8 ps against 350 ps, slew at most 44.7 ps, met
-static IR drop                     1.48% against 2%, met
+clock insertion and slew           312.9 ps against 350 ps at SS, slew at most 46.4 ps, met at
+                                   every corner
+static IR drop                     1.69% against 2%, met
 spare cells                        42 clusters, every input tied, every output open, checked
                                    on the final database
 =================================  ==============================================================

@@ -167,7 +167,8 @@ tap to the branch buffers (design review, finding T3). Each copy is a feed
 of its own, so copies are kept few. At 50 um run r32 made 20 copies, and
 its tree went from 16 spokes and 4 taps to 29 spokes and 8 taps, with
 51.3 ps at the taps' inputs at FF and only 89.4% of the upper clock wire on
-M6 and M7. At 100 um a clock-tree trial on r32's placement made 6.
+M6 and M7. At 100 um run r34 made 6 copies, with 22 spokes and 6 taps,
+45.9 ps at the worst clock pin at FF and 90.3% on M6 and M7.
 
 The buffers above the branch level draw the largest currents of the tree.
 Where the tree pushes them out of a macro's keepout they land at the ends of
@@ -175,7 +176,8 @@ the rails, and in run r32 four of them beside a parity macro, 5.7 um from
 the nearest VDD stack, dropped VDD by 14.5 mV (2.07%). Each tap, spoke, feed
 and region buffer therefore moves sideways to stand between the VSS and VDD
 straps of the nearest M9 pair, which are 2 um apart, unless that point lies
-in a keepout.
+in a keepout. In run r34 that moved 88 buffers, and the worst
+VDD drop fell to 11.8 mV (1.69%), at a branch buffer in the south-west.
 
 ``pclk`` serves only the APB bridge, the APB side of the crossing and one
 scan chain, and gets a small tree of its own rooted next to its pin.
@@ -281,8 +283,10 @@ Release 2.0 keeps this grid. Its cells draw the same charge per cycle at a
 clock 6.0% faster (900.9 / 850), so their current rises by that much. Release
 1.3's sign-off gave 1.48% (10.4 mV) at 850 MHz, and if every current rose with
 the clock that would become 11.0 mV, 1.57%. The IR check holds each macro at
-its fixed 3 mW, so we expect about 1.6% at most, against the 2% limit. This is
-an estimate until release 2.0's sign-off runs its IR check.
+its fixed 3 mW, so we expected about 1.6% at most, against the 2% limit.
+Release 2.0's sign-off in run r34 gave 1.69% (11.8 mV) on VDD and 1.42% on
+VSS, a little over that estimate, with the clock buffers under the straps as
+described in the clock tree section.
 
 Where a rail ends under an M9 strap at a macro grid's edge, pdngen leaves
 the rail's own stack with a V8 array cut short at that edge, inside the M8-M9
@@ -469,8 +473,10 @@ shorter cycle does take away is recharge time. After the macro reads, 910 ps
 of the cycle are left instead of 976 ps. Through 0.143 ohm, 700 pF recharge
 with a time constant of about 100 ps, so nine time constants pass before the
 next edge, and each cycle starts from full rails as before. These figures
-scale release 1.1's sign-off power and are estimates until release 2.0's
-own sign-off power is measured.
+scale release 1.1's sign-off power. Release 2.0's own sign-off power at the
+workload came out at 73.0 mW in run r34 (44.9 mW macros, 9.8 mW registers,
+7.0 mW clock, 11.4 mW combinational), below the scaled 75 mW, so the burst
+above is not larger than assumed.
 
 The cells already give most of the capacitance that their own burst needs.
 Their pins (129.3 pF at TT) and wires (93.3 pF) hold 222.6 pF, of which
@@ -497,7 +503,9 @@ detailed route. The post-route repair took out 824 of them around the cells
 that it added, so the final layout holds 34,099 (7,495 um2, 120.2 pF at TT
 and 104.3 pF at SS, 367 nW of leakage at TT and 435 nW at SS). FILLER cells
 take only what is left after that repair. Release 2.0's layout gets its
-decap the same way, and its own build gives the counts.
+decap the same way. In run r34 the final layout holds 34,508 decap cells
+(7,782 um2), which by the per-cell figures above come to 125.2 pF at TT and
+108.7 pF at SS, with 383 nW of leakage at TT.
 
 The rails then hold about 320 pF against the 700 pF of this estimate. The
 cells' own burst is covered twice over, and the shortfall of about 380 pF

@@ -1164,7 +1164,9 @@ resynthesis of run r29). On the final netlist of run r32, release 2.0's
 first build at commit 9c2c6b9, every run passed as well, with the drain
 run's figures unchanged (``make signoff``'s own checks), and so it did on
 r32's synthesized netlist (``make stream-bench-netlist
-CHECK_DESIGN=build/wcc/1_synth.v`` on r32's build).
+CHECK_DESIGN=build/wcc/1_synth.v`` on r32's build). Runs r33 and r34, the builds of
+the clock tree fix, passed it on their final netlists with the same
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -1269,8 +1271,9 @@ What it leaves out
   prompt, and only one sink at a time changes its ready.
 * No stripe has a bad fragment, a failed completion or a failed write, and
   the coefficients keep their reset values.
-* Of release 2.0's netlists, run r32's synthesized and final netlists have
-  been simulated with this bench, without delays.
+* Of release 2.0's netlists, run r32's synthesized netlist and the final
+  netlists of runs r32, r33 and r34 have been simulated with this bench,
+  without delays.
 
 Own checks of the netlist
 -------------------------

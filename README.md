@@ -7,12 +7,12 @@ GF(2^8) for up to 32 stripes on chip, spills partial parity to host memory
 over AXI4 under slot pressure, tracks the target completion of every data
 and parity fragment, and sends one host completion per stripe. It is one flat
 level in ASAP7 with eight SRAM macros, built to a ten-year long-life grade.
-Release 1.3 is signed off at 850 MHz. Release 2.0 runs the core clock at
-900 MHz (1.110 ns) and is not signed off yet.
+Release 2.0 runs the core clock at 900 MHz (1.110 ns) and is signed off.
+Release 1.3, at 850 MHz, stays buildable from its own commit.
 
-![Routed layout of release 2.0 from run r32](runs/layout.png)
+![Routed layout of release 2.0 from run r34](runs/layout.png)
 
-Routed layout of release 2.0 from run r32, with the standard cells coloured
+Routed layout of release 2.0 from run r34, with the standard cells coloured
 by unit, the eight SRAM macros hatched, the M6 and M7 clock trunk in black
 and the 42 spare-cell clusters in magenta. The 2x2 parity macro block sits
 east of centre, the command map and stripe table in the south-west and the
@@ -23,71 +23,56 @@ Filler, decap and tap cells are not drawn.
 
 ## Status
 
-**Release 2.0, the 900 MHz grade, is not signed off. Release 1.3 stays the
-signed-off block.** Release 1.3 builds from commit 68a2075 (`git checkout
-68a2075`, then `make signoff`), and its figures come from run r29 at commit
-0cfa5af (Release 1.3 below).
+**Release 2.0, the 900 MHz grade, is signed off.** Its figures come from
+run r34 (runs/r34_release_20_signoff.rst): one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout at commit 0a3e78b into an
+empty build folder, with SIGNOFF PASS for `signoff/wcc.toml` (28 checks
+passed, both goals of release 2.0 met), the clock report passing at SS, TT
+and FF in both modes, and every own check passing on the final layout. The
+release run of the sign-off command on r34's build gave SIGNOFF PASS, and
+`make handoff` built every view and read each one back. `tb/pending` (the
+list of open items) is empty. The commits after 0a3e78b change only
+documents, run records and the layout picture.
 
-Run r32 was the first clean `make signoff SIGNOFF_FLAGS=--record` of release
-2.0, from a checkout at commit 9c2c6b9 into an empty build folder
-(runs/r32_release_20_first_build.rst). Setup and hold close at SS, TT and FF
-in both modes, both goals of release 2.0 pass, and 27 checks of the sign-off
-command pass. It gave SIGNOFF FAIL on one check, the static drop on VDD
-(2.07% against 2%), and the clock report missed two targets: the slew at
-the tap buffers' inputs at FF (51.3 ps against 50 ps) and the share of the
-clock wire on M6 and M7 (89.4% against 90%). All three come from the clock
-tree's gate copies, which doubled the tap buffers and piled spoke buffers at
-the rail ends beside a parity macro. Commit e7452dc copies far fewer gates
-and stands the upper tree buffers between an M9 strap pair. Run r33, its
-clean build, reached its final database, on which the clock report passed
-at SS and FF in the functional mode, with 45.9 ps of worst slew at FF and
-90.3% of the clock wire on M6 and M7, and the sign-off command's `ir`
-check alone passed with 1.69% on VDD (runs/r33_release_20_clock_fix.rst).
-The run's sign-off command then gave SIGNOFF PASS (28 checks passed), and
-runs/signoff.csv holds its figures, and its clock report passed at every
-corner and mode. Its own checks, a release run and the hand-off are not
-recorded yet, so release 2.0 is not signed off. `tb/pending` (the list of
-open items) is empty.
+Release 1.3 builds from commit 68a2075 (`git checkout 68a2075`, then
+`make signoff`), and its figures come from run r29 at commit 0cfa5af
+(Release 1.3 below).
 
-Every figure in the table comes from r32 unless the row says otherwise. The
-figures of release 1.3 are in the last column for comparison.
-
-| Target | Specification | Release 2.0, r32 | Release 1.3, r29 |
+| Target | Specification | Release 2.0, r34 | Release 1.3, r29 |
 |---|---|---|---|
 | Clock period, functional mode | 1.110 ns for release 2.0 (goal `period_ns`), at most 1.176 ns (the locked limit) | 1.110 ns | 1.176 ns |
 | Sustained ingress rate, K = 12 | at least 230.0 Gb/s for release 2.0, at least 217.5 Gb/s (locked) | 230.66 Gb/s | 217.71 Gb/s |
 | Line rate for K = 4 to 12 | 100% | 100.00% at K = 4 over the steady-state window (230.63 Gb/s) | 100.00% |
 | K = 1 rate | 50% of line rate in the steady state | 50.48% with shuffled completions, 66.67% in order | 50.18%, 66.67% |
 | Host completion latency | at most 6 cycles | 4 cycles in the quiet step of `errors` | 4 to 5 cycles |
-| Drain after a refill with its repeat, 218 Gb/s source | stop at most 38 + 2L cycles, drain within 17.26 x the stop plus 19 cycles | 46-cycle stop at L = 4, 45 beats of backlog, drained in 789 cycles (17.15 x), on the RTL and on r32's final netlist | not tested |
-| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | no negative slack | +11.6 ps worst (functional mode; +4,951 ps in shift) | +10.7 ps |
-| Hold at SS, TT and FF, extracted | no negative slack | +3.9 ps worst (FF) | +3.5 ps |
-| Ready inputs to their registers and gates, setup at SS | no negative slack | +14.6 ps | +10.7 ps |
-| `rst_n` to the output ports, setup at SS | no negative slack | +94.3 ps | +191.4 ps |
-| Cells | about 50,000 | 48,266 logic cells (`logic_cells`), 53,467 synthesized, 70,010 placed (`placed_cells`, with 1,260 spare cells and ties) | 50,000, 55,618, 71,090 |
-| SLVT share | at most 25% of cells | 1.9% of the standard cells | 1.7% |
-| Clock insertion and skew at SS | at most 350 ps, 80 ps | 310.1 ps, 51.1 ps | 302.8 ps, 47.5 ps |
-| Clock slew | at most 50 ps | **51.3 ps at the tap buffers' inputs at FF** (49.1 ps at SS) | 44.7 ps |
-| Clock wire above the leaf level on M6 and M7 | at least 90% | **89.4% of 9,977 um** | 91.2% of 9,124 um |
-| Static IR drop | within 2% per rail | **2.07% on VDD (14.5 mV)**, 1.51% on VSS | 1.48% |
+| Drain after a refill with its repeat, 218 Gb/s source | stop at most 38 + 2L cycles, drain within 17.26 x the stop plus 19 cycles | 46-cycle stop at L = 4, 45 beats of backlog, drained in 789 cycles (17.15 x), on the RTL and on r34's final netlist | not tested |
+| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | no negative slack | +14.4 ps worst (functional mode; +5,030 ps in shift) | +10.7 ps |
+| Hold at SS, TT and FF, extracted | no negative slack | +3.5 ps worst (FF) | +3.5 ps |
+| Inputs to their registers and gates, setup at SS | no negative slack | +76.0 ps | +10.7 ps |
+| `rst_n` to the output ports, setup at SS | no negative slack | +90.3 ps | +191.4 ps |
+| Cells | about 50,000 | 48,266 logic cells (`logic_cells`), 53,467 synthesized, 70,013 placed (`placed_cells`, with 1,260 spare cells and ties) | 50,000, 55,618, 71,090 |
+| SLVT share | at most 25% of cells | 1.8% of the standard cells | 1.7% |
+| Clock insertion and skew at SS | at most 350 ps, 80 ps | 312.9 ps, 56.3 ps | 302.8 ps, 47.5 ps |
+| Clock slew | at most 50 ps | 46.4 ps at SS, 45.9 ps at FF | 44.7 ps |
+| Clock wire above the leaf level on M6 and M7 | at least 90% | 90.3% of 10,262 um | 91.2% of 9,124 um |
+| Static IR drop | within 2% per rail | 1.69% on VDD (11.8 mV), 1.42% on VSS | 1.48% |
 | Max transition, data | 80 ps | met, no pin over | met |
 | DRC | no class beyond a stock block's | clean in the sampled windows | clean |
 | Routing and LVS | no open, no short | clean | clean |
-| Die | 217.4 x 146.3 um | 217.404 x 146.340 um, 60.2% final utilization | the same, 60.8% |
-| Power at the workload | | 73.2 mW (clock 7.1 mW, leakage 1.17 mW), without the decap cells' leakage | 70.9 mW |
-| Decap | (plan, release 1.2) | 34,751 cells, 7,840 um2 (about 125 pF by release 1.3's ratio, not run through ngspice again) | 34,099 cells, 120.2 pF at TT |
+| Die | 217.4 x 146.3 um | 217.404 x 146.340 um, 60.1% final utilization | the same, 60.8% |
+| Power at the workload | | 73.0 mW (clock 7.0 mW, leakage 1.17 mW), without the decap cells' leakage | 70.9 mW |
+| Decap | (plan, release 1.2) | 34,508 cells, 7,782 um2, 125.2 pF at TT by the kit's per-cell figures | 34,099 cells, 120.2 pF at TT |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3%, 95% | 93.3%, 95% |
 | Coverage | 90% of lines and branches | 99.8%, 99.8% | 99.8%, 99.8% |
 
-The own checks ran on r32's final layout: the scan shift simulation through
+The own checks ran on r34's final layout: the scan shift simulation through
 all nine chains passed, the four-state reset simulation passed, the cell mix
 passed, the placement check with the spare plan passed 77 of 77, the stream
 testbench passed its five runs on the final netlist (the drain the same as
 on the RTL), and the placement check failed, as it must, on a copy with one
-spare wired. `make handoff` on r32's build wrote every view and read each one
-back with its pins matching the ports. runs/signoff.csv holds r32's figures,
-written by the sign-off command with `--record`. No release run was made,
-since r32 fails a check.
+spare wired. runs/signoff.csv holds r34's figures, written by the sign-off
+command with `--record`, and the release run's `record` check compared the
+build against it.
 
 What the sign-off command reads as estimates: the four SRAM types have
 typical-only timing views (derated by 10% against 5% for the cells) and no
@@ -95,7 +80,8 @@ layout, so paths through them, the macro power and the IR drop at them are
 estimates, and DRC and LVS see them as black boxes with their LEF pins. DRC
 runs on the windows that the command samples (66 of 330). Peak power and
 current density are not measured. The decap cells have no Liberty view, so
-the sign-off power leaves out their leakage.
+the sign-off power leaves out their leakage (383 nW at TT by the kit's
+ngspice figures for each cell).
 
 Weaknesses that stay listed:
 
@@ -117,10 +103,16 @@ Weaknesses that stay listed:
   with the stripe-table port free. A LOAD that meets a completion update
   stops the line one or two cycles longer, which the specification's refill
   spacing now states.
-- The flow's own final timing report and the sign-off command disagree by
-  about 20 ps on the wire-bound enable path of one gate copy (-6.2 ps against
-  +14.6 ps at SS). The sign-off figure counts, and the cause was not
-  examined.
+- In run r32 the flow's own final timing report and the sign-off command
+  disagreed by about 20 ps on the wire-bound enable path of one gate copy
+  (-6.2 ps against +14.6 ps at SS). In run r34 both give +14.4 ps on the
+  same worst path, but the gate copies' enable paths were not compared
+  again, and the cause of r32's gap was not examined.
+- The share of the clock wire above the leaf level on M6 and M7 is 90.3%
+  against its 90% floor, the smallest margin of any target. The global
+  route takes the trunk rule off clock nets where it eases congestion, and
+  any change of the placement or the tree can move the share by more than
+  that (r32 had 89.4%).
 - Moving SPILL_BASE while a stripe is spilled makes its refill read the
   wrong area without an error (review finding E5). The specification
   forbids it, and no test can catch software that breaks the rule.
@@ -142,8 +134,14 @@ Weaknesses that stay listed:
   beat 0 stall is selected by the late entry fields; the ingress head and
   I1 data registers load through clock gates. Placed timing went from
   -76.7 ps to -48.4 ps, within 5% of the period.
-- The clock tree copies a gate whose region buffers lie far apart, on the
-  same enable (doc/physical.rst, Clock tree).
+- The clock tree copies a gate whose region buffers lie more than 100 um
+  apart, on the same enable, and stands each buffer above the branch level
+  between the VSS and VDD straps of the nearest M9 pair (doc/physical.rst,
+  Clock tree). Run r32, the first build, had 20 copies and missed the VDD
+  drop (2.07%), the clock slew at FF (51.3 ps) and the M6 and M7 share
+  (89.4%). Run r33, with 6 copies and the buffers under the straps, passed
+  all three, and run r34 is r33 again at the release commit
+  (runs/r32_release_20_first_build.rst, runs/r33_release_20_clock_fix.rst).
 - The constraints put `clk` at 1.110 ns in both modes' SDCs and in
   design.json, and `signoff/wcc.toml` adds the goals `period_ns` at most
   1.110 and `bench_ingress_gbps` at least 230.0.
@@ -156,12 +154,27 @@ Weaknesses that stay listed:
   signoff` on the final netlist.
 - The plan's review of the grade (G1 to G4) and a second review (T1 to T3)
   are in doc/design_review.rst.
+- Release run: `signoff run signoff/wcc.toml --release` on r34's build (the
+  r34 checkout, its own `--out`): SIGNOFF PASS, 29 checks passed, the
+  `record` check among them against r34's runs/signoff.csv; frozen,
+  antenna, rebuilt, levels and faults not applicable.
+- `make handoff` on r34's build built the views (routed database, GDS,
+  SPEF, LEF abstract, Liberty at SS, TT and FF with the grade's derates,
+  each written in a run of its own, netlists with and without supplies,
+  constraints, grade files, clock reports, the spare-cell report,
+  integration notes) and read each one back with its pins matching the
+  ports. The views' clock arcs lie within 1.7 ps of the final database's
+  latency at every corner (doc/integration.rst).
+- 1,923 of the 1,932 signal pins lie elsewhere along their edge than in
+  release 1.3, and `presetn` moved from M7 to M5. doc/integration.rst
+  gives release 2.0's pins, clock arcs, power and drop.
 - CI (`make test`) passed on a clean clone with an empty HOME at commit
-  9c2c6b9 in 19 min 43 s and at 98f40fc in 23 min 32 s, both times beside
-  a flow run on the same machine. It runs the sign-off command's lock,
-  design, bench, mutants and coverage checks with the stream testbench as
-  an extra bench, the stream testbench on the RTL, the flow through spare
-  placement, the floorplan check and `signoff run --early`.
+  0a3e78b in 19 min 9 s, beside a flow run on the same machine. It runs the
+  sign-off command's lock, design, bench, mutants and coverage checks with
+  the stream testbench as an extra bench and the stream testbench on the
+  RTL (together 4 min 9 s), beside the flow through spare placement
+  (17 min 26 s), and then the floorplan check and `signoff run --early`
+  side by side (1 min 43 s).
 
 ## Release 1.3
 
@@ -267,7 +280,7 @@ netlists in `$PDK_ROOT/asap7`); no kit file is copied here.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, which CI runs through `.ci/run`: lock, design, bench, mutants and coverage of the sign-off command (with the stream testbench as an extra bench), the stream testbench on the RTL, the flow through spare placement with its checks, the floorplan check and `signoff run --early` |
+| `make test` | The test command, which CI runs through `.ci/run`: lock, design, bench, mutants and coverage of the sign-off command (with the stream testbench as an extra bench) and the stream testbench on the RTL, beside the flow through spare placement with its checks; then the floorplan check and `signoff run --early` side by side. Each step's log is printed in order under `=== step`, and the steps' logs stay in `build/ci/logs/` |
 | `make bench` | The testbench, twelve runs, through the sign-off command |
 | `make stream-bench` | The stream testbench, five runs, on the RTL; `make stream-bench-netlist` runs it on the final netlist (or on `CHECK_DESIGN`) |
 | `make place` | Synthesis, scan flop swap, floorplan, macros, pins, grid, global and detailed placement into `build/wcc/` |
