@@ -168,13 +168,16 @@ Weaknesses that stay listed:
 - 1,923 of the 1,932 signal pins lie elsewhere along their edge than in
   release 1.3, and `presetn` moved from M7 to M5. doc/integration.rst
   gives release 2.0's pins, clock arcs, power and drop.
-- CI (`make test`) passed on a clean clone with an empty HOME at commit
-  0a3e78b in 19 min 9 s, beside a flow run on the same machine. It runs the
-  sign-off command's lock, design, bench, mutants and coverage checks with
-  the stream testbench as an extra bench and the stream testbench on the
-  RTL (together 4 min 9 s), beside the flow through spare placement
-  (17 min 26 s), and then the floorplan check and `signoff run --early`
-  side by side (1 min 43 s).
+- CI (`make test`) runs the sign-off command's lock, design, bench,
+  mutants and coverage checks with the stream testbench as an extra bench,
+  and then the stream testbench on the RTL, beside the flow through spare
+  placement; then the floorplan check and `signoff run --early` side by
+  side. It passed on a clean clone with an empty HOME at commit 0a3e78b in
+  19 min 9 s, beside a flow run on the same machine, and at 924f440 in
+  21 min 5 s alone. In the second run the function checks and the stream
+  testbench took 4 min 24 s, the flow 19 min 11 s (11 min 18 s of it in
+  global placement at the flow's pinned 4 threads), and the two placed
+  checks 1 min 54 s.
 
 ## Release 1.3
 
