@@ -15,6 +15,7 @@ include flow/flow.mk
 -include flow/back.mk
 -include flow/handoff.mk
 include flow/signoff_checks.mk
+include flow/idle_power.mk
 
 # Function checks of the sign-off command, each into its own folder
 bench:
