@@ -359,6 +359,16 @@ estimates.
      - 0 router, clean in the sampled windows
      - cells 10,371
      - release 2.0 signed off, byte for byte r33's layout (runs/r34_release_20_signoff.rst)
+   * - r35
+     - cd13d97
+     - idle power check on r34's final layout, no build
+     - +14.4
+     - 0
+     - +3.5 (FF)
+     - none
+     - not run
+     - cells 10,371
+     - release 2.0 at idle: 56.615 mW with 24 mW for the macros, the reference of release 2.1's idle bar; hold buffers grouped, gate enables against sign-off (runs/r35_release_21_reference.rst)
 
 RTL freeze
 ----------
