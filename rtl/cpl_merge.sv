@@ -9,6 +9,7 @@
 module cpl_merge (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        tcpl_valid,
   output logic        tcpl_ready,
@@ -229,6 +230,7 @@ module cpl_merge (
 
   sram_256x32 u_map_bank0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (map_enable[0]),
     .write      (map_write[0]),
     .address    (map_address[0]),
@@ -238,6 +240,7 @@ module cpl_merge (
 
   sram_256x32 u_map_bank1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (map_enable[1]),
     .write      (map_write[1]),
     .address    (map_address[1]),
@@ -547,6 +550,7 @@ module cpl_merge (
 
   sram_256x64 u_stripe_ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (stripe_enable),
     .write      (stripe_write),
     .address    (stripe_address),
@@ -671,8 +675,17 @@ module cpl_merge (
   assign hcpl_data = {host_output.sequence_number, host_output.width, host_output.slot};
 
   // Checks
+  // The checks start after the first reset, because a random start can hold any state before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(map_write_valid && map_write_tracked && map_write_fragment > 4'd13));
       assert (!(open_valid && !host_room));
     end

@@ -7,6 +7,7 @@
 module ctx_table (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        lookup_read,
   input  logic [4:0]  lookup_context,
@@ -55,6 +56,7 @@ module ctx_table (
 
   sram_32x46 u_context_ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable),
     .write      (update_pending),
     .address    (address),
@@ -62,8 +64,17 @@ module ctx_table (
     .read_data  (read_data)
   );
 
+  // The checks start after the first reset, because a random start can hold any state before it.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (!(update_pending && lookup_read));
     end
   end

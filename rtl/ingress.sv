@@ -750,8 +750,17 @@ module ingress (
   // ---------------------------------------------------------------------
   // Checks
 
+  // The checks start after the first reset, because a random start can hold any state before it.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (!(head_beat0 && ((head_state == ON_CHIP) != (|match))));
       assert (!(i1_fresh && i1_state == ON_CHIP && !context_read_data[VALID_BIT]));
     end

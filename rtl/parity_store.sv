@@ -9,6 +9,7 @@
 module parity_store (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   // I2 from ingress
   input  logic         i2_valid,
@@ -151,6 +152,7 @@ module parity_store (
 
   sram_64x256 u_p_even (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
@@ -160,6 +162,7 @@ module parity_store (
 
   sram_64x256 u_p_odd (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
@@ -169,6 +172,7 @@ module parity_store (
 
   sram_64x256 u_q_even (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
@@ -178,6 +182,7 @@ module parity_store (
 
   sram_64x256 u_q_odd (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
@@ -226,8 +231,17 @@ module parity_store (
     end
   end
 
+  // The checks start after the first reset, because a random start can hold any state before it.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       for (int bank = 0; bank < 2; bank++) begin
         assert (32'(line_read[bank]) + 32'(line_write[bank]) + 32'(refill_use[bank]) <= 1);
         assert (!(line_read[bank] && written_valid[bank][0] && written_row[bank][0] == bank_address[bank]));

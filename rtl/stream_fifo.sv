@@ -115,8 +115,17 @@ module stream_fifo #(
     out_data <= reset ? head_value & ~RESET_MASK : head_value;
   end
 
+  // The checks start after the first reset, because a random start can hold any state before it.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (!(push && !not_full));
     end
   end

@@ -140,8 +140,17 @@ module tag_alloc (
   end
 
   // Checks
+  // The checks start after the first reset, because a random start can hold any state before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(take_one && take_three));
       assert (!(take_one && !one_free));
       assert (!(take_three && !three_free));

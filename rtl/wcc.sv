@@ -397,6 +397,7 @@ module wcc #(
   ctx_table u_ctx_table (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
     .lookup_read        (lookup_read),
     .lookup_context     (lookup_context),
     .read_data          (context_read_data),
@@ -420,6 +421,7 @@ module wcc #(
   parity_store u_parity_store (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
     .i2_valid           (i2_valid),
     .i2_read            (i2_read),
     .i2_write           (i2_write),
@@ -650,6 +652,7 @@ module wcc #(
   cpl_merge u_cpl_merge (
     .clk                    (clk),
     .reset                  (reset),
+    .scan_en                (scan_en),
     .tcpl_valid             (tcpl_valid),
     .tcpl_ready             (tcpl_ready_q),
     .tcpl_data              (tcpl_data),
