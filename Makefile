@@ -28,12 +28,14 @@ coverage:
 	signoff run $(CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
 
 # Whole sign-off: the block rebuilt to GDS, the sign-off command in both modes with every check, then the
-# clock report and the own checks on the final layout
+# clock report, the own checks and the idle power on the final layout, and the gate enable comparison
 signoff: final gds views
 	@failed=0; \
 	signoff run $(CONFIG) -D work=$(WORK) -D final=$(WORK)/11_final -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wcc || failed=1; \
 	$(MAKE) clock-report || failed=1; \
-	$(MAKE) -k own-checks spare-fault-check CHECK_DESIGN=$(WORK)/11_final.odb || failed=1; \
+	$(MAKE) clock-gate-fault-check || failed=1; \
+	$(MAKE) -k own-checks spare-fault-check idle-power CHECK_DESIGN=$(WORK)/11_final.odb || failed=1; \
+	$(MAKE) gate-enables || failed=1; \
 	exit $$failed
 
 # Test inputs written by the reference model

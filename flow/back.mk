@@ -13,6 +13,8 @@ export CTS_BUFFER := BUFx24_ASAP7_75t_SL
 export CTS_LEAF_BUFFER := BUFx16f_ASAP7_75t_SL
 export CTS_GATE_CELL := ICGx5_ASAP7_75t_SL
 export CTS_WIDE_GATE_CELL := ICGx8DC_ASAP7_75t_SL
+export CTS_MACRO_GATE_CELL := ICGx8DC_ASAP7_75t_SL
+export CTS_SHARED_SPOKE := u_ingress.u_head_gate.u_cell u_ingress.u_i1_gate.u_cell
 export CTS_GATE_DIAMETER := 100
 export CTS_LEAF_SIZE := 30
 export CTS_LEAF_DIAMETER := 40
@@ -32,7 +34,7 @@ export CTS_TRUNK_SPACING := 110
 export SETUP_MARGIN := 10
 export HOLD_MARGIN := 5
 CTS_LEVELS = $(foreach level,LEAF CROWDED_LEAF BRANCH REGION FEED SPOKE,$(CTS_$(level)_SIZE) $(CTS_$(level)_DIAMETER))
-CTS_SETTINGS = $(CTS_BUFFER) | $(CTS_LEAF_BUFFER) | $(CTS_GATE_CELL) $(CTS_WIDE_GATE_CELL) $(CTS_GATE_DIAMETER) | $(CTS_LEVELS) | $(CTS_LEAF_ROUTED_SLEW) | $(CTS_TAP_FANOUT) | $(CTS_TRUNK_SPACING) \
+CTS_SETTINGS = $(CTS_BUFFER) | $(CTS_LEAF_BUFFER) | $(CTS_GATE_CELL) $(CTS_WIDE_GATE_CELL) $(CTS_GATE_DIAMETER) $(CTS_MACRO_GATE_CELL) | $(CTS_SHARED_SPOKE) | $(CTS_LEVELS) | $(CTS_LEAF_ROUTED_SLEW) | $(CTS_TAP_FANOUT) | $(CTS_TRUNK_SPACING) \
   | $(SETUP_MARGIN) | $(HOLD_MARGIN)
 
 # routing
@@ -167,3 +169,24 @@ clock-report: $(CLOCK_DB) $(CLOCK_SPEF) $(CORNER_LIBS)
 	done; done; \
 	cat $(WORK)/clock_layers.rpt 2>/dev/null || { echo "no clock-layer report"; failed=1; }; \
 	exit $$failed
+
+# Clock report of a copy of the final database with one macro gate's enable tied low
+# The copy must fail in the functional mode at SS with that macro's clock pin among its misses. Any other
+# outcome, a crash included, fails the target.
+GATE_FAULT ?= build/gate_fault
+GATE_FAULT_MACRO ?= u_parity_store.u_q_odd.u_macro
+.PHONY: clock-gate-fault-check
+clock-gate-fault-check: $(CLOCK_DB) $(CLOCK_SPEF) $(CORNER_LIBS)
+	mkdir -p $(GATE_FAULT)
+	GATE_FAULT_IN=$(CLOCK_DB) GATE_FAULT_OUT=$(GATE_FAULT)/tied.odb GATE_FAULT_MACRO=$(GATE_FAULT_MACRO) \
+	  $(OPENROAD) scripts/tie_gate_enable.tcl -log $(GATE_FAULT)/tie_gate_enable.log
+	@status=0; CLOCK_MODE=func CLOCK_CORNER=ss CLOCK_DB=$(GATE_FAULT)/tied.odb CLOCK_SPEF=$(CLOCK_SPEF) \
+	  CLOCK_REPORT=$(GATE_FAULT)/clock_func_ss.rpt CLOCK_LAYER_REPORT=$(GATE_FAULT)/clock_layers.rpt \
+	  $(OPENROAD) scripts/clock_report.tcl -log $(GATE_FAULT)/clock_func_ss.log > /dev/null || status=$$?; \
+	grep '^no clock arrival\|^only \|^FAILED\|^PASSED' $(GATE_FAULT)/clock_func_ss.rpt; \
+	if [ $$status -eq 1 ] && grep -qx 'no clock arrival at $(GATE_FAULT_MACRO)/clk' $(GATE_FAULT)/clock_func_ss.rpt \
+	    && grep -q '^FAILED' $(GATE_FAULT)/clock_func_ss.rpt; then \
+	  echo "clock-gate-fault-check: pass, the copy with the gate of $(GATE_FAULT_MACRO) tied closed fails the clock report"; \
+	else \
+	  echo "clock-gate-fault-check: FAIL: the copy with the gate of $(GATE_FAULT_MACRO) tied closed did not fail on it (exit $$status)"; exit 1; \
+	fi

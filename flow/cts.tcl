@@ -207,36 +207,50 @@ proc is_register_clock {iterm} {
 }
 
 # sinks of clk
-# Before the tree clk reaches flops, clock gates and macro clock pins only, and each gate reaches flops only.
+# Before the tree clk reaches flops and clock gates only. A macro gate drives exactly one macro clock pin, and
+# every other gate reaches flops only.
+proc gate_loads {gate} {
+  set loads {}
+  foreach iterm [[[$gate getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
 set clk_net [[$block findBTerm clk] getNet]
 set flops {}
-set macro_pins {}
 set gates {}
+set macro_gates {}
 foreach iterm [$clk_net getITerms] {
   if {![$iterm isInputSignal]} continue
   set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    dict set register_ports [[$inst getMaster] getName]/[[$iterm getMTerm] getName] 1
-    lappend macro_pins $iterm
-  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set loads [gate_loads $inst]
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      set pin [lindex $loads 0]
+      dict set register_ports [[[$pin getInst] getMaster] getName]/[[$pin getMTerm] getName] 1
+      lappend macro_gates $inst
+    } else {
+      lappend gates $inst
+    }
   } elseif {[is_register_clock $iterm]} {
     lappend flops [load_of $iterm]
   } else {
-    error "clk reaches [$iterm getName], which is no flop, clock gate or macro"
+    error "clk reaches [$iterm getName], which is no flop or clock gate"
   }
 }
-if {[llength $macro_pins] != [llength [macros]]} {
-  error "[llength $macro_pins] macro clock pins on clk, expected one on each of [llength [macros]] macros"
+if {[llength $macro_gates] != [llength [macros]]} {
+  error "[llength $macro_gates] macro gates on clk, expected one in front of each of [llength [macros]] macros"
 }
 foreach gate $gates {
-  foreach iterm [[[$gate getFirstOutput] getNet] getITerms] {
-    if {[$iterm isInputSignal] && ![is_register_clock $iterm]} {
+  foreach iterm [gate_loads $gate] {
+    if {![is_register_clock $iterm]} {
       error "clock gate [$gate getName] reaches [$iterm getName], which is no flop"
     }
   }
 }
-puts "clk reaches [llength $flops] flops, [llength $gates] clock gates and [llength $macro_pins] macros"
+puts "clk reaches [llength $flops] flops, [llength $gates] clock gates and [llength $macro_gates] macro gates"
 
 # clock gates
 # Each gate drives the region buffers of its own flops, as a feed buffer does. Every gate is swapped for
@@ -299,13 +313,20 @@ proc build_leaves {prefix loads} {
 }
 
 # ungated flops and macros
-# Each macro clock pin gets a leaf buffer of its own next to the pin, so the macro is clocked at the depth of
-# the flops around it.
+# Each macro gate stands next to its macro's clock pin as a leaf of the tree, so the macro is clocked at the
+# depth of the flops around it. It is sized for the 25 fF pin with CTS_MACRO_GATE_CELL, which gives the pin a
+# slew and a delay close to those of the leaf buffer. It is neither swapped to the feed-level gate cell nor
+# copied.
 set leaves [build_leaves clk $flops]
-foreach iterm $macro_pins {
-  lappend leaves [add_buffer $leaf_master clk_leaf_[incr count(clk,leaf)] [list [load_of $iterm]] \
-    [clear_of_macros [centre $iterm]]]
+set macro_gate_master [[ord::get_db] findMaster $::env(CTS_MACRO_GATE_CELL)]
+foreach gate $macro_gates {
+  $gate swapMaster $macro_gate_master
+  lassign [clear_of_macros [centre [lindex [gate_loads $gate] 0]]] x y
+  $gate setLocation [expr {$x - [$macro_gate_master getWidth] / 2}] [expr {$y - [$macro_gate_master getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  lappend leaves [list [input_of $gate] $x $y]
 }
+puts "[llength $macro_gates] macro gates are $::env(CTS_MACRO_GATE_CELL)"
 set feeds [build_level clk feed [build_level clk region [build_level clk branch $leaves]]]
 
 # gated flops
@@ -365,8 +386,24 @@ set tap [list [expr {$parity_west - round(($::env(MACRO_HALO) + 1.0) * $dbu)}] [
 # spokes
 # A spoke buffer stands halfway between the tap and the middle of its loads, so that no wire from the tap
 # runs further than half the way to the far sinks.
+# The gates of CTS_SHARED_SPOKE share one spoke buffer. The head register of ingress launches straight into
+# the I1 register through a single inverter, each behind its own gate, and on spokes of their own the capture
+# clock came 47 ps after the launch at FF with only the tap in common, which cost about 390 hold buffers
+# (run r34).
 set spokes {}
-foreach group [split_loads $feeds $size(spoke) $diameter(spoke)] {
+set shared {}
+set unshared {}
+foreach feed $feeds {
+  if {[[[lindex $feed 0] getInst] getName] in $::env(CTS_SHARED_SPOKE)} {
+    lappend shared $feed
+  } else {
+    lappend unshared $feed
+  }
+}
+if {[llength $shared] != [llength $::env(CTS_SHARED_SPOKE)]} {
+  error "found [llength $shared] of the [llength $::env(CTS_SHARED_SPOKE)] gates of CTS_SHARED_SPOKE among the feeds"
+}
+foreach group [concat [list $shared] [split_loads $unshared $size(spoke) $diameter(spoke)]] {
   lassign [box_of $group] x0 y0 x1 y1
   set point [clear_of_macros [list [expr {([lindex $tap 0] + ($x0 + $x1) / 2) / 2}] [expr {([lindex $tap 1] + ($y0 + $y1) / 2) / 2}]]]
   lappend spokes [add_buffer $upper_master clk_spoke_[incr count(clk,spoke)] $group $point]

@@ -32,7 +32,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 write_verilog -remove_cells [dict keys $fillers] $work/11_final.v
-write_sdc -no_timestamp $work/11_final.sdc
 write_abstract_lef $work/11_final.lef
 
 # extraction
@@ -43,6 +42,11 @@ write_spef $work/11_final.spef
 # timing on the extracted layout, in the functional mode
 read_spef -corner slow $work/11_final.spef
 read_spef -corner fast $work/11_final.spef
+# The port budgets count from the mean clock arrival, measured when the constraints are read, so they are read
+# again on the extraction. Read before it, they referred every port to a register that sat 6 ps late once
+# extracted, and the ready-input gate enables came out 6.1 ps below the sign-off timing (run r34).
+read_constraints $::env(SDC_FUNC)
+write_sdc -no_timestamp $work/11_final.sdc
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set report $work/11_final_timing.rpt

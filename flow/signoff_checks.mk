@@ -58,3 +58,16 @@ spare-fault-check:
 	else \
 	  echo "spare-fault-check: FAIL: the copy with $(SPARE_FAULT_CELL) wired did not fail on it (exit $$status)"; exit 1; \
 	fi
+
+# Clock gate enables, the flow's timing of the final layout against the sign-off timing
+# A report, run after the sign-off command: it fails only when an enable is missing on either side or a line
+# can't be read.
+GATE_ENABLES ?= build/gate_enables
+SIGNOFF_TIMING ?= build/signoff/wcc/timing/func
+.PHONY: gate-enables
+gate-enables:
+	@mkdir -p $(GATE_ENABLES)
+	ENABLES_DB=$(WORK)/11_final.odb ENABLES_SPEF=$(WORK)/11_final.spef ENABLES_OUT=$(GATE_ENABLES)/flow.tsv \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/gate_enables.tcl -log $(GATE_ENABLES)/gate_enables.log > /dev/null
+	python3 scripts/gate_enables.py $(GATE_ENABLES)/flow.tsv $(SIGNOFF_TIMING)/SS/sta.tsv $(SIGNOFF_TIMING)/FF/sta.tsv \
+	  | tee $(GATE_ENABLES)/compare.txt

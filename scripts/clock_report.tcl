@@ -99,8 +99,9 @@ lassign [walk pclk] apb_pins apb_nets
 # insertion and skew
 # Latency is the latest arrival of the rising edge at each register and macro clock pin, derates included.
 # Only clk is judged. pclk drives a small tree of its own.
-# In the shift mode scan_en holds every clock gate open, and OpenSTA then passes no clock edge through the
-# gates. Those sinks are counted apart there, and their slew is still judged below.
+# In the shift mode scan_en holds every register gate open and every macro gate closed, and OpenSTA then
+# passes no clock edge through either. Those sinks are counted apart there, and their slew is still judged
+# below. Every macro clock pin must have an arrival in the functional mode.
 set latencies {}
 set untimed 0
 foreach pin $tree_pins {
@@ -119,7 +120,7 @@ foreach pin $tree_pins {
   lappend latencies [list $name $arrival]
 }
 if {$untimed} {
-  lappend lines "$untimed sinks behind clock gates held open by scan_en carry no clock edge in OpenSTA"
+  lappend lines "$untimed sinks behind clock gates that scan_en holds open or closed carry no clock edge in OpenSTA"
 }
 set sink_count [llength $latencies]
 set latencies [lsort -real -index 1 $latencies]
@@ -136,9 +137,11 @@ foreach inst [macros] {
     }
   }
 }
-if {$macro_count != [llength [macros]]} {
+if {$mode eq "func" && $macro_count != [llength [macros]]} {
   lappend lines "only $macro_count of [llength [macros]] macro clock pins have a clock arrival"
   incr misses
+} elseif {$macro_count != [llength [macros]]} {
+  lappend lines "[expr {[llength [macros]] - $macro_count}] macro clock pins behind their closed gates are counted with the gated sinks"
 }
 lappend lines [format "sinks       %d (registers and macros)" $sink_count]
 lappend lines [format "earliest    %6.1f ps at %s" [lindex $earliest 1] [lindex $earliest 0]]

@@ -11,6 +11,11 @@ max = 1.110
 figure = "bench_ingress_gbps"
 min = 230.0
 
+# Power at the workload with each macro clocked only in its access cycles
+[[goal]]
+figure = "power_mw"
+max = 66.0
+
 # The final database and GDS; -D final=build/wcc/8_place points the
 # netlist checks at an earlier stage while the back end is built
 [vars]
