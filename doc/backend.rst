@@ -68,8 +68,19 @@ tap, spoke, feed and region buffer moves sideways under the nearest pair of
 M9 straps, unless that point lies in a keepout.
 After the grouping, each buffer above the branch level moves from the middle
 of its loads towards its driver, as far as every load still lies ahead, so
-that no path of the tree turns back. Each macro clock pin gets a leaf buffer
-of its own next to the pin.
+that no path of the tree turns back. Each macro clock pin has its clock
+gate as its leaf, next to the pin, swapped to ICGx8DC (``CTS_MACRO_GATE_CELL``)
+and hung on a branch net with the leaf buffers around it. A macro gate is
+never copied and never takes the feed-level cell. The stage stops unless
+exactly one gate drives each macro clock pin and every other gate drives flops
+only.
+
+The head and I1 data gates of ``ingress`` share one spoke buffer
+(``CTS_SHARED_SPOKE``). The head register launches into the I1 register
+through a single inverter, and on spokes of their own (run r34) the capture
+clock reached the I1 flops up to 47 ps after the launch clock at FF, with
+only the tap in common for pessimism removal, which cost about 390 hold
+buffers. The other spokes are grouped as before.
 
 The tap buffers stand against the west side of the parity block at its
 middle height. The trunk brings ``clk`` from the pin to the tap. Its first
@@ -237,6 +248,34 @@ on them:
   flow, -3.1 ps in sign-off, and -3.8 ps in the flow with the constraints read
   after the SPEF). The ECO stage now reads the constraints again after each
   extraction it reads, and the route stage before its extracted report.
+
+Gate enables against the sign-off timing
+----------------------------------------
+
+Every build compares the setup at SS and the hold at FF of every clock gate
+enable (the macro gates, the register gates and their copies) between the
+flow's timing of the final layout and the sign-off timing (``make
+gate-enables``, after the sign-off command). ``scripts/gate_enables.tcl``
+times the final database as ``flow/finish.tcl`` does, and
+``scripts/gate_enables.py`` prints both figures of each enable with their
+difference, flagging any above 5 ps.
+
+On release 2.0's layout (run r34) the two agreed to 0.0 ps on every enable
+launched from a register and differed by 6.1 ps of setup and 4.3 ps of hold
+on the four enables launched from a ready input. Both timers read the same
+extraction (the flow's and the sign-off command's SPEF differ only in their
+date line), the same derates and the same port drive. The difference was the
+register that the port budgets count from. The constraints pick the register
+nearest the mean clock arrival when they are read, and the final stage read
+them before the extraction, so it picked a register that sat 6 ps late once
+the wires were in (``u_egress.u_q_fifo.entry_value[1096]`` at 294.4 ps,
+against ``par_q_data[27]`` at 288.2 ps in sign-off). The gap of about 20 ps on
+a gate copy's enable in run r32 came most likely from the same order, which
+could not be checked, since that build is gone. The final stage now reads the
+constraints again on its extraction, as the route and ECO stages already did.
+A remaining difference of about 1 ps is expected, because the flow times
+both corners in one session and picks one register for both, while the
+sign-off command picks one at each corner.
 
 Fill and views
 --------------

@@ -450,3 +450,71 @@ through again. It found no serious fault. Three minor ones follow.
        of setup at SS.
      - The clock report on the final layout (insertion, skew and slew at
        every corner and mode).
+
+Review of power recovery
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 gates each macro's clock by its own access (Specification, Macro
+clock gates). One reviewer got the requirements and the plan, worked the macro
+gates through the clock-tree stage, the clock report and both modes, and
+recomputed the power from the macro views and the RTL's enables. The plan
+was fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - In ``shift`` the case analysis holds ``scan_en`` at 1, so every macro
+       gate has a constant 0 on its enable and the timer passes no clock to
+       the macro pins. The clock report required an arrival at all eight
+       macro pins in every mode, so it would fail in ``shift`` at SS, TT and
+       FF, and ``make signoff`` with it.
+     - serious
+     - The clock report requires the eight macro arrivals in ``func`` and
+       counts the macro pins with the other gated sinks in ``shift``, where
+       their slew is still judged.
+     - The clock report on the final layout in both modes at every corner,
+       and ``make clock-gate-fault-check``, which ties one macro gate's
+       enable low on a copy of the final database and must see the report
+       fail in ``func``.
+   * - P2
+     - The tree script stopped when ``clk`` reached fewer than eight macro
+       pins directly, or when a gate drove anything but flops. Relaxed, it
+       would swap every gate to the feed-level ICGx5, which drives the
+       25 fF macro pin with 59 ps at SS (limit 50 ps), 17 ps later than the
+       BUFx16f leaf buffer. That delay costs hold on the parity write data
+       (+3.5 ps at FF in release 2.0). The wrapper's ICGx1 would give 357 ps.
+     - serious
+     - Each macro gate is a leaf of the tree that drives exactly one macro
+       pin, is left out of the feed-level swap and the copies, and is sized
+       for the pin (ICGx8DC_ASAP7_75t_SL, 37 ps at SS, delay within 2 ps of
+       the leaf buffer at every corner).
+     - The clock report (slew, insertion and skew at every macro pin), and
+       hold at FF in the sign-off timing.
+   * - P3
+     - The 0.9 points of the M6 and M7 share that release 2.0 lost lie
+       between run r32 (20 gate copies, 89.4%) and run r34 (6 copies,
+       90.3%), so they belong to 14 copies and the buffer moves of r33, not
+       to 20 gates. With 0.3 points of margin, keeping new gates few needs a
+       number.
+     - minor
+     - At most three new register gates, each with the share before and
+       after it in its run record.
+     - The clock-layer report of each build.
+
+The rest held when it was worked out again. Each macro draws 1.345 pJ at
+each of two edges a cycle, 2.42 mW at 900.9 MHz and 19.4 mW for the eight.
+The RTL's enable shares (each parity bank 75.1%, the context table 39.3%,
+the two command-map banks 47.8% together, the stripe table 51%) save
+8.8 mW at the workload, which leaves about 64.2 mW against the 66.0 mW goal.
+Every macro enable comes from flops through a few gates, and none passes
+through the I1 stall, a ready input or the stripe-table merge, so all eight
+gates take their macro's exact access. A closed ICGx8DC costs about 5 fJ a
+cycle, so the idle bar is set at 18.0 mW below release 2.0's idle figure,
+against the 19.4 mW that the macros save.

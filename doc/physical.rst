@@ -129,8 +129,10 @@ tap the tree is built from the sinks up in five levels (spoke, feed or clock
 gate, region, branch, leaf), so that every flop sits at the same depth. The
 back end document gives the sizes of each level. Leaf nets, from the leaf
 buffers to the flip-flops and macro clock pins, route below M6. Each macro
-clock pin has a leaf buffer of its own, so that the macros are clocked with
-their neighbouring flip-flops.
+clock pin has a leaf of its own next to the pin, so that the macros are
+clocked with their neighbouring flip-flops. Up to release 2.0 that leaf was a
+BUFx16f buffer, and from release 2.1 it is the macro's clock gate (Macro clock
+gates).
 
 The targets are an insertion delay of at most 350 ps and a skew of at most
 80 ps at SS, a slew of at most 50 ps at every clock pin, and at least 90% of
@@ -416,6 +418,51 @@ under its 25% cap. The spares add 147.0 um2, 1.4% of the design's cell area.
 They are not logic of the design, so every cell count in this repository
 gives them apart from the design's cells.
 
+Macro clock gates
+-----------------
+
+Release 2.1 puts a clock gate in front of each macro (Specification, Macro
+clock gates). Each macro view charges 1.345 pJ at every rising and every
+falling edge of its clock pin, whatever ``ce_in`` is, so an ungated macro
+draws 2 x 1.345 pJ x 900.9 MHz = 2.42 mW of clock energy, 19.4 mW for the
+eight. Pin energy for everything else is 0.013 pJ. The gates take that
+energy away in every cycle without an access.
+
+The gate is the macro's leaf. It stands next to the macro's clock pin where
+release 2.0 had a BUFx16f leaf buffer, and its clock pin hangs on the branch
+net with the leaf buffers of the flops around it. ICGx8DC_ASAP7_75t_SL drives
+the 25 fF macro pin with about 37 ps of slew at SS, and its delay is within
+2 ps of the leaf buffer's at SS, TT and FF, so the macro keeps its insertion
+and the hold of the parity write data (+3.5 ps at FF in release 2.0) is not
+eaten. The feed-level ICGx5 would give 59 ps of slew and 17 ps more delay.
+
+Enable budget. The gate's clock pin is one level up the tree, about 40 ps
+before the flops' leaves, and its setup is about 77 ps at SS (the Liberty
+table gives 64 to 77 ps at clock and enable slews of 20 to 40 ps), against
+16 ps for a flop. At 1.110 ns, with 35 ps of uncertainty and the 1.113 late
+derate on the 40 ps, an enable has 1,110 - 35 - 77 - 44.5 = 953.5 ps from
+its launching clock edge for clock-to-output, logic and wire, against
+1,110 - 35 - 16 - 6.5 = 1,052.5 ps at a flop's D input. Every macro enable
+comes from flops through a few gates, so the 99 ps that the gate costs come
+out of margin that its paths have. The sign-off timing of each build lists
+every gate enable (Gate enables against the sign-off timing, in the back-end
+notes).
+
+Power. On the RTL's workload run the enables are high in 75% of the cycles
+for each parity bank, 39% for the context table, 44% and 3.4% for the two
+command-map banks and 51% for the stripe table. Gated, each macro saves
+2.42 mW times its idle share, 8.8 mW in all. Release 2.0's power at the
+workload is 73.0 mW in run r34 (macros 44.9, sequential 9.8, clock 7.0,
+combinational 11.4, with the 1.17 mW of leakage inside those groups), so
+release 2.1 should come to about 64.2 mW plus the gates' own power, against
+the goal of 66.0 mW. At idle every gate is closed. Release 2.0 draws
+56.4 mW at idle in run r35 (32.4 mW without the 24 mW that the
+specification's limits take for the macros), and release 2.1 should draw
+about 19.4 mW less, against the bar of 18.0 mW less. A closed ICGx8DC costs
+about 5 fJ a cycle, 0.04 mW for the eight. These figures are estimates,
+because the macro views are typical-only and their clock energy does not
+depend on the enable.
+
 Decoupling capacitance
 ----------------------
 
@@ -514,6 +561,15 @@ integration notes ask the chip level for it. The derivation rests on
 estimates that no tool here checks (the burst widths, the macro power and
 the absence of supply capacitance in the macro views), and no dynamic drop
 analysis was run.
+
+Release 2.1 draws less on average, about 64 mW at the workload, because a
+macro is clocked only in its access cycles. Every macro gate can still open
+in the same cycle, for instance with both parity banks in a read-modify-write
+beside a refill write, a context lookup, a command-map write in one bank and
+a lookup in the other, and a stripe update. That cycle draws the burst of
+every release 2.0 cycle, so the decap stays sized on it, and the estimate of
+700 pF stands. The lower average lowers the static drop and leaves the burst
+as it was.
 
 Timing budget of the tight stages
 ---------------------------------

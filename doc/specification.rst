@@ -18,7 +18,9 @@ APB side of the register bridge, which runs on ``pclk``.
 Release 2.0 differs from release 1.3 in three ways: the core clock is
 900 MHz (1.110 ns) instead of 850 MHz, the refill read repeat is part of the
 RTL of ``refill``, and each output register loads its payload through a
-clock gate (Output registers).
+clock gate (Output registers). Release 2.1 has the function and timing of
+release 2.0 and clocks each SRAM macro only in the cycles in which it is
+accessed (Macro clock gates).
 
 Units
 -----
@@ -423,7 +425,8 @@ split so that its ready pin has only a few loads:
 * The payload flops (data and the other fields) load through one clock gate
   per output register. Its enable is
   ``reset or ((ready or not valid) and a beat is available)``, and its test
-  enable is ``scan_en``, as for every gate of the block. The framing bit
+  enable is ``scan_en``, as for every register gate of the block (the macro
+  gates differ, Macro clock gates). The framing bit
   ``last`` is cleared in reset, and the data bits are not reset.
 
 The ready pin then drives one gate enable, the valid flop's enable and one
@@ -999,11 +1002,15 @@ Memories
      - Stripe table
 
 All are single port. A read (``ce_in`` high, ``we_in`` low) gives
-``rd_out`` in the next cycle only, and a write stores ``wd_in``. The
-behavioural models in ``rtl/macros`` make ``rd_out`` unknown after any cycle
-that is not a read, so a late use of read data fails in simulation. The
-macros have typical-corner views only, so timing figures that rest on them
-are estimates.
+``rd_out`` in the next cycle only, and a write stores ``wd_in``. Each macro
+sits behind its SRAM wrapper (``sram_64x256`` and the others), which clocks
+it only in a cycle with an access (Macro clock gates). A closed gate leaves
+``rd_out`` holding its last read, so the wrapper, in simulation, makes its
+read data unknown after any ``clk`` cycle that is not a read, as the
+behavioural models in ``rtl/macros`` do for every cycle in which the macro is
+clocked. A late use of read data therefore still fails in simulation. The
+macros have typical-corner views only, so timing and power figures that rest
+on them are estimates.
 
 Flip-flop storage
 -----------------
@@ -1355,6 +1362,58 @@ far shorter path than the buffer tree to 256 enables. Their test enable is
    * - ``head_data`` and ``i1_data`` in ``ingress``
      - 2
      - The register's load (``head_load``, ``i1_load``)
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Every macro draws the same clock energy at each edge of its ``clk`` pin,
+whether it reads, writes or does nothing, so each SRAM wrapper puts a
+``clock_gate`` in front of its macro. The gate's enable is the macro's own
+``ce_in`` with ``scan_en`` low, and its test enable is tied low. In every
+access cycle ``ce_in`` is high by definition, so the gate is open in exactly
+the cycles in which the macro is used, and the macro sees no edge in any
+other cycle. In scan shift the gates are closed, so the macros keep their
+contents and draw no clock there. Capture after shift sees the functional
+enables again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Gate opened by
+     - Terms of the enable
+   * - ``u_p_even``, ``u_q_even``
+     - ``bank_enable[0]``
+     - I2 read of an even beat, I3 write of an even beat, refill write to bank
+       0, spill read of bank 0
+   * - ``u_p_odd``, ``u_q_odd``
+     - ``bank_enable[1]``
+     - The same for the odd beats and bank 1
+   * - ``u_context_ram``
+     - ``enable`` of ``ctx_table``
+     - Context update in the cycle after a beat 0 leaves I1, lookup of a beat
+       0 in I0, spill engine's read of its victim
+   * - ``u_map_bank0``, ``u_map_bank1``
+     - ``map_enable[0]``, ``map_enable[1]``
+     - Command-map write of a tag of that bank, or the completion lookup of a
+       tag of that bank
+   * - ``u_stripe_ram``
+     - ``stripe_enable``
+     - Init sweep write, the read of the granted table request or
+       completion update, and in the next cycle the write of that update
+       (``open_valid``, merged updates and the retiring write included)
+
+Every term comes from flops through a few gates. None passes through the I1
+stall, a ready input or the stripe-table merge, so every gate takes its
+macro's exact access and no earlier enable is needed. The gate's clock pin
+sits one level above the flops' leaves, so an enable has about 40 ps less
+than a flop's D input and the gate's own setup besides (Physical design, Macro clock gates).
+
+Tree placement. The clock-tree stage puts each macro gate in the place of
+the macro's leaf buffer, next to the macro's clock pin, so the macro keeps
+the insertion of the flops around it. The gate drives the one macro pin
+alone and is sized for it (ICGx8DC_ASAP7_75t_SL). It is never copied and
+never swapped to the cell of the feed-level gates.
 
 Size
 ----
