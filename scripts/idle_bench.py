@@ -91,6 +91,10 @@ def main():
         start_plusargs = ["+verilator+rand+reset+2", f"+verilator+seed+{arguments.seed}"]
     else:
         sources, includes = rtl_sources(design_path, design)
+        # A copy of a release brings its own ICG model.
+        own_model = design_path.parent / "tests" / "icg_model.v"
+        if own_model.is_file():
+            sources = [own_model if path.name == "icg_model.v" else path for path in sources]
     bench_files = [PACKAGE, bench, MONITOR] + ([DUMPER] if arguments.vcd else [])
     missing = [str(path) for path in [*bench_files, *sources] if not path.is_file()]
     if missing:
@@ -126,14 +130,14 @@ def main():
     lines = log.read_text(errors="replace").splitlines()
     bench_lines = [line for line in lines if not line.startswith("- ")]
     for line in bench_lines:
-        if line.startswith(("FIGURE ", "(a)", "(b)", "(c)", "    ", "ERROR", "workload:")):
+        if line.startswith(("FIGURE ", "(a)", "(b)", "(c)", "(d)", "    ", "ERROR", "workload:")):
             print(f"  {line}")
     verdict = bench_lines[-1] if bench_lines else "(no output)"
     print(f"run: {seconds:.1f} s, exit {result.returncode}, last line '{verdict}', log {log}", flush=True)
     if result.returncode or verdict not in ("BENCH PASS", "BENCH FAIL") or any("%Error" in line for line in lines):
         raise CheckFailed(f"the run crashed or ended without a BENCH line (exit {result.returncode})")
-    if sum(line.startswith(("(a) ", "(b) ", "(c) ")) for line in bench_lines) != 3:
-        raise CheckFailed("the run does not print exactly one line for each of (a), (b) and (c)")
+    if sum(line.startswith(("(a) ", "(b) ", "(c) ", "(d) ")) for line in bench_lines) != 4:
+        raise CheckFailed("the run does not print exactly one line for each of (a) to (d)")
 
     # VCD of exactly the window
     if vcd:

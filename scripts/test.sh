@@ -43,6 +43,10 @@ step_stream-bench() {
   # Stream testbench on the RTL, through its own runner
   make stream-bench
 }
+step_idle-bench() {
+  # Idle testbench on the RTL: no transfer and no macro clock edge at idle
+  make idle-bench
+}
 step_flow() {
   # Flow through spare placement, with its own fatal checks
   make spares
@@ -56,8 +60,8 @@ step_early() {
   signoff run signoff/wcc.toml --early build/wcc/8_spares.odb -j 8 --out build/ci/early
 }
 
-# The function checks and the stream testbench beside the flow; the two placed checks side by side after it
-( set +e; SECONDS=0; chain function stream-bench ) &
+# The function checks and the stream and idle testbenches beside the flow; the two placed checks side by side after it
+( set +e; SECONDS=0; chain function stream-bench idle-bench ) &
 function_job=$!
 ( set +e; SECONDS=0; step_flow > "$logs/flow.log" 2>&1; echo "$? $SECONDS" > "$logs/flow.rc" ) &
 flow_job=$!
@@ -74,7 +78,7 @@ wait "$function_job" || true
 
 passed=0
 failed=0
-for name in function stream-bench flow floorplan early; do
+for name in function stream-bench idle-bench flow floorplan early; do
   echo "=== $name"
   if [ ! -f "$logs/$name.rc" ]; then
     echo "--- $name: FAIL (not run: the flow failed)"

@@ -8,4 +8,12 @@ package idle_monitor_pkg;
   // clock pin edges inside the window, by macro instance
   int unsigned macro_edges[string];
 
+  // Raised as rst_n is released and dropped with window_open, so the edge at which the run ends is not checked.
+  bit enable_check_open = 1'b0;
+
+  // rising clock edges in all, and those with ce_in low by macro instance
+  longint unsigned rising_edges = 0;
+  int unsigned stray_edges[string];
+  realtime first_stray[string];
+
 endpackage

@@ -288,6 +288,8 @@ module wcc_idle_tb;
   string first_window_event = "";
   realtime window_from = 0.0;
   realtime window_to = 0.0;
+  realtime enable_check_from = 0.0;
+  realtime enable_check_to = 0.0;
 
   function automatic void window_transfer(int number, bit valid, bit ready);
     if (!(valid && ready) || !idle_monitor_pkg::window_open) return;
@@ -641,6 +643,8 @@ module wcc_idle_tb;
     presetn = 1'b1;
     #2.0;
     rst_n = 1'b1;
+    idle_monitor_pkg::enable_check_open = 1'b1;
+    enable_check_from = $realtime;
     #100.0;
   endtask
 
@@ -714,6 +718,8 @@ module wcc_idle_tb;
     @(negedge clk);
     #(period_ns / 4.0);
     idle_monitor_pkg::window_open = 1'b0;
+    idle_monitor_pkg::enable_check_open = 1'b0;
+    enable_check_to = $realtime;
     @(posedge clk);
     window_to = $realtime;
   endtask
@@ -725,6 +731,8 @@ module wcc_idle_tb;
     bit check_a;
     bit check_b;
     bit check_c;
+    bit check_d;
+    int strays;
 
     completed = 0;
     for (int stripe = 0; stripe < STRIPES; stripe++) completed += host_done[stripe];
@@ -759,7 +767,23 @@ module wcc_idle_tb;
       if (idle_monitor_pkg::macro_edges[name] != 0)
         $display("    %s: %0d clock edges", name, idle_monitor_pkg::macro_edges[name]);
 
-    if (check_a && check_b && check_c) $display("BENCH PASS");
+    // enable at every macro clock rise
+    strays = 0;
+    foreach (idle_monitor_pkg::stray_edges[name]) if (idle_monitor_pkg::stray_edges[name] != 0) strays++;
+    check_d = strays == 0 && idle_monitor_pkg::stray_edges.num() == MACROS;
+    if (idle_monitor_pkg::stray_edges.num() != MACROS)
+      $display("(d) FAIL: %0d macro monitors are bound, expected %0d, so the macro enables are not all watched",
+               idle_monitor_pkg::stray_edges.num(), MACROS);
+    else
+      $display("(d) %s: %0d of %0d macro clock pins rise with ce_in low, of %0d rises from %0.3f to %0.3f ns",
+               check_d ? "PASS" : "FAIL", strays, MACROS, idle_monitor_pkg::rising_edges, enable_check_from,
+               enable_check_to);
+    foreach (idle_monitor_pkg::stray_edges[name])
+      if (idle_monitor_pkg::stray_edges[name] != 0)
+        $display("    %s: %0d rising edges with ce_in low, the first at %0.3f ns", name,
+                 idle_monitor_pkg::stray_edges[name], idle_monitor_pkg::first_stray[name]);
+
+    if (check_a && check_b && check_c && check_d) $display("BENCH PASS");
     else $display("BENCH FAIL");
   endfunction
 
