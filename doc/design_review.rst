@@ -518,3 +518,102 @@ through the I1 stall, a ready input or the stripe-table merge, so all eight
 gates take their macro's exact access. A closed ICGx8DC costs about 5 fJ a
 cycle, so the idle bar is set at 18.0 mW below release 2.0's idle figure,
 against the 19.4 mW that the macros save.
+
+Second review of power recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second reviewer got only the changed specification and the plan, and
+worked the macro gates through resets, reads after a closed cycle, the
+read-modify-write, a spill read that loses arbitration, scan shift and
+capture, the enable timing at SS, hold at FF, both modes of the timer and
+the power figures. It found one serious fault and six minor ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - In ``shift`` every macro gate has a constant 0 on its enable. If the
+       timer then sees no clock at the macro pins, each of their 1,198 data
+       pins and the address and control pins would be an unclocked
+       endpoint in ``shift``, which CI fails. If it does see one, a clock
+       report built on the other reading trips over arrivals that are
+       there. The plan did not say which, and it said wrongly that the timer
+       sees a clock behind the register gates that ``scan_en`` holds open.
+     - serious
+     - Found by a run. On the clock tree of run r36 the timer gives no
+       arrival at the eight macro pins in ``shift`` (``8 macro clock pins
+       behind their closed gates are counted with the gated sinks``), nor at
+       the 7,152 flops behind the register gates, and it still gives every
+       one of them a slew. The sign-off command's early run on the placed
+       database passed in both modes with no unconstrained endpoint. The
+       specification states both cases.
+     - The clock report in ``shift`` at every corner, the early run in CI
+       and the sign-off command's constraint checks in both modes.
+   * - Q2
+     - The specification's terms of the stripe table's enable left out the
+       write in the cycle after each update's read, and named "a stripe
+       opened", which is no stripe-table access. Counting the listed
+       one-cycle events gives a share of 25.6% against the measured 51%.
+     - minor
+     - The row names the init sweep's writes, the read of the granted
+       request or completion update and the write of that update in the
+       next cycle (``open_valid``).
+     - Specification, Macro clock gates.
+   * - Q3
+     - The output-register section said that the payload gate's test
+       enable is ``scan_en``, "as for every gate of the block", which the
+       macro gates are not.
+     - minor
+     - The sentence is limited to the register gates.
+     - Specification, Output registers.
+   * - Q4
+     - Release 2.0's groups (44.9, 9.8, 7.0, 11.4 and 1.17 mW) add up to
+       74.3 mW, not 73.0 mW, unless the leakage lies inside the groups.
+     - minor
+     - The groups of the sign-off power include their leakage (73.03 mW =
+       44.87 + 9.75 + 6.98 + 11.43). The physical notes say so, and the
+       estimate of 64.2 mW stands on that basis.
+     - The sign-off power of each build.
+   * - Q5
+     - Decap sized from release 2.1's average charge per cycle would fall
+       short in a cycle with every macro gate open, which draws release
+       2.0's charge of every cycle.
+     - minor
+     - The decap stays sized on the cycle with every macro gate open, and
+       the 700 pF estimate stands.
+     - The decoupling estimate in the physical notes.
+   * - Q6
+     - A gate that opens too often changes no data, because read data after
+       a cycle without a read is unknown either way. A gate enable of just
+       ``not scan_en`` on the command map would survive every testbench and
+       cost 2.3 mW.
+     - minor
+     - The idle testbench checks, over the workload and the idle window,
+       that every rising edge of a macro clock pin comes with that macro's
+       ``ce_in`` high.
+     - The idle testbench on the RTL in CI and on the final netlist in
+       ``make signoff``.
+   * - Q7
+     - The specification's opening paragraph described release 2.0 only.
+     - minor
+     - It says how release 2.1 differs.
+     - Specification.
+
+The rest held when it was worked out again. The gate latch needs no reset,
+every term of a macro enable comes from reset registers, and the first
+stripe-table access is the init sweep. A read whose data is used in the next
+cycle gets its edge at the end of its own cycle, whether the gate was closed
+before it or not. A spill read that loses arbitration loses it only to
+another access of the same bank, whose gate is open anyway. In scan shift
+the macros get no edge, and capture after shift uses the functional enables.
+An enable at SS has 953.5 ps for clock-to-output, logic and wire, about
+99 ps less than a flop's D input. Hold on the parity write data keeps at
+least +1.4 ps if the gate is 2 ps later than the leaf buffer at FF. The
+shares recomputed from the specification's access counts match the RTL's
+workload run, and the workload saving is 8.79 mW.

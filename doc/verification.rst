@@ -1275,6 +1275,61 @@ What it leaves out
   netlists of runs r32, r33 and r34 have been simulated with this bench,
   without delays.
 
+Idle testbench
+--------------
+
+``wcc_idle_tb`` in ``tests/wcc_idle_tb.sv`` is a third testbench of ``wcc``,
+written from the Interface specification and the specification. It measures
+nothing itself. It sets up the activity for the idle power check and holds
+the block to what idle means: once every stripe is done, no transfer starts
+on any port and no macro sees a clock edge.
+
+A run resets the block, runs a short workload of 36 stripes of K = 12
+against the 32 contexts (fragment 0 of every stripe first, then groups of
+four stripes interleaved, so that 10 contexts are spilled and refilled),
+with always-ready sinks, an AXI4 slave of latency 4 and a target that
+answers every command after 10 cycles. Every output beat, the P and Q
+parity, the tags and every host completion are checked, and the counters
+are read over APB. After a gap of 64 cycles comes the idle window of exactly
+2,000 ``clk`` cycles, with every input valid low, every ready high, no APB
+access and both clocks running. The run ends at the window's last edge.
+
+=====  ==========================================================================
+Check  Rule
+=====  ==========================================================================
+(a)    every stripe of the workload completed with its host completion before
+       the window
+(b)    no transfer on any of the 11 valid/ready interfaces and no AXI4 valid
+       rise in the window
+(c)    no edge at any macro clock pin in the window
+(d)    from the release of ``rst_n`` to the end, every rising edge of a macro
+       clock pin comes with that macro's ``ce_in`` high
+=====  ==========================================================================
+
+A monitor is bound to each macro model (``tests/idle_macro_monitor.sv``), so
+the same testbench runs on the RTL and on a gate netlist, and it shares its
+counts through a package. Check (d) catches a gate that opens too often,
+which changes no data, since read data after a cycle without a read is
+unknown whether the macro was clocked or not (design review, Q6).
+``scripts/idle_bench.py`` runs it on the RTL (``make idle-bench``, in CI) or
+on a netlist with a VCD of the window (``make idle-power``, in ``make
+signoff``), and ``scripts/idle_power.tcl`` takes the power of the final
+layout over that window at TT in the functional mode, with its extracted
+parasitics and 3 mW for each macro, and prints it with and without those
+24 mW. The check fails unless the testbench passes and the figure lies at
+least 18.0 mW below release 2.0's 56.615 mW (run r35).
+
+Release 2.0's RTL and final netlist pass (a) and (b) and fail (c) and (d)
+on all eight macros, since every macro is clocked in every cycle. Release
+2.1's RTL passes all four, with 9,576 macro clock edges checked by (d).
+Each check was seen to fail on a bad input: a testbench copy that drops the
+last fragment fails (a), one that sends a fragment into the window fails
+(b), and a wrapper whose gate enable is only ``not scan_en`` fails (c) and
+(d) on both command-map macros with (a) and (b) passing. The power bar fails
+with release 2.0 as its own reference. The simulation has no delays, so
+glitches are not counted, and the power session applies the port drivers
+and loads and a virtual clock for the VCD rather than the functional clocks.
+
 Own checks of the netlist
 -------------------------
 
