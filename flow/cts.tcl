@@ -647,6 +647,35 @@ foreach entry $crowded_leaves {
     [[$twin getInst] getName] [llength $first] [llength $second] $worst]
 }
 puts "[llength $crowded_leaves] leaves split after the global route"
+
+# branches over their size
+# Each twin joins its leaf's branch net, and in run r36 a branch of ten leaves over 63 um (eight and two
+# twins) reached 51.8 ps at SS on the route. A branch left with more than CTS_BRANCH_SIZE loads is split in
+# two as a leaf is, with a twin buffer on the same region net.
+set split_branches 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clk_branch_* [[$driver getInst] getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [load_of $iterm]
+    }
+  }
+  if {[llength $loads] <= $size(branch)} continue
+  set branch [$driver getInst]
+  lassign [split_loads $loads [expr {([llength $loads] + 1) / 2}] [expr {2 * ([$core dx] + [$core dy])}]] first second
+  lassign [add_buffer $upper_master clk_branch_[incr count(clk,branch)] $second] twin
+  $twin connect [[input_of $branch] getNet]
+  lassign [box_of $first] x0 y0 x1 y1
+  lassign [clear_of_macros [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]] x y
+  $branch setLocation [expr {$x - [$upper_master getWidth] / 2}] [expr {$y - [$upper_master getHeight] / 2}]
+  puts [format "branch %s split with %s, %d and %d loads" [$branch getName] [[$twin getInst] getName] \
+    [llength $first] [llength $second]]
+  incr split_branches
+}
+puts "$split_branches branches split after the leaf splits"
 foreach net [$block getNets] {
   $net clearGuides
 }
