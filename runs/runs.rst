@@ -369,6 +369,26 @@ estimates.
      - not run
      - cells 10,371
      - release 2.0 at idle: 56.615 mW with 24 mW for the macros, the reference of release 2.1's idle bar; hold buffers grouped, gate enables against sign-off (runs/r35_release_21_reference.rst)
+   * - r36
+     - df7aa6c
+     - release 2.1's first build to the views, ``make signoff`` on it (staged, not clean): sign-off fails only ``record``, the clock report misses the slew at 3 leaf inputs
+     - +20.7
+     - 0
+     - +3.9 (FF)
+     - none
+     - 0 router, clean in the sampled windows
+     - cells 10,360
+     - macro clocks gated: 64.147 mW at the workload, 37.050 mW at idle, 3,362 hold buffers; a branch of ten leaves at 55.0 ps (runs/r36_release_21_first_build.rst)
+   * - r37
+     - df7aa6c
+     - clock tree only, on r36's placement, with the branch split
+     - +10.7 (estimate)
+     - 0
+     - +4.7 (estimate)
+     - not routed
+     - not routed
+     - not measured
+     - three branches split; the three leaf inputs of r36 no longer over 50 ps on the global-route estimate (runs/r36_release_21_first_build.rst, Clock tree)
 
 RTL freeze
 ----------

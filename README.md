@@ -7,8 +7,11 @@ GF(2^8) for up to 32 stripes on chip, spills partial parity to host memory
 over AXI4 under slot pressure, tracks the target completion of every data
 and parity fragment, and sends one host completion per stripe. It is one flat
 level in ASAP7 with eight SRAM macros, built to a ten-year long-life grade.
-Release 2.0 runs the core clock at 900 MHz (1.110 ns) and is signed off.
-Release 1.3, at 850 MHz, stays buildable from its own commit.
+Release 2.0 runs the core clock at 900 MHz (1.110 ns) and is the signed-off
+block. Release 2.1, in the head of this repository, has the same function and
+grade and clocks each SRAM macro only in the cycles in which it is accessed.
+It is not signed off yet. Release 1.3, at 850 MHz, stays buildable from its
+own commit.
 
 ![Routed layout of release 2.0 from run r34](runs/layout.png)
 
@@ -30,40 +33,59 @@ empty build folder, with SIGNOFF PASS for `signoff/wcc.toml` (28 checks
 passed, both goals of release 2.0 met), the clock report passing at SS, TT
 and FF in both modes, and every own check passing on the final layout. The
 release run of the sign-off command on r34's build gave SIGNOFF PASS, and
-`make handoff` built every view and read each one back. `tb/pending` (the
-list of open items) is empty. The commits after 0a3e78b change only
-documents, run records and the layout picture.
+`make handoff` built every view and read each one back. Release 2.0 builds
+from commit 00bc594 (`git checkout 00bc594`, then `make signoff`), the last
+commit before release 2.1's RTL changes, whose design files and stages equal
+those of 0a3e78b.
+
+**Release 2.1, power recovery at 900 MHz, is not signed off.** Its first
+build, run r36 (runs/r36_release_21_first_build.rst), was built stage by
+stage in one build folder, not from a clean checkout, and `make signoff` on
+it gave SIGNOFF FAIL on the `record` check alone: `runs/signoff.csv` still
+holds release 2.0's figures, which release 2.1's own release run will
+replace. Every other check of the sign-off command passed, all three goals
+among them (`power_mw` 64.147 mW against at most 66.0). The idle power check
+passed its bar (37.050 mW, 19.565 mW below release 2.0's 56.615 mW, at least
+18.0 mW needed), and so did every other own check, the scan shift, the
+four-state reset, the cell mix, the placement check, the stream testbench on
+the final netlist and the gate enable comparison. The clock report missed
+the 50 ps clock slew at three leaf inputs on one branch net (55.0 ps at SS)
+and at one spoke input at FF (50.2 ps). The clock stage has a fix for the
+first (a branch that leaf splits overload is split too, judged on run r37's
+clock-tree estimate) that is not yet built, and the second has none yet.
+Both misses and the `record` row stand in `tb/pending`.
 
 Release 1.3 builds from commit 68a2075 (`git checkout 68a2075`, then
 `make signoff`), and its figures come from run r29 at commit 0cfa5af
 (Release 1.3 below).
 
-| Target | Specification | Release 2.0, r34 | Release 1.3, r29 |
-|---|---|---|---|
-| Clock period, functional mode | 1.110 ns for release 2.0 (goal `period_ns`), at most 1.176 ns (the locked limit) | 1.110 ns | 1.176 ns |
-| Sustained ingress rate, K = 12 | at least 230.0 Gb/s for release 2.0, at least 217.5 Gb/s (locked) | 230.66 Gb/s | 217.71 Gb/s |
-| Line rate for K = 4 to 12 | 100% | 100.00% at K = 4 over the steady-state window (230.63 Gb/s) | 100.00% |
-| K = 1 rate | 50% of line rate in the steady state | 50.48% with shuffled completions, 66.67% in order | 50.18%, 66.67% |
-| Host completion latency | at most 6 cycles | 4 cycles in the quiet step of `errors` | 4 to 5 cycles |
-| Drain after a refill with its repeat, 218 Gb/s source | stop at most 38 + 2L cycles, drain within 17.26 x the stop plus 19 cycles | 46-cycle stop at L = 4, 45 beats of backlog, drained in 789 cycles (17.15 x), on the RTL and on r34's final netlist | not tested |
-| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | no negative slack | +14.4 ps worst (functional mode; +5,030 ps in shift) | +10.7 ps |
-| Hold at SS, TT and FF, extracted | no negative slack | +3.5 ps worst (FF) | +3.5 ps |
-| Inputs to their registers and gates, setup at SS | no negative slack | +76.0 ps | +10.7 ps |
-| `rst_n` to the output ports, setup at SS | no negative slack | +90.3 ps | +191.4 ps |
-| Cells | about 50,000 | 48,266 logic cells (`logic_cells`), 53,467 synthesized, 70,013 placed (`placed_cells`, with 1,260 spare cells and ties) | 50,000, 55,618, 71,090 |
-| SLVT share | at most 25% of cells | 1.8% of the standard cells | 1.7% |
-| Clock insertion and skew at SS | at most 350 ps, 80 ps | 312.9 ps, 56.3 ps | 302.8 ps, 47.5 ps |
-| Clock slew | at most 50 ps | 46.4 ps at SS, 45.9 ps at FF | 44.7 ps |
-| Clock wire above the leaf level on M6 and M7 | at least 90% | 90.3% of 10,262 um | 91.2% of 9,124 um |
-| Static IR drop | within 2% per rail | 1.69% on VDD (11.8 mV), 1.42% on VSS | 1.48% |
-| Max transition, data | 80 ps | met, no pin over | met |
-| DRC | no class beyond a stock block's | clean in the sampled windows | clean |
-| Routing and LVS | no open, no short | clean | clean |
-| Die | 217.4 x 146.3 um | 217.404 x 146.340 um, 60.1% final utilization | the same, 60.8% |
-| Power at the workload | | 73.0 mW (clock 7.0 mW, leakage 1.17 mW), without the decap cells' leakage | 70.9 mW |
-| Decap | (plan, release 1.2) | 34,508 cells, 7,782 um2, 125.2 pF at TT by the kit's per-cell figures | 34,099 cells, 120.2 pF at TT |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3%, 95% | 93.3%, 95% |
-| Coverage | 90% of lines and branches | 99.8%, 99.8% | 99.8%, 99.8% |
+| Target | Specification | Release 2.0, r34 | Release 2.1, r36 (not signed off) | Release 1.3, r29 |
+|---|---|---| --- |---|
+| Clock period, functional mode | 1.110 ns for release 2.0 (goal `period_ns`), at most 1.176 ns (the locked limit) | 1.110 ns | 1.110 ns | 1.176 ns |
+| Sustained ingress rate, K = 12 | at least 230.0 Gb/s for release 2.0, at least 217.5 Gb/s (locked) | 230.66 Gb/s | 230.66 Gb/s | 217.71 Gb/s |
+| Line rate for K = 4 to 12 | 100% | 100.00% at K = 4 over the steady-state window (230.63 Gb/s) | 100.00% at K = 4 (230.63 Gb/s) | 100.00% |
+| K = 1 rate | 50% of line rate in the steady state | 50.48% with shuffled completions, 66.67% in order | 50.48%, 66.67% | 50.18%, 66.67% |
+| Host completion latency | at most 6 cycles | 4 cycles in the quiet step of `errors` | the same runs as r34 | 4 to 5 cycles |
+| Drain after a refill with its repeat, 218 Gb/s source | stop at most 38 + 2L cycles, drain within 17.26 x the stop plus 19 cycles | 46-cycle stop at L = 4, 45 beats of backlog, drained in 789 cycles (17.15 x), on the RTL and on r34's final netlist | 46-cycle stop, drained in 789 cycles (17.15 x), on the RTL and on r36's final netlist | not tested |
+| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | no negative slack | +14.4 ps worst (functional mode; +5,030 ps in shift) | +20.7 ps (+5,025 ps in shift) | +10.7 ps |
+| Hold at SS, TT and FF, extracted | no negative slack | +3.5 ps worst (FF) | +3.9 ps (FF) | +3.5 ps |
+| Inputs to their registers and gates, setup at SS | no negative slack | +76.0 ps | +93.4 ps | +10.7 ps |
+| `rst_n` to the output ports, setup at SS | no negative slack | +90.3 ps | +141.7 ps | +191.4 ps |
+| Cells | about 50,000 | 48,266 logic cells (`logic_cells`), 53,467 synthesized, 70,013 placed (`placed_cells`, with 1,260 spare cells and ties) | 48,495, 53,719, 69,743 | 50,000, 55,618, 71,090 |
+| SLVT share | at most 25% of cells | 1.8% of the standard cells | 1.9% | 1.7% |
+| Clock insertion and skew at SS | at most 350 ps, 80 ps | 312.9 ps, 56.3 ps | 307.9 ps, 56.1 ps | 302.8 ps, 47.5 ps |
+| Clock slew | at most 50 ps | 46.4 ps at SS, 45.9 ps at FF | **55.0 ps at SS, 54.6 ps at FF, missed at 3 leaf inputs** | 44.7 ps |
+| Clock wire above the leaf level on M6 and M7 | at least 90% | 90.3% of 10,262 um | 90.6% of 9,927 um | 91.2% of 9,124 um |
+| Static IR drop | within 2% per rail | 1.69% on VDD (11.8 mV), 1.42% on VSS | 1.35% on VDD (9.5 mV), 1.52% on VSS (10.6 mV) | 1.48% |
+| Max transition, data | 80 ps | met, no pin over | met | met |
+| DRC | no class beyond a stock block's | clean in the sampled windows | clean in the sampled windows | clean |
+| Routing and LVS | no open, no short | clean | clean | clean |
+| Die | 217.4 x 146.3 um | 217.404 x 146.340 um, 60.1% final utilization | the same, 60.1% | the same, 60.8% |
+| Power at the workload | at most 66.0 mW for release 2.1 (goal `power_mw`) | 73.0 mW (clock 7.0 mW, leakage 1.17 mW), without the decap cells' leakage | 64.1 mW (macros 36.0 mW, clock 7.0 mW, leakage 1.17 mW) | 70.9 mW |
+| Power at idle, 2,000 cycles after the workload | at least 18.0 mW below release 2.0's 56.615 mW for release 2.1 (own check) | 56.615 mW (run r35), 32.615 mW without the 24 mW for the macros | 37.050 mW, 13.050 mW without | not measured |
+| Decap | (plan, release 1.2) | 34,508 cells, 7,782 um2, 125.2 pF at TT by the kit's per-cell figures | 34,651 cells, 7,773 um2 | 34,099 cells, 120.2 pF at TT |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3%, 95% | 96.7%, 95% | 93.3%, 95% |
+| Coverage | 90% of lines and branches | 99.8%, 99.8% | 99.8%, 99.8% | 99.8%, 99.8% |
 
 The own checks ran on r34's final layout: the scan shift simulation through
 all nine chains passed, the four-state reset simulation passed, the cell mix
@@ -91,9 +113,12 @@ Weaknesses that stay listed:
   about 320 pF, so about 380 pF is left to the chip's grid. The estimate
   rests on assumed burst widths and on the typical-only macro power, and no
   dynamic drop analysis was run.
-- Three mutants survive, all in logic that no port-level test can reach
-  under the Interface specification (doc/verification.rst, Logic that no
-  port-level test can reach). Tags 0 to 15 are never a Q tag in the
+- Three mutants survive in release 2.0's draw and two in release 2.1's, all
+  in logic that no port-level test can reach under the Interface
+  specification (doc/verification.rst, Logic that no port-level test can
+  reach). The third, `init_done` stuck at 1 in the stripe-table arbiter, is
+  set aside by the sign-off command's rule in release 2.1, since behind the
+  macro gate it changes only the stripe table's pins while idle. Tags 0 to 15 are never a Q tag in the
   scattered-tag walk of the `tags` run.
 - The testbench's clock is only right at a period with a whole number of
   picoseconds in its half period. At 1.111 ns its run `refill_repeat`
@@ -103,19 +128,61 @@ Weaknesses that stay listed:
   with the stripe-table port free. A LOAD that meets a completion update
   stops the line one or two cycles longer, which the specification's refill
   spacing now states.
-- In run r32 the flow's own final timing report and the sign-off command
-  disagreed by about 20 ps on the wire-bound enable path of one gate copy
-  (-6.2 ps against +14.6 ps at SS). In run r34 both give +14.4 ps on the
-  same worst path, but the gate copies' enable paths were not compared
-  again, and the cause of r32's gap was not examined.
+- The flow's final stage read its constraints before its extraction, so
+  its port paths counted from another register than the sign-off timing,
+  and the four gate enables launched from a ready input read 6.1 ps
+  pessimistic in run r34 (runs/r35_release_21_reference.rst). Release 2.1
+  reads them on the extraction, and in run r36 every gate enable agrees
+  with the sign-off timing to 0.7 ps. Run r32's gap of about 20 ps on a gate
+  copy's enable could not be examined again, since its build is gone.
 - The share of the clock wire above the leaf level on M6 and M7 is 90.3%
-  against its 90% floor, the smallest margin of any target. The global
-  route takes the trunk rule off clock nets where it eases congestion, and
-  any change of the placement or the tree can move the share by more than
-  that (r32 had 89.4%).
+  in release 2.0 and 90.6% in run r36, against its 90% floor, the smallest
+  margin of any target. The global route takes the trunk rule off clock nets
+  where it eases congestion, and any change of the placement or the tree can
+  move the share by more than that (r32 had 89.4%).
+- Release 2.0 has about 900 more hold buffers than release 1.3. About 390
+  come from the ingress head and I1 gates on different spokes, which release
+  2.1 puts under one spoke (3,362 in run r36), and the port-input groups of
+  `axi_rdata` and `frag_in_data` move by about 370 from build to build with
+  the register that the port budgets count from, which was not proved.
+- The power figures of release 2.1 rest on the macro views, which are
+  typical-only and whose clock energy does not depend on the enable. The idle
+  check's simulation has no delays, so glitches are not counted.
 - Moving SPILL_BASE while a stripe is spilled makes its refill read the
   wrong area without an error (review finding E5). The specification
   forbids it, and no test can catch software that breaks the rule.
+
+## Release 2.1
+
+- Version 2.1 cuts the power at the same grade and function: each SRAM
+  wrapper clocks its macro through a clock gate whose enable is the macro's
+  own `ce_in` with `scan_en` low, so a macro sees an edge only in a cycle
+  with an access (doc/specification.rst, Macro clock gates). No unit,
+  register, cycle figure or target changes.
+- Each macro gate is the macro's leaf in the clock tree, an ICGx8DC next to
+  the clock pin where release 2.0 had a leaf buffer, never copied (design
+  review, P2). The clock report requires an arrival at every macro pin in
+  `func` and counts the macro pins with the other gated sinks in `shift`
+  (P1), and `make clock-gate-fault-check` sees it fail on a copy with one
+  gate tied closed.
+- The idle power check (`make idle-power`, in `make signoff`) runs a
+  testbench of its own on the final netlist (doc/verification.rst, Idle
+  testbench) and measures 2,000 idle cycles at TT. Release 2.0 draws
+  56.615 mW there (run r35), and release 2.1 must draw at least 18.0 mW
+  less. `signoff/wcc.toml` adds the goal `power_mw` at most 66.0.
+- Before the first build, release 2.0's hold buffers were grouped and its
+  gate enables compared with the sign-off timing (run r35). The ingress head
+  and I1 gates now share a spoke, and the final stage reads its constraints
+  on its extraction. `make gate-enables` compares every gate enable in each
+  build.
+- No register gate was added: the bars were met by the macro gates alone,
+  and the largest idle candidates draw about 0.29 mW each (run r36).
+- A second review of the change (Q1 to Q7) is in doc/design_review.rst.
+  The RTL checks now start after the first reset, since a random start
+  failed one of them at the first edge.
+- Run r36 is the first build. Its misses and what is left before the
+  release (a clean `make signoff`, the release run, `make handoff`, a new
+  `runs/signoff.csv` and layout picture) are in Status above.
 
 ## Release 2.0
 
@@ -283,7 +350,7 @@ netlists in `$PDK_ROOT/asap7`); no kit file is copied here.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, which CI runs through `.ci/run`: lock, design, bench, mutants and coverage of the sign-off command (with the stream testbench as an extra bench) and the stream testbench on the RTL, beside the flow through spare placement with its checks; then the floorplan check and `signoff run --early` side by side. Each step's log is printed in order under `=== step`, and the steps' logs stay in `build/ci/logs/` |
+| `make test` | The test command, which CI runs through `.ci/run`: lock, design, bench, mutants and coverage of the sign-off command (with the stream testbench as an extra bench) and the stream and idle testbenches on the RTL, beside the flow through spare placement with its checks; then the floorplan check and `signoff run --early` side by side. Each step's log is printed in order under `=== step`, and the steps' logs stay in `build/ci/logs/` |
 | `make bench` | The testbench, twelve runs, through the sign-off command |
 | `make stream-bench` | The stream testbench, five runs, on the RTL; `make stream-bench-netlist` runs it on the final netlist (or on `CHECK_DESIGN`) |
 | `make place` | Synthesis, scan flop swap, floorplan, macros, pins, grid, global and detailed placement into `build/wcc/` |
@@ -291,7 +358,10 @@ netlists in `$PDK_ROOT/asap7`); no kit file is copied here.
 | `make check-place` | check_setup, macro legality, supply connection and the floorplan, scan and spare-cell targets on a placed database (`8_spares.odb` unless `CHECK_DB` names another) |
 | `make worst-paths` | The violating setup endpoints of a stage's database (`PATHS_DB`, default `8_place.odb`) at SS, grouped by start and end register |
 | `make final gds views` | Clock tree, routing with decap, ECO, fill and extraction, GDS, LEF and Liberty views for three corners, into `build/wcc/` |
-| `make signoff` | The above, then the whole `signoff run` in both modes, the clock report, the own checks on the final layout (scan shift, four-state reset, cell mix, placement check with the spare plan, stream testbench on the final netlist) and the placement check on a copy with one spare wired, which must fail; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
+| `make signoff` | The above, then the whole `signoff run` in both modes, the clock report, the own checks on the final layout (scan shift, four-state reset, cell mix, placement check with the spare plan, stream testbench on the final netlist), the placement check on a copy with one spare wired and the clock report on a copy with one macro gate tied closed, which must both fail, the idle power with its bar, and the gate enable comparison; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
+| `make idle-bench` | The idle testbench on the RTL: every stripe completed, no transfer and no macro clock edge in 2,000 idle cycles, and no macro clock edge without its access |
+| `make idle-power` | The idle testbench on the final netlist (or `CHECK_DESIGN`) with a VCD of the idle window, the power over it at TT, and the bar of 18.0 mW below release 2.0's 56.615 mW |
+| `make gate-enables` | Every clock gate enable, setup at SS and hold at FF, from the flow's timing of the final layout against the sign-off timing |
 | `make clock-report` | Insertion, skew and slew of every clock pin at each corner and mode, and the clock-layer report, on the final layout |
 | `make handoff` | Copies the final database, GDS and SPEF into `build/wcc/handoff/` and writes beside them the LEF abstract, Liberty at SS, TT and FF with the grade's derates, the netlists with and without supplies, the constraints, the grade files, the clock reports and the spare-cell report, reading each view back as it is built |
 | `make model` | The two Murphi protocol models, the context model with the refill read repeat (outside CI) |
@@ -309,7 +379,7 @@ folder. It is never committed.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, and behavioral models of the four SRAM types in `rtl/macros/` |
 | `tb/`, `tests/cases/` | The self-checking testbench and its generated command files, held equal to the locked copies |
-| `tests/` | The stream testbench, the scan shift and four-state reset benches of the own checks, and the clock gate model |
+| `tests/` | The stream testbench, the idle testbench with its macro clock monitor, the scan shift and four-state reset benches of the own checks, and the clock gate model |
 | `model/` | Python reference model, case generator, Murphi models |
 | `constraints/` | SDC of the `func` and `shift` modes and the generated grade constraints |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the grade set-up script |
