@@ -13,6 +13,13 @@ which runs ``clk`` at 900 MHz (1.110 ns) and is built from commit 0a3e78b.
 Figures quoted from a run come from run r34, the clean build of that commit,
 unless they name another.
 
+Release 2.1, which gates each SRAM macro's clock by its access, keeps every
+port, clock, mode and budget of release 2.0. It is not signed off, and its
+views have not been handed off, so the pins, clock arcs and drop below stay
+release 2.0's. Its first build (run r36) draws 64.1 mW at the workload and
+37.1 mW at idle, against 73.0 mW and 56.6 mW, estimates that rest on the
+typical-only macro views.
+
 Release 2.0 keeps release 1.3's outline, pin names, pin edges, pin layers
 and supply straps, but the flow places the pins again from the new
 placement, so 1,923 of the 1,932 signal pins lie elsewhere along their edge
