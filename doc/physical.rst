@@ -456,12 +456,14 @@ workload is 73.0 mW in run r34 (macros 44.9, sequential 9.8, clock 7.0,
 combinational 11.4, with the 1.17 mW of leakage inside those groups), so
 release 2.1 should come to about 64.2 mW plus the gates' own power, against
 the goal of 66.0 mW. At idle every gate is closed. Release 2.0 draws
-56.4 mW at idle in run r35 (32.4 mW without the 24 mW that the
+56.6 mW at idle in run r35 (32.6 mW without the 24 mW that the
 specification's limits take for the macros), and release 2.1 should draw
 about 19.4 mW less, against the bar of 18.0 mW less. A closed ICGx8DC costs
-about 5 fJ a cycle, 0.04 mW for the eight. These figures are estimates,
-because the macro views are typical-only and their clock energy does not
-depend on the enable.
+about 5 fJ a cycle, 0.04 mW for the eight. Run r36, release 2.1's first
+build, measured 64.1 mW at the workload, with the macros at 12.0 mW of their
+own against 20.9 mW and the eight gates at 0.08 mW, and 37.1 mW at idle,
+19.6 mW below release 2.0. These figures are estimates, because the macro
+views are typical-only and their clock energy does not depend on the enable.
 
 Decoupling capacitance
 ----------------------
