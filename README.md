@@ -180,6 +180,12 @@ Weaknesses that stay listed:
 - A second review of the change (Q1 to Q7) is in doc/design_review.rst.
   The RTL checks now start after the first reset, since a random start
   failed one of them at the first edge.
+- CI adds the idle testbench on the RTL. It passed on a clean clone with an
+  empty HOME at commit 2ac0661 in 10 min 28 s: the function checks in
+  2 min 39 s, the stream and idle testbenches in 21 s and 9 s, beside the
+  flow through spare placement in 9 min 23 s (4 min 44 s of global
+  placement), then the floorplan check and the early run side by side in
+  65 s.
 - Run r36 is the first build. Its misses and what is left before the
   release (a clean `make signoff`, the release run, `make handoff`, a new
   `runs/signoff.csv` and layout picture) are in Status above.
