@@ -94,8 +94,8 @@ the same region net (commit 2ac0661). A clock-stage trial (run r37) with that ch
 on r36's placement split three branches, and on its global-route estimate
 the three leaf inputs no longer read over 50 ps (worst 52.0 ps at a region
 net input, against 56.4 ps at ``clk_leaf_10/A`` before; the estimate runs
-about 10 ps above the route). That change is not yet built to a final
-layout. At FF the report also gives 50.2 ps at ``clk_spoke_17/A``, on a tap
+about 10 ps above the route). Run r37 below takes that change through
+the detailed route. At FF the report also gives 50.2 ps at ``clk_spoke_17/A``, on a tap
 net of four spokes about 54 um east of the tap, which had 45.9 ps at worst
 in r34, and that pin has no fix yet. Both misses stand in ``tb/pending``.
 
@@ -165,6 +165,33 @@ and +4.7 ps of hold on its estimate.
 The power fell by design, and 1,205 fewer endpoints are timed because in
 ``shift`` the closed macro gates leave the macros' input pins unclocked. The
 file is written again by release 2.1's release run.
+
+Run r37: the branch split, built on
+-----------------------------------
+
+Run r37 is the clock stage with the branch split (commit 2ac0661) on r36's
+placement, then routed in a build folder of its own. The stage split three
+branches (``clk_branch_4``, ``clk_branch_1`` and ``clk_branch_2``, each into
+five and five or five and four loads), and left +10.7 ps of setup and
++4.7 ps of hold on its estimate, with 3,113 hold buffers. On the extracted
+detailed route, before the ECO stage, the clock report gives:
+
+.. code-block:: text
+
+   slew   50.8 ps at clk_branch_109/A, over 50 ps
+   worst slew    50.8 ps at clk_branch_109/A, limit 50 ps, MISSED at 1 pins
+   M6 and M7 share: 88.9% of 9957.1 um, limit 90%, MISSED
+
+The leaf inputs of ``clk_branch_4`` no longer read over 50 ps, and neither
+does ``clk_spoke_17`` at FF (the worst pin at FF is 50.0 ps). A region-net
+input reads 50.8 ps at SS, on a net that the clock stage's estimate already
+put at 52 to 54 ps in both runs. The share fell to 88.9%: the global route
+took the trunk rule off 17 clock nets to ease congestion (``GRT-0273``),
+against 6 in r36, most of them around the transport FIFO's gates in the
+east, and their wire went partly to M4 and M5 (911 um there against 740 um).
+The share therefore moves with the routing congestion by more than its
+margin, and the branch split alone does not close the clock targets. Setup
+was +10.6 ps and hold -8.1 ps on that route, for the ECO stage to repair.
 
 Not run
 -------

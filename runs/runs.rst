@@ -381,14 +381,14 @@ estimates.
      - macro clocks gated: 64.147 mW at the workload, 37.050 mW at idle, 3,362 hold buffers; a branch of ten leaves at 55.0 ps (runs/r36_release_21_first_build.rst)
    * - r37
      - df7aa6c
-     - clock tree only, on r36's placement, with the branch split
-     - +10.7 (estimate)
+     - clock tree with the branch split on r36's placement, detailed route (ECO stage not recorded)
+     - +10.6
      - 0
-     - +4.7 (estimate)
-     - not routed
-     - not routed
+     - -8.1 (before the ECO)
+     - none
+     - 0 router
      - not measured
-     - three branches split; the three leaf inputs of r36 no longer over 50 ps on the global-route estimate (runs/r36_release_21_first_build.rst, Clock tree)
+     - three branches split and r36's leaf slews cleared, but 50.8 ps at a region-net input and 88.9% on M6 and M7 after 17 nets lost the trunk rule (runs/r36_release_21_first_build.rst, Run r37)
 
 RTL freeze
 ----------
