@@ -418,3 +418,19 @@ Release 2.0 changes the RTL again, each change from a placed trial at
 - cd13d97: ``head_data`` and ``i1_data`` load through clock gates opened by
   their load enables. Trial r31c still had 256 endpoints at -80.7 ps on the
   I1 hold, 260 ps of the path in the enable tree and the hold mux.
+
+Release 2.1 changes the RTL once more:
+
+- df7aa6c: each SRAM wrapper clocks its macro through a ``clock_gate``
+  opened by the macro's own ``ce_in`` with ``scan_en`` low, and in simulation
+  makes its read data unknown after any ungated cycle that is not a read.
+  Run r35's idle power on release 2.0's layout gave each macro 2.552 mW of
+  its own at idle, 2.423 mW of it the clock energy of both edges, 19.4 mW
+  for the eight, and the sign-off power of r34 gave the macros 20.9 mW at
+  the workload with ``ce_in`` high in 3.4% to 75% of the cycles (record r35).
+  The same commit starts the RTL checks after the first reset: the locked
+  testbench's run ``refill_repeat`` from a random start (seed 13) failed the
+  ingress check at the first clock edge, before the reset had acted.
+- No register gate was added. The largest groups of 32 flops or more under
+  one load enable that run r35 found clocked at idle draw about 0.29 mW
+  each, and run r36 met both power bars with the macro gates alone.
