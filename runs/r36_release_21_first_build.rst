@@ -166,11 +166,11 @@ The power fell by design, and 1,205 fewer endpoints are timed because in
 ``shift`` the closed macro gates leave the macros' input pins unclocked. The
 file is written again by release 2.1's release run.
 
-Run r37: the branch split, built on
------------------------------------
+Run r37: the branch split, through the final stage
+--------------------------------------------------
 
 Run r37 is the clock stage with the branch split (commit 2ac0661) on r36's
-placement, then routed in a build folder of its own. The stage split three
+placement, then routed, repaired and finished in a build folder of its own. The stage split three
 branches (``clk_branch_4``, ``clk_branch_1`` and ``clk_branch_2``, each into
 five and five or five and four loads), and left +10.7 ps of setup and
 +4.7 ps of hold on its estimate, with 3,113 hold buffers. On the extracted
@@ -189,9 +189,22 @@ put at 52 to 54 ps in both runs. The share fell to 88.9%: the global route
 took the trunk rule off 17 clock nets to ease congestion (``GRT-0273``),
 against 6 in r36, most of them around the transport FIFO's gates in the
 east, and their wire went partly to M4 and M5 (911 um there against 740 um).
-The share therefore moves with the routing congestion by more than its
-margin, and the branch split alone does not close the clock targets. Setup
-was +10.6 ps and hold -8.1 ps on that route, for the ECO stage to repair.
+Setup was +10.6 ps and hold -8.1 ps on that route. The ECO stage and the
+final stage then ran in the same folder, and the final layout gives +17.6 ps
+of setup and +4.0 ps of hold in the flow's timing, 3,373 hold buffers, and in
+the clock report:
+
+.. code-block:: text
+
+   insertion    310.0 ps, limit 350 ps, met
+   skew          57.9 ps, limit 80 ps, met
+   slew   51.1 ps at clk_branch_109/A, over 50 ps
+   M6 and M7 share: 89.3% of 9993.2 um, limit 90%, MISSED
+
+with 50.3 ps at the same pin at FF. The share therefore moves with the
+routing congestion by more than its margin, and the branch split alone does
+not close the clock targets. The sign-off command and the own checks did not
+run on r37.
 
 Not run
 -------

@@ -381,14 +381,14 @@ estimates.
      - macro clocks gated: 64.147 mW at the workload, 37.050 mW at idle, 3,362 hold buffers; a branch of ten leaves at 55.0 ps (runs/r36_release_21_first_build.rst)
    * - r37
      - df7aa6c
-     - clock tree with the branch split on r36's placement, detailed route (ECO stage not recorded)
-     - +10.6
+     - clock tree with the branch split on r36's placement, through the final stage (flow timing, clock report; no sign-off run)
+     - +17.6 (flow)
      - 0
-     - -8.1 (before the ECO)
+     - +4.0 (flow)
      - none
      - 0 router
      - not measured
-     - three branches split and r36's leaf slews cleared, but 50.8 ps at a region-net input and 88.9% on M6 and M7 after 17 nets lost the trunk rule (runs/r36_release_21_first_build.rst, Run r37)
+     - three branches split and r36's leaf slews cleared, but 51.1 ps at a region-net input and 89.3% on M6 and M7 after 17 nets lost the trunk rule on the route (runs/r36_release_21_first_build.rst, Run r37)
 
 RTL freeze
 ----------

@@ -52,8 +52,8 @@ the final netlist and the gate enable comparison. The clock report missed
 the 50 ps clock slew at three leaf inputs on one branch net (55.0 ps at SS)
 and at one spoke input at FF (50.2 ps). The clock stage now splits a branch
 that the leaf splits overload. Run r37 built that change on r36's placement
-to the detailed route, where those pins were cleared, but one region-net
-input read 50.8 ps and the M6 and M7 share fell to 88.9%, because the global
+to its final layout, where those pins were cleared, but one region-net
+input read 51.1 ps and the M6 and M7 share fell to 89.3%, because the global
 route took the trunk rule off 17 clock nets (6 in r36). The slew, the share
 and the `record` row stand in `tb/pending`.
 
@@ -139,7 +139,7 @@ Weaknesses that stay listed:
   copy's enable could not be examined again, since its build is gone.
 - The share of the clock wire above the leaf level on M6 and M7 is 90.3%
   in release 2.0 and 90.6% in run r36, against its 90% floor, the smallest
-  margin of any target, and 88.9% on run r37's route. The global route takes the trunk rule off clock nets
+  margin of any target, and 89.3% on run r37's final layout. The global route takes the trunk rule off clock nets
   where it eases congestion, and any change of the placement or the tree can
   move the share by more than that (r32 had 89.4%).
 - Release 2.0 has about 900 more hold buffers than release 1.3. About 390
