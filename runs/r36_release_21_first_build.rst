@@ -170,11 +170,12 @@ Run r37: the branch split, through the final stage
 --------------------------------------------------
 
 Run r37 is the clock stage with the branch split (commit 2ac0661) on r36's
-placement, then routed, repaired and finished in a build folder of its own. The stage split three
-branches (``clk_branch_4``, ``clk_branch_1`` and ``clk_branch_2``, each into
-five and five or five and four loads), and left +10.7 ps of setup and
-+4.7 ps of hold on its estimate, with 3,113 hold buffers. On the extracted
-detailed route, before the ECO stage, the clock report gives:
+placement, then routed, repaired and finished in a build folder of its own.
+The stage split three branches (``clk_branch_4``, ``clk_branch_1`` and
+``clk_branch_2``, each into five and five or five and four loads), and left
++10.7 ps of setup and +4.7 ps of hold on its estimate, with 3,113 hold
+buffers. On the extracted detailed route, before the ECO stage, the clock
+report gives:
 
 .. code-block:: text
 
