@@ -8,30 +8,22 @@ everything below holds for each instance on its own.
 
 These notes are for the chip team. They cover what the views hold, how to
 place the two instances, the clock, supply, reset and test connections, and
-the timing that the chip has to meet at the pins. They describe release 2.0,
-which runs ``clk`` at 900 MHz (1.110 ns) and is built from commit 0a3e78b.
-Figures quoted from a run come from run r34, the clean build of that commit,
-unless they name another.
+the timing that the chip has to meet at the pins. They describe release 2.1,
+which runs ``clk`` at 900 MHz (1.110 ns), clocks each SRAM macro only in the
+cycles in which it is accessed, and is built from commit 114735c. Figures
+quoted from a run come from run r40, the clean build of that commit, unless
+they name another.
 
-Release 2.1, which gates each SRAM macro's clock by its access, keeps every
-port, clock, mode and budget of release 2.0. Its clean build, run r38,
-passes the sign-off command, and ``make handoff`` builds its views and reads
-each one back, but it is not signed off: its clock report misses the clock
-slew at one pin (51.1 ps against 50 ps) and the share of the upper clock
-wire on M6 and M7 (89.3% against 90%). The pins, clock arcs and drop below
-therefore stay release 2.0's. Run r38 draws 64.4 mW at the workload and
-37.1 mW at idle, against 73.0 mW and 56.6 mW, estimates that rest on the
-typical-only macro views. Its SS view gives ``clk`` clock tree path arcs of
-195.8 to 296.5 ps on the rising edge (release 2.0: 198.8 to 299.6 ps), and
-its static drop is 1.10% on ``VDD`` and 1.52% on ``VSS``.
-
-Release 2.0 keeps release 1.3's outline, pin names, pin edges, pin layers
-and supply straps, but the flow places the pins again from the new
-placement, so 1,923 of the 1,932 signal pins lie elsewhere along their edge
-than in release 1.3, and ``presetn`` has moved from M7 to M5. A floorplan
-made for release 1.3 therefore needs its pin access and its channels checked
-again against the tables below. Release 1.3 (850 MHz) stays buildable from
-commit 68a2075, whose copy of these notes describes its views.
+Release 2.1 keeps every port, clock, mode, budget and the outline of release
+2.0, the pin edges, the layer pair of each edge and the supply straps. The
+flow places the pins again from the new placement, though, so 1,915 of the
+1,932 signal pins lie elsewhere along their edge than in release 2.0, 826 of
+them on the other layer of their edge's pair, and ``pclk`` and ``presetn``
+have moved along the south edge. A floorplan made for release 2.0 therefore
+needs its pin access and its channels checked again against the tables
+below. Release 2.0 stays buildable from commit 00bc594 and release 1.3 (850
+MHz) from commit 68a2075, and each one's copy of these notes describes its
+views.
 
 Views
 -----
@@ -95,21 +87,21 @@ that no view takes another corner's clock-to-output, and from an SDC
 without a driving cell on ``clk``, so that the arcs do not count the driver.
 
 The views' clock tree path arcs of ``clk`` were compared with the latency
-that OpenSTA reports on run r34's final database with the corner's
+that OpenSTA reports on run r40's final database with the corner's
 libraries, the grade's derates and the final SPEF:
 
 ======  =======  ==================  ==================
 Corner  Edge     view                final database
 ======  =======  ==================  ==================
-SS      rising   198.8 to 299.6 ps   199.1 to 298.5 ps
-SS      falling  218.7 to 329.5 ps   219.2 to 327.8 ps
-TT      rising   162.4 to 248.7 ps   162.9 to 247.8 ps
-TT      falling  171.9 to 268.0 ps   172.6 to 266.4 ps
-FF      rising   144.8 to 223.9 ps   145.1 to 223.2 ps
-FF      falling  149.4 to 237.9 ps   150.0 to 236.4 ps
+SS      rising   196.5 to 295.2 ps   196.9 to 294.4 ps
+SS      falling  216.6 to 324.4 ps   217.1 to 323.0 ps
+TT      rising   160.5 to 245.5 ps   160.9 to 244.7 ps
+TT      falling  170.1 to 263.7 ps   170.8 to 262.3 ps
+FF      rising   143.1 to 221.6 ps   143.4 to 221.0 ps
+FF      falling  147.6 to 234.6 ps   148.2 to 233.2 ps
 ======  =======  ==================  ==================
 
-Every view is within 1.7 ps of the database, as release 1.3's were.
+Every view is within 1.5 ps of the database (release 2.0's within 1.7 ps).
 Do not derate the ``wcc`` cell again at chip level (give it a
 ``set_timing_derate`` of 1.0). Each view carries the clock pins' insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the
@@ -125,27 +117,27 @@ Every signal pin sits on the die edge, 0.084 um deep on M4 and M5 and
 =======================  ======  ======  ======  =====================
 Interface                Edge    Layers  Pins    Span along the edge
 =======================  ======  ======  ======  =====================
-fragment stream in       west    M4, M6  271     y 68.5 to 129.8 um
-transport stream out     east    M4, M6  280     y 55.2 to 132.2 um
-P parity stream out      east    M4, M6  276     y 69.1 to 134.3 um
-Q parity stream out      east    M4, M6  276     y 15.8 to 63.9 um
-AXI4 master              north   M5, M7  624     x 5.2 to 216.3 um
-target completions in    south   M5, M7  66      x 7.7 to 86.8 um
-host completions out     south   M5, M7  34      x 13.5 to 38.7 um
-APB slave                south   M5, M7  81      x 7.3 to 64.8 um
-scan and test            south   M5, M7  20      x 7.2 to 30.9 um
+fragment stream in       west    M4, M6  271     y 68.5 to 131.3 um
+transport stream out     east    M4, M6  280     y 57.3 to 131.7 um
+P parity stream out      east    M4, M6  276     y 67.5 to 135.2 um
+Q parity stream out      east    M4, M6  276     y 10.4 to 62.2 um
+AXI4 master              north   M5, M7  624     x 5.5 to 216.3 um
+target completions in    south   M5, M7  66      x 7.8 to 77.2 um
+host completions out     south   M5, M7  34      x 16.9 to 33.7 um
+APB slave                south   M5, M7  81      x 7.3 to 54.9 um
+scan and test            south   M5, M7  20      x 7.2 to 44.5 um
 =======================  ======  ======  ======  =====================
 
 The spans give the centres of the first and last pin of each interface.
-The clock and reset pins sit at the south-west corner.
+The clock and reset pins sit on the south edge, in its western fifth.
 
 ===========  ======  =====  ==============
 Pin          Edge    Layer  Centre
 ===========  ======  =====  ==============
 ``clk``      south   M5     x = 2.268 um
 ``rst_n``    south   M5     x = 6.156 um
-``pclk``     south   M5     x = 9.996 um
-``presetn``  south   M5     x = 17.388 um
+``pclk``     south   M5     x = 9.660 um
+``presetn``  south   M5     x = 42.828 um
 ===========  ======  =====  ==============
 
 The pins lie on the kit's routing tracks counted from the block's origin,
@@ -165,8 +157,8 @@ direction.
 A mirrored instance is legal but costs pin access. Mirrored, the two pin
 layers of an edge ask for origins that no single position gives, so some
 pins miss the chip's tracks. In MY an origin that puts the M5 pins on track
-leaves all 298 M7 pins of the north and south edges off track, and in MX
-the same happens to the 476 M6 pins of the west and east edges. Mirroring
+leaves all 293 M7 pins of the north and south edges off track, and in MX
+the same happens to the 459 M6 pins of the west and east edges. Mirroring
 also moves the clock entry. In MY ``clk`` enters at the south-east corner
 (x = 215.136 um from the instance's lower left), in MX at the north-west
 corner, and in R180 at the north-east corner. The tree inside is the same in
@@ -191,19 +183,22 @@ Clocks
 ``clk`` comes from the DPU clock spine and enters at the south-west corner,
 on M5 at x = 2.268 um. The block was closed with a BUFx4 driving the pin and
 a clock slew of at most 50 ps, so the spine should drive the pin at least as
-strongly. A root buffer next to the pin drives the trunk on M6 and M7 to six
-tap buffers beside the parity macros.
+strongly. A root buffer next to the pin drives the trunk on M6 and M7 to seven
+tap buffers beside the parity macros. Each SRAM macro's clock pin is driven
+by a clock gate of its own, opened only in the cycles in which the macro is
+accessed and closed while ``scan_en`` is high. The gates are leaves of the
+same tree, so the chip sees no extra clock pin or mode.
 
 The insertion delay from the pin to the registers and macros, from the
-clock reports of run r34 on the extracted layout in the functional mode with
+clock reports of run r40 on the extracted layout in the functional mode with
 the grade's derates:
 
 ======  ===========  =========  =======
 Corner  Earliest     Latest     Skew
 ======  ===========  =========  =======
-SS      256.6 ps     312.9 ps   56.3 ps
-TT      206.7 ps     256.7 ps   50.1 ps
-FF      181.8 ps     229.4 ps   47.5 ps
+SS      253.2 ps     309.0 ps   55.7 ps
+TT      203.9 ps     253.8 ps   49.9 ps
+FF      179.4 ps     227.3 ps   47.9 ps
 ======  ===========  =========  =======
 
 These figures include the BUFx4 at the pin. The Liberty views hold the same
@@ -214,8 +209,8 @@ from the clock edge at the block's registers.
 
 ``pclk`` is the APB clock of the configuration fabric. It enters on M5 at
 x = 9.996 um and has a small tree of its own, which serves the APB side of
-the bridge and scan chain 8. The sign-off run on r34 measured its mean
-arrival at the registers as 86.5 ps at SS, 67.0 ps at TT and 57.0 ps at FF.
+the bridge and scan chain 8. The sign-off run on r40 measured its mean
+arrival at the registers as 86.3 ps at SS, 67.0 ps at TT and 57.1 ps at FF.
 
 The two clocks are asynchronous. The block crosses between them with a
 four-phase request and acknowledge handshake through two-flop synchronizers,
@@ -234,11 +229,12 @@ which the abstract covers.
 
 The specification gives the block 2% of the supply as static drop on each
 rail, measured from the M9 pins inward. The chip's grid has to keep its own
-share within the rest of the chip's budget. Run r34 measured 1.69% (11.8 mV
-on VDD, 1.42% on VSS), the worst of the two rails, so the chip's grid has
-the rest of its budget less that share at the block's straps.
+share within the rest of the chip's budget. Run r40 measured 1.48% on VSS
+(10.4 mV), the worse of the two rails, and 1.05% (7.4 mV) on VDD, so the
+chip's grid has the rest of its budget less that share at the block's
+straps.
 
-The block carries 34,508 decap cells (7,782 um2), which hold about 125 pF at
+The block carries 34,514 decap cells (7,733 um2), which hold about 124 pF at
 TT by the kit's ngspice figures for each cell, beside the cells' own 198 pF
 or so between the rails. The physical design document estimates that the
 clock-edge burst, with the macro reads on the same rails, needs about 700 pF
@@ -248,23 +244,29 @@ macro power and on assumed burst widths. No dynamic drop analysis was run
 for the block.
 
 The sign-off command measures power as the average over the functional
-workload at TT, with the activity of the final netlist.
+workload at TT, with the activity of the final netlist. The idle figure is
+the block's own idle check: 2,000 cycles after the workload has drained,
+with every stream idle, every sink ready and both clocks running, on the
+final netlist at TT.
 
 ==========================  ===========
-Part (run r34)              Power
+Part (run r40)              Power
 ==========================  ===========
-SRAM macros                 44.9 mW
-combinational cells         11.4 mW
-registers                   9.8 mW
-clock network               7.0 mW
-total                       73.0 mW
+SRAM macros                 36.0 mW
+combinational cells         11.6 mW
+registers                   9.7 mW
+clock network               7.1 mW
+total                       64.4 mW
 of which leakage            1.2 mW
+at idle                     37.1 mW
 ==========================  ===========
 
-That is about 104 mA per instance at 0.7 V, 3% more than release 1.3 at 850
-MHz. There is no peak figure, since the sign-off command measures only the
-workload average. The macro power rests on the typical-only SRAM models and
-is an estimate.
+The macro row holds the 3 mW a macro that the specification's limits take
+for each of the eight, 24 mW in all, at the workload and at idle. The total
+is about 92 mA per instance at 0.7 V, 12% less than release 2.0 (73.0 mW)
+and 9% less than release 1.3 at 850 MHz (70.9 mW). There is no peak
+figure, since the sign-off command measures only the workload average. The
+macro power rests on the typical-only SRAM models and is an estimate.
 
 Resets and start-up
 -------------------
@@ -348,7 +350,7 @@ Test
 
 There are nine scan chains. Chains 0 to 7 shift on ``clk`` and chain 8 on
 ``pclk``, so no chain mixes clocks. The lengths come from the scan stitch of
-the placement that run r34 was routed from. The spare flip-flops are on no
+the placement that run r40 was routed from. The spare flip-flops are on no
 chain.
 
 =========  =====  ======  =================================
@@ -418,33 +420,35 @@ no waits. At 900 MHz the block has 5.5% of its cycles to spare against a
 (the specification, Line rate).
 
 Release 1.3 made the same change in metal only on release 1.2's layout.
-In release 2.0 the repeat is ordinary RTL, synthesized and placed with the
-rest of the block, so its function is release 1.3's and its layout is new.
+Since release 2.0 the repeat is ordinary RTL, synthesized and placed with
+the rest of the block, so its function is release 1.3's and its layout is
+new.
 
 What was run and what was not
 -----------------------------
 
-Run r34 was one ``make signoff`` from a clean checkout into an empty build
+Run r40 was one ``make signoff`` from a clean checkout into an empty build
 folder, and its sign-off run gave ``SIGNOFF PASS`` with the locked limits
-compared and release 2.0's two goals met (``period_ns`` 1.110,
-``bench_ingress_gbps`` 230.66). The release run of the command
-(``--release``) judged the same build again: ``SIGNOFF PASS``, 29 checks
+compared and release 2.1's three goals met (``power_mw`` 64.430,
+``period_ns`` 1.110, ``bench_ingress_gbps`` 230.66). The release run of the
+command (``--release``) judged the same build again: ``SIGNOFF PASS``, 29 checks
 passed (frozen, antenna, rebuilt, levels and faults not applicable).
 
 =================================  ==============================================================
-Check on run r34                   Result
+Check on run r40                   Result
 =================================  ==============================================================
 DRC                                clean in the windows that the sign-off command samples, 66 of
                                    330, with the flow's KLayout deck
 LVS                                clean. The sign-off command holds each cell's layout to its
                                    library's and traces the metal to every pin, with no device
                                    extraction on this kit
-setup at SS                        met, +14.4 ps worst
-hold at SS, TT and FF              met, +3.5 ps worst (FF)
+setup at SS                        met, +12.7 ps worst
+hold at SS, TT and FF              met, +3.0 ps worst (FF)
 data transitions                   met, no pin over 80 ps
-clock insertion and slew           312.9 ps against 350 ps at SS, slew at most 46.4 ps, met at
+clock insertion and slew           309.0 ps against 350 ps at SS, slew at most 49.7 ps, met at
                                    every corner
-static IR drop                     1.69% against 2%, met
+static IR drop                     1.48% against 2%, met
+idle power                         37.141 mW, 19.474 mW below release 2.0's 56.615 mW, met
 spare cells                        42 clusters, every input tied, every output open, checked
                                    on the final database
 =================================  ==============================================================

@@ -464,8 +464,12 @@ build, measured 64.1 mW at the workload, with the macros at 12.0 mW of their
 own against 20.9 mW and the eight gates at 0.08 mW, and 37.1 mW at idle,
 19.6 mW below release 2.0. Run r38, its clean build, measured 64.4 mW at
 the workload (combinational cells 11.6 mW, the rest as in r36) and
-37.084 mW at idle, 19.531 mW below release 2.0. These figures are estimates, because the macro
-views are typical-only and their clock energy does not depend on the enable.
+37.084 mW at idle, 19.531 mW below release 2.0. Run r40, the clean build
+that signed release 2.1 off, measured 64.430 mW at the workload (macros
+36.044 mW with their 24 mW, sequential 9.744 mW, clock 7.057 mW,
+combinational 11.585 mW) and 37.141 mW at idle, 19.474 mW below release 2.0.
+These figures are estimates, because the macro views are typical-only and
+their clock energy does not depend on the enable.
 
 Decoupling capacitance
 ----------------------
@@ -556,7 +560,9 @@ and 104.3 pF at SS, 367 nW of leakage at TT and 435 nW at SS). FILLER cells
 take only what is left after that repair. Release 2.0's layout gets its
 decap the same way. In run r34 the final layout holds 34,508 decap cells
 (7,782 um2), which by the per-cell figures above come to 125.2 pF at TT and
-108.7 pF at SS, with 383 nW of leakage at TT.
+108.7 pF at SS, with 383 nW of leakage at TT. Release 2.1's final layout
+in run r40 holds 34,514 decap cells (7,733 um2), 124.3 pF at TT and
+107.9 pF at SS by the same figures, with 380 nW of leakage at TT.
 
 The rails then hold about 320 pF against the 700 pF of this estimate. The
 cells' own burst is covered twice over, and the shortfall of about 380 pF

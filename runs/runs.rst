@@ -419,6 +419,16 @@ estimates.
      - 0 router, clean in the sampled windows
      - cells 10,395
      - the clock change of the head: 49.7 ps worst clock slew, 91.5% on M6 and M7, 64.430 mW (runs/r39_clock_trials.rst)
+   * - r40
+     - df7aa6c
+     - clean ``make signoff SIGNOFF_FLAGS=--record`` at 114735c: SIGNOFF PASS, all six clock reports and every own check pass; release run at 761ec46 and hand-off
+     - +12.7
+     - 0
+     - +3.0 (FF)
+     - none
+     - 0 router, clean in the sampled windows
+     - cells 10,395
+     - release 2.1 signed off, byte for byte r39b's layout: 64.430 mW at the workload, 37.141 mW at idle, 49.7 ps worst clock slew, 91.5% on M6 and M7 (runs/r40_release_21_signoff.rst)
 
 RTL freeze
 ----------

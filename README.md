@@ -7,16 +7,15 @@ GF(2^8) for up to 32 stripes on chip, spills partial parity to host memory
 over AXI4 under slot pressure, tracks the target completion of every data
 and parity fragment, and sends one host completion per stripe. It is one flat
 level in ASAP7 with eight SRAM macros, built to a ten-year long-life grade.
-Release 2.0 runs the core clock at 900 MHz (1.110 ns) and is the signed-off
-block. Release 2.1, in the head of this repository, has the same function and
-grade and clocks each SRAM macro only in the cycles in which it is accessed.
-It passes the sign-off command but misses two targets of the clock report,
-so it is not signed off. Release 1.3, at 850 MHz, stays buildable from its
-own commit.
+Release 2.1, in the head of this repository, runs the core clock at 900 MHz
+(1.110 ns), clocks each SRAM macro only in the cycles in which it is
+accessed, and is the signed-off block. Release 2.0, with the same function
+and grade and without the macro clock gates, and release 1.3, at 850 MHz,
+stay buildable from their own commits.
 
-![Routed layout of release 2.1 from run r38](runs/layout.png)
+![Routed layout of release 2.1 from run r40](runs/layout.png)
 
-Routed layout of release 2.1 from run r38, with the standard cells coloured
+Routed layout of release 2.1 from run r40, with the standard cells coloured
 by unit, the eight SRAM macros hatched, the M6 and M7 clock trunk in black
 and the 42 spare-cell clusters in magenta. The 2x2 parity macro block sits
 east of centre, the command map and stripe table in the south-west and the
@@ -27,76 +26,71 @@ Filler, decap and tap cells are not drawn.
 
 ## Status
 
-**Release 2.0, the 900 MHz grade, is signed off.** Its figures come from
-run r34 (runs/r34_release_20_signoff.rst): one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout at commit 0a3e78b into an
+**Release 2.1, power recovery at 900 MHz, is signed off.** Its figures come
+from run r40 (runs/r40_release_21_signoff.rst): one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout at commit 114735c into an
 empty build folder, with SIGNOFF PASS for `signoff/wcc.toml` (28 checks
-passed, both goals of release 2.0 met), the clock report passing at SS, TT
-and FF in both modes, and every own check passing on the final layout. The
-release run of the sign-off command on r34's build gave SIGNOFF PASS, and
-`make handoff` built every view and read each one back. Release 2.0 builds
-from commit 00bc594 (`git checkout 00bc594`, then `make signoff`), the last
-commit before release 2.1's RTL changes, whose design files and stages equal
-those of 0a3e78b.
+passed, `record` not applicable while it writes) and all three goals met
+(`power_mw` 64.430 mW against at most 66.0, `period_ns` 1.110,
+`bench_ingress_gbps` 230.66). The clock report passed at SS, TT and FF in
+both modes, and every own check passed on the final layout: the scan shift
+through all nine chains, the four-state reset, the cell mix, the placement
+check with the spare plan, the stream testbench on the final netlist, the
+idle power with its bar (37.141 mW, 19.474 mW below release 2.0's 56.615
+mW, at least 18.0 mW needed), the clock-gate fault check, the placement
+check failing on a copy with one spare wired, and the gate enable
+comparison. Commit b594e27 took the `runs/signoff.csv` that the run wrote,
+and commit 761ec46 emptied `tb/pending`, so no item is open in it. The
+release run of the sign-off command on r40's build at commit 761ec46 gave
+SIGNOFF PASS (29 checks, `record` 20 of 20 against r40's
+runs/signoff.csv), and `make handoff` built every view and read each one
+back. The figures of release 2.1 in this README come from r40 at commit
+114735c, and the layout picture is r40's. The power figures are estimates
+(below), and the weaknesses listed below stay.
 
-**Release 2.1, power recovery at 900 MHz, is not signed off.** Its figures
-come from run r38 (runs/r38_release_21_clean_build.rst): one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout at commit 85a5ef4 into an
-empty build folder. The sign-off command passed every check but `record`,
-all three goals among them (`power_mw` 64.381 mW against at most 66.0,
-`period_ns` 1.110, `bench_ingress_gbps` 230.66). `record` failed only
-because `tb/pending` still listed it while it passed; the run wrote
-`runs/signoff.csv`, commit e1ceb6a took that file and removed the row, and
-the release run of the sign-off command on r38's build then gave SIGNOFF
-PASS (29 checks, `record` among them). `make handoff` built every view and
-read each one back. The idle power check passed its bar (37.084 mW, 19.531
-mW below release 2.0's 56.615 mW, at least 18.0 mW needed), and so did every
-other own check: the scan shift, the four-state reset, the cell mix, the
-placement check, the stream testbench on the final netlist, the clock-gate
-fault check and the gate enable comparison. The clock report missed two of
-its targets: the clock slew at one region-net input (51.1 ps at SS and 50.3
-ps at FF at `clk_branch_109/A`, against 50 ps) and the share of the clock
-wire above the leaf level on M6 and M7 (89.3% against at least 90%). Both
-stand in `tb/pending` with their causes. The head of this repository changes
-the clock stage after r38: it splits each region net that reads over 30 ps
-on the stage's global route, and hangs at most three spokes on a tap. Trial
-r39b (runs/r39_clock_trials.rst) built that clock stage on r38's placement
-through the final stage in a build folder of its own, and its clock report
-passed (worst slew 49.7 ps, 91.5% on M6 and M7). `make signoff` on that
-build, which rebuilt no stage, gave SIGNOFF PASS and passed every own check,
-the idle bar among them (37.141 mW). It is not a clean build, so both misses
-stay listed until a clean `make signoff` of the head, and release 2.0 stays
-the signed-off block.
+The worst clock slew of r40 is 49.7 ps, 0.3 ps under its limit, and the
+share of the upper clock wire on M6 and M7 91.5% against at least 90%; both
+are the targets that release 2.1's earlier clean build, run r38 at commit
+85a5ef4, missed (51.1 ps and 89.3%) before the clock stage of 114735c
+(runs/r38_release_21_clean_build.rst, runs/r39_clock_trials.rst).
+
+**Release 2.0** is the signed-off block before 2.1. Its figures come from
+run r34 (runs/r34_release_20_signoff.rst), one clean `make signoff
+SIGNOFF_FLAGS=--record` at commit 0a3e78b with SIGNOFF PASS, the clock
+report passing and every own check passing, and a release run and `make
+handoff` on its build. Release 2.0 builds from commit 00bc594 (`git checkout
+00bc594`, then `make signoff`), the last commit before release 2.1's RTL
+changes, whose design files and stages equal those of 0a3e78b.
 
 Release 1.3 builds from commit 68a2075 (`git checkout 68a2075`, then
 `make signoff`), and its figures come from run r29 at commit 0cfa5af
 (Release 1.3 below).
 
-| Target | Specification | Release 2.0, r34 | Release 2.1, r38 (not signed off) | Release 1.3, r29 |
+| Target | Specification | Release 2.0, r34 | Release 2.1, r40 | Release 1.3, r29 |
 |---|---|---| --- |---|
-| Clock period, functional mode | 1.110 ns for release 2.0 (goal `period_ns`), at most 1.176 ns (the locked limit) | 1.110 ns | 1.110 ns | 1.176 ns |
-| Sustained ingress rate, K = 12 | at least 230.0 Gb/s for release 2.0, at least 217.5 Gb/s (locked) | 230.66 Gb/s | 230.66 Gb/s | 217.71 Gb/s |
+| Clock period, functional mode | 1.110 ns for releases 2.0 and 2.1 (goal `period_ns`), at most 1.176 ns (the locked limit) | 1.110 ns | 1.110 ns | 1.176 ns |
+| Sustained ingress rate, K = 12 | at least 230.0 Gb/s for releases 2.0 and 2.1, at least 217.5 Gb/s (locked) | 230.66 Gb/s | 230.66 Gb/s | 217.71 Gb/s |
 | Line rate for K = 4 to 12 | 100% | 100.00% at K = 4 over the steady-state window (230.63 Gb/s) | 100.00% at K = 4 (230.63 Gb/s) | 100.00% |
 | K = 1 rate | 50% of line rate in the steady state | 50.48% with shuffled completions, 66.67% in order | 50.48%, 66.67% | 50.18%, 66.67% |
 | Host completion latency | at most 6 cycles | 4 cycles in the quiet step of `errors` | the same runs as r34 | 4 to 5 cycles |
-| Drain after a refill with its repeat, 218 Gb/s source | stop at most 38 + 2L cycles, drain within 17.26 x the stop plus 19 cycles | 46-cycle stop at L = 4, 45 beats of backlog, drained in 789 cycles (17.15 x), on the RTL and on r34's final netlist | 46-cycle stop, drained in 789 cycles (17.15 x), on the RTL and on r38's final netlist | not tested |
-| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | no negative slack | +14.4 ps worst (functional mode; +5,030 ps in shift) | +17.6 ps (+5,020 ps in shift) | +10.7 ps |
-| Hold at SS, TT and FF, extracted | no negative slack | +3.5 ps worst (FF) | +4.0 ps (FF) | +3.5 ps |
-| Inputs to their registers and gates, setup at SS | no negative slack | +76.0 ps | +93.3 ps | +10.7 ps |
-| `rst_n` to the output ports, setup at SS | no negative slack | +90.3 ps | +142.7 ps | +191.4 ps |
-| Cells | about 50,000 | 48,266 logic cells (`logic_cells`), 53,467 synthesized, 70,013 placed (`placed_cells`, with 1,260 spare cells and ties) | 48,495, 53,719, 69,977 | 50,000, 55,618, 71,090 |
+| Drain after a refill with its repeat, 218 Gb/s source | stop at most 38 + 2L cycles, drain within 17.26 x the stop plus 19 cycles | 46-cycle stop at L = 4, 45 beats of backlog, drained in 789 cycles (17.15 x), on the RTL and on r34's final netlist | 46-cycle stop, drained in 789 cycles (17.15 x), on the RTL and on r40's final netlist | not tested |
+| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | no negative slack | +14.4 ps worst (functional mode; +5,030 ps in shift) | +12.7 ps (+5,017 ps in shift) | +10.7 ps |
+| Hold at SS, TT and FF, extracted | no negative slack | +3.5 ps worst (FF) | +3.0 ps (FF) | +3.5 ps |
+| Inputs to their registers and gates, setup at SS | no negative slack | +76.0 ps | +100.0 ps | +10.7 ps |
+| `rst_n` to the output ports, setup at SS | no negative slack | +90.3 ps | +135.8 ps | +191.4 ps |
+| Cells | about 50,000 | 48,266 logic cells (`logic_cells`), 53,467 synthesized, 70,013 placed (`placed_cells`, with 1,260 spare cells and ties) | 48,495, 53,719, 70,024 | 50,000, 55,618, 71,090 |
 | SLVT share | at most 25% of cells | 1.8% of the standard cells | 1.9% | 1.7% |
-| Clock insertion and skew at SS | at most 350 ps, 80 ps | 312.9 ps, 56.3 ps | 310.0 ps, 57.9 ps | 302.8 ps, 47.5 ps |
-| Clock slew | at most 50 ps | 46.4 ps at SS, 45.9 ps at FF | **51.1 ps at SS, 50.3 ps at FF, missed at one region-net input** | 44.7 ps |
-| Clock wire above the leaf level on M6 and M7 | at least 90% | 90.3% of 10,262 um | **89.3% of 9,993 um, missed** | 91.2% of 9,124 um |
-| Static IR drop | within 2% per rail | 1.69% on VDD (11.8 mV), 1.42% on VSS | 1.10% on VDD (7.7 mV), 1.52% on VSS (10.7 mV) | 1.48% |
+| Clock insertion and skew at SS | at most 350 ps, 80 ps | 312.9 ps, 56.3 ps | 309.0 ps, 55.7 ps | 302.8 ps, 47.5 ps |
+| Clock slew | at most 50 ps | 46.4 ps at SS, 45.9 ps at FF | 49.7 ps at SS, 49.6 ps at FF | 44.7 ps |
+| Clock wire above the leaf level on M6 and M7 | at least 90% | 90.3% of 10,262 um | 91.5% of 10,095 um | 91.2% of 9,124 um |
+| Static IR drop | within 2% per rail | 1.69% on VDD (11.8 mV), 1.42% on VSS | 1.05% on VDD (7.4 mV), 1.48% on VSS (10.4 mV) | 1.48% |
 | Max transition, data | 80 ps | met, no pin over | met | met |
 | DRC | no class beyond a stock block's | clean in the sampled windows | clean in the sampled windows | clean |
 | Routing and LVS | no open, no short | clean | clean | clean |
 | Die | 217.4 x 146.3 um | 217.404 x 146.340 um, 60.1% final utilization | the same, 60.2% | the same, 60.8% |
-| Power at the workload | at most 66.0 mW for release 2.1 (goal `power_mw`) | 73.0 mW (clock 7.0 mW, leakage 1.17 mW), without the decap cells' leakage | 64.4 mW (macros 36.0 mW, clock 7.0 mW, leakage 1.17 mW) | 70.9 mW |
-| Power at idle, 2,000 cycles after the workload | at least 18.0 mW below release 2.0's 56.615 mW for release 2.1 (own check) | 56.615 mW (run r35), 32.615 mW without the 24 mW for the macros | 37.084 mW, 13.084 mW without | not measured |
-| Decap | (plan, release 1.2) | 34,508 cells, 7,782 um2, 125.2 pF at TT by the kit's per-cell figures | 34,441 cells, 7,715 um2 | 34,099 cells, 120.2 pF at TT |
+| Power at the workload | at most 66.0 mW for release 2.1 (goal `power_mw`) | 73.0 mW (clock 7.0 mW, leakage 1.17 mW), without the decap cells' leakage | 64.4 mW (macros 36.0 mW, clock 7.1 mW, leakage 1.17 mW) | 70.9 mW |
+| Power at idle, 2,000 cycles after the workload | at least 18.0 mW below release 2.0's 56.615 mW for release 2.1 (own check) | 56.615 mW (run r35), 32.615 mW without the 24 mW for the macros | 37.141 mW, 13.141 mW without | not measured |
+| Decap | (plan, release 1.2) | 34,508 cells, 7,782 um2, 125.2 pF at TT by the kit's per-cell figures | 34,514 cells, 7,733 um2 | 34,099 cells, 120.2 pF at TT |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3%, 95% | 96.7%, 95% | 93.3%, 95% |
 | Coverage | 90% of lines and branches | 99.8%, 99.8% | 99.8%, 99.8% | 99.8%, 99.8% |
 
@@ -105,10 +99,11 @@ all nine chains passed, the four-state reset simulation passed, the cell mix
 passed, the placement check with the spare plan passed 77 of 77, the stream
 testbench passed its five runs on the final netlist (the drain the same as
 on the RTL), and the placement check failed, as it must, on a copy with one
-spare wired. Release 2.1's own checks on r38's final layout gave the same
-results, and the clock report missed the two targets in its column.
-runs/signoff.csv now holds r38's figures, written by the sign-off command
-with `--record`; r34's stand in its record.
+spare wired. Release 2.1's own checks on r40's final layout gave the same
+results, and also passed the idle power with its bar, the clock-gate fault
+check and the gate enable comparison. runs/signoff.csv now holds r40's
+figures, written by the sign-off command with `--record`; r34's stand in
+its record.
 
 What the sign-off command reads as estimates: the four SRAM types have
 typical-only timing views (derated by 10% against 5% for the cells) and no
@@ -150,19 +145,24 @@ Weaknesses that stay listed:
   with the sign-off timing to 0.7 ps. Run r32's gap of about 20 ps on a gate
   copy's enable could not be examined again, since its build is gone.
 - The share of the clock wire above the leaf level on M6 and M7 is 90.3%
-  in release 2.0, against its 90% floor, 89.3% in release 2.1 (run r38),
-  a miss, and 91.5% in trial r39b. The global route does not hold every
-  trunk net to M6 and M7, the layers that the flow gives the clock: on r38's
-  clock tree it lays the vertical runs of five trunk nets over and beside
-  the parity macros on M5 (run r39), and why was not established. Any change
-  of the placement or the tree moves the share by a point or two.
+  in release 2.0 and 91.5% in release 2.1 (run r40), against its 90%
+  floor, and release 2.1's earlier build missed it at 89.3% (run r38). The
+  global route lays parts of some trunk nets on M4 and M5, outside the
+  layers that the flow gives the clock. Global routes of r40's clock-stage
+  database show that this happens only where the trunk rule's wide tracks
+  and the signals compete for M6 and M7 over and beside the parity macros:
+  with the rule taken off, or with the signals held to M2 to M5, the guides
+  stay on M6 and M7 (run r40's record). No fix was built, so any change of
+  the placement or the tree moves the share by a point or two.
 - The upper nets of the clock tree run at 45 to 53 ps of slew against the
-  50 ps limit on several tap and region nets, and which of them misses
-  changes from route to route (runs r36 to r39). Trial r39b's worst pin has
-  0.3 ps to spare.
+  50 ps limit on several tap and region nets, and which of them is worst
+  changes from route to route (runs r36 to r40). Release 2.1's worst pin has
+  0.3 ps to spare (49.7 ps at SS on `clk_region_28_net`, which the clock
+  stage read at 29.9 ps, just under the 30 ps at which it splits a region
+  net).
 - Release 2.0 has about 900 more hold buffers than release 1.3. About 390
   come from the ingress head and I1 gates on different spokes, which release
-  2.1 puts under one spoke (3,373 in run r38), and the port-input groups of
+  2.1 puts under one spoke (3,411 in run r40), and the port-input groups of
   `axi_rdata` and `frag_in_data` move by about 370 from build to build with
   the register that the port budgets count from, which was not proved.
 - The power figures of release 2.1 rest on the macro views, which are
@@ -206,11 +206,22 @@ Weaknesses that stay listed:
   flow through spare placement in 8 min 54 s, then the floorplan check and
   the early run side by side in 56 s.
 - Run r36 was the first build, and run r37 split the branches that the
-  leaf splits overload. Run r38 is the clean build of commit 85a5ef4, with
-  the release run and the hand-off views (Status above). Run r39 tried the
-  clock stage with a split of the slowest region nets, and with three spokes
-  a tap, on the same placement, and the head carries that change (Status
-  above); its clean build is the next step.
+  leaf splits overload. Run r38, the clean build of commit 85a5ef4, passed
+  the sign-off command but missed the clock slew at one region-net input
+  and the M6 and M7 share. Run r39 tried the clock stage with a split of the
+  slowest region nets, and with three spokes a tap, on the same placement.
+  Run r40 is the clean build of that clock stage at commit 114735c, signed
+  off with the release run and the hand-off views (Status above,
+  runs/r40_release_21_signoff.rst).
+- Release run: `signoff run signoff/wcc.toml --release` on r40's build (the
+  r40 checkout at commit 761ec46, its own `--out`): SIGNOFF PASS, 29 checks
+  passed, the `record` check among them (20 of 20) against r40's
+  runs/signoff.csv; frozen, antenna, rebuilt, levels and faults not
+  applicable.
+- `make handoff` on r40's build built every view and read each one back
+  with its pins matching the ports. The views' `clk` clock tree path arcs
+  are 196.5 to 295.2 ps on the rising edge at SS. doc/integration.rst gives
+  release 2.1's pins, clock arcs, power and drop.
 
 ## Release 2.0
 
