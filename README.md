@@ -201,10 +201,10 @@ Weaknesses that stay listed:
   The RTL checks now start after the first reset, since a random start
   failed one of them at the first edge.
 - CI adds the idle testbench on the RTL. It passed on a clean clone with an
-  empty HOME at commit 24929f9 in 9 min 50 s: the function checks in
-  2 min 27 s, the stream and idle testbenches in 20 s and 9 s, beside the
-  flow through spare placement in 8 min 54 s, then the floorplan check and
-  the early run side by side in 56 s.
+  empty HOME at commit 404c906 in 9 min 48 s: the function checks in
+  2 min 28 s, the stream and idle testbenches in 20 s and 9 s, beside the
+  flow through spare placement in 8 min 53 s, then the floorplan check and
+  the early run side by side in 55 s.
 - Run r36 was the first build, and run r37 split the branches that the
   leaf splits overload. Run r38, the clean build of commit 85a5ef4, passed
   the sign-off command but missed the clock slew at one region-net input
