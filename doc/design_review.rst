@@ -434,9 +434,13 @@ through again. It found no serious fault. Three minor ones follow.
        real cause of that stop is not known.
      - minor
      - None in the design. The testbench is locked, and the grade stays at
-       1.110 ns, where every run passes. The weakness stays listed with
-       this arithmetic, and its cause is open.
-     - The locked testbench at 1.110 ns, 16 runs passing.
+       1.110 ns, where every run passes. The cause was later found in the
+       testbench: its phase search computes the ``pclk`` phase from the
+       given period, which moves it by only 0.09% an edge at 1.111 ns, while
+       the simulated clock runs at 1.112 ns.
+     - The locked testbench at 1.110 ns, 16 runs passing, and
+       ``refill_repeat`` alone at 1.110, 1.111, 1.1115 and 1.112 ns
+       (run r42).
    * - T3
      - One of the plan's fallbacks for a gate that cannot hold the clock
        slew, a buffer level under the gate, adds about 35 ps to its flops.

@@ -529,13 +529,23 @@ What is not covered
   listed below.
 * The testbench's clock is only right at a period with a whole number of
   picoseconds in its half period. At 1.111 ns its clock comes out at
-  1.112 ns, and in a run at that period ``refill_repeat`` stopped on its
-  watchdog while its aimed ``SPILL_BASE`` write searched for a ``pclk``
-  phase. The cause is not established: the plan put it down to a phase that
-  moves by 0.1% of a core cycle per ``pclk`` cycle, which holds at exactly
-  1.111 ns, but at 1.112 ns the phase moves by 0.72% (design review, finding
-  T2). The testbench is locked, and the grade is constrained at 1.110 ns,
-  where every run passes.
+  1.112 ns, and ``refill_repeat`` then stops on its watchdog. The cause is
+  the testbench's phase search, not the design (run r42). The search in
+  ``pclk_phase_align`` computes the ``pclk`` phase from ``+period_ns`` and
+  not from the clock that it simulates. At 1.111 ns a ``pclk`` period is
+  9.0009 of those periods, so the computed phase moves by only 0.09% of a
+  core cycle at each ``pclk`` edge. In run r42 the search for slot 213 began
+  at a phase of 0.632 and would have needed 521 ``pclk`` edges (about 4,690
+  core cycles) to reach its band of 0.1 to 0.29, and the watchdog stopped the
+  run after 4,001 idle cycles at 33,858.732 ns, with the block idle and no
+  transfer owed. The real phase against the 1.112 ns clock moves by -0.72%
+  an edge, as the design review worked out (finding T2), so even a search
+  that finishes lands at an arbitrary real phase. With the watchdog raised in
+  a traced copy the search did finish, and the testbench's own check then
+  stopped the run, since the calibrated offset from setup to the registers
+  came out at 12 and then 11 cycles. At 1.110 ns and at 1.112 ns the computed
+  and the real phase agree and the run passes. The testbench is locked, and
+  the grade is constrained at 1.110 ns, where every run passes.
 
 Logic that no port-level test can reach
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -130,9 +130,9 @@ Weaknesses that stay listed:
   macro gate it changes only the stripe table's pins while idle. Tags 0 to 15 are never a Q tag in the
   scattered-tag walk of the `tags` run.
 - The testbench's clock is only right at a period with a whole number of
-  picoseconds in its half period. At 1.111 ns its run `refill_repeat`
-  stopped on its watchdog, and the cause is not established (design review,
-  finding T2).
+  picoseconds in its half period. At 1.111 ns its run `refill_repeat` stops
+  on its watchdog, because its phase search computes the `pclk` phase from
+  the given period and not from the simulated 1.112 ns clock (run r42).
 - The stream testbench holds the stop of a refill to 38 + 2L cycles only
   with the stripe-table port free. A LOAD that meets a completion update
   stops the line one or two cycles longer, which the specification's refill
