@@ -621,3 +621,224 @@ An enable at SS has 953.5 ps for clock-to-output, logic and wire, about
 least +1.4 ps if the gate is 2 ps later than the leaf buffer at FF. The
 shares recomputed from the specification's access counts match the RTL's
 workload run, and the workload saving is 8.79 mW.
+
+Review of the clock trunk
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 lays the clock tree above the leaf level round the parity block
+(Physical design, Clocking). One reviewer read the requirements and the plan,
+worked the trunk's tracks, the parity block's layers, the slew and share
+targets, hold and the two-placement judgment through the plan with the
+kit's technology LEF and release 2.1's figures, and recomputed the plan's
+numbers. The plan was fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The trunk wire is 0.096 um wide and the kit asks 0.072 um beside a
+       wire over 0.033 um wide, so a signal's centre stays 0.136 um from the
+       trunk's and the second track on each side (0.128 um) is blocked. A
+       lone trunk wire takes five tracks of 0.064 um and N side by side take
+       3N + 2, while the global router charges three a wire: seven in one
+       corridor take 23 tracks and look like 21. A corridor sized from the
+       global route passes its overflow check and fails in the detailed
+       route.
+     - serious
+     - Corridors are sized at 3N + 2 tracks, and the clock-layer report
+       reads every upper net as the detailed route drew it, with its width
+       and layer, and fails on any run off M6 and M7 beyond pin access.
+     - The clock-layer report on the final layout of each build, and
+       ``make clock-layer-fault-check``, which moves one trunk run to M5 on
+       a copy of the final database and must see the report fail with the
+       moved length among its runs off M6 and M7 (run r41).
+   * - K2
+     - Over the two macro columns M1 to M4 are blocked by the macros, M5
+       carries the grids' straps and M8 and M9 the supplies, so M6 is the
+       one horizontal signal layer, and the macro grids put continuous M6
+       and M7 straps on it too. A trunk routed first, or a signal capacity
+       cut along its tracks, takes at least 284 track-um more from the
+       read-modify-write and parity buses, so the route fails on overflow or
+       the buses detour round the block.
+     - serious
+     - The upper tree stays off the parity block and its channel, and the
+       macro grids over the block lose M6 and M7 straps where the static
+       drop stays within 2% per rail. The straps are halved to 8.64 um
+       apart: stacks from M5 to M8 in their place would break more M6
+       tracks than the straps (grid trials in Physical design, Power grid).
+     - The global route of each build (no overflow, no rule dropped), the
+       sign-off command's static drop, and the clock-layer report.
+   * - K3
+     - Hold at FF is +3.0 ps on the parity write data into a P macro. A slew
+       mismatch of 5 ps a net between the clock stage and the final layout
+       is 1.6 to 2.1 ps of delay, and the launch and capture clocks split
+       below the trunk's end through several nets, so the skew can move by
+       about 12 ps from what the clock stage timed.
+     - minor
+     - Hold is judged and repaired on the routed, extracted database in the
+       ECO stage and never taken from the clock stage's figures.
+     - Hold at SS, TT and FF in both modes in the sign-off timing of each
+       build, and the ECO stage's hold at FF on the parity write data in
+       each record.
+   * - K4
+     - The plan judged the construction at the clock stage and the global
+       route, but its four targets are read on the final layout, and release
+       2.1's slew and share moved only after the detailed route and the ECO
+       (29.9 ps at the clock stage against 49.7 ps final, 89.4% after the
+       detailed route and 91.5% after the ECO in trial r39b).
+     - serious
+     - Two placements of the same netlist, release 2.1's and one at a
+       global placement density of 0.70, are taken through the detailed
+       route and extraction and judged on the four targets.
+     - The clock report and the clock-layer report on both placements'
+       routed databases, in their run records.
+   * - K5
+     - A share target of 93% took the guides of a new global route of the
+       clock stage's database (142 um) together with a share read after the
+       ECO's route (91.5%). If the ECO had already lifted those guides, only
+       64 um are gained and the share is 92.1%.
+     - minor
+     - The share target is at least 92%, and the structural target carries
+       the rest: every upper net at the rule's width on M6 and M7 beyond its
+       pin access, which the clock-layer report counts apart.
+     - The clock-layer report of each build.
+
+The rest held when it was worked out again. Release 2.1's share is 91.49%
+(9,235.5 of 10,095 um). M4 and M5 have about five times the resistance of a
+trunk wire on M6, and the worst net reads the same slew at SS and FF, so it
+is limited by its wire. 45 ps is 10% under 50 ps. The static drop with fewer
+macro straps was not recomputed in the plan, which gives no strap pitch over
+the macros; the grid trials give it.
+
+Second review of the clock trunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second reviewer got only the changed physical notes (Clocking, and the
+parity macros' straps under Power grid) and the plan, and worked the tree's
+levels, the routes round the block, the corridors' tracks, the slew,
+insertion and correlation budgets, hold, the estimate's wire figures, the
+static drop and the two-placement judgment through them. It found four
+serious faults and four minor ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The notes expect 47.2 ps at the worst clock pin at SS on release
+       2.1's placement and 46.9 ps at a density of 0.70, over the 45 ps
+       bar, and 5 ps of allowed correlation would put them at 52 ps. The
+       worst pins are the corner spokes' inputs at the end of a 96 um tap
+       net (1,622 ohm and 11.7 fF, about 19 ps of RC) and the gates on those
+       spokes, and the stage splits only leaf, branch and region nets. Half
+       the length would take about 4.7 ps of RC, but a level more costs 21
+       to 25 ps against 21.4 ps of insertion margin at the 0.70 density.
+     - serious
+     - None in this build. The tap and spoke nets cannot be split without
+       a level that the insertion cannot pay. The final layouts decide: a
+       pin over 45 ps there fails the clock report and stands in
+       ``tb/pending`` with its figure and cause.
+     - The clock report at SS and FF on the final layout of the build and
+       of the second placement (runs r45 and r46).
+   * - N2
+     - Under the M9 straps the rails' stacks leave M6 pads every 0.27 um
+       across the VDD and VSS columns, 0.216 um apart, and a trunk wire
+       needs 0.24 um, so no horizontal trunk wire passes a strap pair on one
+       track. A jog between the columns fits only on M7. The trunk's east
+       run, every lane along the block's edges and the corner spokes' runs
+       cross strap pairs, and in release 2.1 this was the cause of 468 of
+       the 705 runs off M6 and M7.
+     - serious
+     - None in this build: the router has no per-net layer range, and a
+       blockage on M4 and M5 at the stack columns would cut the signals'
+       tracks under every strap. The clock-layer report counts these runs
+       apart, and they fail its structural target.
+     - The clock-layer report of the final layout (runs under the M9
+       straps).
+   * - N3
+     - Each trunk end buffer drives up to four taps, so at least four of
+       them stand together against the block's west side beside P even and
+       Q even, with seven taps at the north-west corner and five at the
+       south-west corner. In run r32 four clock buffers beside a parity
+       macro dropped VDD by 14.5 mV (2.07%). The sideways move under the
+       strap pairs leaves out the end buffers, trunk repeaters and gates,
+       and every grid trial ran on release 2.1's tree.
+     - serious
+     - The trunk's end point lies 0.2 um from a VDD stack column of the M9
+       straps (x 91.7 against 91.5), and the taps move under the strap pair
+       there. The static drop of release 2.2's own layouts is judged.
+     - The sign-off command's ``ir`` check on the final layout (run r46),
+       and the same check on the second placement's routed layout (run
+       r45).
+   * - N4
+     - The 16.9 ohm/um of the estimate is above the kit's 11.9 ohm/um for a
+       minimum-width wire, where a wire three times as wide should be near
+       4 ohm/um, and the seven sample nets might be those that lost the
+       rule. On a 96 um net the two differ by far more than 5 ps.
+     - serious
+     - Held when checked: the kit's extraction rules give a wide wire the
+       resistance per um of a minimum-width one (run r11), and all seven
+       sample nets are 0.096 um wide on M6 and M7 along their whole length
+       (the clock-layer report finds no narrower shape on release 2.1's
+       layout, run r41). The notes now say so.
+     - The correlation of each upper net's slew between the clock stage and
+       the final layout in the clock report (runs r45 and r46).
+   * - N5
+     - The notes give only the clock stage's figures of the two placements,
+       at SS and in one mode, with no share, no FF figure and no
+       correlation, so the two-placement judgment was not yet made.
+     - minor
+     - Both placements are taken through the detailed route and extraction
+       and read on the four targets in their records.
+     - Runs r45 and r46.
+   * - N6
+     - Copying a clock gate for each zone adds gate instances, while the
+       plan keeps the netlist as release 2.1 built it.
+     - minor
+     - The netlist that the plan keeps is the synthesized and scan-stitched
+       one; the clock stage adds buffers and gate copies on the same enables
+       in every release (release 2.1 had four copies). The sign-off
+       command's equivalence check compares the final netlist with the
+       synthesized one.
+     - The sign-off command's ``equiv`` check of each build.
+   * - N7
+     - The rule that a spoke stands halfway between its tap and its loads
+       puts an east spoke over the block, at about (146.5, 109) for a tap at
+       (92, 121) and loads near (201, 97).
+     - minor
+     - The notes now state the east spokes as an exception to the rule,
+       as the clock stage builds them.
+     - The clock-layer report (no upper net over the block beyond its pin
+       access).
+   * - N8
+     - Trial e was rejected for cutting eleven of release 2.1's clock nets,
+       which release 2.2's tree no longer runs there. No grid trial routed
+       signals, so the buses' gain is asserted. The corridor widths did not
+       match their coordinates, and the west corridor had no width.
+     - minor
+     - Trial c stays the choice for its M7 room (93.8% of the tracks
+       unbroken against 75.7% in e). The corridor table now gives exact
+       coordinates and widths. The buses' room is read on the routed
+       layouts, not from the trials.
+     - The global route and the detailed route of each build.
+
+The rest held when it was worked out again: the die and core outlines at
+about 3:2, 900.9 MHz and the derates of 1.113 and 1.166, 45 ps as 10% under
+50 ps and 92% as two points over 90%, the five tracks of a lone trunk wire
+and the 3N + 2 rule, 33.75 tracks a lane with seven lanes in 22.8 um, the
+96 um tap nets against the block's 91.5 um and its halos, eight buffer
+levels on every path, the insertion and skew of trial t8 within 350 ps and
+80 ps, the IR percentages on a 0.70 V basis, trial c's macro drop under the
+cells', trial d's failure, and the unbroken tracks scaling with the strap
+pitch.
