@@ -819,8 +819,8 @@ serious faults and four minor ones.
      - minor
      - The notes now state the east spokes as an exception to the rule,
        as the clock stage builds them.
-     - The clock-layer report (no upper net over the block beyond its pin
-       access).
+     - The clock stage, which puts every east spoke at a corner and stops
+       on a spoke group in the channel.
    * - N8
      - Trial e was rejected for cutting eleven of release 2.1's clock nets,
        which release 2.2's tree no longer runs there. No grid trial routed
