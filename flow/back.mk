@@ -54,9 +54,11 @@ export ROUTE_ADJUSTMENT := 0.10
 # at 10% there too the trunk-rule nets overflowed small routing cells and lost the rule (trial t1: 20 nets
 # with GRT-0273 at 10%, 1 at none).
 export ROUTE_TRUNK_ADJUSTMENT := 0.0
-# The router takes the trunk rule off a clock net after nine rounds that leave overflow, so it gets 30 rounds.
-# On trial t8's clock stage database 10 rounds left one net without the rule and 30 none.
-export ROUTE_CONGESTION_ITERATIONS := 30
+# Rounds of the global route's overflow removal. On trial t8's clock-stage database 8 rounds took the trunk
+# rule off eight nets and 10 off one, while at 15, 20 and 30 the router kept the rule but cleared the overflow
+# by detours of the trunk nets along the block's north edge, up to 2.4 times their length, which put a spoke
+# net at 74.5 ps against 44.6 ps at 10 rounds (runs r43 and r44).
+export ROUTE_CONGESTION_ITERATIONS := 10
 export ROUTE_SLACK_FLOOR := 30
 export ROUTE_END_ITERATION := 64
 # decap
