@@ -303,6 +303,23 @@ proc is_crowded {x y} {
   return [expr {($x >= $::parity_west && $y >= ($::bottom + $::top) / 2) || ($x >= $x0 && $x <= $x1) || $x > $::parity_east}]
 }
 
+# M9 strap pairs
+array set strap_centres {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend strap_centres($name) [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+set pair_centres {}
+foreach power [lsort -integer -unique $strap_centres(VDD)] {
+  set ground [lindex [lsort -integer -index 1 [lmap x $strap_centres(VSS) {list $x [expr {abs($x - $power)}]}]] 0 0]
+  lappend pair_centres [expr {($power + $ground) / 2}]
+}
+
 # zones around the parity block
 # The upper tree keeps off the parity block and its channel, where M6 is the one horizontal layer left to the
 # read-modify-write and parity buses. Every group of loads at every level lies in one zone: west of the block,
@@ -357,6 +374,9 @@ proc group_point {level loads} {
         CN { set y $::channel_north }
         CS { set y $::channel_south }
       }
+      if {[zone_of $x $y] in {N S} && [in_channel_columns $x]} {
+        set x [off_strap_pair $x]
+      }
     }
     region {
       lassign [beyond_channel_end [list $x $y] 1] x y
@@ -377,6 +397,24 @@ proc beyond_channel_end {point lanes} {
     }
   }
   return [list $x $y]
+}
+
+proc in_channel_columns {x} {
+  lassign $::channel x0 x1
+  return [expr {$x >= $x0 && $x <= $x1}]
+}
+
+# A branch at a channel's end stands clear of the M9 strap pairs, whose rail stacks leave M6 and M7 pads at
+# every rail under both straps: in trial t8 the global route took the trunk rule off the branch nets that rose
+# from the channel's south end between the stack columns of a pair.
+proc off_strap_pair {x} {
+  set reach [expr {round($::env(CTS_STRAP_CLEARANCE) * $::dbu)}]
+  foreach centre $::pair_centres {
+    if {abs($x - $centre) < $reach} {
+      return [expr {$x < $centre ? $centre - $reach : $centre + $reach}]
+    }
+  }
+  return $x
 }
 
 proc in_channel {point} {
@@ -540,11 +578,17 @@ foreach group [concat [list $shared] [split_zoned $unshared $size(spoke) $diamet
   lappend spokes $spoke
   dict lappend side_spokes $side $spoke
 }
+# The corner spokes of each side stand a lane apart from each other across the east strip, so that their nets
+# down the strip do not share routing cells.
+set corner_names {}
 foreach entry $east_groups {
   lassign $entry side group
-  set spoke [add_buffer $upper_master clk_spoke_[incr count(clk,spoke)] $group [list $corner_x [lindex [dict get $tap_points $side] 1]]]
+  set column [expr {[dict exists $corner_spokes $side] ? [llength [dict get $corner_spokes $side]] : 0}]
+  set point [list [expr {$corner_x + $column * $lane_pitch}] [lindex [dict get $tap_points $side] 1]]
+  set spoke [add_buffer $upper_master clk_spoke_[incr count(clk,spoke)] $group $point]
   lappend spokes $spoke
   dict lappend corner_spokes $side $spoke
+  dict set corner_names [[[lindex $spoke 0] getInst] getName] 1
 }
 
 # A tap drives up to CTS_TAP_FANOUT spokes, or one spoke at the far corner, whose net runs the block's whole
@@ -660,24 +704,9 @@ while {[llength $frontier]} {
 # M9 pair, where the rails of both supplies have their stacks, unless that point lies in a keepout. In run r32
 # four spoke and feed buffers at the rail ends beside a parity macro, 5.7 um from the nearest VDD stack,
 # dropped VDD by 14.5 mV (2.07%).
-array set strap_centres {}
-foreach name {VDD VSS} {
-  foreach swire [[$block findNet $name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend strap_centres($name) [expr {([$box xMin] + [$box xMax]) / 2}]
-      }
-    }
-  }
-}
-set pair_centres {}
-foreach power [lsort -integer -unique $strap_centres(VDD)] {
-  set ground [lindex [lsort -integer -index 1 [lmap x $strap_centres(VSS) {list $x [expr {abs($x - $power)}]}]] 0 0]
-  lappend pair_centres [expr {($power + $ground) / 2}]
-}
 set moved 0
 foreach inst [$block getInsts] {
-  if {![regexp {^clk_(tap|spoke|feed|region)_} [$inst getName]]} continue
+  if {![regexp {^clk_(tap|spoke|feed|region)_} [$inst getName]] || [dict exists $corner_names [$inst getName]]} continue
   lassign [inst_centre $inst] x y
   set column [lindex [lsort -integer -index 1 [lmap centre $pair_centres {list $centre [expr {abs($centre - $x)}]}]] 0 0]
   if {[clear_of_macros [list $column $y]] ne [list $column $y] || [in_channel [list $column $y]]} continue
