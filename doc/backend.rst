@@ -157,9 +157,10 @@ only, and clock nets above the leaf level on M6 and M7.
 * Clock nets at the trunk rule's width are the first to overflow. After nine
   rounds that leave overflow the router drops the rule on a few of them and
   reports each one (GRT-0273). The trunk layers therefore keep their whole
-  capacity in the global route (``ROUTE_TRUNK_ADJUSTMENT``), the router gets
-  30 rounds, and the stage stops when the rule is dropped on any net, in the
-  first route or in the incremental routes after repair.
+  capacity in the global route (``ROUTE_TRUNK_ADJUSTMENT``), and the stage
+  stops when the rule is dropped on any net, in the first route or in the
+  incremental routes after repair. More rounds than 10 keep the rule but
+  detour the trunk nets (Physical design, Clocking).
 * The router stops with an error on overflow that it cannot remove, so a
   congested database never reaches detailed routing.
 * ``repair_design`` and setup repair run again on global-route parasitics,

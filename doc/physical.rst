@@ -198,11 +198,14 @@ The global route gives the trunk layers their whole capacity
 (``ROUTE_TRUNK_ADJUSTMENT``, against 10% on the signal layers): the signals
 use about 15% of M6 and 4% of M7, and at 10% the trunk-rule nets overflowed
 single routing cells and lost the rule (trial t1: twenty nets at 10%, one
-at none). The router takes the rule off a net after nine rounds that leave
-overflow, so it gets 30 rounds (``ROUTE_CONGESTION_ITERATIONS``); on trial
-t8's clock-stage database 10 rounds left one net without the rule and 30
-none. The route stage stops when the global route takes the rule off any
-net, as it stops on overflow.
+at none). The router takes the rule off a few nets when its rounds of
+overflow removal run out, and more rounds trade that for detours: on trial
+t8's clock-stage database 8 rounds took the rule off eight nets and 10 off
+one, while 15 to 30 rounds kept it on every net but detoured the trunk
+nets along the block's north edge by up to 2.4 times their length, which
+put a spoke net at 74.5 ps against 44.6 ps (runs r43 and r44). The flow
+keeps 10 rounds (``ROUTE_CONGESTION_ITERATIONS``). The route stage stops
+when the global route takes the rule off any net, as it stops on overflow.
 
 Estimates. Extraction gives a trunk-rule wire 16.9 ohm/um and 0.122 fF/um
 on M6 and M7, vias included (the median of release 2.1's seven upper nets

@@ -64,10 +64,15 @@ What decided each step:
   off for the estimate they were split. One net lost the rule in 10 rounds of
   the global route and none in 30 (A's database).
 
-The build of release 2.2 is t8 with its first trunk buffer 25 um from the
-pin, since the port's net to it read 42.7 ps at 35 um on the placement
-estimate, and with 30 rounds of the global route in the clock stage, the
-report and the route stage.
+A first build of t8 with its first trunk buffer 25 um from the pin (the
+port's net to it read 42.7 ps at 35 um on the placement estimate) and 30
+rounds of the global route everywhere was stopped after its clock stage:
+its own figures gave 337.3 ps of insertion, 80.2 ps of skew and 72.7 ps at
+a corner spoke's input. Global routes of t8's clock-stage database with
+the report at 11 to 30 rounds showed why (run r44): beyond 10 rounds the
+router keeps the rule on every net but detours the trunk nets along the
+block's north edge. The build of release 2.2 is t8 with its first trunk
+buffer 25 um from the pin and 10 rounds.
 
 Not run: t3 (t2 on B) and a trial between t1b and t2 were stopped when the
 next change was ready. These figures are the clock stage's, and only the

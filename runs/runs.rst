@@ -429,6 +429,46 @@ estimates.
      - 0 router, clean in the sampled windows
      - cells 10,395
      - release 2.1 signed off, byte for byte r39b's layout: 64.430 mW at the workload, 37.141 mW at idle, 49.7 ps worst clock slew, 91.5% on M6 and M7 (runs/r40_release_21_signoff.rst)
+   * - r41
+     - df7aa6c
+     - no stage run: r40's final layout read by the extended clock report and clock-layer report
+     - +12.7
+     - 0
+     - +3.0 (FF)
+     - none
+     - 0 router
+     - cells 10,395
+     - release 2.1's reference for 2.2: 91.5% on M6 and M7 with 539.5 um of pin access, 705 runs off M6 and M7 (320.4 um, 468 runs under the M9 straps), 3 pins over 45 ps at SS, 19 upper nets more than 5 ps from the clock stage (runs/r41_release_21_clock_layers.rst)
+   * - r42
+     - df7aa6c
+     - RTL only: ``refill_repeat`` of the locked testbench at 1.110, 1.111, 1.1115 and 1.112 ns
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - the watchdog stop at 1.111 ns is the testbench's phase search, not the design (runs/r42_watchdog_1111.rst)
+   * - r43
+     - df7aa6c
+     - clock stage, trials t1 to t8 of the tree round the parity block on two placements
+     - not routed
+     - not routed
+     - not routed
+     - 0 to 26 trunk-rule drops
+     - not routed
+     - cells about 10,400
+     - t8 chosen: 324.3 ps insertion, 66.7 ps skew, 47.2 ps worst slew on the clock stage's figures on release 2.1's placement (runs/r43_clock_trunk_trials.rst)
+   * - r44
+     - df7aa6c
+     - t8's route stage at 30 rounds of overflow removal, detailed route and extraction; ECO stopped
+     - +9.4
+     - 0
+     - -6.7 (before the ECO)
+     - none, no rule dropped
+     - 0 router
+     - cells about 10,400
+     - 61.3 ps worst clock slew, 89.7% on M6 and M7, 980 runs off them (692 under the M9 straps); the trunk nets detoured along the north edge (runs/r44_first_route_round_block.rst)
 
 RTL freeze
 ----------

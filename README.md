@@ -7,11 +7,13 @@ GF(2^8) for up to 32 stripes on chip, spills partial parity to host memory
 over AXI4 under slot pressure, tracks the target completion of every data
 and parity fragment, and sends one host completion per stripe. It is one flat
 level in ASAP7 with eight SRAM macros, built to a ten-year long-life grade.
-Release 2.1, in the head of this repository, runs the core clock at 900 MHz
-(1.110 ns), clocks each SRAM macro only in the cycles in which it is
-accessed, and is the signed-off block. Release 2.0, with the same function
-and grade and without the macro clock gates, and release 1.3, at 850 MHz,
-stay buildable from their own commits.
+Release 2.1 runs the core clock at 900 MHz (1.110 ns), clocks each SRAM
+macro only in the cycles in which it is accessed, and is the signed-off
+block; it builds from commit d41b967. The head of this repository carries
+release 2.2, a back-end revision of 2.1 that lays the upper clock tree round
+the parity block, which is not signed off (Release 2.2 below). Release 2.0,
+with the same function and grade and without the macro clock gates, and
+release 1.3, at 850 MHz, stay buildable from their own commits.
 
 ![Routed layout of release 2.1 from run r40](runs/layout.png)
 
@@ -25,6 +27,18 @@ nets, so the borders between units are approximate where their logic mixes.
 Filler, decap and tap cells are not drawn.
 
 ## Status
+
+**Release 2.2 is not signed off, and release 2.1 is the signed-off block.**
+Release 2.2's build from a clean checkout at commit ac6fa65 (run r46)
+stopped in its route stage, because the global route took the trunk rule
+off one clock net (`clk_gate_copy_10_net`), where the flow of 2.2 stops as
+it stops on overflow. With more rounds of overflow removal the router keeps
+the rule but detours the trunk nets, and the routed tree then misses the
+clock targets (run r44). The items stand in `tb/pending`, and Release 2.2
+below gives what was built and measured. Release 2.1 builds from commit
+d41b967 (`git checkout d41b967`, then `make signoff`), the last commit
+before release 2.2's flow changes, whose design files and stages equal
+those of 114735c.
 
 **Release 2.1, power recovery at 900 MHz, is signed off.** Its figures come
 from run r40 (runs/r40_release_21_signoff.rst): one `make signoff
@@ -171,6 +185,57 @@ Weaknesses that stay listed:
 - Moving SPILL_BASE while a stripe is spilled makes its refill read the
   wrong area without an error (review finding E5). The specification
   forbids it, and no test can catch software that breaks the rule.
+
+## Release 2.2
+
+Release 2.2 is a back-end revision of release 2.1 that lays the clock tree
+above the leaf level round the parity block and its channel, so that the
+clock targets get room (doc/physical.rst, Clocking). The RTL, the
+constraints, the netlist, the testbenches and the placement settings stay as
+in release 2.1, and so does every target. It is not signed off.
+
+- What the head builds: the upper tree in zones round the block, taps at
+  its west side and its north-west and south-west corners on lanes 2.16 um
+  apart, spokes of the east side at its north-east and south-east corners,
+  channel branches at the channel's ends, no feed level, and trunk end
+  buffers; the parity macros' M6 and M7 straps 8.64 um apart (IR trials in
+  doc/physical.rst, Power grid); the clock stage's estimates with the
+  extracted figures of a trunk-rule wire, two global routes of splits, and
+  each upper net's slew written at SS and FF; a route stage that stops when
+  the global route takes the trunk rule off a net; and a clock report that
+  holds every clock pin to 45 ps at SS and FF, the M6 and M7 share to 92%,
+  each upper net to M6 and M7 beyond its pin access and to within 5 ps of
+  the clock stage's figure, with `make clock-layer-fault-check` failing it on
+  a copy with a trunk run moved to M5. The ECO records the trunk nets it
+  routes again and the hold at FF on the parity write data.
+- Run r41 read release 2.1's final layout with the extended report: 91.5% on
+  M6 and M7, 705 runs off those layers beyond pin access (468 of them under
+  the M9 straps), the longest 25 um over the P odd macro, 3 clock pins over
+  45 ps, and 19 upper nets more than 5 ps from the clock stage's figure.
+- Run r43 tried eight trees at the clock stage on release 2.1's placement
+  and at a placement density of 0.70. The chosen one gives 322.8 ps of
+  insertion, 66.0 ps of skew and 51.8 ps at the worst clock pin on the clock
+  stage's figures of the build (run r46), with 4.6 um of low guides beyond
+  pin access against release 2.1's 48.5 um.
+- Run r44 took an earlier tree through the detailed route with 30 rounds of
+  overflow removal: no rule dropped and no routing violation, but the trunk
+  nets along the block's north edge detoured, and the routed tree read
+  61.3 ps at its worst clock pin, 89.7% on M6 and M7 and 980 runs off them
+  (692 under the M9 straps), with 18 upper nets more than 5 ps from the
+  clock stage's figure.
+- Run r46, the build at ac6fa65 with 10 rounds, stopped in the route stage
+  with the rule taken off one net, and the second placement's route stage
+  stopped in the same way on `clk_branch_64_net` (run r45).
+- The causes found: under the M9 straps the rails' stacks leave M6 pads of
+  both supplies 0.27 um apart, and no M6 track clears both by the trunk
+  rule's spacing, so every horizontal trunk wire that crosses a strap pair
+  changes track through M5 or M7 or passes under on M4, and the global
+  router sees those routing cells as full for a trunk wire. The lanes along
+  the block's edges cross a strap pair every 10.8 um.
+- The side item of the release: the watchdog stop of `refill_repeat` at
+  1.111 ns comes from the locked testbench's phase search (run r42).
+- Design review rows K1 to K5 and the second review of the notes, N1 to N8,
+  are in doc/design_review.rst.
 
 ## Release 2.1
 
