@@ -749,8 +749,9 @@ serious faults and four minor ones.
        a level that the insertion cannot pay. The final layouts decide: a
        pin over 45 ps there fails the clock report and stands in
        ``tb/pending`` with its figure and cause.
-     - The clock report at SS and FF on the final layout of the build and
-       of the second placement (runs r45 and r46).
+     - The clock report at SS and FF on the routed layouts of both
+       placements (runs r45 and r46): 60.2 and 54.6 ps at SS, so the bar is
+       missed and the miss stands in ``tb/pending``.
    * - N2
      - Under the M9 straps the rails' stacks leave M6 pads every 0.27 um
        across the VDD and VSS columns, 0.216 um apart, and a trunk wire
@@ -778,9 +779,8 @@ serious faults and four minor ones.
      - The trunk's end point lies 0.2 um from a VDD stack column of the M9
        straps (x 91.7 against 91.5), and the taps move under the strap pair
        there. The static drop of release 2.2's own layouts is judged.
-     - The sign-off command's ``ir`` check on the final layout (run r46),
-       and the same check on the second placement's routed layout (run
-       r45).
+     - The sign-off command's ``ir`` check on both placements' routed
+       layouts: 1.21% and 1.45% on the worst rail (runs r46 and r45).
    * - N4
      - The 16.9 ohm/um of the estimate is above the kit's 11.9 ohm/um for a
        minimum-width wire, where a wire three times as wide should be near

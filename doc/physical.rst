@@ -248,6 +248,21 @@ clock stage's figure and its skew 3.0 ps under (run r41). The worst pins are
 the inputs of the spokes at the block's far corners, at the end of a 96 um
 tap net, and the gates that those spokes drive down the east strip.
 
+Where it stands. This construction does not yet route. In every build of it
+the global route at 10 rounds took the trunk rule off one net, on which the
+route stage stops (runs r45 and r46), and at more rounds it kept the rule
+but detoured the trunk nets along the block's north edge. The one routed
+layout, with those detours, read 61.3 ps at its worst clock pin, 89.7% on
+M6 and M7 and 980 runs off them, 692 under the M9 straps (run r44). The
+crossing of the strap pairs is the common cause, and the next step is a
+grid or a trunk rule under which a trunk wire passes a strap pair on one M6
+track: M5 straps under the M9 straps, joined to M8 only where an M8 strap
+of their net crosses them, would leave M6 pads in each column every 2.16 um
+instead of every 0.54 um, 1.08 um apart across a pair instead of 0.27 um,
+and a trunk wire of the minimum width needs a band of 0.176 um, 0.072 um on
+each side since the pads are wider than 0.033 um, which the 0.216 um between
+the pads leaves.
+
 Each output register's payload has a clock gate of its own (the
 specification, Output registers), placed with its flops. The head and I1
 data gates of ``ingress`` share one spoke, since the head register launches

@@ -57,6 +57,45 @@ passes the rails' stacks of both supplies (Physical design, Clocking), so
 the lanes along the block's edges, which cross a strap pair every 10.8 um,
 take the most routing cells that the global router sees as full.
 
-Not run: the detailed route, the ECO, the final stage, the sign-off command,
-the clock reports, the own checks, the release run and the hand-off views of
-release 2.2. Release 2.1 stays the signed-off block (run r40).
+The same clock-stage database was then routed outside the build, by the
+route stage's script with 30 rounds instead of 10 and 8 threads, so that the
+construction could be read on a detailed route: the global route kept the
+rule on every net, and the detailed route converged without violations.
+
+.. code-block:: text
+
+   global route               setup WNS   -24.5 ps, TNS    -265.4 ps, hold WNS   -3.6 ps
+   global route, repaired     setup WNS     9.2 ps, TNS       0.0 ps, hold WNS   -3.6 ps
+   detailed route, extracted  setup WNS     4.9 ps, TNS       0.0 ps, hold WNS   -8.0 ps
+   detailed route             0 violations
+
+==============================================  ==================  ==================
+Figure on the routed, extracted layout          r40 (2.1, final)    r46 tree, 30 rounds
+==============================================  ==================  ==================
+insertion at SS, FF                             309.0, 227.3 ps     315.5, 231.4 ps
+skew at SS, FF                                  55.7, 47.9 ps       70.2, 59.5 ps
+worst clock slew at SS, FF                      49.7, 49.6 ps       60.2, 63.6 ps
+clock pins over 45 ps at SS                     3                   16
+M6 and M7 share                                 91.5%               89.3%
+pin access                                      539.5 um            592.3 um
+runs off M6 and M7 beyond pin access            705 (320.4 um)      1,016 (441.0 um)
+of them under the M9 straps                     468 (229.6 um)      694 (291.6 um)
+upper nets over 5 ps from the clock stage, SS   19 of 258           16 of 273
+largest difference, SS and FF                   -13.6, -8.5 ps      +27.0, +28.5 ps
+static drop, worst rail (``ir`` check)          1.48% (10.4 mV)     1.21% (8.5 mV)
+==============================================  ==================  ==================
+
+The worst pin is ``clk_gate_copy_26/CLK`` on ``clk_spoke_9_net``, which the
+clock stage read at 46.6 ps on its straight route and the detailed route
+drew along the detour of the global route. The nets that the clock stage
+routed straight and the route stage detoured (``clk_gate_copy_10_net``,
+``clk_gate_copy_13_net``, ``clk_spoke_9_net``, ``clk_tap_8_net``) make the
+positive differences; the trunk and the tap nets that stayed straight read
+5 to 8 ps under the clock stage, on its extracted wire figures. The static
+drop of the new tree passed the sign-off command's ``ir`` check (design
+review, N3). The r40 column is the final layout after its ECO; this one is
+the route before any ECO.
+
+Not run: the ECO, the final stage, the sign-off command (but its ``ir``
+check), the own checks, the release run and the hand-off views of release
+2.2. Release 2.1 stays the signed-off block (run r40).

@@ -469,6 +469,26 @@ estimates.
      - 0 router
      - cells about 10,400
      - 61.3 ps worst clock slew, 89.7% on M6 and M7, 980 runs off them (692 under the M9 straps); the trunk nets detoured along the north edge (runs/r44_first_route_round_block.rst)
+   * - r45
+     - df7aa6c
+     - release 2.2's stages at a placement density of 0.70: route stage stopped (trunk rule off clk_branch_64_net); then routed with 30 rounds outside the build
+     - -2.5
+     - -5.4
+     - -2.6 (before the ECO)
+     - none at 30 rounds
+     - 0 router
+     - cells about 10,400
+     - second placement of K4: 54.6 ps worst clock slew, 90.1% on M6 and M7, 942 runs off them, 62.4 ps skew (runs/r45_second_placement.rst)
+   * - r46
+     - df7aa6c
+     - clean ``make signoff`` at ac6fa65 stopped in the route stage (trunk rule off clk_gate_copy_10_net); its tree routed with 30 rounds outside the build
+     - +4.9
+     - 0
+     - -8.0 (before the ECO)
+     - none at 30 rounds
+     - 0 router
+     - cells about 10,400
+     - release 2.2 not signed off: 60.2 ps worst clock slew, 89.3% on M6 and M7, 1,016 runs off them, 1.21% static drop (runs/r46_release_22_build.rst)
 
 RTL freeze
 ----------

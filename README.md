@@ -225,7 +225,12 @@ in release 2.1, and so does every target. It is not signed off.
   clock stage's figure.
 - Run r46, the build at ac6fa65 with 10 rounds, stopped in the route stage
   with the rule taken off one net, and the second placement's route stage
-  stopped in the same way on `clk_branch_64_net` (run r45).
+  stopped in the same way on `clk_branch_64_net` (run r45; routed with 30
+  rounds, 54.6 ps at its worst clock pin and 90.1% on M6 and M7). Routed with 30
+  rounds outside the build, r46's tree read 315.5 ps of insertion and
+  70.2 ps of skew at SS, 60.2 ps at its worst clock pin at SS and 63.6 ps at
+  FF, 89.3% on M6 and M7, 1,016 runs off them (694 under the M9 straps),
+  and 1.21% of static drop.
 - The causes found: under the M9 straps the rails' stacks leave M6 pads of
   both supplies 0.27 um apart, and no M6 track clears both by the trunk
   rule's spacing, so every horizontal trunk wire that crosses a strap pair
@@ -236,6 +241,10 @@ in release 2.1, and so does every target. It is not signed off.
   1.111 ns comes from the locked testbench's phase search (run r42).
 - Design review rows K1 to K5 and the second review of the notes, N1 to N8,
   are in doc/design_review.rst.
+- CI passed on a clean clone with an empty HOME at commit 66089a5 in
+  11 min 32 s, beside two routing runs: the function checks in 2 min 27 s,
+  the flow through spare placement in 8 min 45 s, then the floorplan check
+  and the early run.
 
 ## Release 2.1
 
