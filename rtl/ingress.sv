@@ -580,8 +580,10 @@ module ingress (
     end
   end
 
+  // The fields load only with a new request. A plain fragment passes while a
+  // request waits for the table, and must not rewrite it.
   always_ff @(posedge clk) begin
-    if (pass0) begin
+    if (pass0 & (final_fragment | sealed)) begin
       table_request_op <= final_fragment ? OP_SEAL : OP_ERROR;
       table_request_slot <= i1_slot;
       table_request_arrived <= entry_arrived | index_bit;
