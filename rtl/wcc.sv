@@ -110,11 +110,22 @@ module wcc #(
     .reset_out  (preset)
   );
 
+  // The bridge uses the core reset as data in flops that it does not reset.
+  // The synchronizer's output rises at any point of a pclk cycle, so it is
+  // synchronized once more before the bridge reads it.
+  logic core_reset_pclk_async;
+
   reset_sync u_reset_sync_core_pclk (
     .clk        (pclk),
     .reset_n_in (rst_n),
     .test_mode  (test_mode),
-    .reset_out  (core_reset_pclk)
+    .reset_out  (core_reset_pclk_async)
+  );
+
+  bit_sync u_core_reset_pclk_sync (
+    .clk      (pclk),
+    .data_in  (core_reset_pclk_async),
+    .data_out (core_reset_pclk)
   );
 
   // Every ready and valid output is forced low by its own reset pin, so no
