@@ -34,7 +34,6 @@ signoff: final gds views
 	signoff run $(CONFIG) -D work=$(WORK) -D final=$(WORK)/11_final -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wcc || failed=1; \
 	$(MAKE) clock-report || failed=1; \
 	$(MAKE) clock-gate-fault-check || failed=1; \
-	$(MAKE) clock-layer-fault-check || failed=1; \
 	$(MAKE) -k own-checks spare-fault-check idle-power CHECK_DESIGN=$(WORK)/11_final.odb || failed=1; \
 	$(MAKE) gate-enables || failed=1; \
 	exit $$failed

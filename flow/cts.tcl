@@ -23,12 +23,6 @@ set_false_path -from [get_ports {scan_en test_mode}]
 # on the signal layers, and the estimate times them with the signal wire.
 source $::env(PLATFORM_DIR)/setRC.tcl
 source constraints/grade_cts.tcl
-# The trunk layers take the resistance and capacitance that extraction gives a trunk-rule wire there, so that
-# the tree is split and sized on figures that the final layout keeps (doc/physical.rst, Clocking).
-lassign $::env(TRUNK_WIRE_RC) trunk_resistance trunk_capacitance
-foreach layer $trunk_layers {
-  set_layer_rc -layer $layer -resistance $trunk_resistance -capacitance $trunk_capacitance
-}
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
 set_wire_rc -clock -layer [lindex $trunk_layers 0]
 
@@ -50,18 +44,17 @@ proc microns {point} {
 }
 
 # tree plan
-# The tree is built from the sinks up, level by level, so that every flop sits at the same depth below the
-# trunk's end:
+# The tree is built from the sinks up, level by level, so that every flop sits at the same depth below the tap:
 #
-#   pin - trunk - trunk end - tap - spoke - region     - branch - leaf - flops
-#   pin - trunk - trunk end - tap - spoke - clock gate - branch - leaf - gated flops
+#   pin - trunk - tap - spoke - feed       - region - branch - leaf - flops
+#   pin - trunk - tap - spoke - clock gate - region - branch - leaf - gated flops
 #
 # Each level groups the loads of the level below by halving their box, across its longer side, until a group
 # holds at most CTS_<LEVEL>_SIZE loads within a box of half-perimeter CTS_<LEVEL>_DIAMETER, and puts one
-# buffer in the middle of each group. A clock gate takes the place of a region buffer. Leaf nets route on the
+# buffer in the middle of each group. A clock gate takes the place of a feed buffer. Leaf nets route on the
 # signal layers and stay short; the nets above them route on the trunk layers, and their reach grows level by
 # level.
-set levels {leaf branch region spoke}
+set levels {leaf branch region feed spoke}
 foreach level $levels {
   set size($level) $::env(CTS_[string toupper $level]_SIZE)
   set diameter($level) [expr {round($::env(CTS_[string toupper $level]_DIAMETER) * $dbu)}]
@@ -187,8 +180,8 @@ proc build_level {prefix level loads} {
   global size diameter count
   set master [expr {$level eq "leaf" ? $::leaf_master : $::upper_master}]
   set next {}
-  foreach group [split_zoned $loads $size($level) $diameter($level)] {
-    lappend next [add_buffer $master ${prefix}_${level}_[incr count($prefix,$level)] $group [group_point $level $group]]
+  foreach group [split_loads $loads $size($level) $diameter($level)] {
+    lappend next [add_buffer $master ${prefix}_${level}_[incr count($prefix,$level)] $group]
   }
   return $next
 }
@@ -260,9 +253,9 @@ foreach gate $gates {
 puts "clk reaches [llength $flops] flops, [llength $gates] clock gates and [llength $macro_gates] macro gates"
 
 # clock gates
-# Each gate drives the branch buffers of its own flops, as a region buffer does. Every gate is swapped for
-# CTS_GATE_CELL, which has the same pins and drives one branch buffer next to it, and a gate whose flops need
-# more branch buffers for CTS_WIDE_GATE_CELL, which drives a large buffer's load but loads its spoke with
+# Each gate drives the region buffers of its own flops, as a feed buffer does. Every gate is swapped for
+# CTS_GATE_CELL, which has the same pins and drives one region buffer next to it, and a gate whose flops need
+# more region buffers for CTS_WIDE_GATE_CELL, which drives a large buffer's load but loads its spoke with
 # 5.9 fF against 2.2 fF.
 set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
 foreach gate $gates {
@@ -277,10 +270,8 @@ puts "[llength $gates] clock gates are $::env(CTS_GATE_CELL)"
 # AXI4 pins on the north edge crowd the routing, and so do the data paths in the channel between the block's
 # columns (run r07). In run r11 the routed leaf nets north-east of the block came out up to 40 ps above their
 # placement estimate, against 15 ps elsewhere, and on a route of the r10 placement a leaf net of 28 flops in
-# the channel 22 ps. The whole strip east of the block counts too: in trial t6 a leaf of 28 Q FIFO flops
-# there read 60 ps at SS on the clock stage's figures. Leaf groups there are held to
-# CTS_CROWDED_LEAF_SIZE flops within CTS_CROWDED_LEAF_DIAMETER, and a leaf group never straddles the edge of
-# that area.
+# the channel 22 ps. Leaf groups there are held to CTS_CROWDED_LEAF_SIZE flops within
+# CTS_CROWDED_LEAF_DIAMETER, and a leaf group never straddles the edge of that area.
 set parity {}
 foreach inst [macros] {
   if {[string match *u_parity_store.* [$inst getName]]} {
@@ -300,125 +291,7 @@ set channel [list [tcl::mathfunc::max {*}[lmap box $parity {expr {[$box xMax] < 
 
 proc is_crowded {x y} {
   lassign $::channel x0 x1
-  return [expr {($x >= $::parity_west && $y >= ($::bottom + $::top) / 2) || ($x >= $x0 && $x <= $x1) || $x > $::parity_east}]
-}
-
-# M9 strap pairs
-array set strap_centres {}
-foreach name {VDD VSS} {
-  foreach swire [[$block findNet $name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend strap_centres($name) [expr {([$box xMin] + [$box xMax]) / 2}]
-      }
-    }
-  }
-}
-set pair_centres {}
-foreach power [lsort -integer -unique $strap_centres(VDD)] {
-  set ground [lindex [lsort -integer -index 1 [lmap x $strap_centres(VSS) {list $x [expr {abs($x - $power)}]}]] 0 0]
-  lappend pair_centres [expr {($power + $ground) / 2}]
-}
-
-# zones around the parity block
-# The upper tree keeps off the parity block and its channel, where M6 is the one horizontal layer left to the
-# read-modify-write and parity buses. Every group of loads at every level lies in one zone: west of the block,
-# north, south or east of it, or in one half of the channel, which is fed from its end on that side.
-set block_box [list [expr {$parity_west - $halo}] [expr {$bottom - $halo}] [expr {$parity_east + $halo}] [expr {$top + $halo}]]
-set margin [expr {round(($::env(MACRO_HALO) + 1.0) * $dbu)}]
-set channel_north [expr {$top + $margin}]
-set channel_south [expr {$bottom - $margin}]
-
-proc zone_of {x y} {
-  lassign $::block_box x0 y0 x1 y1
-  lassign $::channel c0 c1
-  if {$x < $x0} {
-    return W
-  } elseif {$x > $x1} {
-    return E
-  } elseif {$y > $y1} {
-    return N
-  } elseif {$y < $y0} {
-    return S
-  } elseif {$x >= $c0 && $x <= $c1} {
-    return [expr {2 * $y >= $y0 + $y1 ? "CN" : "CS"}]
-  }
-  # A point on a macro's halo belongs to the nearest side outside the block.
-  set sides [list [list W [expr {$x - $x0}]] [list E [expr {$x1 - $x}]] [list N [expr {$y1 - $y}]] [list S [expr {$y - $y0}]]]
-  return [lindex [lsort -integer -index 1 $sides] 0 0]
-}
-
-proc split_zoned {loads size diameter} {
-  set zones {}
-  foreach load $loads {
-    dict lappend zones [zone_of [lindex $load 1] [lindex $load 2]] $load
-  }
-  set groups {}
-  foreach zone [lsort [dict keys $zones]] {
-    lappend groups {*}[split_loads [dict get $zones $zone] $size $diameter]
-  }
-  return $groups
-}
-
-# A branch of channel leaves stands at the channel's end on its side, so that only its net runs along the
-# channel. Every other buffer stands in the middle of its loads, but a region buffer or a gate over a
-# channel's end stands a lane beyond it: in trial t1 the branches, regions and gate copies of the gated flops
-# in the channel piled up at its south end, and the global route took the trunk rule off eleven of their nets.
-proc group_point {level loads} {
-  lassign [box_of $loads] x0 y0 x1 y1
-  set x [expr {($x0 + $x1) / 2}]
-  set y [expr {($y0 + $y1) / 2}]
-  switch $level {
-    branch {
-      switch [zone_of $x $y] {
-        CN { set y $::channel_north }
-        CS { set y $::channel_south }
-      }
-      if {[zone_of $x $y] in {N S} && [in_channel_columns $x]} {
-        set x [off_strap_pair $x]
-      }
-    }
-    region {
-      lassign [beyond_channel_end [list $x $y] 1] x y
-    }
-  }
-  return [clear_of_macros [list $x $y]]
-}
-
-proc beyond_channel_end {point lanes} {
-  lassign $point x y
-  lassign $::channel x0 x1
-  set reach [expr {$lanes * round($::env(CTS_LANE_PITCH) * $::dbu)}]
-  if {$x >= $x0 && $x <= $x1} {
-    if {$y >= $::channel_north && $y < $::channel_north + $reach} {
-      set y [expr {$::channel_north + $reach}]
-    } elseif {$y <= $::channel_south && $y > $::channel_south - $reach} {
-      set y [expr {$::channel_south - $reach}]
-    }
-  }
-  return [list $x $y]
-}
-
-proc in_channel_columns {x} {
-  lassign $::channel x0 x1
-  return [expr {$x >= $x0 && $x <= $x1}]
-}
-
-# A branch at a channel's end stands clear of the M9 strap pairs, whose rail stacks leave M6 and M7 pads at
-# every rail under both straps: in trial t8 the global route took the trunk rule off the branch nets that rose
-# from the channel's south end between the stack columns of a pair.
-proc off_strap_pair {x} {
-  set reach [expr {round($::env(CTS_STRAP_CLEARANCE) * $::dbu)}]
-  foreach centre $::pair_centres {
-    if {abs($x - $centre) < $reach} {
-      return [expr {$x < $centre ? $centre - $reach : $centre + $reach}]
-    }
-  }
-  return $x
-}
-
-proc in_channel {point} {
-  return [expr {[zone_of {*}$point] in {CN CS}}]
+  return [expr {($x >= $::parity_west && $y >= ($::bottom + $::top) / 2) || ($x >= $x0 && $x <= $x1)}]
 }
 
 proc build_leaves {prefix loads} {
@@ -433,7 +306,7 @@ proc build_leaves {prefix loads} {
     }
   }
   set next [build_level $prefix leaf $open]
-  foreach group [split_zoned $crowded $::env(CTS_CROWDED_LEAF_SIZE) [expr {round($::env(CTS_CROWDED_LEAF_DIAMETER) * $::dbu)}]] {
+  foreach group [split_loads $crowded $::env(CTS_CROWDED_LEAF_SIZE) [expr {round($::env(CTS_CROWDED_LEAF_DIAMETER) * $::dbu)}]] {
     lappend next [add_buffer $::leaf_master ${prefix}_leaf_[incr count($prefix,leaf)] $group]
   }
   return $next
@@ -442,7 +315,7 @@ proc build_leaves {prefix loads} {
 # ungated flops and macros
 # Each macro gate stands next to its macro's clock pin as a leaf of the tree, so the macro is clocked at the
 # depth of the flops around it. It is sized for the 25 fF pin with CTS_MACRO_GATE_CELL, which gives the pin a
-# slew and a delay close to those of the leaf buffer. It is neither swapped to the register gates' cell nor
+# slew and a delay close to those of the leaf buffer. It is neither swapped to the feed-level gate cell nor
 # copied.
 set leaves [build_leaves clk $flops]
 set macro_gate_master [[ord::get_db] findMaster $::env(CTS_MACRO_GATE_CELL)]
@@ -454,17 +327,16 @@ foreach gate $macro_gates {
   lappend leaves [list [input_of $gate] $x $y]
 }
 puts "[llength $macro_gates] macro gates are $::env(CTS_MACRO_GATE_CELL)"
-set feeds [build_level clk region [build_level clk branch $leaves]]
+set feeds [build_level clk feed [build_level clk region [build_level clk branch $leaves]]]
 
 # gated flops
-# Each gate takes the place of a region buffer: it moves to the middle of the branch buffers of its own flops
-# and keeps its output net, which now drives them. The tree has no feed level, since the way round the parity
-# block already takes one more level than release 2.1's tree, and at nine levels the clock stage's figures
-# put the insertion at 345 ps on release 2.1's placement and 354 ps at a placement density of 0.70 (trials t4
-# and t5). Where a gate's branch buffers lie in more than one zone, number more than CTS_GATE_FANOUT, or lie
-# further apart than CTS_GATE_DIAMETER, the gate is copied for each group of them, on the same enable. In run
-# r31 a transport FIFO entry's regions spread 115 um on both sides of the parity block, and its gate net's
-# slew came to 77 ps before routing.
+# Each gate takes the place of a feed buffer: it moves to the middle of the region buffers of its own flops
+# and keeps its output net, which now drives them. Where those region buffers lie further apart than
+# CTS_GATE_DIAMETER, the gate is copied for each group of them within that diameter, on the same enable, so
+# that no gate net runs across the core. In run r31 a transport FIFO entry's regions spread 115 um on both
+# sides of the parity block, and its gate net's slew came to 77 ps before routing. Each copy is one more feed,
+# so the diameter copies only such gates: at 50 um run r32 made 20 copies, 13 more spokes and twice the tap
+# buffers, and the net to the taps reached 51.3 ps at FF.
 set gate_diameter [expr {round($::env(CTS_GATE_DIAMETER) * $dbu)}]
 set gate_copies 0
 foreach gate $gates {
@@ -475,8 +347,8 @@ foreach gate $gates {
       lappend gated_flops [load_of $iterm]
     }
   }
-  set gated_branches [build_level clk branch [build_leaves clk $gated_flops]]
-  set groups [split_zoned $gated_branches $::env(CTS_GATE_FANOUT) $gate_diameter]
+  set gated_regions [build_level clk region [build_level clk branch [build_leaves clk $gated_flops]]]
+  set groups [split_loads $gated_regions [llength $gated_regions] $gate_diameter]
   set copy $gate
   foreach group $groups {
     if {$copy eq "NULL"} {
@@ -498,7 +370,7 @@ foreach gate $gates {
       $copy swapMaster [[ord::get_db] findMaster $::env(CTS_WIDE_GATE_CELL)]
     }
     lassign [box_of $group] x0 y0 x1 y1
-    lassign [clear_of_macros [beyond_channel_end [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] 1]] x y
+    lassign [clear_of_macros [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]] x y
     $copy setLocation [expr {$x - [[$copy getMaster] getWidth] / 2}] [expr {$y - [[$copy getMaster] getHeight] / 2}]
     lappend feeds [list [input_of $copy] $x $y]
     set copy NULL
@@ -506,43 +378,26 @@ foreach gate $gates {
 }
 puts "$gate_copies clock gates copied"
 
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+# tap beside the parity block
+# The tap buffers stand against the west side of the parity block at its middle height, on the trunk's side of
+# the block and within 20 um of the middle of the sinks. Each drives up to CTS_TAP_FANOUT spoke buffers. Four
+# spokes a tap reached 73 um from the tap and read 52.5 ps at SS on a detailed route (trial r39a); with three
+# a tap, the tap nets of trial r39b read at most 46.1 ps there.
+set tap [list [expr {$parity_west - round(($::env(MACRO_HALO) + 1.0) * $dbu)}] [expr {($bottom + $top) / 2}]]
 
-# taps and spokes
-# West of the parity block the taps stand against its west side at its middle height, where the trunk
-# arrives, and north and south of the block at its north-west and south-west corners. Each tap north or south
-# of the block, with its spokes along the edge, keeps a lane of its own, CTS_LANE_PITCH apart: where their nets
-# shared one lane (trial t1), they crowded the same routing cells and the global route took the trunk rule off
-# them (GRT-0273).
-set west_x [expr {$parity_west - $margin}]
-set north_y [expr {$top + $margin}]
-set south_y [expr {$bottom - $margin}]
-set lane_pitch [expr {round($::env(CTS_LANE_PITCH) * $dbu)}]
-set tap_points [dict create west [list $west_x [expr {($bottom + $top) / 2}]] \
-  north [list $west_x $north_y] south [list $west_x $south_y]]
-set lane_step [dict create north $lane_pitch south [expr {-$lane_pitch}]]
-set tap_sides [dict create W west N north S south]
-
-# A spoke stands halfway between its tap and the middle of its loads, so that no wire from the tap runs
-# further than half the way to the far sinks. A spoke of the east side stands at the block's north-east or
-# south-east corner, where its net turns down the east side, and takes up to CTS_CORNER_SPOKE_SIZE loads.
+# spokes
+# A spoke buffer stands halfway between the tap and the middle of its loads, so that no wire from the tap
+# runs further than half the way to the far sinks.
 # The gates of CTS_SHARED_SPOKE share one spoke buffer. The head register of ingress launches straight into
 # the I1 register through a single inverter, each behind its own gate, and on spokes of their own the capture
 # clock came 47 ps after the launch at FF with only the tap in common, which cost about 390 hold buffers
 # (run r34).
-set corner_x [expr {$parity_east + $margin}]
 set spokes {}
 set shared {}
 set unshared {}
-set east {}
 foreach feed $feeds {
   if {[[[lindex $feed 0] getInst] getName] in $::env(CTS_SHARED_SPOKE)} {
     lappend shared $feed
-  } elseif {[zone_of [lindex $feed 1] [lindex $feed 2]] eq "E"} {
-    lappend east $feed
   } else {
     lappend unshared $feed
   }
@@ -550,89 +405,18 @@ foreach feed $feeds {
 if {[llength $shared] != [llength $::env(CTS_SHARED_SPOKE)]} {
   error "found [llength $shared] of the [llength $::env(CTS_SHARED_SPOKE)] gates of CTS_SHARED_SPOKE among the feeds"
 }
-set middle_y [expr {($bottom + $top) / 2}]
-set east_groups {}
-foreach half {north south} {
-  set loads {}
-  foreach feed $east {
-    if {($half eq "north") == ([lindex $feed 2] >= $middle_y)} {
-      lappend loads $feed
-    }
-  }
-  foreach group [split_loads $loads $::env(CTS_CORNER_SPOKE_SIZE) $diameter(spoke)] {
-    lappend east_groups [list $half $group]
-  }
-}
-set side_spokes {}
-set corner_spokes {}
-foreach group [concat [list $shared] [split_zoned $unshared $size(spoke) $diameter(spoke)]] {
+foreach group [concat [list $shared] [split_loads $unshared $size(spoke) $diameter(spoke)]] {
   lassign [box_of $group] x0 y0 x1 y1
-  set zone [zone_of [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-  if {![dict exists $tap_sides $zone]} {
-    error "a spoke group lies in the parity block's channel ([microns [list $x0 $y0]] to [microns [list $x1 $y1]])"
-  }
-  set side [dict get $tap_sides $zone]
-  lassign [dict get $tap_points $side] tx ty
-  set point [clear_of_macros [list [expr {($tx + ($x0 + $x1) / 2) / 2}] [expr {($ty + ($y0 + $y1) / 2) / 2}]]]
-  set spoke [add_buffer $upper_master clk_spoke_[incr count(clk,spoke)] $group $point]
-  lappend spokes $spoke
-  dict lappend side_spokes $side $spoke
-}
-# The corner spokes of each side stand a lane apart from each other across the east strip, so that their nets
-# down the strip do not share routing cells.
-set corner_names {}
-foreach entry $east_groups {
-  lassign $entry side group
-  set column [expr {[dict exists $corner_spokes $side] ? [llength [dict get $corner_spokes $side]] : 0}]
-  set point [list [expr {$corner_x + $column * $lane_pitch}] [lindex [dict get $tap_points $side] 1]]
-  set spoke [add_buffer $upper_master clk_spoke_[incr count(clk,spoke)] $group $point]
-  lappend spokes $spoke
-  dict lappend corner_spokes $side $spoke
-  dict set corner_names [[[lindex $spoke 0] getInst] getName] 1
+  set point [clear_of_macros [list [expr {([lindex $tap 0] + ($x0 + $x1) / 2) / 2}] [expr {([lindex $tap 1] + ($y0 + $y1) / 2) / 2}]]]
+  lappend spokes [add_buffer $upper_master clk_spoke_[incr count(clk,spoke)] $group $point]
 }
 
-# A tap drives up to CTS_TAP_FANOUT spokes, or one spoke at the far corner, whose net runs the block's whole
-# edge: a tap net of 96 um to three spokes there read 88 ps at SS on the clock stage's global route (trial t1).
-# The taps of each side hang on trunk end buffers of their own at the west tap point, each driving up to
-# CTS_END_FANOUT taps, so the last trunk net drives a few buffers next to each other. In release 2.1 one trunk
-# buffer drove all seven taps and their inputs read 43 ps at SS, and in trial t6 one end drove the five north
-# taps up the block's west side at 49 ps on the clock stage's figures.
 set core [$block getCoreArea]
-foreach side {west north south} {
-  set groups {}
-  if {[dict exists $side_spokes $side]} {
-    set groups [split_loads [dict get $side_spokes $side] $::env(CTS_TAP_FANOUT) [expr {2 * ([$core dx] + [$core dy])}]]
-  }
-  if {[dict exists $corner_spokes $side]} {
-    foreach spoke [dict get $corner_spokes $side] {
-      lappend groups [list $spoke]
-    }
-  }
-  if {![llength $groups]} continue
-  set taps {}
-  set lane 0
-  foreach group $groups {
-    lassign [dict get $tap_points $side] x y
-    if {$side ne "west"} {
-      set y [expr {$y + $lane * [dict get $lane_step $side]}]
-      foreach spoke $group {
-        set inst [[lindex $spoke 0] getInst]
-        lassign [inst_centre $inst] spoke_x spoke_y
-        $inst setLocation [expr {$spoke_x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-      }
-      incr lane
-    }
-    lappend taps [add_buffer $upper_master clk_tap_[incr count(clk,tap)] $group [list $x $y]]
-  }
-  set index 0
-  foreach group [split_loads $taps $::env(CTS_END_FANOUT) [expr {2 * ([$core dx] + [$core dy])}]] {
-    set end [add_buffer $upper_master clk_trunk_${side}_[incr index] $group [dict get $tap_points west]]
-    [lindex $end 0] connect $clk_net
-  }
-  puts "$side taps at [microns [dict get $tap_points $side]]: [llength $taps] taps on $index trunk ends,\
-    [llength [concat {*}$groups]] spokes"
+foreach group [split_loads $spokes $::env(CTS_TAP_FANOUT) [expr {2 * ([$core dx] + [$core dy])}]] {
+  set root [add_buffer $upper_master clk_tap_[incr count(clk,tap)] $group $tap]
+  [lindex $root 0] connect $clk_net
 }
-set trunk_end [dict get $tap_points west]
+puts "tap at [microns $tap]"
 foreach name [lsort [array names count clk,*]] {
   puts "clk [lindex [split $name ,] 1] buffers: $count($name)"
 }
@@ -642,6 +426,10 @@ foreach name [lsort [array names count clk,*]] {
 # that middle from which every load lies ahead, away from its driver, so that no path of the tree turns
 # back. A buffer or gate with a single clock buffer below it moves together with it. Branch and leaf buffers
 # keep the middle of their loads, where their nets, with the most loads, are shortest.
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 proc load_insts {inst} {
   set loads {}
   foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
@@ -672,10 +460,6 @@ proc follow_driver {inst} {
   set y0 [tcl::mathfunc::max {*}[lmap value $ys {expr {min($value, $py)}}]]
   set y1 [tcl::mathfunc::min {*}[lmap value $ys {expr {max($value, $py)}}]]
   lassign [clear_of_macros [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]] x y
-  lassign [beyond_channel_end [list $x $y] 1] x y
-  if {[in_channel [list $x $y]]} {
-    lassign [inst_centre $inst] x y
-  }
   foreach member $chain {
     set master [$member getMaster]
     $member setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
@@ -704,12 +488,27 @@ while {[llength $frontier]} {
 # M9 pair, where the rails of both supplies have their stacks, unless that point lies in a keepout. In run r32
 # four spoke and feed buffers at the rail ends beside a parity macro, 5.7 um from the nearest VDD stack,
 # dropped VDD by 14.5 mV (2.07%).
+array set strap_centres {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend strap_centres($name) [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+set pair_centres {}
+foreach power [lsort -integer -unique $strap_centres(VDD)] {
+  set ground [lindex [lsort -integer -index 1 [lmap x $strap_centres(VSS) {list $x [expr {abs($x - $power)}]}]] 0 0]
+  lappend pair_centres [expr {($power + $ground) / 2}]
+}
 set moved 0
 foreach inst [$block getInsts] {
-  if {![regexp {^clk_(tap|spoke|feed|region)_} [$inst getName]] || [dict exists $corner_names [$inst getName]]} continue
+  if {![regexp {^clk_(tap|spoke|feed|region)_} [$inst getName]]} continue
   lassign [inst_centre $inst] x y
   set column [lindex [lsort -integer -index 1 [lmap centre $pair_centres {list $centre [expr {abs($centre - $x)}]}]] 0 0]
-  if {[clear_of_macros [list $column $y]] ne [list $column $y] || [in_channel [list $column $y]]} continue
+  if {[clear_of_macros [list $column $y]] ne [list $column $y]} continue
   set master [$inst getMaster]
   $inst setLocation [expr {$column - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   incr moved
@@ -749,26 +548,21 @@ set root [add_buffer $upper_master pclk_root $pclk_branches [beside_pin pclk]]
 [lindex $root 0] connect $pclk_net
 puts "pclk root at [microns [beside_pin pclk]]: [array get count pclk,*]"
 
-# trunk from the pin to its end buffers
-# The trunk runs north from the first free row east of the pin, and east at the height of the west tap point,
-# where the trunk's end buffers stand. Its first buffer stands CTS_TRUNK_FIRST along the way, where the port's
-# driver still gives it a fast edge, the others at most CTS_TRUNK_SPACING apart, and the last one
-# CTS_TRUNK_LAST before the end buffers, since its net drives all of them. In release 2.1 the first trunk net
-# ran 113 um to one buffer and read 44.8 ps at SS on the final layout, too close to the 45 ps that a clock pin
-# may see there, and in trial t7 a last trunk net of 55 um to seven end buffers read 57.5 ps on the placement
-# estimate.
+# trunk from the pin to the tap
+# The first trunk buffer sits on the first free row east of the pin. The trunk then runs north, and east at
+# the height of the tap, with its buffers about CTS_TRUNK_SPACING apart. The last stage drives all the tap
+# buffers, so its wire is a third as long as the others: at half, its routed slew was 52 ps at SS, against
+# 40 ps in the placement estimate, as its wire dropped to M4 between the tap buffers.
 set start [beside_pin clk]
-set corner [list [lindex $start 0] [lindex $trunk_end 1]]
+set corner [list [lindex $start 0] [lindex $tap 1]]
 set rise [expr {abs([lindex $corner 1] - [lindex $start 1])}]
-set length [expr {$rise + abs([lindex $trunk_end 0] - [lindex $corner 0])}]
-set first [expr {round($::env(CTS_TRUNK_FIRST) * $dbu)}]
-set last [expr {round($::env(CTS_TRUNK_LAST) * $dbu)}]
-set stages [expr {int(ceil(double($length - $first - $last) / ($::env(CTS_TRUNK_SPACING) * $dbu))) + 1}]
-set spacing [expr {double($length - $first - $last) / max($stages - 1, 1)}]
+set length [expr {$rise + abs([lindex $tap 0] - [lindex $corner 0])}]
+set stages [expr {int(ceil(double($length) / ($::env(CTS_TRUNK_SPACING) * $dbu) + 1.0 / 3))}]
+set spacing [expr {$length / ($stages - 2.0 / 3)}]
 
 set loads [get_pins -of_objects [get_nets clk] -filter "direction == input"]
 for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
-  set distance [expr {$first + round($stage * $spacing)}]
+  set distance [expr {round($stage * $spacing)}]
   if {$distance <= $rise} {
     set point [list [lindex $start 0] [expr {[lindex $start 1] + $distance}]]
   } else {
@@ -820,157 +614,125 @@ assign_trunk_rule
 # buffer on the same branch net. The limit stays well below 50 ps, because the hold buffers that follow crowd
 # the routing further: that leaf reached 52 ps before them. The guides are then dropped, and the rule is put
 # back on every net above the leaf level, since the router takes it off some nets where it is crowded.
-# The splits add loads to the nets above them, so the route and the splits are done twice: in trial t2 a
-# branch net of eight leaves in the south-east read 58 ps at SS on the clock stage's figures after the splits.
-foreach round {1 2} {
-  detailed_placement
-  set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
-  set_global_routing_layer_adjustment [lindex $trunk_layers 0]-[lindex $trunk_layers end] $::env(ROUTE_TRUNK_ADJUSTMENT)
-  global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -allow_congestion
-  # The router's estimate divides a wide wire's resistance by its width, while extraction keeps the resistance
-  # per um of the trunk layers above (run r41). The rule is taken off for the estimate, as in the clock
-  # report, and put back at the end of the round.
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
+detailed_placement
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+global_route -congestion_iterations 10 -allow_congestion
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set crowded_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![is_leaf $net]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match *clk_leaf_* [[$driver getInst] getName]]} continue
+  set loads {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [load_of $iterm]
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
     }
   }
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
-  set crowded_leaves {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![is_leaf $net]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match *clk_leaf_* [[$driver getInst] getName]]} continue
-    set loads {}
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [load_of $iterm]
-        set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
-      }
-    }
-    if {$worst > $::env(CTS_LEAF_ROUTED_SLEW) && [llength $loads] > 1} {
-      lappend crowded_leaves [list [$driver getInst] $loads $worst]
-    }
+  if {$worst > $::env(CTS_LEAF_ROUTED_SLEW) && [llength $loads] > 1} {
+    lappend crowded_leaves [list [$driver getInst] $loads $worst]
   }
-  # region nets on the global route
-  # A region buffer stands at the near end of its branch buffers, so that no path turns back, and a region net
-  # whose branches spread along one side reaches far. In run r37 clk_region_46_net ran 55 um from its buffer to
-  # its far branch and read 51.1 ps at SS on the final layout, where the other region nets stay below 43 ps. This
-  # route put that net at 32.7 ps, 18.4 ps under the final layout, and others 5 to 11 ps under it. Each region net
-  # whose branch inputs see more than CTS_REGION_ROUTED_SLEW here, 20 ps under the limit, is split in two after
-  # the branch splits, with a twin region buffer on the same spoke net.
-  set region_slews {}
-  set slow_regions {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clk_region_* [[$driver getInst] getName]]} continue
-    set worst 0.0
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-        set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
-      }
-    }
-    lappend region_slews [list $worst [[$driver getInst] getName] $loads]
-    if {$worst > $::env(CTS_REGION_ROUTED_SLEW) && $loads > 1} {
-      lappend slow_regions [$driver getInst]
-    }
-  }
-  foreach entry [lrange [lsort -real -decreasing -index 0 $region_slews] 0 9] {
-    puts [format "region net of %s: %.1f ps at its %d branch inputs on the global route" [lindex $entry 1] [lindex $entry 0] [lindex $entry 2]]
-  }
-
-  # branch nets on the global route
-  # A branch net of a channel's leaves runs along the channel from its end. Each branch net whose leaf inputs see
-  # more than CTS_BRANCH_ROUTED_SLEW here is split in two below, as a branch over its size is.
-  set slow_branches {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clk_branch_* [[$driver getInst] getName]]} continue
-    set worst 0.0
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-        set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
-      }
-    }
-    if {$worst > $::env(CTS_BRANCH_ROUTED_SLEW) && $loads > 1} {
-      dict set slow_branches [[$driver getInst] getName] $worst
-    }
-  }
-
-  foreach entry $crowded_leaves {
-    lassign $entry leaf loads worst
-    lassign [split_loads $loads [expr {([llength $loads] + 1) / 2}] [expr {2 * ([$core dx] + [$core dy])}]] first second
-    set prefix [lindex [split [$leaf getName] _] 0]
-    lassign [add_buffer $leaf_master ${prefix}_leaf_[incr count($prefix,leaf)] $second] twin
-    $twin connect [[input_of $leaf] getNet]
-    lassign [box_of $first] x0 y0 x1 y1
-    lassign [clear_of_macros [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]] x y
-    $leaf setLocation [expr {$x - [$leaf_master getWidth] / 2}] [expr {$y - [$leaf_master getHeight] / 2}]
-    puts [format "leaf %s split with %s, %d and %d flops, %.1f ps on the global route" [$leaf getName] \
-      [[$twin getInst] getName] [llength $first] [llength $second] $worst]
-  }
-  puts "round $round: [llength $crowded_leaves] leaves split after the global route"
-
-  # branches over their size or slew
-  # Each twin joins its leaf's branch net, and in run r36 a branch of ten leaves over 63 um (eight and two
-  # twins) reached 51.8 ps at SS on the route. A branch left with more than CTS_BRANCH_SIZE loads, or slow on
-  # the global route, is split in two as a leaf is, with a twin buffer on the same region net or gate.
-  set split_branches 0
-  set wide_gate_master [[ord::get_db] findMaster $::env(CTS_WIDE_GATE_CELL)]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clk_branch_* [[$driver getInst] getName]]} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [load_of $iterm]
-      }
-    }
-    if {[llength $loads] <= $size(branch) && ![dict exists $slow_branches [[$driver getInst] getName]]} continue
-    set branch [$driver getInst]
-    lassign [split_loads $loads [expr {([llength $loads] + 1) / 2}] [expr {2 * ([$core dx] + [$core dy])}]] first second
-    lassign [add_buffer $upper_master clk_branch_[incr count(clk,branch)] $second [group_point branch $second]] twin
-    $twin connect [[input_of $branch] getNet]
-    # A gate that drove one branch buffer now drives two, as a gate with more branches does.
-    set gate [[[[input_of $branch] getNet] getFirstOutput] getInst]
-    if {[[$gate getMaster] getName] eq $::env(CTS_GATE_CELL)} {
-      $gate swapMaster $wide_gate_master
-    }
-    lassign [group_point branch $first] x y
-    $branch setLocation [expr {$x - [$upper_master getWidth] / 2}] [expr {$y - [$upper_master getHeight] / 2}]
-    puts [format "branch %s split with %s, %d and %d loads" [$branch getName] [[$twin getInst] getName] \
-      [llength $first] [llength $second]]
-    incr split_branches
-  }
-  puts "round $round: $split_branches branches split after the leaf splits"
-  foreach region $slow_regions {
-    set loads {}
-    foreach iterm [[[$region getFirstOutput] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [load_of $iterm]
-      }
-    }
-    lassign [split_loads $loads [expr {([llength $loads] + 1) / 2}] [expr {2 * ([$core dx] + [$core dy])}]] first second
-    lassign [add_buffer $upper_master clk_region_[incr count(clk,region)] $second [group_point region $second]] twin
-    $twin connect [[input_of $region] getNet]
-    puts [format "region %s split with %s, %d and %d loads" [$region getName] [[$twin getInst] getName] \
-      [llength $first] [llength $second]]
-  }
-  puts "round $round: [llength $slow_regions] region nets split"
-  foreach net [$block getNets] {
-    $net clearGuides
-  }
-  assign_trunk_rule
 }
+# region nets on the global route
+# A region buffer stands at the near end of its branch buffers, so that no path turns back, and a region net
+# whose branches spread along one side reaches far. In run r37 clk_region_46_net ran 55 um from its buffer to
+# its far branch and read 51.1 ps at SS on the final layout, where the other region nets stay below 43 ps. This
+# route put that net at 32.7 ps, 18.4 ps under the final layout, and others 5 to 11 ps under it. Each region net
+# whose branch inputs see more than CTS_REGION_ROUTED_SLEW here, 20 ps under the limit, is split in two after
+# the branch splits, with a twin region buffer on the same feed or gate net.
+set region_slews {}
+set slow_regions {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clk_region_* [[$driver getInst] getName]]} continue
+  set worst 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+    }
+  }
+  lappend region_slews [list $worst [[$driver getInst] getName] $loads]
+  if {$worst > $::env(CTS_REGION_ROUTED_SLEW) && $loads > 1} {
+    lappend slow_regions [$driver getInst]
+  }
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $region_slews] 0 9] {
+  puts [format "region net of %s: %.1f ps at its %d branch inputs on the global route" [lindex $entry 1] [lindex $entry 0] [lindex $entry 2]]
+}
+
+foreach entry $crowded_leaves {
+  lassign $entry leaf loads worst
+  lassign [split_loads $loads [expr {([llength $loads] + 1) / 2}] [expr {2 * ([$core dx] + [$core dy])}]] first second
+  set prefix [lindex [split [$leaf getName] _] 0]
+  lassign [add_buffer $leaf_master ${prefix}_leaf_[incr count($prefix,leaf)] $second] twin
+  $twin connect [[input_of $leaf] getNet]
+  lassign [box_of $first] x0 y0 x1 y1
+  lassign [clear_of_macros [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]] x y
+  $leaf setLocation [expr {$x - [$leaf_master getWidth] / 2}] [expr {$y - [$leaf_master getHeight] / 2}]
+  puts [format "leaf %s split with %s, %d and %d flops, %.1f ps on the global route" [$leaf getName] \
+    [[$twin getInst] getName] [llength $first] [llength $second] $worst]
+}
+puts "[llength $crowded_leaves] leaves split after the global route"
+
+# branches over their size
+# Each twin joins its leaf's branch net, and in run r36 a branch of ten leaves over 63 um (eight and two
+# twins) reached 51.8 ps at SS on the route. A branch left with more than CTS_BRANCH_SIZE loads is split in
+# two as a leaf is, with a twin buffer on the same region net.
+set split_branches 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clk_branch_* [[$driver getInst] getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [load_of $iterm]
+    }
+  }
+  if {[llength $loads] <= $size(branch)} continue
+  set branch [$driver getInst]
+  lassign [split_loads $loads [expr {([llength $loads] + 1) / 2}] [expr {2 * ([$core dx] + [$core dy])}]] first second
+  lassign [add_buffer $upper_master clk_branch_[incr count(clk,branch)] $second] twin
+  $twin connect [[input_of $branch] getNet]
+  lassign [box_of $first] x0 y0 x1 y1
+  lassign [clear_of_macros [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]] x y
+  $branch setLocation [expr {$x - [$upper_master getWidth] / 2}] [expr {$y - [$upper_master getHeight] / 2}]
+  puts [format "branch %s split with %s, %d and %d loads" [$branch getName] [[$twin getInst] getName] \
+    [llength $first] [llength $second]]
+  incr split_branches
+}
+puts "$split_branches branches split after the leaf splits"
+set wide_gate_master [[ord::get_db] findMaster $::env(CTS_WIDE_GATE_CELL)]
+foreach region $slow_regions {
+  set loads {}
+  foreach iterm [[[$region getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [load_of $iterm]
+    }
+  }
+  lassign [split_loads $loads [expr {([llength $loads] + 1) / 2}] [expr {2 * ([$core dx] + [$core dy])}]] first second
+  lassign [add_buffer $upper_master clk_region_[incr count(clk,region)] $second] twin
+  set feed_net [[input_of $region] getNet]
+  $twin connect $feed_net
+  # A gate that drove one region buffer now drives two, as a gate with more regions does.
+  set feed [[$feed_net getFirstOutput] getInst]
+  if {[[$feed getMaster] getName] eq $::env(CTS_GATE_CELL)} {
+    $feed swapMaster $wide_gate_master
+  }
+  puts [format "region %s split with %s, %d and %d loads, on %s" [$region getName] [[$twin getInst] getName] \
+    [llength $first] [llength $second] [[$feed getMaster] getName]]
+}
+puts "[llength $slow_regions] region nets split"
+foreach net [$block getNets] {
+  $net clearGuides
+}
+assign_trunk_rule
 
 # scan chains in leaf order
 source flow/scan_restitch.tcl

@@ -58,7 +58,6 @@ foreach layer [[ord::get_db_tech] getLayers] {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
-set_global_routing_layer_adjustment [lindex $trunk_layers 0]-[lindex $trunk_layers end] $::env(ROUTE_TRUNK_ADJUSTMENT)
 
 proc record {line} {
   puts $line
@@ -66,7 +65,7 @@ proc record {line} {
   puts $handle $line
   close $handle
 }
-file delete $work/10_eco_summary.txt $work/10_eco_clock_nets.txt
+file delete $work/10_eco_summary.txt
 
 proc violators {check} {
   set report $::work/10_eco[string map {- _} $check].rpt
@@ -88,21 +87,6 @@ proc figures {tag label} {
     fanout [violators -max_fanout]]
   record [format "%-15s setup WNS %6.1f ps, TNS %8.1f ps, hold WNS %6.1f ps, TNS %7.1f ps,\
     %d slew, %d capacitance, %d fanout violations" $label {*}[dict values $figures]]
-
-  # Release 2.1's tightest hold, +3.0 ps at FF, ends at a P macro's write data and rests on the skew between
-  # the macro pins and the data registers, which only the routed tree sets.
-  set pins {}
-  foreach inst [macros] {
-    if {![string match *u_parity_store.* [$inst getName]]} continue
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-      if {[string match wd_in* [get_property $pin lib_pin_name]]} {
-        lappend pins $pin
-      }
-    }
-  }
-  set path [find_timing_paths -path_delay min -to $pins -scenes fast]
-  record [format "%-15s hold at FF on the parity write data %.1f ps at %s" $label [get_property $path slack] \
-    [get_full_name [get_property $path endpoint]]]
 
   # worst setup paths, and those from frag_out_ready, whose fan-out to the egress load enables is the longest
   set report $::work/10_eco_setup_$tag.rpt
@@ -373,12 +357,6 @@ proc eco_round {round} {
     }
   }
   set trunk [dict remove $trunk {*}[dict keys $touched] {*}[dict keys $pin_edge]]
-  set handle [open $::work/10_eco_clock_nets.txt a]
-  puts $handle "round $round: [dict size $trunk] trunk-rule clock nets routed again beside the repaired nets, to keep the rule's spacing"
-  foreach name [lsort [dict keys $trunk]] {
-    puts $handle "  $name"
-  }
-  close $handle
 
   dict for {name net} [dict merge $touched $pin_edge $trunk] {
     if {[$net getWire] ne "NULL"} {

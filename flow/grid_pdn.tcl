@@ -32,9 +32,7 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 # macro grids: M5 straps across each macro's M4 supply pins, continuous M6 and M7 straps over the macro, and
 # via arrays at every crossing up to the M8 mesh. Every via lands on a strap, so no stack leaves a small pad
 # on a signal track (run r14 stalled on 13,438 single-cut M5-to-M8 stacks). The small macros get the denser
-# straps, since their current has the fewest crossings to spread over. Over the parity block M6 is the only
-# horizontal signal layer, so the parity macros' M6 and M7 straps stand 8.64 um apart. Stacks from M5 to M8
-# there instead would leave an M6 pad on every M8 strap every 2.16 um and break more M6 tracks than the straps.
+# straps, since their current has the fewest crossings to spread over.
 proc macro_grid {name masters m5_width m5_pitch pitch} {
   define_pdn_grid -name $name -voltage_domains CORE -macro -cells $masters \
     -halo [lrepeat 4 $::env(MACRO_HALO)] -grid_over_boundary

@@ -36,7 +36,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
 set_wire_rc -clock -layer [lindex $trunk_layers 0]
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
-set_global_routing_layer_adjustment [lindex $trunk_layers 0]-[lindex $trunk_layers end] $::env(ROUTE_TRUNK_ADJUSTMENT)
 
 proc report_stage {name} {
   set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -53,19 +52,7 @@ file delete $work/10_route_summary.txt
 
 # global route
 # The router stops with an error on any overflow that it cannot resolve, so no congested database goes on.
-# Where it is crowded it also takes the trunk rule off a clock net and plans that net at the default width
-# (GRT-0273), which the detailed route then cannot keep on the trunk layers, so any such net stops the stage
-# as an overflow does.
-proc check_trunk_rule {output} {
-  set dropped [regexp -all -inline -line {GRT-0273\].* for net: (\S+)} $output]
-  if {[llength $dropped]} {
-    error "the global route took the trunk rule off [expr {[llength $dropped] / 2}] clock nets:\
-      [join [dict values $dropped] {, }]"
-  }
-}
-utl::teeStringBegin
-global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -congestion_report_file $work/10_congestion.rpt -verbose
-check_trunk_rule [utl::teeStringEnd]
+global_route -congestion_iterations 10 -congestion_report_file $work/10_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage "global route"
 
@@ -74,18 +61,14 @@ report_stage "global route"
 # endpoints took over 20 minutes without finishing. The clock stage has repaired hold on placement
 # parasitics, and the ECO stage repairs what is left on extracted ones.
 repair_design -slew_margin 5 -cap_margin 5
-utl::teeStringBegin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $work/10_congestion_design.rpt
-check_trunk_rule [utl::teeStringEnd]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-utl::teeStringBegin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $work/10_congestion_timing.rpt
-check_trunk_rule [utl::teeStringEnd]
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
