@@ -143,13 +143,21 @@ module apb_bridge (
     end
   end
 
+  // The APB side sees the core reset some pclk edges after rst_n falls, so an
+  // acknowledge already in its synchronizer can still end the access. The
+  // reset sets the error, so that access ends with PSLVERR, and leaves the read
+  // data as it was.
   always_ff @(posedge clk) begin
     if (reset) begin
-      acknowledge_rdata <= 32'd0;
-      acknowledge_error <= 1'b0;
+      acknowledge_error <= 1'b1;
     end else if (response_valid) begin
-      acknowledge_rdata <= response_rdata;
       acknowledge_error <= response_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_valid) begin
+      acknowledge_rdata <= response_rdata;
     end
   end
 
