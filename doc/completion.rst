@@ -349,12 +349,26 @@ cycles of the sampling clock.
      - On the synchronized fall of the request, drop the acknowledge.
 
 With the two clocks at their nominal rates, an access takes five ``pclk``
-cycles from its setup cycle to the cycle with ``apb_pready``, inclusive.
+cycles from its setup cycle to the cycle with ``apb_pready``, inclusive. An
+access whose setup cycle directly follows the previous access's cycle with
+``apb_pready`` waits for the acknowledge to fall and takes six.
 
-While ``core_reset_pclk`` is high (``rst_n`` through a synchronizer on
-``pclk``), an open access ends at the next edge with ``apb_pslverr``, and the
-request is dropped. An access that starts during the core reset therefore
-ends in its first access cycle. The core side ignores a request that is
+``core_reset_pclk`` is ``rst_n`` through the reset synchronizer on ``pclk``
+and then through a two-stage ``bit_sync``. The reset synchronizer's output
+rises at any point of a ``pclk`` cycle, and the bridge reads the core reset
+as data in ``request``, ``apb_pready`` and ``apb_pslverr``, which it does not
+reset. Read directly, one edge could give ``apb_pready`` the abort and
+``request`` the start, and leave a request high with no access open. While
+``core_reset_pclk`` is high, an open access ends at the next edge with
+``apb_pslverr``, and the request is dropped. An access that starts during
+the core reset therefore ends in its first access cycle.
+
+The bridge sees the reset two or three ``pclk`` edges after ``rst_n`` falls,
+while the core side is reset at its next ``clk`` edge. An acknowledge that
+is already in the ``pclk`` synchronizer can therefore still end the access
+in that time. The core reset sets ``acknowledge_error`` and leaves
+``acknowledge_rdata`` as it was, so such an access ends with
+``apb_pslverr`` too. The core side ignores a request that is
 already high when it leaves reset until it has seen it low, so a request left
 from before the reset never becomes a register access. A reset of the APB
 side alone drops the request and the output registers. Any access that the

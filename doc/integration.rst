@@ -290,7 +290,9 @@ The two resets have no required order. An APB access while the core is in
 reset ends at once with ``apb_pslverr``, so software can poll safely. After
 ``rst_n`` rises:
 
-1. Wait for ``STATUS.INIT_DONE``, about 260 core cycles after the reset ends.
+1. Wait for ``STATUS.INIT_DONE``. ``tcpl_ready`` rises at the 259th ``clk``
+   edge after ``rst_n`` rises, so the 260th edge is the first that can take
+   a completion.
 2. Program ``SPILL_BASE_LO`` and ``SPILL_BASE_HI``, the coefficient table if
    the default powers of 2 are not wanted, and ``CTRL.WIDTH``.
 3. Make sure that the transport can no longer deliver completions of
@@ -335,7 +337,11 @@ each input at least as strongly as a BUFx2, loads each output with at most
 5 fF, and keeps transitions at the pins within 80 ps for data and 50 ps for
 the clocks. The block's own constraints are ``constraints/wcc_func.sdc`` for
 the functional mode at 1.110 ns and ``constraints/wcc_shift.sdc`` for scan
-shift at 100 MHz, which every check of the block reads.
+shift at 100 MHz, which every check of the block reads. The shift
+constraints hold ``scan_en`` at 1 on the scan flops' SE pins and the macro
+gates' enables at 0, and leave the port free, so that the clock reaches the
+flops behind the register gates and every chain link is timed. A chip-level
+shift constraint must do the same.
 
 ``constraints/wcc_boundary.sdc`` restates the functional mode at the pins for
 the chip. It has the clocks at the pins with their uncertainty, the case

@@ -88,15 +88,18 @@ Minimum reset lengths, with both clocks running:
      - Reason
    * - ``rst_n``
      - 40 ns (four ``pclk`` periods, 36 ``clk`` cycles)
-     - The APB bridge must see the core reset through its two-stage
-       synchronizer and abandon any handshake in flight.
+     - The APB bridge must see the core reset, which it acts on from the
+       third or fourth ``pclk`` edge after ``rst_n`` falls, and abandon any
+       handshake in flight.
    * - ``presetn``
      - 40 ns (four ``pclk`` periods)
      - The core side of the APB handshake must see the request drop.
 
 After ``rst_n`` rises, the block clears its 256 stripe-table rows (the init
 sweep, 258 ``clk`` cycles). ``tcpl_ready`` and ``frag_in_ready`` stay low
-during the sweep. ``frag_in_ready`` then stays low until software sets
+during the sweep. ``tcpl_ready`` rises at the 259th ``clk`` edge after
+``rst_n`` rises, so the 260th edge is the first that can take a completion
+(two edges earlier in ``test_mode``). ``frag_in_ready`` then stays low until software sets
 ``CTRL.ENABLE``.
 
 What each reset clears:
@@ -181,9 +184,11 @@ P and Q parity streams out
 ``par_p_valid``, ``par_p_ready``, ``par_p_data[255:0]``, ``par_p_slot[7:0]``,
 ``par_p_last``, ``par_p_tag[8:0]``, and the same for ``par_q_``.
 
-When a stripe's last missing data fragment has passed, its P segment leaves
-on ``par_p_`` and its Q segment on ``par_q_``, four beats each, beat 0 first,
-``last`` on beat 3, with one tag per segment. The two streams are independent:
+When a stripe's last missing data fragment passes, its P segment leaves on
+``par_p_`` and its Q segment on ``par_q_``, four beats each, beat 0 first,
+``last`` on beat 3, with one tag per segment. Beat k of P and Q leaves once
+beat k of that fragment has passed, so P and Q beat 0 can leave before beats
+1 to 3 of the fragment are offered. The two streams are independent:
 either may be held by its ready without holding the other, until the block
 stalls the fragment stream because an output has no room. Segments leave in
 the order in which their stripes finished. A stripe that is errored when it
@@ -268,9 +273,14 @@ APB slave
 on ``pclk``.
 
 Every access to a register takes wait states while the request crosses to
-the core clock and back, about five ``pclk`` cycles. An access ends at once,
-in its first access cycle, with ``apb_pslverr`` high, while ``rst_n`` is low
-or the core is in reset. An address that is not in the register map, or
+the core clock and back. At nominal clocks an access takes five ``pclk``
+cycles from its setup cycle to the cycle with ``apb_pready``, and six when
+its setup cycle directly follows the end of the previous access. The bridge
+sees the core reset from the third or fourth ``pclk`` edge after ``rst_n``
+falls until the fourth or fifth edge after it rises. In that time an access ends at
+once, in its first access cycle, with ``apb_pslverr`` high, and an access
+that was open when the bridge saw the reset ends with ``apb_pslverr`` at the
+next edge. An address that is not in the register map, or
 whose two low bits are not zero, also ends with ``apb_pslverr`` high. Writes to read-only registers are ignored
 without an error.
 
@@ -495,7 +505,9 @@ Where requests meet
    * - A fragment hits a stripe whose spill is in progress
      - The spill is cancelled. Its AXI4 burst still completes, but the
        context stays on chip and the slot stays on chip. A hit and a good
-       write response in the same cycle count as a hit.
+       write response in the same cycle count as a hit. An error response to
+       a cancelled spill's burst is counted in ``AXI_ERROR_COUNT``, but the
+       write is not repeated and the stripe does not become errored.
    * - A fragment of a stripe is still in the pipeline when a spill would
        pick it
      - The stripe is not picked, and a spill already started on it is
@@ -514,9 +526,11 @@ Where requests meet
    * - A set and a clear of an ERROR_SLOT bit in the same cycle
      - The bit stays set.
    * - An APB access and ``rst_n``
-     - While the core is in reset the access ends at once with
+     - While the bridge sees the core reset the access ends at once with
        ``apb_pslverr``. An access in flight when ``rst_n`` falls also ends
        with ``apb_pslverr``, and its write may or may not have taken effect.
+       This holds when the core had answered it before the reset, because
+       the core reset sets the answer's error.
    * - A coefficient or WIDTH write while stripes are open
      - Applies to fragments (for WIDTH, stripes) whose beat 0 is accepted
        after the write completes. A fragment accepted before the write but
