@@ -3,6 +3,7 @@
   "files": [
     "rtl/bit_sync.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_data_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_64x256.sv",
     "rtl/sram_32x46.sv",

@@ -110,9 +110,8 @@ module wcc #(
     .reset_out  (preset)
   );
 
-  // The bridge uses the core reset as data in flops that it does not reset.
-  // The synchronizer's output rises at any point of a pclk cycle, so it is
-  // synchronized once more before the bridge reads it.
+  // The bridge reads the core reset as data in flops that it does not reset,
+  // so every one of them must see its assertion on the same pclk edge.
   logic core_reset_pclk_async;
 
   reset_sync u_reset_sync_core_pclk (
@@ -122,10 +121,10 @@ module wcc #(
     .reset_out  (core_reset_pclk_async)
   );
 
-  bit_sync u_core_reset_pclk_sync (
-    .clk      (pclk),
-    .data_in  (core_reset_pclk_async),
-    .data_out (core_reset_pclk)
+  reset_data_sync u_core_reset_pclk_sync (
+    .clk       (pclk),
+    .reset_in  (core_reset_pclk_async),
+    .reset_out (core_reset_pclk)
   );
 
   // Every ready and valid output is forced low by its own reset pin, so no
