@@ -550,15 +550,18 @@ the power figures. It found one serious fault and six minor ones.
        there. The plan did not say which, and it said wrongly that the timer
        sees a clock behind the register gates that ``scan_en`` holds open.
      - serious
-     - Found by a run. On the clock tree of run r36 the timer gives no
-       arrival at the eight macro pins in ``shift`` (``8 macro clock pins
-       behind their closed gates are counted with the gated sinks``), nor at
-       the 7,152 flops behind the register gates, and it still gives every
-       one of them a slew. The sign-off command's early run on the placed
-       database passed in both modes with no unconstrained endpoint. The
-       specification states both cases.
-     - The clock report in ``shift`` at every corner, the early run in CI
-       and the sign-off command's constraint checks in both modes.
+     - The shift constraints hold ``scan_en`` at 1 on the scan flops' SE
+       pins and the macro gates' enables at 0, and leave the port free,
+       because the timer passes no clock through a gate whose SE input is a
+       constant. The timer then gives an arrival at every register in
+       ``shift``, the flops behind the register gates included, so every
+       chain link has its setup and hold check, and none at the eight macro
+       pins, which have no data path in shift. The specification states
+       both cases.
+     - ``make check-place`` in CI, which fails in ``shift`` on a register
+       without a clock, the clock report in ``shift`` at every corner, which
+       fails on one without an arrival, and the sign-off timing in both
+       modes at SS and FF.
    * - Q2
      - The specification's terms of the stripe table's enable left out the
        write in the cycle after each update's read, and named "a stripe

@@ -26,5 +26,22 @@ check_macros $::env(MACRO_HALO)
 # cells are on their rows only from detailed placement on
 check_supply [string match 8_* $::env(CHECK_DB)]
 
-# The shift constraints are read for their names only, on top of the functional ones.
+# clock arrivals in scan shift
+# The shift constraints replace the functional case analysis on the test inputs. Every register but the spare
+# flip-flops must then have a clock arrival, those behind the register gates included, so that every chain link
+# is timed. The clocks property is no test, because it names the clock behind a gate that passes no edge.
+free_test_inputs
 read_constraints constraints/wcc_shift.sdc
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set inst [get_property [get_cells -of_objects $pin] full_name]
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string match spare_* $inst]} continue
+  if {![string is double -strict $arrival] || abs($arrival) == Inf} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked]} {
+  error "in shift, [llength $unclocked] register clock pins have no clock arrival, for example [lrange $unclocked 0 2]"
+}
+puts "in shift, every register but the spare flip-flops has a clock arrival"

@@ -179,9 +179,8 @@ $(WORK)/8_spares.odb: $(WORK)/8_spares.stamp
 	$(OPENROAD) $(FLOW_DIR)/spares.tcl -log $(WORK)/8_spares.log
 
 # checks on the placed database
-# check_setup runs here in the functional mode only. In scan shift, OpenSTA passes no clock edge through a clock
-# gate whose SE is held at 1, so every register behind one reads as unclocked. The early sign-off run judges
-# both modes.
+# check_setup runs here in the functional mode. In scan shift only the clocks of the registers are checked, and
+# the early sign-off run judges both modes.
 CHECK_DB ?= 8_spares.odb
 check-place: $(WORK)/$(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) $(FLOW_DIR)/check_place.tcl -log $(WORK)/check_place.log

@@ -99,9 +99,12 @@ lassign [walk pclk] apb_pins apb_nets
 # insertion and skew
 # Latency is the latest arrival of the rising edge at each register and macro clock pin, derates included.
 # Only clk is judged. pclk drives a small tree of its own.
-# In the shift mode scan_en holds every register gate open and every macro gate closed, and OpenSTA then
-# passes no clock edge through either. Those sinks are counted apart there, and their slew is still judged
-# below. Every macro clock pin must have an arrival in the functional mode.
+# In the shift mode the macro gates are closed, so the macro clock pins alone may have no arrival there. They
+# are counted apart, and their slew is still judged below. Every register needs an arrival in both modes.
+set macro_pins {}
+foreach inst [macros] {
+  lappend macro_pins "[$inst getName]/*"
+}
 set latencies {}
 set untimed 0
 foreach pin $tree_pins {
@@ -109,7 +112,13 @@ foreach pin $tree_pins {
   if {![dict exists $sinks $name]} continue
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) == Inf} {
-    if {$mode eq "func"} {
+    set macro_pin 0
+    foreach pattern $macro_pins {
+      if {[string match $pattern $name]} {
+        set macro_pin 1
+      }
+    }
+    if {$mode eq "func" || !$macro_pin} {
       lappend lines "no clock arrival at $name"
       incr misses
     } else {
@@ -118,9 +127,6 @@ foreach pin $tree_pins {
     continue
   }
   lappend latencies [list $name $arrival]
-}
-if {$untimed} {
-  lappend lines "$untimed sinks behind clock gates that scan_en holds open or closed carry no clock edge in OpenSTA"
 }
 set sink_count [llength $latencies]
 set latencies [lsort -real -index 1 $latencies]
@@ -141,7 +147,7 @@ if {$mode eq "func" && $macro_count != [llength [macros]]} {
   lappend lines "only $macro_count of [llength [macros]] macro clock pins have a clock arrival"
   incr misses
 } elseif {$macro_count != [llength [macros]]} {
-  lappend lines "[expr {[llength [macros]] - $macro_count}] macro clock pins behind their closed gates are counted with the gated sinks"
+  lappend lines "$untimed macro clock pins behind their closed gates carry no clock edge"
 }
 lappend lines [format "sinks       %d (registers and macros)" $sink_count]
 lappend lines [format "earliest    %6.1f ps at %s" [lindex $earliest 1] [lindex $earliest 0]]
