@@ -354,17 +354,22 @@ access whose setup cycle directly follows the previous access's cycle with
 ``apb_pready`` waits for the acknowledge to fall and takes six.
 
 ``core_reset_pclk`` is ``rst_n`` through the reset synchronizer on ``pclk``
-and then through a two-stage ``bit_sync``. The reset synchronizer's output
-rises at any point of a ``pclk`` cycle, and the bridge reads the core reset
-as data in ``request``, ``apb_pready`` and ``apb_pslverr``, which it does not
-reset. Read directly, one edge could give ``apb_pready`` the abort and
-``request`` the start, and leave a request high with no access open. While
+and then ``reset_data_sync``. The reset synchronizer's output rises at any
+point of a ``pclk`` cycle, and the bridge reads the core reset as data in
+``request``, ``apb_pready`` and ``apb_pslverr``, which it does not reset.
+Read directly, one edge could give ``apb_pready`` the abort and ``request``
+the start, and leave a request high with no access open.
+``reset_data_sync`` ANDs the synchronizer's output with a flop that samples
+it, so the assertion reaches the bridge one edge later from that flop, and
+every bridge flop sees it on the same edge. The release comes on a ``pclk``
+edge and passes at once, so the bridge leaves the reset when it did
+before. While
 ``core_reset_pclk`` is high, an open access ends at the next edge with
 ``apb_pslverr``, and the request is dropped. An access that starts during
 the core reset therefore ends in its first access cycle.
 
-The bridge sees the reset two or three ``pclk`` edges after ``rst_n`` falls,
-while the core side is reset at its next ``clk`` edge. An acknowledge that
+The bridge acts on the reset at the second or third ``pclk`` edge after
+``rst_n`` falls, while the core side is reset at its next ``clk`` edge. An acknowledge that
 is already in the ``pclk`` synchronizer can therefore still end the access
 in that time. The core reset sets ``acknowledge_error`` and leaves
 ``acknowledge_rdata`` as it was, so such an access ends with

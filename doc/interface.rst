@@ -89,7 +89,7 @@ Minimum reset lengths, with both clocks running:
    * - ``rst_n``
      - 40 ns (four ``pclk`` periods, 36 ``clk`` cycles)
      - The APB bridge must see the core reset, which it acts on from the
-       third or fourth ``pclk`` edge after ``rst_n`` falls, and abandon any
+       second or third ``pclk`` edge after ``rst_n`` falls, and abandon any
        handshake in flight.
    * - ``presetn``
      - 40 ns (four ``pclk`` periods)
@@ -276,8 +276,8 @@ Every access to a register takes wait states while the request crosses to
 the core clock and back. At nominal clocks an access takes five ``pclk``
 cycles from its setup cycle to the cycle with ``apb_pready``, and six when
 its setup cycle directly follows the end of the previous access. The bridge
-sees the core reset from the third or fourth ``pclk`` edge after ``rst_n``
-falls until the fourth or fifth edge after it rises. In that time an access ends at
+sees the core reset from the second or third ``pclk`` edge after ``rst_n``
+falls until the second or third edge after it rises. In that time an access ends at
 once, in its first access cycle, with ``apb_pslverr`` high, and an access
 that was open when the bridge saw the reset ends with ``apb_pslverr`` at the
 next edge. An address that is not in the register map, or

@@ -76,11 +76,13 @@ RTL is split into these units, one module per file under ``rtl/``:
      - ``regs``
      - Control, spill base, coefficients, counters and ERROR_SLOT bits
 
-The top itself holds the three reset synchronizers, the reset gating of the
+The top itself holds the three reset synchronizers and ``reset_data_sync``
+behind the core reset on ``pclk``, the reset gating of the
 handshake outputs, the stripe-table request arbiter and the merge of the two
 AXI4 error pulses. SRAMs, clock gates and synchronizers sit behind the
 wrappers ``sram_64x256``, ``sram_32x46``, ``sram_256x32``, ``sram_256x64``,
-``clock_gate``, ``reset_sync`` and ``bit_sync``. Each SRAM wrapper holds its
+``clock_gate``, ``reset_sync``, ``reset_data_sync`` and ``bit_sync``. Each
+SRAM wrapper holds its
 macro as ``u_macro``.
 
 Stripes, contexts and slots
@@ -736,6 +738,9 @@ LOAD waits for the stripe-table port (behind a line request or a completion
 update, or with the host completion FIFO full), that ``arvalid`` waits for
 ``arready`` or that the slave holds back an R beat adds to these figures.
 
+I1 is not visible at the ports. A stop of S cycles costs a source that
+offers a beat in every cycle exactly S cycles at ``frag_in``.
+
 Stripe table and its requests
 -----------------------------
 
@@ -1166,15 +1171,19 @@ apb_bridge
 ~~~~~~~~~~
 
 The APB side runs on ``pclk`` with ``preset`` (from the ``presetn``
-synchronizer) and ``core_reset_pclk`` (from a synchronizer of ``rst_n``
-clocked by ``pclk``). It holds address, data and a request level, which the
+synchronizer) and ``core_reset_pclk`` (``rst_n`` through a reset
+synchronizer clocked by ``pclk`` and then ``reset_data_sync``, which takes
+the assertion one edge late from a flop, so that it reaches every bridge
+flop on one ``pclk`` edge). It holds address, data and a request level, which the
 core side synchronizes with ``bit_sync``. The core side acts on a rise only
 after having seen the request low once since its own reset, issues one
 request to ``regs``, and returns an acknowledge level with the read data and
 error. The APB side synchronizes the acknowledge, ends the access, drops the
 request, and starts no new one until the acknowledge is low again. While
 ``core_reset_pclk`` is high, an access ends in its first access cycle with
-``apb_pslverr``.
+``apb_pslverr``. The core reset sets the returned error, so an access whose
+acknowledge is still crossing when ``rst_n`` falls ends with ``apb_pslverr``
+as well.
 
 Line units
 ~~~~~~~~~~
@@ -1262,7 +1271,7 @@ the synchronizer flops themselves are reset asynchronously.
      - ``presetn``
      - ``pclk``
      - ``preset``, for the APB side of the bridge
-   * - ``u_reset_sync_core_pclk``
+   * - ``u_reset_sync_core_pclk``, then ``u_core_reset_pclk_sync``
      - ``rst_n``
      - ``pclk``
      - ``core_reset_pclk``, so the APB side knows that the core is in reset
@@ -1291,7 +1300,7 @@ written when the tag was taken.
 
 The minimum reset lengths are those of the interface description: 40 ns for
 ``rst_n`` (four ``pclk`` periods, so that the APB side sees the core reset
-through its synchronizer and ends any access in flight) and 40 ns for
+from the second or third ``pclk`` edge and ends any access in flight) and 40 ns for
 ``presetn`` (so that the core side sees the request drop). The core logic
 itself needs only one ``clk`` edge with ``reset`` high, which the
 asynchronous assertion of its synchronizer provides.
@@ -1307,7 +1316,15 @@ asynchronous assertion of its synchronizer provides.
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - shift
      - ``clk`` 10 ns, ``pclk`` 10 ns
-     - ``scan_en`` = 1, ``test_mode`` = 1
+     - ``scan_en`` = 1 at the scan flops' SE pins, the macro gates' enables
+       = 0, ``test_mode`` = 1
+
+The shift constraints hold the SE pins of the scan flops and not the
+``scan_en`` port, because the timer passes no clock through a clock gate
+whose SE input is a constant. Held at the port, the flops behind the
+register gates would have no clock and no shift path of theirs would be
+timed. The macro gates take ``scan_en`` inverted into their enables, which
+are held at 0 in its place, so the macros get no clock in shift.
 
 In ``test_mode`` the reset synchronizers are bypassed (each output follows
 its pin) and so is the reset gating of the handshake outputs.
@@ -1511,5 +1528,9 @@ The RTL holds immediate assertions that a testbench sees as failures:
    * - ``stream_fifo``
      - No push into a full FIFO.
 
-Synthesis drops them (``chformal -remove``). The history registers behind
-the ``parity_store`` row check exist only for the assertion and go with it.
+The checks hold in functional use. A scan shift loads arbitrary state, and
+the ``ingress`` check that an on-chip entry read for I1 is valid can then
+fire, so a simulation of a scan shift turns them off until the reset that
+follows it. Synthesis drops them (``chformal -remove``). The history
+registers behind the ``parity_store`` row check exist only for the assertion
+and go with it.
