@@ -14,13 +14,21 @@ XCHECK_DESIGN ?= design.json
 
 .PHONY: scan-check xcheck cell-mix own-checks floorplan-check spare-fault-check stream-bench stream-bench-netlist
 
-own-checks: scan-check xcheck cell-mix floorplan-check stream-bench-netlist
+own-checks: scan-check xcheck reset-capture cell-mix floorplan-check stream-bench-netlist
 
 scan-check:
 	python3 scripts/scan_shift.py $(CHECK_DESIGN) --work $(OWN_CHECKS)/scan $(SPARE_OPTION)
 
 xcheck:
 	python3 scripts/xcheck.py --design $(XCHECK_DESIGN) --work $(OWN_CHECKS)/xcheck
+
+# Core reset assertion captured on pclk with either value by every pclk flop, in two copies of the RTL
+RESET_CAPTURE_DESIGN ?= design.json
+RESET_CAPTURE_SEED ?= 1
+.PHONY: reset-capture
+reset-capture:
+	python3 scripts/reset_capture.py --design $(RESET_CAPTURE_DESIGN) --work $(OWN_CHECKS)/reset_capture \
+	  --seed $(RESET_CAPTURE_SEED)
 
 cell-mix:
 	openroad -python -no_splash -exit scripts/cell_mix.py $(CHECK_DESIGN)

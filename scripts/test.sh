@@ -47,6 +47,10 @@ step_idle-bench() {
   # Idle testbench on the RTL: no transfer and no macro clock edge at idle
   make idle-bench
 }
+step_reset-capture() {
+  # Core reset assertion on pclk captured with either value by every pclk flop
+  make reset-capture
+}
 step_flow() {
   # Flow through spare placement, with its own fatal checks
   make spares
@@ -61,7 +65,7 @@ step_early() {
 }
 
 # The function checks and the stream and idle testbenches beside the flow; the two placed checks side by side after it
-( set +e; SECONDS=0; chain function stream-bench idle-bench ) &
+( set +e; SECONDS=0; chain function stream-bench idle-bench reset-capture ) &
 function_job=$!
 ( set +e; SECONDS=0; step_flow > "$logs/flow.log" 2>&1; echo "$? $SECONDS" > "$logs/flow.rc" ) &
 flow_job=$!
@@ -78,7 +82,7 @@ wait "$function_job" || true
 
 passed=0
 failed=0
-for name in function stream-bench idle-bench flow floorplan early; do
+for name in function stream-bench idle-bench reset-capture flow floorplan early; do
   echo "=== $name"
   if [ ! -f "$logs/$name.rc" ]; then
     echo "--- $name: FAIL (not run: the flow failed)"

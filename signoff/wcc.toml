@@ -83,7 +83,7 @@ reason = "an APB access always starts from its setup cycle, the burst length is 
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through a two-stage reset synchronizer in its own domain"
+reason = "asynchronous reset pins, each released through a two-stage reset synchronizer in its own domain. The core reset that the APB bridge reads as data passes one more two-stage synchronizer on pclk, so no flop uses its asynchronous assertion as data"
 
 [[crossing]]
 scheme = "other"
@@ -106,3 +106,9 @@ reason = "held access fields and read data, stable while the synchronized reques
 top = "wcc_stream_tb"
 files = ["tests/wcc_stream_tb.sv"]
 plusargs = ["+test=drain", "+test=core_reset", "+test=apb_reset", "+test=toggle", "+test=random +seed=5"]
+
+# Directed testbench: SEALs that wait while a full host completion queue holds the stripe table, and random stripes under long hcpl_ready stalls
+[[extra_bench]]
+top = "wcc_directed_tb"
+files = ["tests/wcc_directed_tb.sv"]
+plusargs = ["+test=seal_wait", "+test=seal_wait_random +seed=3", "+test=seal_wait_random +seed=8"]
