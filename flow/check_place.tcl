@@ -29,14 +29,19 @@ check_supply [string match 8_* $::env(CHECK_DB)]
 # clock arrivals in scan shift
 # The shift constraints replace the functional case analysis on the test inputs. Every register but the spare
 # flip-flops must then have a clock arrival, those behind the register gates included, so that every chain link
-# is timed. The clocks property is no test, because it names the clock behind a gate that passes no edge.
+# is timed. The macros' gates are closed in shift. The clocks property is no test, because it names the clock
+# behind a gate that passes no edge.
 free_test_inputs
 read_constraints constraints/wcc_shift.sdc
+set macro_names {}
+foreach inst [macros] {
+  lappend macro_names [$inst getName]
+}
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
   set inst [get_property [get_cells -of_objects $pin] full_name]
   set arrival [get_property $pin arrival_max_rise]
-  if {[string match spare_* $inst]} continue
+  if {[string match spare_* $inst] || $inst in $macro_names} continue
   if {![string is double -strict $arrival] || abs($arrival) == Inf} {
     lappend unclocked [get_full_name $pin]
   }
