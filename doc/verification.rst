@@ -1340,6 +1340,75 @@ with release 2.0 as its own reference. The simulation has no delays, so
 glitches are not counted, and the power session applies the port drivers
 and loads and a virtual clock for the VCD rather than the functional clocks.
 
+Directed testbench
+------------------
+
+``wcc_directed_tb`` in ``tests/wcc_directed_tb.sv`` is a fourth testbench
+of ``wcc``, written from the Interface specification and the
+specification. The sign-off command runs it as an extra bench, so it counts
+for coverage and mutants, and it reaches nothing inside the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``seal_wait``
+     - Three stripes of K = 2 (X0 to X2) and one of K = 12 (W) each get one
+       fragment. With ``hcpl_ready`` low, six one-fragment stripes fill the
+       host completion queue and stop the stripe table. The finishing
+       fragments of X0, X1 and X2 then come four cycles apart, interleaved
+       with plain fragments of W, and ``hcpl_ready`` rises 300 cycles later.
+       Every finished stripe must retire with one host completion, W must
+       not, the counters must agree, and X2's slot must take a new stripe.
+   * - ``seal_wait_random`` (seeds 3 and 8)
+     - Random stripes of random K with ``hcpl_ready`` held low for hundreds
+       of cycles and target completions in random order. Every finished
+       stripe retires once, slots are reused, and the counters agree at the
+       end.
+
+On the ingress before the request fields were made to load only with a new
+request, ``seal_wait`` fails (``1 stripe(s) without a host completion: X2``,
+after 3,000 cycles), and so do both ``seal_wait_random`` runs (8 finished
+stripes without a host completion each). All three pass on the present RTL,
+in 0.03 s and about 0.5 s each. The fragment stream does not stall in
+``seal_wait``, because the two waiting SEALs sit in buffers behind the held
+stripe table, which the ports do not show. The run therefore rests on its
+input order, not on a stall that it sees.
+
+Reset capture check
+-------------------
+
+``make reset-capture`` (``scripts/reset_capture.py``, in CI and in ``make
+own-checks``) runs ``tests/reset_capture_tb.sv``, which holds two copies of
+the RTL with the same inputs but ``rst_n``. In one copy ``rst_n`` falls just
+before a ``pclk`` edge, in the other just after it, with no ``clk`` edge
+between. Right after that edge every ``pclk`` flop of the first copy takes,
+bit by bit at random, its own value or the other copy's, and the other copy
+is then set equal to it. Every flop that reads the core reset has thereby
+taken either value at the edge where the assertion arrives, as a split or
+metastable capture can. ``scripts/pclk_flops.py`` finds the ``pclk`` flops
+with Yosys from the RTL (88 bits in 11 registers), so the bench names none
+by hand.
+
+Each of 200 trials puts an APB access at the arrival edge in its setup
+cycle, waiting with the request open, ending, or none, and varies the phase
+of the fall. It then requires what the Interface gives: an access in flight
+when ``rst_n`` falls ends with ``apb_pslverr``, or normally with the right
+data if the core had answered it before the fall, an access while the core
+is in reset ends with ``apb_pslverr``, and after the init sweep two reads and
+a write each end within 20 ``pclk`` cycles with the right data. A run takes
+about 30 s, most of it the Verilator build.
+
+With the bridge reading the reset synchronizer's output directly, every
+seed tried fails within 67 trials, with accesses after the reset that never
+end (``read of 004 ... never ended (no PREADY in 20 cycles)``). With a
+second two-stage synchronizer in its place and the acknowledge fields
+cleared by the core reset, a read in flight ended without ``apb_pslverr``
+and returned 0. The present RTL passes. The bench is two-state, splits only
+the arrival edge, and reads ``acknowledge`` inside the bridge to decide
+whether the core had answered.
+
 Own checks of the netlist
 -------------------------
 
