@@ -534,3 +534,23 @@ Release 2.1 changes the RTL once more:
 - No register gate was added. The largest groups of 32 flops or more under
   one load enable that run r35 found clocked at idle draw about 0.29 mW
   each, and run r36 met both power bars with the macro gates alone.
+
+Release 2.1.1 changes the RTL to repair three faults of release 2.1:
+
+- 47313aa: the stripe-table request fields of ``ingress`` load only when a
+  request is raised. A plain fragment that passed while a SEAL waited for
+  the table (held by a full host completion queue) rewrote it into an ERROR
+  for its own slot, which the table ignored, so the waiting stripe never
+  retired and its slot stayed sealed until ``rst_n``. The directed
+  testbench's ``seal_wait`` run repeats the case.
+- 5c6e1e4, dcd6054 and 580792c: the core reset reaches the APB bridge
+  through ``reset_data_sync``, the reset synchronizer's output ANDed with a
+  flop that samples it, and the core reset sets the acknowledge error. Read
+  directly, the synchronizer's asynchronous assertion could reach
+  ``request`` and ``apb_pready`` as different values on one edge and leave
+  a request high that the core side ignores for good (``make
+  reset-capture``). A second two-stage synchronizer (5c6e1e4) let the locked
+  ``reset_sweep`` run read 0 without an error from an access whose
+  acknowledge was crossing, which dcd6054 answers, and delayed the release so
+  that the locked stream testbench's first STATUS read after ``rst_n`` ended
+  with PSLVERR, which 580792c answers.
