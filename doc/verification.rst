@@ -1366,12 +1366,27 @@ for coverage and mutants, and it reaches nothing inside the design.
        of cycles and target completions in random order. Every finished
        stripe retires once, slots are reused, and the counters agree at the
        end.
+   * - ``reset_apb_edge``
+     - 36 trials of ``rst_n`` falling at set offsets from the edge that ends
+       an access's setup cycle. An access whose setup cycle ends within one
+       ``pclk`` period of the fall must end in its second or third access
+       cycle with ``apb_pslverr``, one that starts two periods or more after
+       the fall must end in its first, and one in flight ends at the edge
+       after the bridge sees the reset. After the rise, reads whose setup
+       cycle ends at the fourth ``pclk`` edge or later end without
+       ``apb_pslverr``, and every register reads its reset value.
 
 On the ingress before the request fields were made to load only with a new
 request, ``seal_wait`` fails (``1 stripe(s) without a host completion: X2``,
 after 3,000 cycles), and so do both ``seal_wait_random`` runs (8 finished
 stripes without a host completion each). All three pass on the present RTL,
-in 0.03 s and about 0.5 s each. The fragment stream does not stall in
+in 0.03 s and about 0.5 s each. ``reset_apb_edge`` fails in 10 trials when
+``reset_data_sync`` passes its input straight through, as an unsynchronized
+reset would (``the probe read ends in access cycle 1 with pslverr 1,
+expected access cycle 2 or 3``), and catches the mutant that holds its flop
+at 1, which no other run of the sign-off command's benches catches. In the
+RTL the bridge always sees the reset at the second edge, so the third-edge
+case that the checks allow never occurs. The fragment stream does not stall in
 ``seal_wait``, because the two waiting SEALs sit in buffers behind the held
 stripe table, which the ports do not show. The run therefore rests on its
 input order, not on a stall that it sees.

@@ -107,8 +107,8 @@ top = "wcc_stream_tb"
 files = ["tests/wcc_stream_tb.sv"]
 plusargs = ["+test=drain", "+test=core_reset", "+test=apb_reset", "+test=toggle", "+test=random +seed=5"]
 
-# Directed testbench: SEALs that wait while a full host completion queue holds the stripe table, and random stripes under long hcpl_ready stalls
+# Directed testbench: SEALs that wait while a full host completion queue holds the stripe table, random stripes under long hcpl_ready stalls, and APB accesses at the edges of the core reset
 [[extra_bench]]
 top = "wcc_directed_tb"
 files = ["tests/wcc_directed_tb.sv"]
-plusargs = ["+test=seal_wait", "+test=seal_wait_random +seed=3", "+test=seal_wait_random +seed=8"]
+plusargs = ["+test=seal_wait", "+test=seal_wait_random +seed=3", "+test=seal_wait_random +seed=8", "+test=reset_apb_edge"]

@@ -1,4 +1,4 @@
-// Directed testbench of wcc: SEALs that wait for a held stripe table, and random stripes under long hcpl_ready stalls
+// Directed testbench of wcc: SEALs that wait for a held stripe table, random stripes under long hcpl_ready stalls, and APB accesses at the core reset's edges
 `timescale 1ns/1ps
 
 module wcc_directed_tb;
@@ -7,6 +7,9 @@ module wcc_directed_tb;
   localparam logic [11:0] STATUS = 12'h004;
   localparam logic [11:0] SPILL_BASE_LO = 12'h008;
   localparam logic [11:0] SPILL_BASE_HI = 12'h00C;
+  localparam logic [11:0] COEF0 = 12'h010;
+  localparam logic [11:0] COEF1 = 12'h014;
+  localparam logic [11:0] COEF2 = 12'h018;
   localparam logic [11:0] HCPL_COUNT = 12'h020;
   localparam logic [11:0] ERRORED_COUNT = 12'h024;
   localparam logic [11:0] BAD_FRAGMENT_COUNT = 12'h028;
@@ -18,6 +21,8 @@ module wcc_directed_tb;
   localparam logic [39:0] SPILL_BASE = 40'h3C_1234_5600;
   localparam logic [7:0] COEF [12] = '{8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80,
                                       8'h1D, 8'h3A, 8'h74, 8'hE8};
+  localparam logic [31:0] CTRL_RESET = 32'h0000_00C0;
+  localparam logic [31:0] COEF_RESET [3] = '{32'h0804_0201, 32'h8040_2010, 32'hE874_3A1D};
   localparam int MAX_STRIPES = 1024;
   localparam int KIND_P = 12;
   localparam int KIND_Q = 13;
@@ -1155,6 +1160,233 @@ module wcc_directed_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Run: APB accesses at the edges of the core reset
+
+  longint pclk_edge = 0;
+
+  initial forever begin
+    @(posedge pclk);
+    pclk_edge++;
+  end
+
+  // An access whose setup cycle ends at the second pclk edge from now. It gives the
+  // number of that edge and the access cycle in which pready was high (0 for none).
+  task automatic apb_timed(input bit write, input logic [11:0] address, input logic [31:0] write_data, input int limit,
+                           output longint setup_end, output int ended, output logic error, output logic [31:0] read_data);
+    pstep();
+    apb_psel = 1'b1;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    setup_end = pclk_edge + 1;
+    pstep();
+    apb_penable = 1'b1;
+    ended = 0;
+    for (int access_cycle = 1; access_cycle <= limit && ended == 0; access_cycle++) begin
+      if (apb_pready === 1'b1) ended = access_cycle;
+      else pstep();
+    end
+    error = apb_pslverr;
+    read_data = apb_prdata;
+    idle_cycles = 0;
+    pstep();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = junk[11:0];
+    apb_pwdata = junk[63:32];
+  endtask
+
+  int probe_tally [6] = '{default: 0};
+  int release_tally [6][2] = '{default: '{default: 0}};
+  longint fall_edge = 0;
+  longint rise_edge = 0;
+
+  function automatic longint later_edge(longint first, longint second);
+    return first > second ? first : second;
+  endfunction
+
+  task automatic expect_reset_values(input string step);
+    logic [11:0] addresses [6] = '{CTRL, COEF0, COEF1, COEF2, SPILL_BASE_LO, SPILL_BASE_HI};
+    logic [31:0] expected [6] = '{CTRL_RESET, COEF_RESET[0], COEF_RESET[1], COEF_RESET[2], 32'd0, 32'd0};
+    logic [31:0] value;
+    foreach (addresses[i]) begin
+      apb_access(1'b0, addresses[i], 32'd0, value);
+      if (value !== expected[i])
+        fail($sformatf("%s: register %h reads %h, expected its reset value %h", step, addresses[i], value, expected[i]));
+    end
+  endtask
+
+  // One core reset with accesses around it. rst_n falls lead ns before the edge that
+  // ends the probe's setup cycle (after it for a negative lead), and rises rise_lead ns
+  // before edge edges_low after the first edge that follows the fall.
+  task automatic reset_trial(input int number, input realtime lead, input int edges_low, input realtime rise_lead,
+                             input int release_edge, input bit probe_write);
+    logic [11:0] addresses [6] = '{CTRL, COEF2, SPILL_BASE_LO, COEF0, STATUS, COEF1};
+    logic [31:0] expected [6] = '{CTRL_RESET, COEF_RESET[2], 32'd0, COEF_RESET[0], 32'd0, COEF_RESET[1]};
+    string trial;
+    string side;
+    string probe;
+    int steps;
+    realtime fall_delay;
+    realtime low_ns;
+    longint planned_rise;
+    longint target;
+    longint setup_end;
+    int ended;
+    int first;
+    int last;
+    int reads;
+    int clean_after;
+    bit placed;
+    logic error;
+    logic [31:0] value;
+    logic [31:0] status;
+
+    side = "before";
+    if (lead < 0.0) side = "after";
+    probe = "read";
+    if (probe_write) probe = "write";
+    trial = $sformatf("trial %0d (rst_n falls %0.1f ns %s the edge that ends the probe's setup cycle)", number,
+                      lead < 0.0 ? -lead : lead, side);
+
+    // registers away from their reset values
+    apb_write(CTRL, 32'(((number % 11) + 1) << 4));
+    apb_write(COEF2, {8'(number), 24'h5A_C3_96});
+    apb_write(SPILL_BASE_LO, SPILL_BASE[31:0]);
+
+    // rst_n timing from the edge just taken
+    @(posedge pclk);
+    steps = lead > 0.0 ? int'($floor(lead / PCLK_NS)) + 2 : 2;
+    fall_delay = steps * PCLK_NS - lead;
+    low_ns = edges_low * PCLK_NS + (PCLK_NS * ($floor(fall_delay / PCLK_NS) + 1.0) - fall_delay) - rise_lead;
+    if (low_ns < RESET_NS) begin
+      fail($sformatf("bench: %s holds rst_n low for only %0.1f ns", trial, low_ns));
+      return;
+    end
+    fall_edge = 0;
+    rise_edge = 0;
+    fork
+      begin
+        #(fall_delay);
+        rst_n = 1'b0;
+        fall_edge = pclk_edge + 1;
+        #(low_ns);
+        rst_n = 1'b1;
+        rise_edge = pclk_edge + 1;
+      end
+    join_none
+
+    // probe
+    repeat (steps - 2) @(posedge pclk);
+    apb_timed(probe_write, CTRL, 32'h0000_0031, 40, setup_end, ended, error, value);
+    planned_rise = fall_edge + edges_low;
+    first = int'(later_edge(fall_edge + 1, setup_end) + 1 - setup_end);
+    last = int'(later_edge(fall_edge + 2, setup_end) + 1 - setup_end);
+    if (ended == 0) begin
+      fail($sformatf("%s: the probe %s never ends", trial, probe));
+      finish_run();
+    end
+    if (error !== 1'b1 || ended < first || ended > last)
+      fail($sformatf("%s: the probe %s ends in access cycle %0d with pslverr %b, expected access cycle %0d%s with pslverr",
+                     trial, probe, ended, error, first, last > first ? $sformatf(" or %0d", last) : ""));
+    probe_tally[ended < 6 ? ended : 0]++;
+
+    // Reads go on back to back until the rise. One is then placed to end its setup
+    // cycle exactly at the trial's edge after the rise, with nothing between.
+    target = planned_rise + release_edge - 1;
+    placed = 1'b0;
+    reads = 0;
+    clean_after = 0;
+    while (!placed || clean_after < 2) begin
+      int slot;
+      if (!placed && pclk_edge + 2 < target && (pclk_edge + 2 > planned_rise || pclk_edge + 5 > target))
+        repeat (int'(target - pclk_edge - 2)) @(posedge pclk);
+      slot = reads % 6;
+      apb_timed(1'b0, addresses[slot], 32'd0, 40, setup_end, ended, error, value);
+      reads++;
+      if (setup_end >= target) placed = 1'b1;
+      if (ended == 0) begin
+        fail($sformatf("%s: a read of %h whose setup cycle ends at edge %0d after the rise never ends", trial, addresses[slot],
+                       setup_end - planned_rise + 1));
+        finish_run();
+      end
+      if (rise_edge != 0 && setup_end >= rise_edge && setup_end < rise_edge + 6)
+        release_tally[setup_end - rise_edge][error === 1'b1]++;
+      if (rise_edge == 0 || setup_end <= rise_edge) begin
+        if (error !== 1'b1 || ended != 1)
+          fail($sformatf("%s: a read of %h while the bridge sees the reset ends in access cycle %0d with pslverr %b",
+                         trial, addresses[slot], ended, error));
+      end else begin
+        if (setup_end >= rise_edge + 3) begin
+          if (error !== 1'b0) fail($sformatf("%s: a read of %h whose setup cycle ends at edge %0d after the rise ends with pslverr %b",
+                                             trial, addresses[slot], setup_end - rise_edge + 1, error));
+          clean_after++;
+        end
+        // The init sweep takes 286 ns, so a read that starts within 150 ns of the rise sees INIT_DONE low.
+        if (error === 1'b0 && addresses[slot] == STATUS && setup_end < rise_edge + 15 && value[0] !== 1'b0)
+          fail($sformatf("%s: STATUS reads %h %0d pclk edges after the rise, during the init sweep", trial, value,
+                         setup_end - rise_edge + 1));
+        else if (error === 1'b0 && addresses[slot] != STATUS && value !== expected[slot])
+          fail($sformatf("%s: a read of %h after the rise gives %h, expected its reset value %h", trial, addresses[slot],
+                         value, expected[slot]));
+      end
+    end
+    if (rise_edge != planned_rise)
+      fail($sformatf("bench: %s: rst_n rose before edge %0d after the fall, planned %0d", trial, rise_edge - fall_edge,
+                     planned_rise - fall_edge));
+
+    // init sweep done, then the core reset's values
+    status = '0;
+    for (int polls = 0; polls < 40 && !status[0]; polls++) apb_access(1'b0, STATUS, 32'd0, status);
+    if (!status[0]) begin
+      fail($sformatf("%s: STATUS.INIT_DONE never reads 1 after the reset", trial));
+      finish_run();
+    end
+    expect_reset_values(trial);
+  endtask
+
+  task automatic run_reset_apb_edge();
+    realtime in_setup [9] = '{0.3, 0.8, 2.0, 3.5, 5.0, 6.5, 8.0, 9.0, 9.7};
+    realtime earlier [12] = '{10.3, 14.0, 19.7, 20.3, 22.0, 25.0, 29.7, 33.0, 47.5, 71.0, 20.05, 39.9};
+    realtime in_access [6] = '{-0.4, -2.5, -6.0, -9.6, -13.0, -18.5};
+    realtime rise_leads [7] = '{0.3, 2.0, 5.0, 9.0, 9.7, 3.3, 7.1};
+    realtime leads[$];
+    bit writes[$];
+
+    cycle_limit = 60000;
+    power_on();
+
+    // Setup-cycle falls come twice, with a read and with a write probe. A bridge that
+    // saw the reset at the first edge after the fall would end these in their first access cycle.
+    foreach (in_setup[i]) begin
+      leads.push_back(in_setup[i]);
+      writes.push_back(1'b0);
+    end
+    foreach (earlier[i]) begin
+      leads.push_back(earlier[i]);
+      writes.push_back(i % 3 == 1);
+    end
+    foreach (in_access[i]) begin
+      leads.push_back(in_access[i]);
+      writes.push_back(i % 2 == 1);
+    end
+    foreach (in_setup[i]) begin
+      leads.push_back(in_setup[i]);
+      writes.push_back(1'b1);
+    end
+
+    foreach (leads[i])
+      reset_trial(i + 1, leads[i], 5 + (3 * i) % 5, rise_leads[i % 7], 1 + i % 6, writes[i]);
+
+    $display("%0d trials: probes ended in access cycles 1, 2, 3, 4, 5: %0d, %0d, %0d, %0d, %0d", leads.size(),
+             probe_tally[1], probe_tally[2], probe_tally[3], probe_tally[4], probe_tally[5]);
+    for (int edge_number = 1; edge_number <= 6; edge_number++)
+      $display("reads with setup ending at edge %0d after the rise: %0d with pslverr, %0d without", edge_number,
+               release_tally[edge_number - 1][1], release_tally[edge_number - 1][0]);
+  endtask
+
+  // ---------------------------------------------------------------------
 
   initial begin
     int seed;
@@ -1178,6 +1410,7 @@ module wcc_directed_tb;
     case (test_name)
       "seal_wait": run_seal_wait();
       "seal_wait_random": run_seal_wait_random();
+      "reset_apb_edge": run_reset_apb_edge();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     if (source_q.size() != 0 || source_busy || transport_q.size() != 0 || p_q.size() != 0 || q_q.size() != 0)
