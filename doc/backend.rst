@@ -31,87 +31,92 @@ Clock tree
 ``clk`` enters on the south edge under the first command-map bank, at the
 south-west corner of the core. ``flow/cts.tcl`` builds the tree itself,
 level by level from the sinks up, so that every flop sits at the same depth
-below the trunk, and lays it round the parity block and its channel
-(Physical design, Clocking):
+below the tap:
 
 .. code-block:: text
 
-   pin - trunk - trunk end - tap - spoke - region     - branch - leaf - flops
-   pin - trunk - trunk end - tap - spoke - clock gate - branch - leaf - gated flops
+   pin - trunk - tap - spoke - feed       - region - branch - leaf - flops
+   pin - trunk - tap - spoke - clock gate - region - branch - leaf - gated flops
 
-Each level groups the loads of the level below by zone (west, north, south
-or east of the block, or one half of the channel) and then by halving their
-box across its longer side, until a group holds at most the level's size
-within a box of the level's half-perimeter, and puts one buffer in the
-middle of each group.
+Each level groups the loads of the level below by halving their box across
+its longer side, until a group holds at most the level's size within a box of
+the level's half-perimeter, and puts one buffer in the middle of each group.
 
 ==========  ==========  =================  ==========================================
-Level       Size        Half-perimeter     Cell, place
+Level       Size        Half-perimeter     Cell
 ==========  ==========  =================  ==========================================
-leaf        30 flops    40 um              BUFx16f (SLVT); 24 flops within 24 um
-                                           north-east of the block, in the channel
-                                           and east of the block
-branch      8 leaves    70 um              BUFx24 (SLVT), at the channel's end for
-                                           channel leaves
-region      8 branches  80 um              BUFx24, or the clock gate (ICGx5 for one
-                                           branch, ICGx8DC for up to three)
-spoke       2           80 um              BUFx24, halfway to its loads; up to 3 at
-                                           the block's north-east and south-east
-                                           corners
-tap         4 spokes                       BUFx24 at the block's west side, north-west
-                                           or south-west corner; one corner spoke
-                                           a tap
-trunk end   4 taps                         BUFx24 at the block's west side
-trunk                                      BUFx24, 25 um from the pin, then at most
-                                           100 um apart, the last 40 um before the
-                                           trunk ends
+leaf        30 flops    40 um              BUFx16f (SLVT)
+branch      8 leaves    70 um              BUFx24 (SLVT)
+region      8           80 um              BUFx24
+feed        4           100 um             BUFx24, or the clock gate (ICGx5, ICGx8DC)
+spoke       2           80 um              BUFx24
+tap         3 spokes                       BUFx24 against the parity block
 ==========  ==========  =================  ==========================================
 
-A clock gate takes the place of a region buffer, so gated flops sit at the
-same depth as the others and no delay buffers are needed. A gate whose
-branch buffers lie in more than one zone, number more than three or lie
-more than 100 um apart is copied for each group, on the same enable. Each
-north and south tap and its spokes keep a lane of their own, 2.16 um apart
-(``CTS_LANE_PITCH``). A region buffer or a gate over a channel's end stands
-a lane beyond it.
-
-Once the tree is built, the block is routed globally in the stage, twice,
-with the route stage's settings, the trunk rule taken off for the estimate
-and the extracted figures of a trunk-rule wire on M6 and M7
-(``TRUNK_WIRE_RC``). Each leaf whose flops read more than 38 ps on that
-route is split in two, with a twin on the same branch net, each branch net
-over eight loads or over 36 ps likewise with a twin on its region net or
-gate, and each region net over 30 ps with a twin region buffer on its spoke
-net. The second route sees the twins of the first. Once the tree is placed,
-each tap, spoke and region buffer moves sideways under the nearest pair of
-M9 straps, unless that point lies in a keepout or over the parity block.
-After the grouping, each region buffer and gate moves from the middle of its
-loads towards its driver, as far as every load still lies ahead, so that no
-path of the tree turns back. Each macro clock pin has its clock gate as its
-leaf, next to the pin, swapped to ICGx8DC (``CTS_MACRO_GATE_CELL``) and hung
-on a branch net with the leaf buffers around it. A macro gate is never
-copied and never takes the register gates' cell. The stage stops unless
-exactly one gate drives each macro clock pin and every other gate drives
-flops only.
+A clock gate takes the place of a feed buffer, so gated flops sit at the same
+depth as the others and no delay buffers are needed. North-east of the
+parity block and in the channel between its columns the routing is crowded,
+and the routed leaf nets there came out up to 40 ps above their placement
+estimate in run r11. Leaf groups there are held to 24 flops within 24 um.
+Once the tree is built, the block is routed globally in the stage, and each
+leaf whose flops read more than 38 ps on that route is split in two, with a
+twin on the same branch net. A branch that those twins leave with more than
+eight loads is then split in two with a twin on its region net (run r37),
+and each region net whose branch inputs read more than 30 ps on that route
+is split in two with a twin region buffer on its feed or gate net (run r39).
+That route put the region nets 5 to 18 ps under the final layout in run
+r38, where one region net of three branches reaching 55 um from its buffer
+read 51.1 ps. A clock
+gate that drives one region buffer is an ICGx5, and one that drives more is
+an ICGx8DC. A gate whose region buffers lie more than 100 um apart (half
+perimeter) is copied for each group of them within 100 um, on the same
+enable, so that no gate net crosses the core. Once the tree is placed, each
+tap, spoke, feed and region buffer moves sideways under the nearest pair of
+M9 straps, unless that point lies in a keepout.
+After the grouping, each buffer above the branch level moves from the middle
+of its loads towards its driver, as far as every load still lies ahead, so
+that no path of the tree turns back. Each macro clock pin has its clock
+gate as its leaf, next to the pin, swapped to ICGx8DC (``CTS_MACRO_GATE_CELL``)
+and hung on a branch net with the leaf buffers around it. A macro gate is
+never copied and never takes the feed-level cell. The stage stops unless
+exactly one gate drives each macro clock pin and every other gate drives flops
+only.
 
 The head and I1 data gates of ``ingress`` share one spoke buffer
 (``CTS_SHARED_SPOKE``). The head register launches into the I1 register
 through a single inverter, and on spokes of their own (run r34) the capture
 clock reached the I1 flops up to 47 ps after the launch clock at FF, with
 only the tap in common for pessimism removal, which cost about 390 hold
-buffers.
+buffers. The other spokes are grouped as before.
 
-After the stage, ``make cts`` runs the clock report on its database with a
-global route (``9_cts_upper_ss.tsv`` and ``9_cts_upper_ff.tsv``): every
-upper net's worst load slew at SS and FF, the insertion, skew and slew, the
-nets whose rule the route took off, and the low guides beyond pin access.
-The report fails there by design, since guides give no routed share, and
-the figures are kept for the clock report of the final layout, which fails
-where an upper net's slew differs from them by more than 5 ps.
+The tap buffers stand against the west side of the parity block at its
+middle height, and each drives at most three spokes: a tap net of four
+spokes reaching 73 um read 50.2 ps at FF in run r36 and 53.6 ps on a
+detailed route of trial r39a, and with three a tap the tap nets of trial
+r39b read at most 46.1 ps there. The trunk brings ``clk`` from the pin to the tap. Its first
+buffer sits on the first free row east of the command-map bank that covers
+the pin, and it runs north along the map channel and then east at the height
+of the tap, with BUFx24 repeaters at most 110 um apart. The last stage drives
+all the tap buffers, so its wire is a third of the spacing.
 
-Up to release 2.1 the tree had a feed level between spokes and regions and
-all its taps against the west side of the parity block at its middle height,
-and its spokes and regions crossed the block (records r07 to r40).
+On r10's placement with placement parasitics at SS, this tree gave an
+insertion delay of 306.7 ps, a skew of 55.2 ps and a worst clock-pin slew of
+41.6 ps, against 368.6 ps, 64.2 ps and 60.0 ps for the TritonCTS tree of run
+r10. After repair, setup was +10.0 ps and hold +3.9 ps. On global-route
+parasitics some branch pins still read up to 76.5 ps at FF and 59.9 ps in
+the shift mode at SS, and 77.7% of the upper clock wire's guides lay on M6
+and M7. A detailed route of that tree on r10's placement gave 303.9 ps of insertion,
+55.8 ps of skew, 51.8 ps of slew at six tap inputs (every leaf at most
+49.0 ps) and 90.3% of the upper clock wire on M6 and M7. The settings above
+(shorter last trunk leg, larger tap fanout, leaf splitting) came from that
+route and were judged only on the placement estimate (302.4 ps, 47.2 ps skew,
+48.8 ps slew) and on a global route with the dense grid of run r14. Runs r14
+and r16 were built with the earlier settings (tap fanout 3, leaves of 20
+within 20 um, no leaf splitting). On release 2.0's routed layout (run r34),
+with six gate copies and the upper buffers under the straps, the clock
+report gives 312.9 ps of insertion, 56.3 ps of skew and 46.4 ps of worst
+slew at SS, 45.9 ps of slew at FF, and 90.3% of the upper clock wire on M6
+and M7.
 
 Every clock net above the leaf level gets the grade's ``clock_trunk`` rule
 from ``constraints/grade_cts.tcl``: three times the minimum width on M6 and
@@ -148,19 +153,14 @@ Routing
 ``flow/route.tcl`` routes signals on M2 to M7, with M1 used for pin access
 only, and clock nets above the leaf level on M6 and M7.
 
-* Global routing reserves 10% of the capacity of each signal layer up to M5
-  (``ROUTE_ADJUSTMENT``) and none of M6 and M7. In the first routes of the
-  block, at the platform's 25% the router was still removing overflow after
-  16 extra iterations, and at 10% on every layer it left 202 overflows in and
-  next to the parity channel, mostly on M6 where the read-modify-write nets
-  of both banks cross.
-* Clock nets at the trunk rule's width are the first to overflow. After nine
-  rounds that leave overflow the router drops the rule on a few of them and
-  reports each one (GRT-0273). The trunk layers therefore keep their whole
-  capacity in the global route (``ROUTE_TRUNK_ADJUSTMENT``), and the stage
-  stops when the rule is dropped on any net, in the first route or in the
-  incremental routes after repair. More rounds than 10 keep the rule but
-  detour the trunk nets (Physical design, Clocking).
+* Global routing keeps the full capacity of every layer (an adjustment of
+  0). At the platform's 25% the router was still removing overflow after 16
+  extra iterations. At 10% it left 202 overflows in and next to the parity
+  channel, mostly on M6 where the read-modify-write nets of both banks cross.
+  At 0 it routed without overflow, at 31% average use.
+* Clock nets at double width are the first to overflow. After ten iterations
+  the router drops the rule on the few nets that still overflow and reports
+  each one (GRT-0273). Those nets stay on M6 and M7 at single width.
 * The router stops with an error on overflow that it cannot remove, so a
   congested database never reaches detailed routing.
 * ``repair_design`` and setup repair run again on global-route parasitics,

@@ -121,161 +121,65 @@ placement runs again with them.
 Clocking
 --------
 
-``clk`` enters on the south edge at the south-west corner. Release 2.2 keeps
-release 2.1's netlist and placement and lays the clock tree above the leaf
-level round the parity block instead of across it. Over the block, M1 to M4
-are blocked by the macros, M5 carries their grids' straps and M8 and M9 the
-supplies, so M6 is the one horizontal layer that the read-modify-write and
-parity buses have there. In release 2.1 the upper clock nets crossed the
-block on M6 and lost: the global route took the trunk rule off seven of
-them and laid parts of others on M4 and M5, and the worst clock pin read
-49.7 ps at SS against the 50 ps limit (run r41).
+``clk`` enters on the south edge at the south-west corner. A trunk of BUFx24
+repeaters at most 110 um apart carries it north along the map channel and
+east to a tap beside the parity block at its middle height, on wide wires on
+M6 and M7 (three times the minimum width, from the grade script). Below the
+tap the tree is built from the sinks up in five levels (spoke, feed or clock
+gate, region, branch, leaf), so that every flop sits at the same depth. The
+back end document gives the sizes of each level. Leaf nets, from the leaf
+buffers to the flip-flops and macro clock pins, route below M6. Each macro
+clock pin has a leaf of its own next to the pin, so that the macros are
+clocked with their neighbouring flip-flops. Up to release 2.0 that leaf was a
+BUFx16f buffer, and from release 2.1 it is the macro's clock gate (Macro clock
+gates).
 
-The tree is built from the sinks up, so that every flop sits at the same
-depth:
-
-.. code-block:: text
-
-   pin - trunk - trunk end - tap - spoke - region     - branch - leaf - flops
-   pin - trunk - trunk end - tap - spoke - clock gate - branch - leaf - gated flops
-
-Every group of loads, at every level, lies in one zone: west of the block,
-north of it, south of it, east of it, or in one half of the channel between
-its columns. A leaf net may lie in the channel, and a branch of channel
-leaves stands at the channel's end on its side, so that its net runs along
-the channel. No other net of the tree lies over the block or in the channel.
-
-* The trunk runs north from the pin along the map channel and east at the
-  block's middle height, with BUFx24 repeaters 25 um from the pin and 85 um
-  further, and ends 40 um further in the trunk end buffers, against the
-  block's west side. Each end buffer drives up to four taps.
-* West taps stand at the trunk's end. North taps stand at the block's
-  north-west corner and south taps at its south-west corner, so that the end
-  buffers' nets run straight up and down the block's west side.
-* A spoke west, north or south of the block stands halfway between its tap
-  and the middle of its loads. The east side is reached past the block's
-  north and south edges instead: its spokes stand at the block's north-east
-  and south-east corners, each on a tap of its own at the far end of the
-  edge, and drive up to three regions or gates down the east strip.
-* A register clock gate takes the place of a region buffer and drives the
-  branch buffers of its own flops, up to three of them in one zone; a gate
-  whose flops lie in several zones is copied for each, on the same enable.
-  Release 2.1's tree had a feed level between spokes and regions. Going
-  round the block takes one level more than crossing it, and with nine
-  levels the clock stage put the insertion at 345 ps on release 2.1's
-  placement and 354 ps at a placement density of 0.70 (trials t4 and t5,
-  run r43), so the feed level was dropped.
-
-Corridors. The detailed router keeps a signal's centre 0.136 um from a trunk
-wire's (0.048 um half width and the kit's 0.072 um beside a wire that wide,
-plus the signal's half width), so a lone trunk wire takes five M6 or M7
-tracks of 0.064 um and N wires side by side take 3N + 2, while the global
-router charges three tracks a wire (design review, K1). Each north or south
-tap and its spokes along the edge therefore keep a lane of their own,
-2.16 um (33.75 tracks) apart, and no two of their trunk wires run side by
-side. In trial t1, where they shared one lane, they crowded the same
-routing cells and the global route took the rule off twenty of them.
-
-======================================  ==========  =====================  ===========================
-Corridor                                Width       Trunk wires side by    Tracks for them
-                                                    side, at most N        (3N + 2)
-======================================  ==========  =====================  ===========================
-north of the block, y 121.4 to 144.2    22.8 um     1 a lane, 7 lanes      5 of the 33.75 a lane
-south of the block, y 2.2 to 25.1       22.9 um     1 a lane, 5 lanes      5 of the 33.75 a lane
-west of the block, x 86.0 to 92.4       6.4 um      3 (two end buffers'    11 of 100 M7 tracks
-                                                    nets and a tap's)
-east strip, x 186.6 to 215.2            28.6 um     3 spoke nets           11 of 447 M7 tracks
-channel, x 127.0 to 152.0               25.0 um     4 branch nets          14 of 349 M7 tracks
-                                        (22.3 um                           inside the halos
-                                        inside the
-                                        halos)
-======================================  ==========  =====================  ===========================
-
-The counts of side-by-side wires are read on the routed layout of each
-build (its run record).
-
-The global route gives the trunk layers their whole capacity
-(``ROUTE_TRUNK_ADJUSTMENT``, against 10% on the signal layers): the signals
-use about 15% of M6 and 4% of M7, and at 10% the trunk-rule nets overflowed
-single routing cells and lost the rule (trial t1: twenty nets at 10%, one
-at none). The router takes the rule off a few nets when its rounds of
-overflow removal run out, and more rounds trade that for detours: on trial
-t8's clock-stage database 8 rounds took the rule off eight nets and 10 off
-one, while 15 to 30 rounds kept it on every net but detoured the trunk
-nets along the block's north edge by up to 2.4 times their length, which
-put a spoke net at 74.5 ps against 44.6 ps (runs r43 and r44). The flow
-keeps 10 rounds (``ROUTE_CONGESTION_ITERATIONS``). The route stage stops
-when the global route takes the rule off any net, as it stops on overflow.
-
-Estimates. Extraction gives a trunk-rule wire 16.9 ohm/um and 0.122 fF/um
-on M6 and M7, vias included (the median of release 2.1's seven upper nets
-over 50 um with under 2 um off those layers, all of them 0.096 um wide on M6
-and M7 along their whole length, run r41), where the kit's estimate has
-11.9 ohm/um and 0.176 fF/um on M6. The kit's extraction rules give a wide
-wire the resistance per um of a minimum-width one (run r11), so the wide
-rule buys no resistance in the sign-off timing, only the wider spacing. The router's estimate also
-divides a wide wire's resistance by its width, which extraction does not.
-The clock stage and the clock report therefore time the upper nets with the
-rule taken off and the extracted figures on the trunk layers
-(``TRUNK_WIRE_RC``). The clock stage routes the block globally twice after
-building the tree and splits every leaf, branch and region net that reads
-more than 38, 36 and 30 ps there, and it writes each upper net's worst load
-slew at SS and FF for the clock report of the final layout to compare.
-
-Targets. The specification asks for at most 350 ps of insertion and 80 ps
-of skew at SS, 50 ps of slew at every clock pin and 90% of the clock wire
-above the leaf level on M6 and M7. Release 2.2 also holds every clock pin to
-45 ps at SS and FF, the share to 92%, every upper net to the trunk rule's
-width on M6 and M7 beyond its pin access, and each upper net's slew at the
-clock stage to within 5 ps of the final layout's. Pin access is the wire on
-M1 to M5 within 1 um of the outline of a cell that one of the net's pins
-belongs to. The clock report on the final layout reads every upper net shape
-by shape and fails on any run off M6 and M7 beyond that.
-
-Under the M9 straps the rails' via stacks leave M6 pads of both supplies
-0.27 um apart in y, 0.168 by 0.054 um, with the VDD and the VSS column 2 um
-apart. A trunk wire needs a clear band of 0.24 um there, and no M6 track
-clears both columns, so a horizontal trunk wire that crosses a strap pair
-has to change track on M5 or M7 or pass under on M4. M6 takes right-way
-wires only. In release 2.1, 468 of the 705 runs off M6 and M7 beyond pin
-access lay under the M9 straps (run r41).
-
-Expected figures at SS. On release 2.1's placement the clock stage's figures
-of trial t8 give 324.3 ps of insertion, 66.7 ps of skew and 47.2 ps at the
-worst clock pin, and at a placement density of 0.70 328.6 ps, 69.3 ps and
-46.9 ps. In release 2.1 the final layout's insertion was 12.6 ps under its
-clock stage's figure and its skew 3.0 ps under (run r41). The worst pins are
-the inputs of the spokes at the block's far corners, at the end of a 96 um
-tap net, and the gates that those spokes drive down the east strip.
-
-Where it stands. This construction does not yet route. In every build of it
-the global route at 10 rounds took the trunk rule off one net, on which the
-route stage stops (runs r45 and r46), and at more rounds it kept the rule
-but detoured the trunk nets along the block's north edge. The one routed
-layout, with those detours, read 61.3 ps at its worst clock pin, 89.7% on
-M6 and M7 and 980 runs off them, 692 under the M9 straps (run r44). The
-crossing of the strap pairs is the common cause, and the next step is a
-grid or a trunk rule under which a trunk wire passes a strap pair on one M6
-track: M5 straps under the M9 straps, joined to M8 only where an M8 strap
-of their net crosses them, would leave M6 pads in each column every 2.16 um
-instead of every 0.54 um, 1.08 um apart across a pair instead of 0.27 um,
-and a trunk wire of the minimum width needs a band of 0.176 um, 0.072 um on
-each side since the pads are wider than 0.033 um, which the 0.216 um between
-the pads leaves.
+The targets are an insertion delay of at most 350 ps and a skew of at most
+80 ps at SS, a slew of at most 50 ps at every clock pin, and at least 90% of
+the clock wire above the leaf level on M6 and M7. The budget of the tree on
+The 350 ps at SS is split into three parts. Pin to tap takes at most 130 ps
+(port drive, two trunk stages and the tap buffer), tap to branch at most
+150 ps (spoke, feed or clock gate, region and branch, four stages of about
+35 ps), and branch to leaf at most 45 ps (leaf buffer and leaf wire), which
+leaves 25 ps for routing. On a detailed route of the tree on r10's placement,
+extracted, the latest flop (transport FIFO, 303.9 ps) took 124.9 ps to the
+tap, 139.4 ps from the tap to its branch buffer (spoke 39.1, clock gate 27.0,
+region 31.9, branch 41.4) and 39.6 ps below it (leaf buffer 35.8, wire 3.8).
+The earliest flops, behind the small configuration gates, arrived at
+248.1 ps, which sets the skew of 55.8 ps.
 
 Each output register's payload has a clock gate of its own (the
-specification, Output registers), placed with its flops. The head and I1
-data gates of ``ingress`` share one spoke, since the head register launches
-straight into the I1 register and on spokes of their own the capture clock
-came 47 ps after the launch at FF (run r34).
+specification, Output registers). Its flops sit next to their pins, the
+transport, P and Q registers on the east edge and the W register on the
+north edge, so each gate is placed with them. A gate of the tree takes the
+place of a feed buffer and drives region buffers, as for the FIFO entries.
+The head and I1 data registers of ``ingress`` have a gate each as well. The
+valid flop of each output register stays on an ungated leaf.
+
+A gate whose flops are spread out cannot hold the 50 ps slew on one net.
+The transport FIFO's entries lie on both sides of the parity block, and in
+trial r31d the gate of one entry drove five region buffers over
+115 x 59 um, with 76.8 ps at the far one before routing. The tree therefore
+copies a gate whose region buffers lie more than 100 um apart (half
+perimeter), one copy for each group of them within that distance, on the
+same enable (``CTS_GATE_DIAMETER``). Every copy sits at the depth of a feed
+buffer, so no flop moves deeper in the tree. A buffer level under the gate
+would have added about 35 ps to those flops and broken the 150 ps from the
+tap to the branch buffers (design review, finding T3). Each copy is a feed
+of its own, so copies are kept few. At 50 um run r32 made 20 copies, and
+its tree went from 16 spokes and 4 taps to 29 spokes and 8 taps, with
+51.3 ps at the taps' inputs at FF and only 89.4% of the upper clock wire on
+M6 and M7. At 100 um run r34 made 6 copies, with 22 spokes and 6 taps,
+45.9 ps at the worst clock pin at FF and 90.3% on M6 and M7.
 
 The buffers above the branch level draw the largest currents of the tree.
 Where the tree pushes them out of a macro's keepout they land at the ends of
 the rails, and in run r32 four of them beside a parity macro, 5.7 um from
-the nearest VDD stack, dropped VDD by 14.5 mV (2.07%). Each tap, spoke and
-region buffer therefore moves sideways to stand between the VSS and VDD
+the nearest VDD stack, dropped VDD by 14.5 mV (2.07%). Each tap, spoke, feed
+and region buffer therefore moves sideways to stand between the VSS and VDD
 straps of the nearest M9 pair, which are 2 um apart, unless that point lies
-in a keepout or over the parity block.
+in a keepout. In run r34 that moved 88 buffers, and the worst
+VDD drop fell to 11.8 mV (1.69%), at a branch buffer in the south-west.
 
 ``pclk`` serves only the APB bridge, the APB side of the crossing and one
 scan chain, and gets a small tree of its own rooted next to its pin.
@@ -289,8 +193,8 @@ Layer       Direction   Shapes                      Role
 M1, M2      horizontal  0.018 um follow-pins        cell rails, one pair per row
 M5          vertical    0.216 um / 0.12 um, 2.16    straps over each macro, onto its M4 supply
                         um                          pins (small macros / parity macros)
-M6          horizontal  0.16 um, 2.16 / 8.64 um     straps over each macro
-M7          vertical    0.16 um, 2.16 / 8.64 um     straps over each macro
+M6          horizontal  0.16 um, 2.16 / 4.32 um     straps over each macro
+M7          vertical    0.16 um, 2.16 / 4.32 um     straps over each macro
 M8          horizontal  0.16 um, 2.16 um            mesh, each strap on a rail of its own net
 M9          vertical    1.6 um, 10.8 um             mesh and block supply pins
 ==========  ==========  ==========================  ===========================================
@@ -385,37 +289,6 @@ its fixed 3 mW, so we expected about 1.6% at most, against the 2% limit.
 Release 2.0's sign-off in run r34 gave 1.69% (11.8 mV) on VDD and 1.42% on
 VSS, a little over that estimate, with the clock buffers under the straps as
 described in the clock tree section.
-
-Release 2.2 spaces the parity macros' M6 and M7 straps 8.64 um apart, where
-release 2.1 had 4.32 um, to give the buses over the parity block horizontal
-room. The plan was to drop those straps and join the M5 straps to the M8
-mesh with via stacks, but each stack leaves a 0.054 by 0.16 um M6 pad in the
-band of an M8 strap, every 2.16 um along each row, and that breaks more M6
-tracks than the straps do. The trials below rebuilt the grid on run r40's
-final layout (``scripts/grid_trial.tcl``) and were judged by the sign-off
-command's ``ir`` check alone. They are IR figures with release 2.1's signal
-wires; no signal was routed against them. A track counts as unbroken where
-no supply shape, grown by 0.032 um, lies on it across a parity macro.
-
-=====  ===============================================  ======  ======  ==========  ==========  ===============
-Trial  Parity macros' M6 and M7                         VDD     VSS     Own drop    M6 tracks   M7 tracks
-                                                                        (mV)        unbroken    unbroken
-=====  ===============================================  ======  ======  ==========  ==========  ===============
-0      straps every 4.32 um (release 2.1)               1.05%   1.48%   2.2 - 2.4   88.5%       87.7%
-a      no straps, M5 to M8 stacks at every crossing     1.05%   1.48%   1.7 - 1.8   77.0%       87.7%
-b      as a, single-cut stacks                          1.05%   1.48%   2.2         87.1%       87.7%
-c      straps every 8.64 um                             1.05%   1.48%   4.2 - 5.0   94.0%       93.8%
-d      straps every 17.28 um                            2.77%   2.77%   13.3 - 19.4 97.3%       96.9%
-e      M6 every 17.28 um, M7 every 2.16 um              1.05%   1.48%   4.3 - 5.6   97.3%       75.7%
-=====  ===============================================  ======  ======  ==========  ==========  ===============
-
-The worst drop of trials 0, a, b, c and e stays at the same cells in the
-parity channel (7.4 mV on VDD, 10.4 mV on VSS), so the change only moves the
-macros' own drop, which in c stays under the cells'. Trial d fails the 2%
-limit at the P odd macro. Trial e gives M6 the most room but takes it from
-M7 and would cut eleven of release 2.1's clock nets, and b is the kind of
-single-cut stack that stalled run r14's detailed route. Release 2.2 builds
-trial c, whose straps are a subset of release 2.1's.
 
 Where a rail ends under an M9 strap at a macro grid's edge, pdngen leaves
 the rail's own stack with a V8 array cut short at that edge, inside the M8-M9
@@ -561,7 +434,7 @@ net with the leaf buffers of the flops around it. ICGx8DC_ASAP7_75t_SL drives
 the 25 fF macro pin with about 37 ps of slew at SS, and its delay is within
 2 ps of the leaf buffer's at SS, TT and FF, so the macro keeps its insertion
 and the hold of the parity write data (+3.5 ps at FF in release 2.0) is not
-eaten. The register gates' ICGx5 would give 59 ps of slew and 17 ps more delay.
+eaten. The feed-level ICGx5 would give 59 ps of slew and 17 ps more delay.
 
 Enable budget. The gate's clock pin is one level up the tree, about 40 ps
 before the flops' leaves, and its setup is about 77 ps at SS (the Liberty
@@ -803,8 +676,10 @@ matches nothing.
 
 The CI checks on ``8_spares.odb`` are:
 
-* ``check_setup`` in both modes finds no unconstrained endpoint, unclocked
-  register or missing port delay;
+* ``check_setup`` in the functional mode finds no unconstrained endpoint,
+  unclocked register or missing port delay, and in scan shift every register
+  but the spare flip-flops has a clock arrival, the flops behind the
+  register gates included;
 * every macro lies inside the core, with its signal pins on their tracks, no
   overlap and its halo clear of other macros;
 * every supply pin is on its net, and ``check_power_grid`` finds each supply
