@@ -629,7 +629,9 @@ Review of the clock trunk
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.2 lays the clock tree above the leaf level round the parity block
-(Physical design, Clocking). One reviewer read the requirements and the plan,
+(Physical design, Clocking). It is not signed off and waits, and its flow,
+its notes and the checks named in this table and the next stand at commit
+5d6deb0, not at the head. One reviewer read the requirements and the plan,
 worked the trunk's tracks, the parity block's layers, the slew and share
 targets, hold and the two-placement judgment through the plan with the
 kit's technology LEF and release 2.1's figures, and recomputed the plan's
