@@ -8,22 +8,26 @@ everything below holds for each instance on its own.
 
 These notes are for the chip team. They cover what the views hold, how to
 place the two instances, the clock, supply, reset and test connections, and
-the timing that the chip has to meet at the pins. They describe release 2.1,
-which runs ``clk`` at 900 MHz (1.110 ns), clocks each SRAM macro only in the
-cycles in which it is accessed, and is built from commit 114735c. Figures
-quoted from a run come from run r40, the clean build of that commit, unless
-they name another.
+the timing that the chip has to meet at the pins. They describe release
+2.1.1, which runs ``clk`` at 900 MHz (1.110 ns), clocks each SRAM macro only
+in the cycles in which it is accessed, and is built from commit 4dec2ad.
+Release 2.1.1 is not signed off yet, and no hand-off views were made from
+its build (run r49). The pin tables come from r49's placement. The views,
+clock, power, drop and check figures come from run r40, the signed-off
+build of release 2.1, unless they name another, and release 2.1.1's stand
+in its run record.
 
-Release 2.1 keeps every port, clock, mode, budget and the outline of release
-2.0, the pin edges, the layer pair of each edge and the supply straps. The
-flow places the pins again from the new placement, though, so 1,915 of the
-1,932 signal pins lie elsewhere along their edge than in release 2.0, 826 of
-them on the other layer of their edge's pair, and ``pclk`` and ``presetn``
-have moved along the south edge. A floorplan made for release 2.0 therefore
-needs its pin access and its channels checked again against the tables
-below. Release 2.0 stays buildable from commit 00bc594 and release 1.3 (850
-MHz) from commit 68a2075, and each one's copy of these notes describes its
-views.
+Release 2.1.1 keeps every port, clock, mode, budget and the outline of
+release 2.1, the pin edges, the layer pair of each edge and the supply
+straps. Its RTL changes the logic, so the flow places the cells and then the
+pins again, and the pins lie elsewhere along their edge than in release
+2.1 (``pclk`` and ``presetn`` among them). A floorplan made for release 2.1
+therefore needs its pin access and its channels checked again against the
+tables below. The chip's scan shift constraints must hold ``scan_en`` at the
+scan flops' SE pins, as the block's do (Timing at the pins, below). Release 2.1 stays
+buildable from commit d41b967, release 2.0 from commit 00bc594 and release
+1.3 (850 MHz) from commit 68a2075, and each one's copy of these notes
+describes its views.
 
 Views
 -----
@@ -117,15 +121,15 @@ Every signal pin sits on the die edge, 0.084 um deep on M4 and M5 and
 =======================  ======  ======  ======  =====================
 Interface                Edge    Layers  Pins    Span along the edge
 =======================  ======  ======  ======  =====================
-fragment stream in       west    M4, M6  271     y 68.5 to 131.3 um
-transport stream out     east    M4, M6  280     y 57.3 to 131.7 um
-P parity stream out      east    M4, M6  276     y 67.5 to 135.2 um
-Q parity stream out      east    M4, M6  276     y 10.4 to 62.2 um
-AXI4 master              north   M5, M7  624     x 5.5 to 216.3 um
-target completions in    south   M5, M7  66      x 7.8 to 77.2 um
-host completions out     south   M5, M7  34      x 16.9 to 33.7 um
-APB slave                south   M5, M7  81      x 7.3 to 54.9 um
-scan and test            south   M5, M7  20      x 7.2 to 44.5 um
+fragment stream in       west    M4, M6  271     y 74.3 to 129.1 um
+transport stream out     east    M4, M6  280     y 50.1 to 132.2 um
+P parity stream out      east    M4, M6  276     y 67.4 to 134.9 um
+Q parity stream out      east    M4, M6  276     y 10.0 to 63.3 um
+AXI4 master              north   M5, M7  624     x 5.3 to 216.3 um
+target completions in    south   M5, M7  66      x 7.7 to 78.4 um
+host completions out     south   M5, M7  34      x 13.3 to 32.3 um
+APB slave                south   M5, M7  81      x 7.2 to 78.3 um
+scan and test            south   M5, M7  20      x 7.2 to 90.6 um
 =======================  ======  ======  ======  =====================
 
 The spans give the centres of the first and last pin of each interface.
@@ -136,8 +140,8 @@ Pin          Edge    Layer  Centre
 ===========  ======  =====  ==============
 ``clk``      south   M5     x = 2.268 um
 ``rst_n``    south   M5     x = 6.156 um
-``pclk``     south   M5     x = 9.660 um
-``presetn``  south   M5     x = 42.828 um
+``pclk``     south   M5     x = 7.308 um
+``presetn``  south   M5     x = 47.052 um
 ===========  ======  =====  ==============
 
 The pins lie on the kit's routing tracks counted from the block's origin,
@@ -157,8 +161,8 @@ direction.
 A mirrored instance is legal but costs pin access. Mirrored, the two pin
 layers of an edge ask for origins that no single position gives, so some
 pins miss the chip's tracks. In MY an origin that puts the M5 pins on track
-leaves all 293 M7 pins of the north and south edges off track, and in MX
-the same happens to the 459 M6 pins of the west and east edges. Mirroring
+leaves all 323 M7 pins of the north and south edges off track, and in MX
+the same happens to the 449 M6 pins of the west and east edges. Mirroring
 also moves the clock entry. In MY ``clk`` enters at the south-east corner
 (x = 215.136 um from the instance's lower left), in MX at the north-west
 corner, and in R180 at the north-east corner. The tree inside is the same in
@@ -208,7 +212,7 @@ registers by the view's insertion delay, since the port budgets below count
 from the clock edge at the block's registers.
 
 ``pclk`` is the APB clock of the configuration fabric. It enters on M5 at
-x = 9.996 um and has a small tree of its own, which serves the APB side of
+x = 7.308 um and has a small tree of its own, which serves the APB side of
 the bridge and scan chain 8. The sign-off run on r40 measured its mean
 arrival at the registers as 86.3 ps at SS, 67.0 ps at TT and 57.1 ps at FF.
 

@@ -489,6 +489,36 @@ estimates.
      - 0 router
      - cells about 10,400
      - release 2.2 not signed off: 60.2 ps worst clock slew, 89.3% on M6 and M7, 1,016 runs off them, 1.21% static drop (runs/r46_release_22_build.rst)
+   * - r47
+     - dcd6054
+     - spare cells, then stopped (RTL changed under it); its placed database judged the shift constraints
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - trial of release 2.1.1 (runs/r47_r48_release_211_trials.rst)
+   * - r48
+     - 580792c
+     - detailed route, stopped so that r49 had the cores
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - not measured
+     - not measured
+     - trial of release 2.1.1, same netlist and clock stage as r49 (runs/r47_r48_release_211_trials.rst)
+   * - r49
+     - 580792c
+     - clean ``make signoff`` at 4dec2ad, through the sign-off command and most own checks
+     - -0.7
+     - -0.7
+     - +2.9 (FF)
+     - none
+     - 1 (V1.S.2)
+     - cells 10,311
+     - release 2.1.1 not signed off: setup and one DRC marker (runs/r49_release_211_build.rst)
 
 RTL freeze
 ----------

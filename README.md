@@ -7,13 +7,14 @@ GF(2^8) for up to 32 stripes on chip, spills partial parity to host memory
 over AXI4 under slot pressure, tracks the target completion of every data
 and parity fragment, and sends one host completion per stripe. It is one flat
 level in ASAP7 with eight SRAM macros, built to a ten-year long-life grade.
-Release 2.1 runs the core clock at 900 MHz (1.110 ns), clocks each SRAM
-macro only in the cycles in which it is accessed, and is the signed-off
-block; it builds from commit d41b967. The head of this repository carries
-release 2.2, a back-end revision of 2.1 that lays the upper clock tree round
-the parity block, which is not signed off (Release 2.2 below). Release 2.0,
-with the same function and grade and without the macro clock gates, and
-release 1.3, at 850 MHz, stay buildable from their own commits.
+Release 2.1.1, the head of this repository, runs the core clock at 900 MHz
+(1.110 ns) and clocks each SRAM macro only in the cycles in which it is
+accessed. It is release 2.1 with two RTL faults and the scan shift
+constraints repaired, laid out again with release 2.1's back end. Release
+2.2, a back-end revision that lays the upper clock tree round the parity
+block, is not signed off and waits at commit 5d6deb0. Release 2.1, release
+2.0 (without the macro clock gates) and release 1.3 (850 MHz) stay
+buildable from their own commits.
 
 ![Routed layout of release 2.1 from run r40](runs/layout.png)
 
@@ -28,17 +29,26 @@ Filler, decap and tap cells are not drawn.
 
 ## Status
 
-**Release 2.2 is not signed off, and release 2.1 is the signed-off block.**
-Release 2.2's build from a clean checkout at commit ac6fa65 (run r46)
-stopped in its route stage, because the global route took the trunk rule
-off one clock net (`clk_gate_copy_10_net`), where the flow of 2.2 stops as
-it stops on overflow. With more rounds of overflow removal the router keeps
-the rule but detours the trunk nets, and the routed tree then misses the
-clock targets (run r44). The items stand in `tb/pending`, and Release 2.2
-below gives what was built and measured. Release 2.1 builds from commit
-d41b967 (`git checkout d41b967`, then `make signoff`), the last commit
-before release 2.2's flow changes, whose design files and stages equal
-those of 114735c.
+**Release 2.1.1 is not signed off, and release 2.1 is the signed-off
+block.** Release 2.1.1's build from a clean checkout at commit 4dec2ad (run
+r49, runs/r49_release_211_build.rst) gave SIGNOFF FAIL on two items: one
+endpoint misses setup at SS by 0.74 ps (`i1_valid` to
+`u_ingress.slot_state[239][1]`), and the sampled DRC has one V1
+corner-to-corner spacing marker that the ECO's detailed route left. The
+other 25 checks passed and all three goals were met (`power_mw` 63.660 mW,
+`period_ns` 1.110, `bench_ingress_gbps` 230.66). The clock report passed at
+every corner in both modes (304.5 ps of insertion and 55.4 ps of skew at SS,
+45.0 ps at the worst clock pin, 90.1% on M6 and M7), the static drop is
+1.41%, and the scan shift, four-state reset, reset capture, cell mix and
+placement checks passed. In scan shift every register now has a clock
+arrival and every chain link its checks, with hold at FF +2.9 ps and setup
+at SS +851 ps. The stream testbench on the final netlist, the idle power,
+the gate enable comparison and the spare fault check were not run on r49,
+and no release run or hand-off was made. Both misses stand in `tb/pending`,
+and the next step is a scripted ECO on r49's routed database. Release 2.1
+builds from commit d41b967 (`git checkout d41b967`, then `make signoff`),
+and its layout picture, hand-off views and integration figures below are
+run r40's.
 
 **Release 2.1, power recovery at 900 MHz, is signed off.** Its figures come
 from run r40 (runs/r40_release_21_signoff.rst): one `make signoff
@@ -186,65 +196,61 @@ Weaknesses that stay listed:
   wrong area without an error (review finding E5). The specification
   forbids it, and no test can catch software that breaks the rule.
 
-## Release 2.2
+## Release 2.1.1
+
+- Version 2.1.1 repairs two faults of release 2.1's RTL and one of its shift
+  constraints, and lays the block out once more with release 2.1's back end.
+  Every target, port, register, mode and cycle figure of a normal transfer
+  stays as release 2.1 signed it off.
+- `ingress` loads the stripe-table request fields only when it raises a
+  request (a SEAL for a final fragment, an ERROR for a bad fragment of a
+  sealed stripe). In release 2.1 a plain fragment that passed while a SEAL
+  waited for the table, which a full host completion queue can hold, rewrote
+  it into an ERROR for its own slot. The waiting stripe then never retired,
+  and its slot stayed sealed until `rst_n`. The directed testbench's runs
+  `seal_wait` and `seal_wait_random` fail on release 2.1's ingress.
+- The core reset reaches the APB bridge through `reset_data_sync`, the reset
+  synchronizer's output ANDed with a flop that samples it, so its
+  asynchronous assertion reaches `request`, `apb_pready` and `apb_pslverr`
+  on one `pclk` edge, one edge later than before, and the release passes at
+  once. The core reset also sets the acknowledge error, so an access whose
+  acknowledge is still crossing when `rst_n` falls ends with `apb_pslverr`,
+  as the Interface says. In release 2.1 a split capture of the assertion
+  could leave a request high that the core side ignores, and every later APB
+  access waited for ever. `make reset-capture` fails on release 2.1's RTL,
+  and the directed testbench's run `reset_apb_edge` holds the bridge to the
+  edges at which the Interface says it sees the reset.
+- The shift constraints hold `scan_en` at 1 on the scan flops' SE pins and
+  the macro gates' enables at 0, not at the port. The timer passes no clock
+  through a clock gate whose SE input is a constant, so in release 2.1 the
+  7,152 flops behind the register gates had no clock in shift and no chain
+  link into, out of or between them was timed. `make check-place` now fails
+  in shift on a register without a clock arrival (it fails with release
+  2.1's shift constraints), and the clock report allows no arrival only at
+  the macro pins.
+- The Interface and the specification also state the APB access length
+  (five `pclk` cycles, six right after the previous access), the error
+  response to a cancelled spill's burst, the edge at which `tcpl_ready`
+  rises after `rst_n`, the cost of a refill stop at `frag_in`, the order of
+  P and Q beats against the finishing fragment, and the modes in which the
+  RTL checks hold.
+
+## Release 2.2, waiting
 
 Release 2.2 is a back-end revision of release 2.1 that lays the clock tree
-above the leaf level round the parity block and its channel, so that the
-clock targets get room (doc/physical.rst, Clocking). The RTL, the
-constraints, the netlist, the testbenches and the placement settings stay as
-in release 2.1, and so does every target. It is not signed off.
-
-- What the head builds: the upper tree in zones round the block, taps at
-  its west side and its north-west and south-west corners on lanes 2.16 um
-  apart, spokes of the east side at its north-east and south-east corners,
-  channel branches at the channel's ends, no feed level, and trunk end
-  buffers; the parity macros' M6 and M7 straps 8.64 um apart (IR trials in
-  doc/physical.rst, Power grid); the clock stage's estimates with the
-  extracted figures of a trunk-rule wire, two global routes of splits, and
-  each upper net's slew written at SS and FF; a route stage that stops when
-  the global route takes the trunk rule off a net; and a clock report that
-  holds every clock pin to 45 ps at SS and FF, the M6 and M7 share to 92%,
-  each upper net to M6 and M7 beyond its pin access and to within 5 ps of
-  the clock stage's figure, with `make clock-layer-fault-check` failing it on
-  a copy with a trunk run moved to M5. The ECO records the trunk nets it
-  routes again and the hold at FF on the parity write data.
-- Run r41 read release 2.1's final layout with the extended report: 91.5% on
-  M6 and M7, 705 runs off those layers beyond pin access (468 of them under
-  the M9 straps), the longest 25 um over the P odd macro, 3 clock pins over
-  45 ps, and 19 upper nets more than 5 ps from the clock stage's figure.
-- Run r43 tried eight trees at the clock stage on release 2.1's placement
-  and at a placement density of 0.70. The chosen one gives 322.8 ps of
-  insertion, 66.0 ps of skew and 51.8 ps at the worst clock pin on the clock
-  stage's figures of the build (run r46), with 4.6 um of low guides beyond
-  pin access against release 2.1's 48.5 um.
-- Run r44 took an earlier tree through the detailed route with 30 rounds of
-  overflow removal: no rule dropped and no routing violation, but the trunk
-  nets along the block's north edge detoured, and the routed tree read
-  61.3 ps at its worst clock pin, 89.7% on M6 and M7 and 980 runs off them
-  (692 under the M9 straps), with 18 upper nets more than 5 ps from the
-  clock stage's figure.
-- Run r46, the build at ac6fa65 with 10 rounds, stopped in the route stage
-  with the rule taken off one net, and the second placement's route stage
-  stopped in the same way on `clk_branch_64_net` (run r45; routed with 30
-  rounds, 54.6 ps at its worst clock pin and 90.1% on M6 and M7). Routed with 30
-  rounds outside the build, r46's tree read 315.5 ps of insertion and
-  70.2 ps of skew at SS, 60.2 ps at its worst clock pin at SS and 63.6 ps at
-  FF, 89.3% on M6 and M7, 1,016 runs off them (694 under the M9 straps),
-  and 1.21% of static drop.
-- The causes found: under the M9 straps the rails' stacks leave M6 pads of
-  both supplies 0.27 um apart, and no M6 track clears both by the trunk
-  rule's spacing, so every horizontal trunk wire that crosses a strap pair
-  changes track through M5 or M7 or passes under on M4, and the global
-  router sees those routing cells as full for a trunk wire. The lanes along
-  the block's edges cross a strap pair every 10.8 um.
-- The side item of the release: the watchdog stop of `refill_repeat` at
-  1.111 ns comes from the locked testbench's phase search (run r42).
-- Design review rows K1 to K5 and the second review of the notes, N1 to N8,
-  are in doc/design_review.rst.
-- CI passed on a clean clone with an empty HOME at commit 66089a5 in
-  11 min 32 s, beside two routing runs: the function checks in 2 min 27 s,
-  the flow through spare placement in 8 min 45 s, then the floorplan check
-  and the early run.
+above the leaf level round the parity block and its channel, to give the
+clock slew and the M6 and M7 share a margin. It is not signed off, and it
+waits while release 2.1.1 repairs the RTL. Its flow, its extended clock
+report, its physical notes and its open items stand at commit 5d6deb0, and
+runs r41 to r46 record what it built. The build at commit ac6fa65 (run r46)
+stopped in its route stage when ten rounds of the global route took the
+trunk rule off one clock net. Routed with 30 rounds outside the build, its
+tree read 315.5 ps of insertion, 70.2 ps of skew, 60.2 ps at its worst clock
+pin at SS and 89.3% on M6 and M7. Under the M9 straps the rails' stacks
+leave no M6 track clear for a trunk wire, which detours the trunk nets and
+puts them on M4 and M5. M5 straps under the M9 straps, joined to M8 only at
+its crossings, or a minimum-width trunk wire are the next step written at
+that commit.
 
 ## Release 2.1
 
@@ -463,15 +469,16 @@ netlists in `$PDK_ROOT/asap7`); no kit file is copied here.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, which CI runs through `.ci/run`: lock, design, bench, mutants and coverage of the sign-off command (with the stream testbench as an extra bench) and the stream and idle testbenches on the RTL, beside the flow through spare placement with its checks; then the floorplan check and `signoff run --early` side by side. Each step's log is printed in order under `=== step`, and the steps' logs stay in `build/ci/logs/` |
+| `make test` | The test command, which CI runs through `.ci/run`: lock, design, bench, mutants and coverage of the sign-off command (with the stream and directed testbenches as extra benches), the stream and idle testbenches and the reset capture check on the RTL, beside the flow through spare placement with its checks; then the floorplan check and `signoff run --early` side by side. Each step's log is printed in order under `=== step`, and the steps' logs stay in `build/ci/logs/` |
 | `make bench` | The testbench, twelve runs, through the sign-off command |
 | `make stream-bench` | The stream testbench, five runs, on the RTL; `make stream-bench-netlist` runs it on the final netlist (or on `CHECK_DESIGN`) |
 | `make place` | Synthesis, scan flop swap, floorplan, macros, pins, grid, global and detailed placement into `build/wcc/` |
 | `make spares` | The above, then the spare-cell clusters in free sites of the placement (`8_spares.odb`) |
-| `make check-place` | check_setup, macro legality, supply connection and the floorplan, scan and spare-cell targets on a placed database (`8_spares.odb` unless `CHECK_DB` names another) |
+| `make check-place` | check_setup, a clock arrival at every register in scan shift, macro legality, supply connection and the floorplan, scan and spare-cell targets on a placed database (`8_spares.odb` unless `CHECK_DB` names another) |
+| `make reset-capture` | Two copies of the RTL in which every `pclk` flop takes either value at the edge where the core reset's assertion arrives, and every APB access after the reset must end normally |
 | `make worst-paths` | The violating setup endpoints of a stage's database (`PATHS_DB`, default `8_place.odb`) at SS, grouped by start and end register |
 | `make final gds views` | Clock tree, routing with decap, ECO, fill and extraction, GDS, LEF and Liberty views for three corners, into `build/wcc/` |
-| `make signoff` | The above, then the whole `signoff run` in both modes, the clock report, the own checks on the final layout (scan shift, four-state reset, cell mix, placement check with the spare plan, stream testbench on the final netlist), the placement check on a copy with one spare wired and the clock report on a copy with one macro gate tied closed, which must both fail, the idle power with its bar, and the gate enable comparison; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
+| `make signoff` | The above, then the whole `signoff run` in both modes, the clock report, the own checks on the final layout (scan shift, four-state reset, reset capture on the RTL, cell mix, placement check with the spare plan, stream testbench on the final netlist), the placement check on a copy with one spare wired and the clock report on a copy with one macro gate tied closed, which must both fail, the idle power with its bar, and the gate enable comparison; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
 | `make idle-bench` | The idle testbench on the RTL: every stripe completed, no transfer and no macro clock edge in 2,000 idle cycles, and no macro clock edge without its access |
 | `make idle-power` | The idle testbench on the final netlist (or `CHECK_DESIGN`) with a VCD of the idle window, the power over it at TT, and the bar of 18.0 mW below release 2.0's 56.615 mW |
 | `make gate-enables` | Every clock gate enable, setup at SS and hold at FF, from the flow's timing of the final layout against the sign-off timing |
@@ -492,7 +499,7 @@ folder. It is never committed.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, and behavioral models of the four SRAM types in `rtl/macros/` |
 | `tb/`, `tests/cases/` | The self-checking testbench and its generated command files, held equal to the locked copies |
-| `tests/` | The stream testbench, the idle testbench with its macro clock monitor, the scan shift and four-state reset benches of the own checks, and the clock gate model |
+| `tests/` | The stream testbench, the directed testbench, the idle testbench with its macro clock monitor, the reset capture bench, the scan shift and four-state reset benches of the own checks, and the clock gate model |
 | `model/` | Python reference model, case generator, Murphi models |
 | `constraints/` | SDC of the `func` and `shift` modes and the generated grade constraints |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the grade set-up script |
