@@ -27,15 +27,19 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
 
-# Whole sign-off: the block rebuilt to GDS, the sign-off command in both modes with every check, then the
-# clock report, the own checks and the idle power on the final layout, and the gate enable comparison
+# Whole sign-off: the block rebuilt to GDS, the sign-off command in both modes with every check, and beside it
+# the clock report, the own checks and the idle power on the final layout, and the gate enable comparison. The
+# command's output is printed once the rest has ended.
 signoff: final gds views
-	@failed=0; \
-	signoff run $(CONFIG) -D work=$(WORK) -D final=$(WORK)/11_final -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wcc || failed=1; \
+	@failed=0; mkdir -p build/signoff; \
+	signoff run $(CONFIG) -D work=$(WORK) -D final=$(WORK)/11_final -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wcc \
+	  > build/signoff/wcc.log 2>&1 & command=$$!; \
 	$(MAKE) clock-report || failed=1; \
 	$(MAKE) clock-gate-fault-check || failed=1; \
 	$(MAKE) -k own-checks spare-fault-check idle-power CHECK_DESIGN=$(WORK)/11_final.odb || failed=1; \
 	$(MAKE) gate-enables || failed=1; \
+	wait $$command || failed=1; \
+	cat build/signoff/wcc.log; \
 	exit $$failed
 
 # Test inputs written by the reference model

@@ -70,11 +70,12 @@ export CLOCK_LAYER_SHARE := 90
 CLOCK_DB ?= $(WORK)/11_final.odb
 CLOCK_SPEF ?= $(WORK)/11_final.spef
 
-.PHONY: cts route eco final gds views clock-report
+.PHONY: cts route eco swap final gds views clock-report
 
 cts: $(WORK)/9_cts.odb
 route: $(WORK)/10_route.odb
 eco: $(WORK)/10_eco.odb
+swap: $(WORK)/10_swap.odb
 final: $(WORK)/11_final.odb
 gds: $(WORK)/11_final.gds
 views: $(WORK)/11_final.gds $(WORK)/11_final.lef $(foreach corner,slow fast typical,$(WORK)/11_final_$(corner).lib)
@@ -96,8 +97,11 @@ $(WORK)/10_route.odb: $(WORK)/10_route.stamp $(CORNER_LIBS)
 # runs only while violations are left. The slew margin is small, since the wires that the ECO leaves alone
 # keep their extraction: at 10% on r10's route, repair_design split a ready net whose loads met the limit,
 # and the par_q_ready paths lost 31 ps.
+# One round: in run r49 a second round, run for two slew misses, took 56 minutes, left setup 0.7 ps short at one
+# endpoint and put a V1.S.2 marker on a trunk-rule clock net that it routed again. What one round leaves is
+# repaired by the swap stage below, which changes no wire.
 export ECO_SLEW_MARGIN := 5
-export ECO_ROUNDS := 2
+export ECO_ROUNDS := 1
 export ECO_WIRE_BUFFER := BUFx4f_ASAP7_75t_R
 ECO_SETTINGS = $(ROUTE_SETTINGS) | $(ECO_SLEW_MARGIN) | $(ECO_ROUNDS) | $(ECO_WIRE_BUFFER)
 
@@ -107,7 +111,18 @@ $(WORK)/10_eco.stamp: $(WORK)/10_route.odb FORCE
 $(WORK)/10_eco.odb: $(WORK)/10_eco.stamp $(CORNER_LIBS)
 	$(OPENROAD) $(FLOW_DIR)/eco.tcl -log $(WORK)/10_eco.log
 
-$(WORK)/11_final.stamp: $(WORK)/10_eco.odb FORCE
+# Threshold-voltage swap on the ECO's routed database (flow/eco_swap.tcl): the last setup and slew misses, with
+# no cell moved and no wire changed. Setup is repaired up to SWAP_SETUP_MARGIN ps at the slow corner.
+export SWAP_SETUP_MARGIN := 3
+SWAP_SETTINGS = $(SETUP_MARGIN) | $(HOLD_MARGIN) | $(SWAP_SETUP_MARGIN)
+
+$(WORK)/10_swap.stamp: $(WORK)/10_eco.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_swap.tcl $(SDC_FILES) $< -- "$(SWAP_SETTINGS)"
+
+$(WORK)/10_swap.odb: $(WORK)/10_swap.stamp $(CORNER_LIBS)
+	$(OPENROAD) $(FLOW_DIR)/eco_swap.tcl -log $(WORK)/10_swap.log
+
+$(WORK)/11_final.stamp: $(WORK)/10_swap.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/common.tcl $(FLOW_DIR)/finish.tcl $(SDC_FILES) $< -- "$(FINISH_SETTINGS)"
 
 FINAL_FILES := $(foreach suffix,odb def v spef sdc lef,$(WORK)/11_final.$(suffix))

@@ -1,7 +1,7 @@
 # Fill, final checks, the final database and netlist, and extraction
 source flow/common.tcl
 
-read_db $work/10_eco.odb
+read_db $work/10_swap.odb
 define_corners slow fast
 foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
   read_liberty -corner slow $lib
