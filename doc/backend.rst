@@ -15,6 +15,7 @@ Target             Checkpoint                  Work
 ``cts``            ``9_cts.odb``               clock tree and trunk, repair at both corners
 ``route``          ``10_route.odb``            global route, repair, antennas, decap, detailed route
 ``eco``            ``10_eco.odb``              repair on extracted parasitics, route of the touched nets
+``swap``           ``10_swap.odb``             threshold-voltage swap of the last setup and slew misses
 ``final``          ``11_final.odb``            fill, checks, DEF, netlist, SDC, SPEF
 ``gds``            ``11_final.gds``            stream-out in KLayout from the final DEF
 ``views``          ``11_final.*``              GDS, LEF abstract and Liberty at three corners
@@ -203,8 +204,11 @@ repair keeps the setup margin too. Without it, a hold buffer went in right
 after the ``frag_out_ready`` port for 0.5 ps of hold, and took 26 ps from
 every path of the ready fan-out (the r11 setup miss). Unchanged cells are
 locked, so the legalizer moves only new and resized cells, and only their
-nets are routed again, globally and in detail. The stage then extracts again
-and runs a second round only while violations are left.
+nets are routed again, globally and in detail. The stage then extracts again.
+It runs one round (``ECO_ROUNDS``). Each round routes the trunk-rule clock
+nets again (below), which took 50 to 56 minutes a round in run r49, and r49's
+second round, run for two slew misses, left one endpoint 0.74 ps short of
+setup and a V1.S.2 marker on a clock net that it had routed again.
 
 An incremental detailed route used to stop with DRT-1231 (a pin without
 access point) on nets that the ECO had not touched. Their wires end on a
@@ -258,6 +262,37 @@ on them:
   flow, -3.1 ps in sign-off, and -3.8 ps in the flow with the constraints read
   after the SPEF). The ECO stage now reads the constraints again after each
   extraction it reads, and the route stage before its extracted report.
+
+Threshold-voltage swap
+----------------------
+
+``flow/eco_swap.tcl`` reads the ECO's database with the ECO stage's
+extraction of it (it does not extract again, since ``extract_parasitics``
+drops the router's patches from memory), and repairs what the round left by swapping cells to a faster flavour of the same
+footprint (R to L, L to SL). The kit's flavours of a cell share their
+outline and pin shapes, so a swap moves no cell and changes no wire, the
+extraction stays true, and the slack that the stage reads after its swaps is
+the slack of the final layout. A repair that rebuffers or resizes would be
+judged on estimated wires again, as the ECO rounds are.
+
+* Setup endpoints below ``SWAP_SETUP_MARGIN`` (3 ps) at SS: on each one's
+  worst path, the cell with the largest delay of its own that has a faster
+  flavour is swapped, one cell an endpoint a pass, until no endpoint is left
+  or no swap helps.
+* Load pins over a slew limit: the driver of the net is swapped while that
+  raises the slew.
+* A swap is taken back when the slack or slew that it was made for does not
+  improve, or when the worst hold slack at FF through the cell falls, and
+  ends below ``HOLD_MARGIN``. Clock buffers and gates are never swapped.
+* The timing is read again on the extraction after the swaps, and any
+  setup, hold or slew miss left stops the stage. The swaps and the figures
+  are in ``10_swap_summary.txt``.
+
+On run r49's first ECO round (setup +1.7 ps, hold +1.7 ps, two load pins at
+87.2 and 86.0 ps against the 80 ps limit), the stage swapped four cells, two
+on setup paths and the two drivers of the slow pins, and left setup at
++7.2 ps, hold at +1.7 ps and no slew miss, in under six minutes
+(runs/r50_release_211_build.rst).
 
 Gate enables against the sign-off timing
 ----------------------------------------

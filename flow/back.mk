@@ -112,12 +112,12 @@ $(WORK)/10_eco.odb: $(WORK)/10_eco.stamp $(CORNER_LIBS)
 	$(OPENROAD) $(FLOW_DIR)/eco.tcl -log $(WORK)/10_eco.log
 
 # Threshold-voltage swap on the ECO's routed database (flow/eco_swap.tcl): the last setup and slew misses, with
-# no cell moved and no wire changed. Setup is repaired up to SWAP_SETUP_MARGIN ps at the slow corner.
+# no cell moved and no wire changed, on the ECO stage's extraction. Setup is repaired up to SWAP_SETUP_MARGIN ps at the slow corner.
 export SWAP_SETUP_MARGIN := 3
 SWAP_SETTINGS = $(SETUP_MARGIN) | $(HOLD_MARGIN) | $(SWAP_SETUP_MARGIN)
 
 $(WORK)/10_swap.stamp: $(WORK)/10_eco.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_swap.tcl $(SDC_FILES) $< -- "$(SWAP_SETTINGS)"
+	@$(STAMP) $@ $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_swap.tcl $(SDC_FILES) $< $(WORK)/10_eco_after.spef -- "$(SWAP_SETTINGS)"
 
 $(WORK)/10_swap.odb: $(WORK)/10_swap.stamp $(CORNER_LIBS)
 	$(OPENROAD) $(FLOW_DIR)/eco_swap.tcl -log $(WORK)/10_swap.log

@@ -32,11 +32,12 @@ proc constrain {} {
   }
 }
 
-define_process_corner -ext_model_index 0 $::env(RCX_RULES)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $work/10_swap_before.spef
-read_spef -corner slow $work/10_swap_before.spef
-read_spef -corner fast $work/10_swap_before.spef
+# The ECO stage's last extraction is of this database. The stage does not extract again: extract_parasitics
+# drops the router's patches from memory, and the database written after it lost them (first trial of this
+# stage: 21,681 M2 and 1,695 M3 minimum-area violations in the sign-off route check).
+set spef $work/10_eco_after.spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 constrain
 
 proc record {line} {
@@ -196,8 +197,8 @@ dict for {name pin_name} $drivers {
 # (on run r49's first ECO round), the session's worst setup slack after the swaps read -356 ps, where a new
 # session on the same database and extraction read +7.2 ps.
 report_checks -path_delay max -group_path_count 3 -digits 1 > $work/10_swap_session.rpt
-read_spef -corner slow $work/10_swap_before.spef
-read_spef -corner fast $work/10_swap_before.spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 constrain
 figures "after swaps"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1 > $work/10_swap_setup.rpt
