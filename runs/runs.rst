@@ -519,6 +519,16 @@ estimates.
      - 1 (V1.S.2)
      - cells 10,311
      - release 2.1.1 not signed off: setup and one DRC marker (runs/r49_release_211_build.rst)
+   * - r50
+     - 580792c
+     - clean ``make signoff`` at e686638 (checkout brought to cb84fca during the route; no stage input differs), every own check, release run and hand-off
+     - +7.2
+     - 0.0
+     - +1.7 (FF)
+     - none
+     - none in the sampled windows
+     - cells 10,308
+     - release 2.1.1 signed off: one ECO round and the swap stage (runs/r50_release_211_build.rst)
 
 RTL freeze
 ----------
