@@ -291,7 +291,9 @@ judged on estimated wires again, as the ECO rounds are.
 On run r49's first ECO round (setup +1.7 ps, hold +1.7 ps, two load pins at
 87.2 and 86.0 ps against the 80 ps limit), the stage swapped four cells, two
 on setup paths and the two drivers of the slow pins, and left setup at
-+7.2 ps, hold at +1.7 ps and no slew miss, in under six minutes
++7.2 ps, hold at +1.7 ps and no slew miss, in under six minutes. Run r50,
+the clean build of release 2.1.1, repeated that round and those four swaps
+byte for byte, and the sign-off command passed its layout
 (runs/r50_release_211_build.rst).
 
 Gate enables against the sign-off timing

@@ -10,12 +10,9 @@ These notes are for the chip team. They cover what the views hold, how to
 place the two instances, the clock, supply, reset and test connections, and
 the timing that the chip has to meet at the pins. They describe release
 2.1.1, which runs ``clk`` at 900 MHz (1.110 ns), clocks each SRAM macro only
-in the cycles in which it is accessed, and is built from commit 4dec2ad.
-Release 2.1.1 is not signed off yet, and no hand-off views were made from
-its build (run r49). The pin tables come from r49's placement. The views,
-clock, power, drop and check figures come from run r40, the signed-off
-build of release 2.1, unless they name another, and release 2.1.1's stand
-in its run record.
+in the cycles in which it is accessed, and is built from commit e686638.
+Its figures come from run r50, the signed-off build of release 2.1.1, from
+which the views were made, unless they name another run.
 
 Release 2.1.1 keeps every port, clock, mode, budget and the outline of
 release 2.1, the pin edges, the layer pair of each edge and the supply
@@ -91,21 +88,22 @@ that no view takes another corner's clock-to-output, and from an SDC
 without a driving cell on ``clk``, so that the arcs do not count the driver.
 
 The views' clock tree path arcs of ``clk`` were compared with the latency
-that OpenSTA reports on run r40's final database with the corner's
+that OpenSTA reports on run r50's final database with the corner's
 libraries, the grade's derates and the final SPEF:
 
 ======  =======  ==================  ==================
 Corner  Edge     view                final database
 ======  =======  ==================  ==================
-SS      rising   196.5 to 295.2 ps   196.9 to 294.4 ps
-SS      falling  216.6 to 324.4 ps   217.1 to 323.0 ps
-TT      rising   160.5 to 245.5 ps   160.9 to 244.7 ps
-TT      falling  170.1 to 263.7 ps   170.8 to 262.3 ps
-FF      rising   143.1 to 221.6 ps   143.4 to 221.0 ps
-FF      falling  147.6 to 234.6 ps   148.2 to 233.2 ps
+SS      rising   192.6 to 289.3 ps   193.0 to 288.4 ps
+SS      falling  212.5 to 316.7 ps   213.0 to 315.2 ps
+TT      rising   156.7 to 239.7 ps   157.2 to 239.0 ps
+TT      falling  166.0 to 257.3 ps   166.6 to 255.8 ps
+FF      rising   139.4 to 215.3 ps   139.7 to 214.7 ps
+FF      falling  143.5 to 227.9 ps   144.1 to 226.5 ps
 ======  =======  ==================  ==================
 
-Every view is within 1.5 ps of the database (release 2.0's within 1.7 ps).
+Every view is within 1.5 ps of the database (release 2.1's also within 1.5
+ps, release 2.0's within 1.7 ps).
 Do not derate the ``wcc`` cell again at chip level (give it a
 ``set_timing_derate`` of 1.0). Each view carries the clock pins' insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the
@@ -194,15 +192,15 @@ accessed and closed while ``scan_en`` is high. The gates are leaves of the
 same tree, so the chip sees no extra clock pin or mode.
 
 The insertion delay from the pin to the registers and macros, from the
-clock reports of run r40 on the extracted layout in the functional mode with
+clock reports of run r50 on the extracted layout in the functional mode with
 the grade's derates:
 
 ======  ===========  =========  =======
 Corner  Earliest     Latest     Skew
 ======  ===========  =========  =======
-SS      253.2 ps     309.0 ps   55.7 ps
-TT      203.9 ps     253.8 ps   49.9 ps
-FF      179.4 ps     227.3 ps   47.9 ps
+SS      249.0 ps     303.4 ps   54.4 ps
+TT      199.7 ps     248.3 ps   48.6 ps
+FF      175.2 ps     221.1 ps   45.9 ps
 ======  ===========  =========  =======
 
 These figures include the BUFx4 at the pin. The Liberty views hold the same
@@ -213,8 +211,8 @@ from the clock edge at the block's registers.
 
 ``pclk`` is the APB clock of the configuration fabric. It enters on M5 at
 x = 7.308 um and has a small tree of its own, which serves the APB side of
-the bridge and scan chain 8. The sign-off run on r40 measured its mean
-arrival at the registers as 86.3 ps at SS, 67.0 ps at TT and 57.1 ps at FF.
+the bridge and scan chain 8. The sign-off run on r50 measured its mean
+arrival at the registers as 93.0 ps at SS, 72.7 ps at TT and 62.2 ps at FF.
 
 The two clocks are asynchronous. The block crosses between them with a
 four-phase request and acknowledge handshake through two-flop synchronizers,
@@ -233,12 +231,12 @@ which the abstract covers.
 
 The specification gives the block 2% of the supply as static drop on each
 rail, measured from the M9 pins inward. The chip's grid has to keep its own
-share within the rest of the chip's budget. Run r40 measured 1.48% on VSS
-(10.4 mV), the worse of the two rails, and 1.05% (7.4 mV) on VDD, so the
+share within the rest of the chip's budget. Run r50 measured 1.41% on VSS
+(9.9 mV), the worse of the two rails, and 1.07% (7.5 mV) on VDD, so the
 chip's grid has the rest of its budget less that share at the block's
 straps.
 
-The block carries 34,514 decap cells (7,733 um2), which hold about 124 pF at
+The block carries 34,729 decap cells (7,770 um2), which hold about 125 pF at
 TT by the kit's ngspice figures for each cell, beside the cells' own 198 pF
 or so between the rails. The physical design document estimates that the
 clock-edge burst, with the macro reads on the same rails, needs about 700 pF
@@ -254,21 +252,21 @@ with every stream idle, every sink ready and both clocks running, on the
 final netlist at TT.
 
 ==========================  ===========
-Part (run r40)              Power
+Part (run r50)              Power
 ==========================  ===========
-SRAM macros                 36.0 mW
-combinational cells         11.6 mW
-registers                   9.7 mW
-clock network               7.1 mW
-total                       64.4 mW
+SRAM macros                 36.1 mW
+combinational cells         11.3 mW
+registers                   9.8 mW
+clock network               6.5 mW
+total                       63.7 mW
 of which leakage            1.2 mW
-at idle                     37.1 mW
+at idle                     36.9 mW
 ==========================  ===========
 
 The macro row holds the 3 mW a macro that the specification's limits take
 for each of the eight, 24 mW in all, at the workload and at idle. The total
-is about 92 mA per instance at 0.7 V, 12% less than release 2.0 (73.0 mW)
-and 9% less than release 1.3 at 850 MHz (70.9 mW). There is no peak
+is about 91 mA per instance at 0.7 V, 13% less than release 2.0 (73.0 mW)
+and 10% less than release 1.3 at 850 MHz (70.9 mW). There is no peak
 figure, since the sign-off command measures only the workload average. The
 macro power rests on the typical-only SRAM models and is an estimate.
 
@@ -360,18 +358,18 @@ Test
 
 There are nine scan chains. Chains 0 to 7 shift on ``clk`` and chain 8 on
 ``pclk``, so no chain mixes clocks. The lengths come from the scan stitch of
-the placement that run r40 was routed from. The spare flip-flops are on no
+the placement that run r50 was routed from. The spare flip-flops are on no
 chain.
 
 =========  =====  ======  =================================
 Chain      Clock  Flops   Pins
 =========  =====  ======  =================================
-0 to 6     clk    1,469   ``scan_in[n]`` to ``scan_out[n]``
-7          clk    1,470   ``scan_in[7]`` to ``scan_out[7]``
+0 to 6     clk    1,470   ``scan_in[n]`` to ``scan_out[n]``
+7          clk    1,471   ``scan_in[7]`` to ``scan_out[7]``
 8          pclk   80      ``scan_in[8]`` to ``scan_out[8]``
 =========  =====  ======  =================================
 
-At 100 MHz a full load of the long chains takes 1,470 cycles, or 14.7 us.
+At 100 MHz a full load of the long chains takes 1,471 cycles, or 14.7 us.
 
 Each ``scan_out`` is the AND of its chain's last flop and ``scan_en``, placed
 ahead of the port's output buffer. It is therefore 0 in functional use and in
@@ -437,28 +435,29 @@ new.
 What was run and what was not
 -----------------------------
 
-Run r40 was one ``make signoff`` from a clean checkout into an empty build
-folder, and its sign-off run gave ``SIGNOFF PASS`` with the locked limits
-compared and release 2.1's three goals met (``power_mw`` 64.430,
-``period_ns`` 1.110, ``bench_ingress_gbps`` 230.66). The release run of the
-command (``--release``) judged the same build again: ``SIGNOFF PASS``, 29 checks
-passed (frozen, antenna, rebuilt, levels and faults not applicable).
+Run r50 was one ``make signoff`` from a clean checkout into an empty build
+folder, and its sign-off run gave ``SIGNOFF PASS`` with release 2.1.1's
+three goals met (``power_mw`` 63.653, ``period_ns`` 1.110,
+``bench_ingress_gbps`` 230.66). The release run of the command
+(``--release``) judged the same build again with the locked limits
+compared: ``SIGNOFF PASS``, 29 checks passed (frozen, antenna,
+rebuilt, levels and faults not applicable).
 
 =================================  ==============================================================
-Check on run r40                   Result
+Check on run r50                   Result
 =================================  ==============================================================
 DRC                                clean in the windows that the sign-off command samples, 66 of
                                    330, with the flow's KLayout deck
 LVS                                clean. The sign-off command holds each cell's layout to its
                                    library's and traces the metal to every pin, with no device
                                    extraction on this kit
-setup at SS                        met, +12.7 ps worst
-hold at SS, TT and FF              met, +3.0 ps worst (FF)
-data transitions                   met, no pin over 80 ps
-clock insertion and slew           309.0 ps against 350 ps at SS, slew at most 49.7 ps, met at
+setup at SS                        met, +7.2 ps worst (+851 ps in scan shift)
+hold at SS, TT and FF              met, +1.7 ps worst (FF), every scan chain link timed in shift
+data transitions                   met, no pin over 80 ps (79.4 ps at the slowest, SS)
+clock insertion and slew           303.4 ps against 350 ps at SS, slew at most 44.6 ps, met at
                                    every corner
-static IR drop                     1.48% against 2%, met
-idle power                         37.141 mW, 19.474 mW below release 2.0's 56.615 mW, met
+static IR drop                     1.41% against 2%, met
+idle power                         36.947 mW, 19.668 mW below release 2.0's 56.615 mW, met
 spare cells                        42 clusters, every input tied, every output open, checked
                                    on the final database
 =================================  ==============================================================

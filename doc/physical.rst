@@ -468,7 +468,10 @@ the workload (combinational cells 11.6 mW, the rest as in r36) and
 that signed release 2.1 off, measured 64.430 mW at the workload (macros
 36.044 mW with their 24 mW, sequential 9.744 mW, clock 7.057 mW,
 combinational 11.585 mW) and 37.141 mW at idle, 19.474 mW below release 2.0.
-These figures are estimates, because the macro views are typical-only and
+Run r50, the clean build that signed release 2.1.1 off, measured 63.653 mW
+at the workload (macros 36.052 mW with their 24 mW, sequential 9.759 mW,
+clock 6.550 mW, combinational 11.292 mW) and 36.947 mW at idle, 19.668 mW
+below release 2.0. These figures are estimates, because the macro views are typical-only and
 their clock energy does not depend on the enable.
 
 Decoupling capacitance
@@ -562,7 +565,9 @@ decap the same way. In run r34 the final layout holds 34,508 decap cells
 (7,782 um2), which by the per-cell figures above come to 125.2 pF at TT and
 108.7 pF at SS, with 383 nW of leakage at TT. Release 2.1's final layout
 in run r40 holds 34,514 decap cells (7,733 um2), 124.3 pF at TT and
-107.9 pF at SS by the same figures, with 380 nW of leakage at TT.
+107.9 pF at SS by the same figures, with 380 nW of leakage at TT. Release
+2.1.1's in run r50 holds 34,729 (7,770 um2), 124.9 pF at TT and 108.4 pF at
+SS, with 382 nW of leakage at TT.
 
 The rails then hold about 320 pF against the 700 pF of this estimate. The
 cells' own burst is covered twice over, and the shortfall of about 380 pF

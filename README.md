@@ -10,15 +10,16 @@ level in ASAP7 with eight SRAM macros, built to a ten-year long-life grade.
 Release 2.1.1, the head of this repository, runs the core clock at 900 MHz
 (1.110 ns) and clocks each SRAM macro only in the cycles in which it is
 accessed. It is release 2.1 with two RTL faults and the scan shift
-constraints repaired, laid out again with release 2.1's back end. Release
+constraints repaired, laid out again with release 2.1's back end, whose
+ECO now ends in a threshold-voltage swap stage. Release
 2.2, a back-end revision that lays the upper clock tree round the parity
 block, is not signed off and waits at commit 5d6deb0. Release 2.1, release
 2.0 (without the macro clock gates) and release 1.3 (850 MHz) stay
 buildable from their own commits.
 
-![Routed layout of release 2.1 from run r40](runs/layout.png)
+![Routed layout of release 2.1.1 from run r50](runs/layout.png)
 
-Routed layout of release 2.1 from run r40, with the standard cells coloured
+Routed layout of release 2.1.1 from run r50, with the standard cells coloured
 by unit, the eight SRAM macros hatched, the M6 and M7 clock trunk in black
 and the 42 spare-cell clusters in magenta. The 2x2 parity macro block sits
 east of centre, the command map and stripe table in the south-west and the
@@ -29,54 +30,50 @@ Filler, decap and tap cells are not drawn.
 
 ## Status
 
-**Release 2.1.1 is not signed off, and release 2.1 is the signed-off
-block.** Release 2.1.1's build from a clean checkout at commit 4dec2ad (run
-r49, runs/r49_release_211_build.rst) gave SIGNOFF FAIL on two items: one
-endpoint misses setup at SS by 0.74 ps (`i1_valid` to
-`u_ingress.slot_state[239][1]`), and the sampled DRC has one V1
-corner-to-corner spacing marker that the ECO's detailed route left. The
-other 25 checks passed and all three goals were met (`power_mw` 63.660 mW,
-`period_ns` 1.110, `bench_ingress_gbps` 230.66). The clock report passed at
-every corner in both modes (304.5 ps of insertion and 55.4 ps of skew at SS,
-45.0 ps at the worst clock pin, 90.1% on M6 and M7), the static drop is
-1.41%, and the scan shift, four-state reset, reset capture, cell mix and
-placement checks passed. In scan shift every register now has a clock
-arrival and every chain link its checks, with hold at FF +2.9 ps and setup
-at SS +851 ps. The stream testbench on the final netlist, the idle power,
-the gate enable comparison and the spare fault check were not run on r49,
-and no release run or hand-off was made. Both misses stand in `tb/pending`,
-and the next step is a scripted ECO on r49's routed database. Release 2.1
-builds from commit d41b967 (`git checkout d41b967`, then `make signoff`),
-and its layout picture, hand-off views and integration figures below are
-run r40's.
-
-**Release 2.1, power recovery at 900 MHz, is signed off.** Its figures come
-from run r40 (runs/r40_release_21_signoff.rst): one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout at commit 114735c into an
-empty build folder, with SIGNOFF PASS for `signoff/wcc.toml` (28 checks
-passed, `record` not applicable while it writes) and all three goals met
-(`power_mw` 64.430 mW against at most 66.0, `period_ns` 1.110,
-`bench_ingress_gbps` 230.66). The clock report passed at SS, TT and FF in
+**Release 2.1.1 is signed off.** Its figures come from run r50
+(runs/r50_release_211_build.rst): one `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout at commit e686638 into an empty build folder, with
+SIGNOFF PASS for `signoff/wcc.toml` (27 checks passed; `record` not
+applicable while it writes, and `lock` not applicable because the clone lay
+where the locked limits could not be reached) and all three goals met
+(`power_mw` 63.653 mW against at most 66.0, `period_ns` 1.110,
+`bench_ingress_gbps` 230.66). During its detailed route the run's checkout
+was brought to commit cb84fca, which changes only `tb/pending` (emptied)
+and a run record; no stage of the flow reads either, and the sign-off
+command read the emptied list. The clock report passed at SS, TT and FF in
 both modes, and every own check passed on the final layout: the scan shift
-through all nine chains, the four-state reset, the cell mix, the placement
-check with the spare plan, the stream testbench on the final netlist, the
-idle power with its bar (37.141 mW, 19.474 mW below release 2.0's 56.615
-mW, at least 18.0 mW needed), the clock-gate fault check, the placement
-check failing on a copy with one spare wired, and the gate enable
-comparison. Commit b594e27 took the `runs/signoff.csv` that the run wrote,
-and commit 761ec46 emptied `tb/pending`, so no item is open in it. The
-release run of the sign-off command on r40's build at commit 761ec46 gave
-SIGNOFF PASS (29 checks, `record` 20 of 20 against r40's
+through all nine chains, the four-state reset, the reset capture check on
+the RTL (200 trials), the cell mix, the placement check with the spare
+plan, the stream testbench on the final netlist, the idle power with its
+bar (36.947 mW, 19.668 mW below release 2.0's 56.615 mW, at least 18.0 mW
+needed), the clock-gate fault check, the placement check failing on a copy
+with one spare wired, and the gate enable comparison. Commit cfdc7bc took
+the `runs/signoff.csv` that the run wrote, and `tb/pending` is empty. The
+release run of the sign-off command on r50's build at commit cfdc7bc
+gave SIGNOFF PASS (29 checks, `lock`
+3 of 3 against the locked limits and `record` 20 of 20 against r50's
 runs/signoff.csv), and `make handoff` built every view and read each one
-back. The figures of release 2.1 in this README come from r40 at commit
-114735c, and the layout picture is r40's. The power figures are estimates
-(below), and the weaknesses listed below stay.
+back. The figures of release 2.1.1 in this README come from r50, and the
+layout picture is r50's. The power figures are estimates (below), and the
+weaknesses listed below stay.
 
-The worst clock slew of r40 is 49.7 ps, 0.3 ps under its limit, and the
-share of the upper clock wire on M6 and M7 91.5% against at least 90%; both
-are the targets that release 2.1's earlier clean build, run r38 at commit
-85a5ef4, missed (51.1 ps and 89.3%) before the clock stage of 114735c
-(runs/r38_release_21_clean_build.rst, runs/r39_clock_trials.rst).
+The build repeats run r49's databases byte for byte through the detailed
+route. Run r49, the clean build at commit 4dec2ad with two ECO rounds,
+missed setup by 0.74 ps at one endpoint and left one V1 spacing marker
+after its second round (runs/r49_release_211_build.rst). Since commit
+3bb4697 the flow runs one ECO round and then a threshold-voltage swap
+stage, which in r50 took four cells to a faster flavour of the same cell
+(setup from +1.7 to +7.2 ps, two slew misses repaired) with no cell moved
+and no wire changed. In scan shift every register has a clock arrival now,
+the 7,152 flops behind the register gates included, and every chain link
+has its setup and hold check at SS and FF (hold +1.7 ps at FF, setup +851
+ps at SS).
+
+**Release 2.1** is the signed-off block before 2.1.1, with the same
+targets. Its figures come from run r40 at commit 114735c
+(runs/r40_release_21_signoff.rst), and it builds from commit d41b967
+(`git checkout d41b967`, then `make signoff`). Its ingress, APB bridge and
+shift constraints carry the three faults that release 2.1.1 repairs.
 
 **Release 2.0** is the signed-off block before 2.1. Its figures come from
 run r34 (runs/r34_release_20_signoff.rst), one clean `make signoff
@@ -90,33 +87,33 @@ Release 1.3 builds from commit 68a2075 (`git checkout 68a2075`, then
 `make signoff`), and its figures come from run r29 at commit 0cfa5af
 (Release 1.3 below).
 
-| Target | Specification | Release 2.0, r34 | Release 2.1, r40 | Release 1.3, r29 |
-|---|---|---| --- |---|
-| Clock period, functional mode | 1.110 ns for releases 2.0 and 2.1 (goal `period_ns`), at most 1.176 ns (the locked limit) | 1.110 ns | 1.110 ns | 1.176 ns |
-| Sustained ingress rate, K = 12 | at least 230.0 Gb/s for releases 2.0 and 2.1, at least 217.5 Gb/s (locked) | 230.66 Gb/s | 230.66 Gb/s | 217.71 Gb/s |
-| Line rate for K = 4 to 12 | 100% | 100.00% at K = 4 over the steady-state window (230.63 Gb/s) | 100.00% at K = 4 (230.63 Gb/s) | 100.00% |
-| K = 1 rate | 50% of line rate in the steady state | 50.48% with shuffled completions, 66.67% in order | 50.48%, 66.67% | 50.18%, 66.67% |
-| Host completion latency | at most 6 cycles | 4 cycles in the quiet step of `errors` | the same runs as r34 | 4 to 5 cycles |
-| Drain after a refill with its repeat, 218 Gb/s source | stop at most 38 + 2L cycles, drain within 17.26 x the stop plus 19 cycles | 46-cycle stop at L = 4, 45 beats of backlog, drained in 789 cycles (17.15 x), on the RTL and on r34's final netlist | 46-cycle stop, drained in 789 cycles (17.15 x), on the RTL and on r40's final netlist | not tested |
-| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | no negative slack | +14.4 ps worst (functional mode; +5,030 ps in shift) | +12.7 ps (+5,017 ps in shift) | +10.7 ps |
-| Hold at SS, TT and FF, extracted | no negative slack | +3.5 ps worst (FF) | +3.0 ps (FF) | +3.5 ps |
-| Inputs to their registers and gates, setup at SS | no negative slack | +76.0 ps | +100.0 ps | +10.7 ps |
-| `rst_n` to the output ports, setup at SS | no negative slack | +90.3 ps | +135.8 ps | +191.4 ps |
-| Cells | about 50,000 | 48,266 logic cells (`logic_cells`), 53,467 synthesized, 70,013 placed (`placed_cells`, with 1,260 spare cells and ties) | 48,495, 53,719, 70,024 | 50,000, 55,618, 71,090 |
-| SLVT share | at most 25% of cells | 1.8% of the standard cells | 1.9% | 1.7% |
-| Clock insertion and skew at SS | at most 350 ps, 80 ps | 312.9 ps, 56.3 ps | 309.0 ps, 55.7 ps | 302.8 ps, 47.5 ps |
-| Clock slew | at most 50 ps | 46.4 ps at SS, 45.9 ps at FF | 49.7 ps at SS, 49.6 ps at FF | 44.7 ps |
-| Clock wire above the leaf level on M6 and M7 | at least 90% | 90.3% of 10,262 um | 91.5% of 10,095 um | 91.2% of 9,124 um |
-| Static IR drop | within 2% per rail | 1.69% on VDD (11.8 mV), 1.42% on VSS | 1.05% on VDD (7.4 mV), 1.48% on VSS (10.4 mV) | 1.48% |
-| Max transition, data | 80 ps | met, no pin over | met | met |
-| DRC | no class beyond a stock block's | clean in the sampled windows | clean in the sampled windows | clean |
-| Routing and LVS | no open, no short | clean | clean | clean |
-| Die | 217.4 x 146.3 um | 217.404 x 146.340 um, 60.1% final utilization | the same, 60.2% | the same, 60.8% |
-| Power at the workload | at most 66.0 mW for release 2.1 (goal `power_mw`) | 73.0 mW (clock 7.0 mW, leakage 1.17 mW), without the decap cells' leakage | 64.4 mW (macros 36.0 mW, clock 7.1 mW, leakage 1.17 mW) | 70.9 mW |
-| Power at idle, 2,000 cycles after the workload | at least 18.0 mW below release 2.0's 56.615 mW for release 2.1 (own check) | 56.615 mW (run r35), 32.615 mW without the 24 mW for the macros | 37.141 mW, 13.141 mW without | not measured |
-| Decap | (plan, release 1.2) | 34,508 cells, 7,782 um2, 125.2 pF at TT by the kit's per-cell figures | 34,514 cells, 7,733 um2 | 34,099 cells, 120.2 pF at TT |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3%, 95% | 96.7%, 95% | 93.3%, 95% |
-| Coverage | 90% of lines and branches | 99.8%, 99.8% | 99.8%, 99.8% | 99.8%, 99.8% |
+| Target | Specification | Release 2.1.1, r50 | Release 2.0, r34 | Release 2.1, r40 | Release 1.3, r29 |
+|---|---|---|---| --- |---|
+| Clock period, functional mode | 1.110 ns for releases 2.0 to 2.1.1 (goal `period_ns`), at most 1.176 ns (the locked limit) | 1.110 ns | 1.110 ns | 1.110 ns | 1.176 ns |
+| Sustained ingress rate, K = 12 | at least 230.0 Gb/s for releases 2.0 to 2.1.1, at least 217.5 Gb/s (locked) | 230.66 Gb/s | 230.66 Gb/s | 230.66 Gb/s | 217.71 Gb/s |
+| Line rate for K = 4 to 12 | 100% | 100.00% at K = 4 (230.63 Gb/s) | 100.00% at K = 4 over the steady-state window (230.63 Gb/s) | 100.00% at K = 4 (230.63 Gb/s) | 100.00% |
+| K = 1 rate | 50% of line rate in the steady state | 50.48%, 66.67% | 50.48% with shuffled completions, 66.67% in order | 50.48%, 66.67% | 50.18%, 66.67% |
+| Host completion latency | at most 6 cycles | passed the 6-cycle check in the quiet step of `errors`, on the RTL and on r50's final netlist | 4 cycles in the quiet step of `errors` | the same runs as r34 | 4 to 5 cycles |
+| Drain after a refill with its repeat, 218 Gb/s source | stop at most 38 + 2L cycles, drain within 17.26 x the stop plus 19 cycles | 46-cycle stop, 45 beats of backlog, drained in 789 cycles (17.15 x), on the RTL and on r50's final netlist | 46-cycle stop at L = 4, 45 beats of backlog, drained in 789 cycles (17.15 x), on the RTL and on r34's final netlist | 46-cycle stop, drained in 789 cycles (17.15 x), on the RTL and on r40's final netlist | not tested |
+| Setup at SS, 0.63 V, 100 C, aging derate, 35 ps uncertainty, extracted | no negative slack | +7.2 ps (+851 ps in shift) | +14.4 ps worst (functional mode; +5,030 ps in shift) | +12.7 ps (+5,017 ps in shift) | +10.7 ps |
+| Hold at SS, TT and FF, extracted | no negative slack | +1.7 ps (FF), every scan chain link timed in shift | +3.5 ps worst (FF) | +3.0 ps (FF) | +3.5 ps |
+| Inputs to their registers and gates, setup at SS | no negative slack | +37.3 ps | +76.0 ps | +100.0 ps | +10.7 ps |
+| `rst_n` to the output ports, setup at SS | no negative slack | +115.2 ps | +90.3 ps | +135.8 ps | +191.4 ps |
+| Cells | about 50,000 | 48,295 logic cells, 53,441 synthesized, 69,437 placed | 48,266 logic cells (`logic_cells`), 53,467 synthesized, 70,013 placed (`placed_cells`, with 1,260 spare cells and ties) | 48,495, 53,719, 70,024 | 50,000, 55,618, 71,090 |
+| SLVT share | at most 25% of cells | 1.9% | 1.8% of the standard cells | 1.9% | 1.7% |
+| Clock insertion and skew at SS | at most 350 ps, 80 ps | 303.4 ps, 54.4 ps | 312.9 ps, 56.3 ps | 309.0 ps, 55.7 ps | 302.8 ps, 47.5 ps |
+| Clock slew | at most 50 ps | 44.6 ps at SS, 44.3 ps at FF | 46.4 ps at SS, 45.9 ps at FF | 49.7 ps at SS, 49.6 ps at FF | 44.7 ps |
+| Clock wire above the leaf level on M6 and M7 | at least 90% | 91.6% of 9,322 um | 90.3% of 10,262 um | 91.5% of 10,095 um | 91.2% of 9,124 um |
+| Static IR drop | within 2% per rail | 1.07% on VDD (7.5 mV), 1.41% on VSS (9.9 mV) | 1.69% on VDD (11.8 mV), 1.42% on VSS | 1.05% on VDD (7.4 mV), 1.48% on VSS (10.4 mV) | 1.48% |
+| Max transition, data | 80 ps | met, 79.4 ps at the slowest pin (SS) | met, no pin over | met | met |
+| DRC | no class beyond a stock block's | clean in the sampled windows | clean in the sampled windows | clean in the sampled windows | clean |
+| Routing and LVS | no open, no short | clean | clean | clean | clean |
+| Die | 217.4 x 146.3 um | 217.404 x 146.340 um, 59.9% final utilization | 217.404 x 146.340 um, 60.1% final utilization | the same, 60.2% | the same, 60.8% |
+| Power at the workload | at most 66.0 mW for releases 2.1 and 2.1.1 (goal `power_mw`) | 63.7 mW (macros 36.1 mW, clock 6.5 mW, leakage 1.17 mW) | 73.0 mW (clock 7.0 mW, leakage 1.17 mW), without the decap cells' leakage | 64.4 mW (macros 36.0 mW, clock 7.1 mW, leakage 1.17 mW) | 70.9 mW |
+| Power at idle, 2,000 cycles after the workload | at least 18.0 mW below release 2.0's 56.615 mW for releases 2.1 and 2.1.1 (own check) | 36.947 mW, 12.947 mW without | 56.615 mW (run r35), 32.615 mW without the 24 mW for the macros | 37.141 mW, 13.141 mW without | not measured |
+| Decap | (plan, release 1.2) | 34,729 cells, 7,770 um2 | 34,508 cells, 7,782 um2, 125.2 pF at TT by the kit's per-cell figures | 34,514 cells, 7,733 um2 | 34,099 cells, 120.2 pF at TT |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3%, 95% | 93.3%, 95% | 96.7%, 95% | 93.3%, 95% |
+| Coverage | 90% of lines and branches | 99.8%, 99.8% | 99.8%, 99.8% | 99.8%, 99.8% | 99.8%, 99.8% |
 
 The own checks ran on r34's final layout: the scan shift simulation through
 all nine chains passed, the four-state reset simulation passed, the cell mix
@@ -125,9 +122,10 @@ testbench passed its five runs on the final netlist (the drain the same as
 on the RTL), and the placement check failed, as it must, on a copy with one
 spare wired. Release 2.1's own checks on r40's final layout gave the same
 results, and also passed the idle power with its bar, the clock-gate fault
-check and the gate enable comparison. runs/signoff.csv now holds r40's
-figures, written by the sign-off command with `--record`; r34's stand in
-its record.
+check and the gate enable comparison. Release 2.1.1's own checks on r50's
+final layout passed all of these, and the reset capture check on the RTL
+too. runs/signoff.csv now holds r50's figures, written by the sign-off
+command with `--record`; r40's and r34's stand in their records.
 
 What the sign-off command reads as estimates: the four SRAM types have
 typical-only timing views (derated by 10% against 5% for the cells) and no
@@ -146,7 +144,8 @@ Weaknesses that stay listed:
   about 320 pF, so about 380 pF is left to the chip's grid. The estimate
   rests on assumed burst widths and on the typical-only macro power, and no
   dynamic drop analysis was run.
-- Three mutants survive in release 2.0's draw and two in release 2.1's, all
+- Three mutants survive in release 2.0's draw and two in those of releases
+  2.1 and 2.1.1, all
   in logic that no port-level test can reach under the Interface
   specification (doc/verification.rst, Logic that no port-level test can
   reach). The third, `init_done` stuck at 1 in the stripe-table arbiter, is
@@ -169,7 +168,8 @@ Weaknesses that stay listed:
   with the sign-off timing to 0.7 ps. Run r32's gap of about 20 ps on a gate
   copy's enable could not be examined again, since its build is gone.
 - The share of the clock wire above the leaf level on M6 and M7 is 90.3%
-  in release 2.0 and 91.5% in release 2.1 (run r40), against its 90%
+  in release 2.0, 91.5% in release 2.1 (run r40) and 91.6% in release 2.1.1
+  (run r50; 90.1% after run r49's second ECO round), against its 90%
   floor, and release 2.1's earlier build missed it at 89.3% (run r38). The
   global route lays parts of some trunk nets on M4 and M5, outside the
   layers that the flow gives the clock. Global routes of r40's clock-stage
@@ -183,13 +183,18 @@ Weaknesses that stay listed:
   changes from route to route (runs r36 to r40). Release 2.1's worst pin has
   0.3 ps to spare (49.7 ps at SS on `clk_region_28_net`, which the clock
   stage read at 29.9 ps, just under the 30 ps at which it splits a region
-  net).
+  net). Release 2.1.1's worst is 44.6 ps at SS (run r50).
+- Release 2.1.1 meets its timing with small margins (run r50): setup +7.2 ps
+  at SS after the swap stage, hold +1.7 ps at FF on a scan input, and 79.4 ps
+  of data slew at SS against 80 ps. The swap stage judges its swaps on the
+  ECO stage's extraction, since a swap changes no wire; the sign-off
+  command's own extraction of the final layout gives the figures above.
 - Release 2.0 has about 900 more hold buffers than release 1.3. About 390
   come from the ingress head and I1 gates on different spokes, which release
   2.1 puts under one spoke (3,411 in run r40), and the port-input groups of
   `axi_rdata` and `frag_in_data` move by about 370 from build to build with
   the register that the port budgets count from, which was not proved.
-- The power figures of release 2.1 rest on the macro views, which are
+- The power figures of releases 2.1 and 2.1.1 rest on the macro views, which are
   typical-only and whose clock energy does not depend on the enable. The idle
   check's simulation has no delays, so glitches are not counted.
 - Moving SPILL_BASE while a stripe is spilled makes its refill read the
@@ -199,7 +204,11 @@ Weaknesses that stay listed:
 ## Release 2.1.1
 
 - Version 2.1.1 repairs two faults of release 2.1's RTL and one of its shift
-  constraints, and lays the block out once more with release 2.1's back end.
+  constraints, and lays the block out once more with release 2.1's back end,
+  whose last stages now run one ECO round and then a threshold-voltage swap
+  stage (`flow/eco_swap.tcl`, doc/backend.rst) in place of release 2.1's
+  two ECO rounds. The swap stage takes the last setup and slew misses to a
+  faster flavour of the same cell, with no cell moved and no wire changed.
   Every target, port, register, mode and cycle figure of a normal transfer
   stays as release 2.1 signed it off.
 - `ingress` loads the stripe-table request fields only when it raises a
@@ -234,6 +243,33 @@ Weaknesses that stay listed:
   rises after `rst_n`, the cost of a refill stop at `frag_in`, the order of
   P and Q beats against the finishing fragment, and the modes in which the
   RTL checks hold.
+- Runs r47 and r48 were trials of the RTL and the shift constraints on
+  placed and routed databases (runs/r47_r48_release_211_trials.rst). Run
+  r49, the clean build at commit 4dec2ad with two ECO rounds, gave SIGNOFF
+  FAIL on one setup endpoint (-0.74 ps) and one V1.S.2 marker, both left by
+  the second round (runs/r49_release_211_build.rst). Run r50, the clean
+  build at commit e686638 with one round and the swap stage, is signed off
+  (Status above, runs/r50_release_211_build.rst).
+- Release run: `signoff run signoff/wcc.toml --release` on r50's build (the
+  r50 checkout at commit cfdc7bc, its own `--out`): SIGNOFF PASS, 29 checks
+  passed, `lock` (3 of 3) and `record` (20 of 20) among them; frozen,
+  antenna, rebuilt, levels and faults not applicable.
+- `eco/` holds release 1.3's metal-only ECO of the refill read repeat (its
+  script, spare list, patches and sign-off configuration) as it was. No
+  layout since release 2.0 needs it, the build and CI of the head do not
+  read it, and it runs at commit 68a2075 (eco/README.rst).
+- `make handoff` on r50's build built every view and read each one back
+  with its pins matching the ports. The views' `clk` clock tree path arcs
+  are 192.6 to 289.3 ps on the rising edge at SS, within 1.5 ps of the
+  final database at every corner. doc/integration.rst gives release 2.1.1's
+  pins, clock arcs, power and drop.
+- CI ran on a clean clone with an empty HOME at commit cfdc7bc in 28 min 12
+  s, beside the release run: the function checks in 5 min 16 s, the stream,
+  idle and reset capture benches in 39 s, 28 s and 27 s, beside the flow
+  through spare placement in 25 min 14 s, then the floorplan check and the
+  early run side by side in 3 min. That is above the 20 minutes that CI aims
+  at; the flow through spare placement takes most of it, and the release
+  run on the same machine slowed it.
 
 ## Release 2.2, waiting
 
@@ -477,8 +513,8 @@ netlists in `$PDK_ROOT/asap7`); no kit file is copied here.
 | `make check-place` | check_setup, a clock arrival at every register in scan shift, macro legality, supply connection and the floorplan, scan and spare-cell targets on a placed database (`8_spares.odb` unless `CHECK_DB` names another) |
 | `make reset-capture` | Two copies of the RTL in which every `pclk` flop takes either value at the edge where the core reset's assertion arrives, and every APB access after the reset must end normally |
 | `make worst-paths` | The violating setup endpoints of a stage's database (`PATHS_DB`, default `8_place.odb`) at SS, grouped by start and end register |
-| `make final gds views` | Clock tree, routing with decap, ECO, fill and extraction, GDS, LEF and Liberty views for three corners, into `build/wcc/` |
-| `make signoff` | The above, then the whole `signoff run` in both modes, the clock report, the own checks on the final layout (scan shift, four-state reset, reset capture on the RTL, cell mix, placement check with the spare plan, stream testbench on the final netlist), the placement check on a copy with one spare wired and the clock report on a copy with one macro gate tied closed, which must both fail, the idle power with its bar, and the gate enable comparison; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
+| `make final gds views` | Clock tree, routing with decap, ECO, threshold-voltage swap, fill and extraction, GDS, LEF and Liberty views for three corners, into `build/wcc/` |
+| `make signoff` | The above, then the whole `signoff run` in both modes, and beside it the clock report, the own checks on the final layout (scan shift, four-state reset, reset capture on the RTL, cell mix, placement check with the spare plan, stream testbench on the final netlist), the placement check on a copy with one spare wired and the clock report on a copy with one macro gate tied closed, which must both fail, the idle power with its bar, and the gate enable comparison; the command's output (`build/signoff/wcc.log`) is printed once the rest has ended; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
 | `make idle-bench` | The idle testbench on the RTL: every stripe completed, no transfer and no macro clock edge in 2,000 idle cycles, and no macro clock edge without its access |
 | `make idle-power` | The idle testbench on the final netlist (or `CHECK_DESIGN`) with a VCD of the idle window, the power over it at TT, and the bar of 18.0 mW below release 2.0's 56.615 mW |
 | `make gate-enables` | Every clock gate enable, setup at SS and hold at FF, from the flow's timing of the final layout against the sign-off timing |
