@@ -269,7 +269,9 @@ Weaknesses that stay listed:
   through spare placement in 25 min 14 s, then the floorplan check and the
   early run side by side in 3 min. That is above the 20 minutes that CI aims
   at; the flow through spare placement takes most of it, and the release
-  run on the same machine slowed it.
+  run on the same machine slowed it. Alone, on a clean clone at commit
+  09da642, CI passed in 25 min 49 s (the flow through spare placement in
+  23 min 28 s).
 
 ## Release 2.2, waiting
 
