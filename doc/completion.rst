@@ -371,9 +371,10 @@ the core reset therefore ends in its first access cycle.
 The bridge acts on the reset at the second or third ``pclk`` edge after
 ``rst_n`` falls, while the core side is reset at its next ``clk`` edge. An acknowledge that
 is already in the ``pclk`` synchronizer can therefore still end the access
-in that time. The core reset sets ``acknowledge_error`` and leaves
-``acknowledge_rdata`` as it was, so such an access ends with
-``apb_pslverr`` too. The core side ignores a request that is
+in that time. The core reset sets ``acknowledge_error`` at the first ``clk``
+edge after the fall and leaves ``acknowledge_rdata`` as it was, so such an
+access ends with ``apb_pslverr``, or with the core's answer when the ``pclk``
+edge that ends it comes before that ``clk`` edge. The core side ignores a request that is
 already high when it leaves reset until it has seen it low, so a request left
 from before the reset never becomes a register access. A reset of the APB
 side alone drops the request and the output registers. Any access that the

@@ -529,8 +529,9 @@ Where requests meet
      - While the bridge sees the core reset the access ends at once with
        ``apb_pslverr``. An access in flight when ``rst_n`` falls also ends
        with ``apb_pslverr``, and its write may or may not have taken effect.
-       This holds when the core had answered it before the reset, because
-       the core reset sets the answer's error.
+       An access that the core had already answered ends with that answer
+       instead, when the ``pclk`` edge that ends it comes before the first
+       ``clk`` edge after ``rst_n`` falls.
    * - A coefficient or WIDTH write while stripes are open
      - Applies to fragments (for WIDTH, stripes) whose beat 0 is accepted
        after the write completes. A fragment accepted before the write but

@@ -1181,9 +1181,10 @@ request to ``regs``, and returns an acknowledge level with the read data and
 error. The APB side synchronizes the acknowledge, ends the access, drops the
 request, and starts no new one until the acknowledge is low again. While
 ``core_reset_pclk`` is high, an access ends in its first access cycle with
-``apb_pslverr``. The core reset sets the returned error, so an access whose
-acknowledge is still crossing when ``rst_n`` falls ends with ``apb_pslverr``
-as well.
+``apb_pslverr``. The core reset sets the returned error at the first ``clk``
+edge after ``rst_n`` falls, so an access whose acknowledge is still crossing
+then ends with ``apb_pslverr``, or with the core's answer when the ``pclk``
+edge that ends it comes before that ``clk`` edge.
 
 Line units
 ~~~~~~~~~~

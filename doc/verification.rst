@@ -1422,7 +1422,9 @@ second two-stage synchronizer in its place and the acknowledge fields
 cleared by the core reset, a read in flight ended without ``apb_pslverr``
 and returned 0. The present RTL passes. The bench is two-state, splits only
 the arrival edge, and reads ``acknowledge`` inside the bridge to decide
-whether the core had answered.
+whether the core had answered. For such an access it accepts either ending,
+so it does not check that one ended after the first ``clk`` edge after the
+fall carries ``apb_pslverr``.
 
 Own checks of the netlist
 -------------------------

@@ -145,8 +145,9 @@ module apb_bridge (
 
   // The APB side sees the core reset some pclk edges after rst_n falls, so an
   // acknowledge already in its synchronizer can still end the access. The
-  // reset sets the error, so that access ends with PSLVERR, and leaves the read
-  // data as it was.
+  // reset sets the error at the first clk edge after the fall and leaves the
+  // read data as it was, so that access ends with PSLVERR, or with the core's
+  // answer when the pclk edge that ends it comes before that clk edge.
   always_ff @(posedge clk) begin
     if (reset) begin
       acknowledge_error <= 1'b1;

@@ -83,7 +83,7 @@ reason = "an APB access always starts from its setup cycle, the burst length is 
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through a two-stage reset synchronizer in its own domain. The core reset that the APB bridge reads as data passes one more two-stage synchronizer on pclk, so no flop uses its asynchronous assertion as data"
+reason = "asynchronous reset pins, each released through a two-stage reset synchronizer in its own domain. The core reset that the APB bridge reads as data passes reset_data_sync, whose flop gives the assertion a full pclk cycle to settle, so every bridge flop sees it on one edge"
 
 [[crossing]]
 scheme = "other"
@@ -99,7 +99,7 @@ reason = "four-phase APB request and acknowledge levels, each through a two-stag
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.held_write", "u_apb_bridge.held_address", "u_apb_bridge.held_wdata", "u_apb_bridge.acknowledge_rdata", "u_apb_bridge.acknowledge_error"]
-reason = "held access fields and read data, stable while the synchronized request or acknowledge that qualifies them rises"
+reason = "held access fields and read data, stable while the synchronized request or acknowledge that qualifies them rises, except acknowledge_error, which the core reset sets at any time; only apb_pslverr takes it, and either value is a stated outcome"
 
 # Stream testbench: paced drain after a refill stop, each reset alone under held sinks, toggling sinks
 [[extra_bench]]

@@ -138,6 +138,10 @@ ngspice figures for each cell).
 
 Weaknesses that stay listed:
 
+- The reset capture check accepts either ending for an access that the core
+  had answered before `rst_n` fell. It does not check that such an access,
+  ended after the first `clk` edge after the fall, carries `apb_pslverr`,
+  as the Interface gives.
 - The decap plan (doc/physical.rst, Decoupling capacitance) estimates that
   the clock-edge burst with the macro reads needs about 700 pF on the rails
   within 5% droop, also at 1.110 ns. The cells and the decap cells hold
@@ -222,13 +226,15 @@ Weaknesses that stay listed:
   synchronizer's output ANDed with a flop that samples it, so its
   asynchronous assertion reaches `request`, `apb_pready` and `apb_pslverr`
   on one `pclk` edge, one edge later than before, and the release passes at
-  once. The core reset also sets the acknowledge error, so an access whose
-  acknowledge is still crossing when `rst_n` falls ends with `apb_pslverr`,
-  as the Interface says. In release 2.1 a split capture of the assertion
-  could leave a request high that the core side ignores, and every later APB
-  access waited for ever. `make reset-capture` fails on release 2.1's RTL,
-  and the directed testbench's run `reset_apb_edge` holds the bridge to the
-  edges at which the Interface says it sees the reset.
+  once. The core reset also sets the acknowledge error at the first `clk`
+  edge after `rst_n` falls, so an access whose acknowledge is still crossing
+  then ends with `apb_pslverr`, or with the core's answer when the `pclk`
+  edge that ends it comes before that `clk` edge, as the Interface says. In
+  release 2.1 a split capture of the assertion could leave a request high
+  that the core side ignores, and every later APB access waited for ever.
+  `make reset-capture` fails on release 2.1's RTL, and the directed
+  testbench's run `reset_apb_edge` holds the bridge to the edges at which
+  the Interface says it sees the reset.
 - The shift constraints hold `scan_en` at 1 on the scan flops' SE pins and
   the macro gates' enables at 0, not at the port. The timer passes no clock
   through a clock gate whose SE input is a constant, so in release 2.1 the
