@@ -198,3 +198,39 @@ verdict (the other checks passed too):
 
 CI on a clean clone at commit cfdc7bc with an empty HOME passed in 28 min
 12 s beside it.
+
+Release run at commit 27500c6
+-----------------------------
+
+Commit 27500c6 rewrites the statement of an APB access that the core had
+answered before ``rst_n`` fell, in the documents and in the comment above
+``acknowledge_error`` in ``apb_bridge``, and the reasons of the ``reset``
+and ``qualified`` crossing entries of ``signoff/wcc.toml``. It changes no
+logic. Synthesis at that commit, in a clone of its own, wrote a netlist
+byte for byte r50's (SHA-256
+6d7b65623b86ff4ba18f6ebb3f1cd9858816b832447edea706eec9c1a7623e3d). The r50
+checkout was then brought to 27500c6, and ``make final gds views`` on r50's
+build remade synthesis alone (its stamp follows the RTL's content) and
+reported nothing to be done for the rest.
+
+The release run at that commit (``signoff run signoff/wcc.toml --release
+-j 6 --out build/signoff/release2``, 16:59 to 17:35), beside CI on a clean
+clone at the same commit:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        39 of 39 items passed, 292 s
+   PASS  crossings    6 of 6 items passed, 396 s
+   PASS  drc          3 of 3 items passed, 1906 s
+   PASS  mutants      2 of 2 items passed, 2012 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS wcc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of r50's clean run (setup +7.2 ps, hold +1.7 ps,
+63.653 mW, 230.66 Gb/s). CI at 27500c6 with an empty HOME passed in 23 min
+21 s: the function checks in 4 min 26 s, the stream, idle and reset capture
+benches in 36 s, 19 s and 25 s, beside the flow through spare placement in
+20 min 42 s, then the floorplan check and the early run side by side in
+2 min 39 s.

@@ -594,3 +594,8 @@ Release 2.1.1 changes the RTL to repair three faults of release 2.1:
   acknowledge was crossing, which dcd6054 answers, and delayed the release so
   that the locked stream testbench's first STATUS read after ``rst_n`` ended
   with PSLVERR, which 580792c answers.
+- 27500c6: the comment above ``acknowledge_error`` in ``apb_bridge`` says
+  that an access ends with the core's answer when the ``pclk`` edge that
+  ends it comes before the first ``clk`` edge after ``rst_n`` falls. No logic
+  changes, and synthesis writes r50's netlist byte for byte
+  (runs/r50_release_211_build.rst, Release run at commit 27500c6).

@@ -53,8 +53,13 @@ release run of the sign-off command on r50's build at commit cfdc7bc
 gave SIGNOFF PASS (29 checks, `lock`
 3 of 3 against the locked limits and `record` 20 of 20 against r50's
 runs/signoff.csv), and `make handoff` built every view and read each one
-back. The figures of release 2.1.1 in this README come from r50, and the
-layout picture is r50's. The power figures are estimates (below), and the
+back. Commit 27500c6 changed the statement of an APB access answered
+before `rst_n` falls, a comment in `apb_bridge` and two crossing reasons,
+and no logic: its synthesis writes r50's netlist byte for byte, and the
+release run at that commit on r50's build gave SIGNOFF PASS again (29
+checks, `lock` 3 of 3, `record` 20 of 20, `crossings` 6 of 6). The figures
+of release 2.1.1 in this README come from r50, and the layout picture is
+r50's. The power figures are estimates (below), and the
 weaknesses listed below stay.
 
 The build repeats run r49's databases byte for byte through the detailed
@@ -259,7 +264,8 @@ Weaknesses that stay listed:
 - Release run: `signoff run signoff/wcc.toml --release` on r50's build (the
   r50 checkout at commit cfdc7bc, its own `--out`): SIGNOFF PASS, 29 checks
   passed, `lock` (3 of 3) and `record` (20 of 20) among them; frozen,
-  antenna, rebuilt, levels and faults not applicable.
+  antenna, rebuilt, levels and faults not applicable. The same at commit
+  27500c6 (runs/r50_release_211_build.rst, Release run at commit 27500c6).
 - `eco/` holds release 1.3's metal-only ECO of the refill read repeat (its
   script, spare list, patches and sign-off configuration) as it was. No
   layout since release 2.0 needs it, the build and CI of the head do not
@@ -277,7 +283,9 @@ Weaknesses that stay listed:
   at; the flow through spare placement takes most of it, and the release
   run on the same machine slowed it. Alone, on a clean clone at commit
   09da642, CI passed in 25 min 49 s (the flow through spare placement in
-  23 min 28 s).
+  23 min 28 s). At commit 27500c6, beside the release run of that commit,
+  it passed in 23 min 21 s (the flow through spare placement in 20 min
+  42 s), also above the aim.
 
 ## Release 2.2, waiting
 
